@@ -1,0 +1,388 @@
+Karst-DLY specification
+=======================
+
+Karst-DLY is the receive-focus delay-table decoder of one 256-element quadrant of the probe's 1,024-element
+matrix array. For every focal point of a receive line it produces one 16-bit delay for each of the 256 elements,
+four delays a cycle, and drives them to the micro-beamformers. The delays are trilinearly interpolated from a coarse
+Cartesian grid of delay nodes that is held, losslessly coded, in an on-block node store. The block is one flat
+design, ``karst_dly``, on IHP SG13G2 with the approved cell list, at 90 MHz.
+
+The ports, the register map and the behaviour at each port are given in the interface description
+(doc/interface.rst). This document gives the function, the data formats, the timing of a line, the clocking and
+the floorplan, and it derives the sizes and margins.
+
+Data flow
+---------
+
+A line descriptor arrives from the scan sequencer and is held in the line sequencer (``line_seq``). The sequencer
+walks the focal points of the line ahead of time, finds each grid cell that the line passes through, and hands the
+cells, in the order the line will reach them, to the two residual decoders (``resid_dec``). Each decoder reads one
+bank of the node store (``node_store``), decodes one coded residual a cycle, rebuilds the node delays and sends
+each 16-bit value, through a staging queue in ``corner_wr``, into one of the eight corner buffers (``corner_buf``).
+When the transmit start strobe arrives, the sequencer runs one frame for each focal point. In a frame every
+interpolation lane (``interp_lane``) reads the eight corners of one element a cycle and interpolates one delay, and
+the output stage (``out_stage``) drives four delays and the element index on the delay bus.
+
+The host loads the store and the configuration over the AHB-Lite slave (``ahb_slave``, fabric clock). Every access
+that needs the core goes through one request and acknowledge channel to ``table_ctrl``, which carries it out only
+while the core is idle.
+
+.. table:: Units
+
+   ==================  ==========  ===========================================================================
+   Unit                Clock       Function
+   ==================  ==========  ===========================================================================
+   ``ahb_slave``       fabric      AHB-Lite slave, local registers, requests to the core
+   ``table_ctrl``      core        store reads and writes and core register accesses, only while idle
+   ``node_store``      core        two ``sram_2048x64`` banks; bank 0 is read by decoder 0, bank 1 by decoder 1
+   ``line_seq``        core        descriptor queue, prefetch walk, slot tracking, frame timer, weights
+   ``resid_dec`` (x2)  core        one coded symbol a cycle, prediction, corner values
+   ``corner_wr``       core        a staging queue for each corner buffer and the write scheduler
+   ``corner_buf``      core        eight ``sram_256x64``, a near and a far buffer for each lane
+   ``interp_lane`` x4  core        eight corners and three 8-bit weights to one 16-bit delay a cycle
+   ``out_stage``       core        delay bus registers
+   ==================  ==========  ===========================================================================
+
+Geometry
+--------
+
+Grid and cells
+~~~~~~~~~~~~~~
+
+Nodes lie at integer grid coordinates (x, y, z) with 0 <= x < 8, 0 <= y < 8 and 0 <= z < 16, where z is depth. A
+table may use any sub-grid that fits in the store (see Node store). A cell (cx, cy, cz) is the box between nodes
+cx and cx + 1, cy and cy + 1, cz and cz + 1. Its eight corners are the nodes (cx + dx, cy + dy, cz + dz) with dx,
+dy and dz each 0 or 1. The four corners with dz = 0 form the near face and the four with dz = 1 the far face.
+Within a face, a corner is numbered by its field index f = 2 dy + dx.
+
+Positions
+~~~~~~~~~
+
+A position has three unsigned 16-bit coordinates in units of 1/4096 of a grid step. For x and y, bits [14:12]
+give the cell index and bit 15 is ignored. For z, bits [15:12] give the cell index. Bits [11:4] of each coordinate
+are the 8-bit weight of that axis (wx, wy, wz), and bits [3:0] are only carried. Corner node coordinates wrap
+(x and y modulo 8, z modulo 16). The table compiler keeps every line inside its grid, so the wrap is never used by a
+valid table. It is stated so that every input has a defined result.
+
+Line descriptor
+~~~~~~~~~~~~~~~
+
+.. table:: Line descriptor (``seq_desc_data``)
+
+   =========  ========  =====================================================================
+   Bits       Field     Meaning
+   =========  ========  =====================================================================
+   [15:0]     x0        x of focal point 0
+   [31:16]    y0        y of focal point 0
+   [47:32]    z0        z of focal point 0
+   [59:48]    dx        x step per focal point, two's complement, 1/4096 of a grid step
+   [71:60]    dy        y step per focal point, two's complement
+   [83:72]    dz        z step per focal point, two's complement
+   [95:84]    count     focal points in the line, 1 to 4095; 0 means 4096
+   =========  ========  =====================================================================
+
+Focal point k (k = 0 to count - 1) lies at p(k) = p(0) + k s, computed per coordinate modulo 2^16 with the step
+sign-extended to 16 bits. Its cell is c(k). The table compiler guarantees that a line crosses at most one cell
+face in any 32 consecutive focal points, that is, c(k) differs from c(k - 1) in one coordinate by one, and only
+when c(j) = c(j - 1) for the 31 points before.
+
+Node store
+----------
+
+Banks and index
+~~~~~~~~~~~~~~~
+
+Node (x, y, z) is held in bank b = (x + y) mod 2, so every cell has four corners in each bank. Within a bank the
+node's index is n = 32 z + 4 y + x/2 (integer division, 9 bits). Words 0 to 127 of each bank hold the index: entry
+n is bits [16 f + 15 : 16 f] of word n / 4 with f = n mod 4, and its bits [10:0] give the word address at which
+the node's record starts. Bits [15:11] of an entry are zero. Records start at word boundaries, at word 128 or
+above, and the table compiler writes an entry only for the nodes of its grid.
+
+Bit order
+~~~~~~~~~
+
+A record is a stream of bits read from bit 63 of its first word down to bit 0, then from bit 63 of the next word.
+The table compiler pads the last word of a record with zeros.
+
+Record
+~~~~~~
+
+A record holds 256 coded residuals, one for each element. Elements are numbered e = 0 to 255 and grouped in 16
+groups of 16 (group g = e / 16, position j = e mod 16). The record holds first the 16 group heads (j = 0) in group
+order, then the other 15 elements of group 0 in position order, then those of group 1, and so on to group 15.
+
+.. table:: Prediction
+
+   ================================  =====================================================
+   Element                           Predicted from
+   ================================  =====================================================
+   head (j = 0) of node (x, y, 0)    zero
+   head (j = 0) of node (x, y, z)    the same head of node (x, y, z - 1)
+   position j >= 1                   element e - 1 of the same node
+   ================================  =====================================================
+
+The value of an element is v = (p + r) mod 2^16, where p is its prediction and r the decoded residual.
+
+Code
+~~~~
+
+The residual r is a 16-bit two's complement number. It is mapped to u = 2r when r >= 0 and to u = -2r - 1 when
+r < 0, so 0 <= u < 65536. The code is the Exp-Golomb code of order K (``CODE.K``, 0 to 3): with m = u + 2^K and
+L = floor(log2 m), the codeword is L - K zero bits followed by the L + 1 bits of m, most significant first. A
+codeword is therefore 2 L - K + 1 bits long, with at most 16 leading zeros and at most 33 bits in all.
+
+Decoding
+--------
+
+Decode jobs
+~~~~~~~~~~~
+
+The sequencer hands out one job at a time: a cell and the slot into which it must be written. Both decoders work on
+the same job, each on the four corners in its own bank, which lie in two columns (x, y). A decoder takes its two
+columns in order of their lowest field index, and decodes four nodes in this order:
+
+.. table:: Decode order
+
+   =========  ============================================================
+   Decoder    Order
+   =========  ============================================================
+   0          first column near, first column far, second column near, second column far
+   1          first column far, first column near, second column far, second column near
+   =========  ============================================================
+
+Because of this order the two decoders write opposite faces, so all eight buffers take writes, except where one
+decoder has walked further than the other. The next job starts when both decoders have decoded all four nodes.
+
+Column state and walks
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each decoder keeps two column entries. An entry holds a column (x, y), a depth h, the 16 head values of node
+(x, y, h) and, when marked valid, those of node (x, y, h - 1). At the start of a job, a column of the job that
+matches an entry keeps it, and the other column takes the entry that matched nothing.
+
+To decode node (x, y, d) the decoder needs the heads of node d or of node d - 1 in the column's entry (node 0 needs
+neither). If neither is there, it first walks: for each node from 0 to d - 1 it reads the index entry, decodes the
+16 head residuals of the record and drops the rest. A node whose heads are already known is decoded with those
+heads (its head residuals are read and ignored). A node decoded from the heads of node d - 1 yields its own heads.
+Whenever the heads of node k are found, the entry is updated: if k = h + 1 the old heads become those of h - 1 and
+h becomes k; if k is h, or h - 1 with valid heads, nothing changes; otherwise h becomes k and the older heads are
+marked invalid.
+
+So a depth crossing needs no walk, a lateral crossing walks one new column in each bank, and the start of a line
+walks every column.
+
+Writes
+~~~~~~
+
+Every decoded node (not a walk) writes its 256 values. Element e of a node at field f goes to the buffer of lane
+e mod 4 on the node's face, at word address 64 s + e / 4 for slot s, into bits [16 f + 15 : 16 f]. The write data
+is the value repeated four times with a 4-bit field mask, which is fanned out to the macro's data and bit-mask pins
+beside the macro.
+
+Decoder timing
+~~~~~~~~~~~~~~
+
+A decoder decodes one symbol a cycle whenever it has store data and its target staging queue has room. The store
+word reaches the symbol loop through a capture register and never combinationally. A record start (the index read
+and the first record word) takes at most 8 cycles before its first symbol. These two figures are what the refill
+budget below assumes.
+
+Corner buffers and staging
+--------------------------
+
+Each lane has a near buffer and a far buffer. A buffer word holds the four corners of one face for one element.
+Each buffer has four slots of 64 words: slot s holds words 64 s to 64 s + 63.
+
+``corner_wr`` has a staging queue of 12 entries for each buffer. An entry holds the word address, the field and the
+value. A decoder stalls while its target queue is full. When both decoders push into one queue in the same cycle,
+decoder 0 goes first and decoder 1 waits one cycle. Each buffer takes at most one write a cycle. While a line runs
+its frames, writes are made only in the 16 refill cycles of each frame. In every cycle outside a running line, every
+buffer can be written.
+
+A slot is loaded when both decoders have decoded every node of its job and every write of that job has reached its
+buffer.
+
+Line sequencer
+--------------
+
+Descriptors and lines
+~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer holds two lines: the active line and a pending line. ``seq_desc_ready`` is high when no pending line
+is held, ``CTRL.LOAD_LOCK`` is clear, no host access is being carried out, and the core is out of reset. A descriptor
+accepted with no line held becomes the active line. Otherwise it becomes the pending line. When the active line has
+driven its last frame, the pending line becomes the active line.
+
+The active line waits for the transmit start strobe. ``seq_tx_start`` high in a cycle while the active line waits
+starts the line. A strobe while no line waits, or while the active line is running its frames, is ignored and sets
+``EVENTS.TX_IGNORED``.
+
+Prefetch and slots
+~~~~~~~~~~~~~~~~~~
+
+The four slots are shared by the active and the pending line. Each line holds at most two slots: its current cell
+and its next cell. The sequencer walks each line's focal points ahead of its frames, one point a cycle, to find the
+cells in the order the line reaches them, and issues a decode job for a cell as soon as the line holds fewer than
+two slots and a slot is free. The active line's jobs come before the pending line's. A slot is freed when the first
+frame of a focal point in a later cell of its line starts, or when its line has driven its last frame.
+
+Frames
+~~~~~~
+
+A running line drives one frame for each focal point, back to back. A frame is 80 cycles: 64 read cycles, in which
+lane l reads word 64 s + t of its near and far buffers in read cycle t (element e = 4 t + l), and 16 refill cycles,
+in which the lanes do not read. The weights of the frame are those of its focal point.
+
+At the start of each frame the cell of the focal point must be in a loaded slot of the line. Otherwise the frame is
+run without beats (``dly_valid`` stays low for it) and ``EVENTS.UNDERRUN`` is set. The line then goes on with its
+next focal point.
+
+Interpolation
+-------------
+
+Each lane turns the near word (c_n) and the far word (c_f) of one element and the frame's weights into one delay in
+three levels, one level a pipeline stage, with the weights registered in each lane:
+
+.. code-block:: none
+
+   lerp(a, b, w) = a + floor(((b - a) w + 128) / 256)
+
+   x level:  n0 = lerp(c_n[0], c_n[1], wx)   n1 = lerp(c_n[2], c_n[3], wx)
+             f0 = lerp(c_f[0], c_f[1], wx)   f1 = lerp(c_f[2], c_f[3], wx)
+   y level:  n  = lerp(n0, n1, wy)           f  = lerp(f0, f1, wy)
+   z level:  delay = lerp(n, f, wz)
+
+Here b - a is a signed 17-bit difference, w is unsigned, and the division rounds towards minus infinity (an
+arithmetic shift). The result always lies between a and b, so it fits in 16 bits unsigned.
+
+Delay bus
+---------
+
+Read cycle t of a frame gives beat t: ``dly_index`` = 4 t and ``dly_delay[16 l + 15 : 16 l]`` = the delay of
+element 4 t + l. Beats of a frame leave on 64 consecutive cycles, followed by 16 cycles with ``dly_valid`` low. With
+frames back to back this repeats every 80 cycles.
+
+Clocking and reset
+------------------
+
+.. table:: Clocks
+
+   ============  =======================  ==============  ======================================
+   Clock         func                     shift           Use
+   ============  =======================  ==============  ======================================
+   ``clk_core``  11.111 ns (90 MHz)       50 ns           every unit but ``ahb_slave``; chains 0 to 6
+   ``clk_fab``   25 ns (40 MHz)           50 ns           ``ahb_slave``; chain 7
+   ============  =======================  ==============  ======================================
+
+The two clocks are asynchronous. Each reset is asserted asynchronously and released through a two-stage
+synchronizer (``reset_sync``) in its own domain. In ``shift`` (``test_mode`` high) the synchronizers are bypassed,
+so the reset pins act on the flip-flops directly, and the SRAM enables are held low.
+
+Clock gating
+~~~~~~~~~~~~
+
+Four coarse gates (``clock_gate``, on ``sg13g2_slgcp_1``) sit near the ``clk_core`` root:
+
+.. table:: Coarse clock gates
+
+   ==============  ========================================  ================================================
+   Gate            Clocks                                    Open while
+   ==============  ========================================  ================================================
+   ``u_cg_seq``    ``line_seq`` core, decoders, ``corner_wr``  a line is held, a job or write is in progress
+   ``u_cg_lane``   lanes, ``out_stage``                      a line is held, or a beat is still in the pipeline
+   ``u_cg_store``  node-store clocks                         a decoder or ``table_ctrl`` uses the store
+   ``u_cg_buf``    corner-buffer clocks                      a buffer is read or written
+   ==============  ========================================  ================================================
+
+Each enable is registered on the ungated clock. The lane gate is open from the moment a line is held, so it is open
+before the strobe, and it stays open until ``dly_valid`` has fallen after the last beat. Synthesis infers fine
+gates on register enables beneath the coarse gates, mapped only to ``sg13g2_slgcp_1``. Every gate's test enable is
+``scan_en``. Only the descriptor interface, idle detection, the synchronizers, ``table_ctrl``'s channel and the
+reset logic stay ungated.
+
+Budgets
+-------
+
+Latency
+~~~~~~~
+
+.. table:: Strobe to first beat
+
+   =====  ====================================
+   Cycle  Stage
+   =====  ====================================
+   1      strobe register
+   2      read address broadcast
+   3      lane address register
+   4      SRAM read
+   5      capture register
+   6      x level
+   7      y level
+   8      z level
+   9      output register
+   =====  ====================================
+
+The bound is 12 cycles, so 3 are spare. The bench reports the worst case over all its lines as
+``FIGURE latency_cycles``, counted from the clock edge that samples ``seq_tx_start`` high to the edge that samples
+``dly_valid`` high, and the frame period in a sustained run as ``FIGURE focal_cycles``.
+
+Frame and throughput
+~~~~~~~~~~~~~~~~~~~~
+
+A focal update takes 256 / 4 = 64 read cycles and 16 refill cycles, 80 cycles in all, so the block drives
+256 delays every 80 cycles (2.9 Gdelay/s at 90 MHz).
+
+Refill
+~~~~~~
+
+A cell is 8 nodes of 256 values, 2,048 field writes. While a line runs, the write capacity is 8 buffers x 16 refill
+cycles = 128 writes a frame, so a cell needs at least 16 frames. Outside a running line each decoder decodes one
+symbol a cycle and the cell needs at least 1,024 cycles. The table compiler guarantees 32 frames between crossings.
+The reference model (model/) runs the decode schedule cycle by cycle and computes the worst line start, depth
+crossing and lateral crossing, each with a pending line, against the 75% limit (24 frames). Its figures are given
+in the refill analysis of the design-review record and in the runs.
+
+Lead time
+~~~~~~~~~
+
+A line's first two cells are decoded between the acceptance of its descriptor and its strobe. The least lead time is
+the time the reference model needs for them from an idle core at the deepest start. A strobe given earlier is not an
+error: frames whose cell is not loaded yet are run without beats and set ``EVENTS.UNDERRUN``.
+
+SRAM clock advance
+~~~~~~~~~~~~~~~~~~
+
+At the slow corner the SRAMs need 0.85 to 0.92 ns of hold on ``A_ADDR`` and up to 1.05 ns on ``A_DIN`` and
+``A_BM`` (0.34 and 0.41 ns at fast), against 0.31 to 0.43 ns of clock-to-output from a flip-flop after derate. Each
+SRAM clock pin is therefore connected near the top of its gated branch, so that it arrives about 1.0 ns (slow,
+nominal) before the registers that drive it. After the 5% derate on the unshared part of the tree about 0.8 ns
+remains at slow, and about 0.4 ns at fast, where the SRAM needs less. The advance also adds to the read paths. It
+costs input setup, which ``A_ADDR``, ``A_DIN`` and ``A_BM`` cover with negative setup, and ``A_MEN``, ``A_WEN`` and
+``A_REN`` (up to 0.5 ns of setup) cover from their 9 ns of slack. Hold buffers that remain are counted against the
+8% cap.
+
+Store read path
+~~~~~~~~~~~~~~~
+
+The 2048-word store reads set the clock: 9.0 ns of access at slow, times 1.05, plus 0.333 ns of uncertainty and the
+capture setup is about 10.0 ns of the 11.111 ns period, less the SRAM clock advance. ``A_DOUT`` goes straight into a
+capture register beside the pins. The corner-buffer read (5.2 ns access) also goes straight into a capture register.
+
+Sizing parameter
+----------------
+
+``LANES`` is 4 in the built design. It must divide 256 and the four-delay beat, so 2 and 4 are legal. Any other
+value stops elaboration with a message. At ``LANES`` = 2 the frame has 128 read cycles, each lane owns two near and
+two far buffers (slots 0 and 1 in the first, 2 and 3 in the second), a slot is 128 words, and the output stage
+joins two read cycles into one beat.
+
+Floorplan
+---------
+
+The floorplan follows the data flow from west to east: a strip for the AHB slave, ``table_ctrl``, the
+synchronizers and the descriptor registers; the store column (bank 0 at the bottom, flipped so that its pins face
+up, bank 1 above it with its pins facing down, and the decoders in the channel between them); a centre column for
+``line_seq``, the decoder back ends and ``corner_wr``; the buffer column of four lane tiles, each a near buffer at
+the bottom, a channel of capture registers and write drivers, and a far buffer above; and a lane strip with each
+``interp_lane`` beside its tile and ``out_stage`` by the delay-bus pins on the east edge. The figures of the outline
+are derived in the flow's floorplan script from the synthesized area.

@@ -162,6 +162,12 @@ Reset behaviour
                    before it raises a new request.
    ==============  ===========================================================================================
 
+Each reset is released through a two-stage synchronizer, so a domain leaves reset on the second rising edge of its
+clock after the reset pin rises. The AHB master must start no transfer before the third rising edge of ``clk_fab``
+after ``rst_fab_n`` rises: the slave still shows ``ahb_hreadyout`` high there, as in reset, and a transfer started
+earlier is dropped. The core side needs no such rule, because ``seq_desc_ready`` stays low until the core has left
+reset.
+
 No port accepts a transfer while the logic behind it is in reset: ``seq_desc_ready`` is low while the core is in
 reset, strobes are ignored there, and core accesses get ERROR while ``LINK.CORE_RESET`` or ``LINK.FLUSHING`` is
 high.

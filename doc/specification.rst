@@ -168,8 +168,11 @@ Whenever the heads of node k are found, the entry is updated: if k = h + 1 the o
 h becomes k; if k is h, or h - 1 with valid heads, nothing changes; otherwise h becomes k and the older heads are
 marked invalid.
 
-So a depth crossing needs no walk, a lateral crossing walks one new column in each bank, and the start of a line
-walks every column.
+So a depth crossing needs no walk, and a lateral crossing walks one new column in each bank. A line that starts in
+columns already held walks only where the held heads do not serve.
+
+While ``CTRL.LOAD_LOCK`` is set every column entry is cleared, because a new table or a new ``CODE.K`` makes the
+held heads wrong.
 
 Writes
 ~~~~~~
@@ -372,9 +375,9 @@ Sizing parameter
 ----------------
 
 ``LANES`` is 4 in the built design. It must divide 256 and the four-delay beat, so 2 and 4 are legal. Any other
-value stops elaboration with a message. At ``LANES`` = 2 the frame has 128 read cycles, each lane owns two near and
-two far buffers (slots 0 and 1 in the first, 2 and 3 in the second), a slot is 128 words, and the output stage
-joins two read cycles into one beat.
+value stops elaboration with a message. At ``LANES`` = 2 the buffers and their contents are the same as at 4. The frame has 128 read cycles, and in read
+cycle t lane l reads element e = 2 t + l, which lies in buffer e mod 4 at word 64 s + t / 2, so each lane reads its
+two buffers on alternate cycles. The output stage joins two read cycles into one beat.
 
 Floorplan
 ---------

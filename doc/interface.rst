@@ -56,7 +56,20 @@ hold:
 * ``table_ctrl`` is not carrying out a host access.
 
 ``seq_tx_start`` is sampled in every cycle. High while the active line waits, it starts that line. High at any
-other time it is ignored and sets ``EVENTS.TX_IGNORED``.
+other time it is ignored and sets ``EVENTS.TX_IGNORED``. A line runs for exactly 80 cycles a focal point from the
+cycle after its strobe, so the next line's strobe is accepted from 80 x count + 1 cycles after the previous strobe.
+A strobe in the same cycle as the transfer of the descriptor that it would start is ignored.
+
+.. table:: STATE bits
+
+   ========  ====================================================================================
+   Bit       High while
+   ========  ====================================================================================
+   IDLE      no line is held, no job runs, no write is queued and no beat is in the pipeline
+   ACTIVE    a line is held
+   PENDING   a second line is held
+   RUNNING   the active line runs its frames, from the cycle after its strobe
+   ========  ====================================================================================
 
 Delay bus
 ---------
@@ -65,6 +78,9 @@ Each beat is valid for one cycle. A frame gives 64 beats in consecutive cycles, 
 followed by 16 cycles with ``dly_valid`` low. The first beat of a line comes at most 12 cycles after the edge that
 samples its strobe, and frames follow every 80 cycles. A frame whose cell is not loaded at its start drives no beats
 (see ``EVENTS.UNDERRUN``). ``dly_index`` and ``dly_delay`` hold their last values while ``dly_valid`` is low.
+At ``LANES`` = 2 a beat comes every other cycle, the first 10 cycles after the strobe, and a frame takes 144 cycles.
+Slots are never shared between lines: a pending line whose cell equals one of the active line's has it decoded
+again into a slot of its own.
 
 AHB-Lite slave
 --------------

@@ -1,0 +1,160 @@
+# Karst-DLY build
+
+DESIGN := karst_dly
+BUILD := build/$(DESIGN)
+STAMPS := $(BUILD)/stamps
+REPORTS := $(BUILD)/reports
+THREADS ?= 8
+PYTHON ?= python3
+
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_DIR := $(BUILD)/kit
+SRAMS := RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+SRAM_SLOW_LIBS := $(foreach m,$(SRAMS),$(KIT_REF)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+SRAM_LEFS := $(foreach m,$(SRAMS),$(KIT_REF)/sg13g2_sram/lef/$(m).lef)
+
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC := constraints/$(DESIGN)_func.sdc
+SETTINGS := flow/settings.tcl
+VIEWS := flow/views.tcl $(SETTINGS)
+
+LIMITS_FILE := signoff/$(DESIGN).limits.toml
+export KIT_DIR FUNC_SDC LIMITS_FILE
+export FLOW_SETTINGS := $(SETTINGS)
+
+include tools/tools.mk
+.DEFAULT_GOAL := all
+
+.PHONY: all setup synth floorplan pdn global place check check-bad early equiv picture ci-flow ci-check ci-check-bad clean FORCE
+all: place
+
+# Content stamps: a stamp changes, and its stage reruns, only when the listed files or words change
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(1) || echo missing; printf '%s\n' '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: $(@F) changed"; fi
+endef
+
+KIT_SOURCES := $(wildcard $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_*_1p08V_125C.lib \
+  $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(KIT_REF)/sg13g2_stdcell/lef/*.lef)
+KIT_VIEWS = $(wildcard $(KIT_DIR)/*.lib $(KIT_DIR)/*.lef) $(SRAM_SLOW_LIBS) $(SRAM_LEFS)
+
+# Approved kit views
+$(STAMPS)/setup: FORCE
+	$(call stamp,flow/setup.tcl $(SETTINGS) $(KIT_SOURCES),)
+$(KIT_DIR)/done: $(STAMPS)/setup
+	tclsh flow/setup.tcl $(KIT_DIR)
+	@touch $@
+setup: $(KIT_DIR)/done
+
+# Synthesis
+$(STAMPS)/synth: $(KIT_DIR)/done FORCE
+	$(call stamp,tools/synth.tcl $(SETTINGS) $(FUNC_SDC) $(RTL_FILES) $(KIT_VIEWS),$(RTL_FILES))
+$(BUILD)/synth/synth.v: $(STAMPS)/synth
+	@rm -rf $(BUILD)/synth
+	RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) $(call synth_run,$(BUILD)/synth) > $(BUILD)/synth.log 2>&1 \
+	  || { tail -20 $(BUILD)/synth.log; exit 1; }
+	@grep -E "FLOW-040|^cells|^area" $(BUILD)/synth.log
+synth: $(BUILD)/synth/synth.v
+
+# Floorplan, scan flip-flops and pins
+$(STAMPS)/floorplan: $(BUILD)/synth/synth.v FORCE
+	$(call stamp,$< flow/floorplan.tcl flow/scan_swap.tcl $(VIEWS) $(FUNC_SDC) $(KIT_VIEWS),)
+$(BUILD)/floorplan.def: $(STAMPS)/floorplan
+	SYNTH_NETLIST=$(BUILD)/synth/synth.v STAGE_DEF=$@ $(call layout_run,flow/floorplan.tcl,$(BUILD)/floorplan.log)
+floorplan: $(BUILD)/floorplan.def
+
+# Power grid
+$(STAMPS)/pdn: $(BUILD)/floorplan.def FORCE
+	$(call stamp,$< flow/pdn.tcl $(VIEWS) $(KIT_VIEWS),)
+$(BUILD)/pdn.def: $(STAMPS)/pdn
+	INPUT_DEF=$(BUILD)/floorplan.def STAGE_DEF=$@ $(call layout_run,flow/pdn.tcl,$(BUILD)/pdn.log)
+pdn: $(BUILD)/pdn.def
+
+# Global placement and scan chains
+$(STAMPS)/global: $(BUILD)/pdn.def FORCE
+	$(call stamp,$< flow/place_global.tcl flow/scan_stitch.tcl $(VIEWS) $(FUNC_SDC) $(KIT_VIEWS),)
+$(BUILD)/global.def: $(STAMPS)/global
+	INPUT_DEF=$(BUILD)/pdn.def STAGE_DEF=$@ $(call layout_run,flow/place_global.tcl,$(BUILD)/global.log)
+global: $(BUILD)/global.def
+
+# Repair and detailed placement
+$(STAMPS)/place: $(BUILD)/global.def FORCE
+	$(call stamp,$< flow/place_detail.tcl $(VIEWS) $(FUNC_SDC) $(KIT_VIEWS),)
+$(BUILD)/place.def: $(STAMPS)/place
+	INPUT_DEF=$(BUILD)/global.def STAGE_DEF=$@ REPORT_DIR=$(REPORTS) \
+	  $(call layout_run,flow/place_detail.tcl,$(BUILD)/place.log)
+	@grep "^place:" $(BUILD)/place.log
+place: $(BUILD)/place.def
+
+# Later stages (clock tree, routing, finishing, sign-off and hand-off views) take place.def from here
+
+# Floorplan and scan targets on the placed database
+check: $(BUILD)/place.def
+	$(call layout_check,flow/check_floorplan.tcl,$(BUILD)/check.log,check,$<)
+
+# The same check must fail on a macro turned R90
+check-bad: $(BUILD)/place.def
+	@mkdir -p $(BUILD)/bad
+	tclsh tests/turn_macro.tcl $< $(BUILD)/bad/place_r90.def
+	@if $(call layout_check,flow/check_floorplan.tcl,$(BUILD)/bad/check.log,check,$(BUILD)/bad/place_r90.def); then \
+	  echo "check-bad: the check passed a macro at R90"; exit 1; fi
+	@grep -q "orientation.*R90" $(BUILD)/bad/check.log || { echo "check-bad: failed for another reason"; exit 1; }
+	@echo "check-bad: the check refused the macro at R90, as it must"
+
+# Constraints and placement before routing
+early: $(BUILD)/place.def
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $< --out $(BUILD)/early
+
+# Placed netlist against the RTL in two proofs: the synthesized netlist against the RTL, guided by the
+# synthesis hints, then the placed netlist against the synthesized one, register by register. Both run in
+# the real folder behind build, since the checker refuses paths through links.
+EQUIV_DIR = $(realpath $(BUILD))/equiv
+equiv: $(BUILD)/place.def $(BUILD)/synth/synth.v
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/inputs
+	$(call synth_reference,$(EQUIV_DIR)/inputs/ref.v,$(RTL_FILES)) > $(BUILD)/equiv_reference.log 2>&1 \
+	  || { tail -20 $(BUILD)/equiv_reference.log; exit 1; }
+	cp $(BUILD)/synth/synth.v $(EQUIV_DIR)/inputs/synth.v
+	cp -r $(BUILD)/synth/hints $(EQUIV_DIR)/inputs/hints
+	NETLIST=$(EQUIV_DIR)/inputs/synth_cut.v INPUT_NETLIST=$(BUILD)/synth/synth.v \
+	  $(call layout_run,flow/equiv_netlist.tcl,$(BUILD)/equiv_synth_netlist.log)
+	NETLIST=$(EQUIV_DIR)/inputs/place_cut.v INPUT_DEF=$< \
+	  $(call layout_run,flow/equiv_netlist.tcl,$(BUILD)/equiv_place_netlist.log)
+	cp $(KIT_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(EQUIV_DIR)/inputs/cells.lib
+	cp $(word 1,$(SRAM_SLOW_LIBS)) $(EQUIV_DIR)/inputs/sram_2048x64.lib
+	cp $(word 2,$(SRAM_SLOW_LIBS)) $(EQUIV_DIR)/inputs/sram_256x64.lib
+	@for job in rtl layout; do \
+	  sed 's/^threads: .*/threads: $(THREADS)/' tools/equiv_$$job.yaml > $(EQUIV_DIR)/$$job.yaml; done
+	$(call equiv_run,$(EQUIV_DIR),rtl)
+	$(call equiv_run,$(EQUIV_DIR),layout)
+
+# Picture of the placed layout
+$(STAMPS)/picture: $(BUILD)/place.def FORCE
+	$(call stamp,$< flow/picture.tcl $(VIEWS),)
+$(BUILD)/place.png: $(STAMPS)/picture
+	INPUT_DEF=$(BUILD)/place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
+picture: $(BUILD)/place.png
+
+# CI: the flow through global placement, held to its constraints, macros and supplies, then the placed
+# database held to the floorplan and scan targets, each check also seen to fail on a bad input
+ci-check: $(BUILD)/global.def
+	$(call layout_check,flow/check_global.tcl,$(BUILD)/ci_check.log,ci-check,$<)
+ci-flow: ci-check ci-check-bad check check-bad
+
+# The same check must fail on a turned macro, a cut supply, a missing budget and a query that finds nothing
+ci-check-bad: $(BUILD)/global.def
+	@mkdir -p $(BUILD)/bad
+	tclsh tests/turn_macro.tcl $< $(BUILD)/bad/global_r90.def
+	tclsh tests/cut_supply.tcl $(BUILD)/bad/global_r90.def $(BUILD)/bad/global_spoiled.def
+	tclsh tests/spoil_constraints.tcl $(FUNC_SDC) $(BUILD)/bad/spoiled.sdc
+	@if export FUNC_SDC=$(BUILD)/bad/spoiled.sdc; $(call layout_check,flow/check_global.tcl,$(BUILD)/bad/ci_check.log,ci-check,$(BUILD)/bad/global_spoiled.def); then \
+	  echo "ci-check-bad: the check passed a spoiled database"; exit 1; fi
+	@for finding in "orientation R90" "VDDARRAY! is not on a POWER net" "matches nothing: get_ports seq_desc_strobe" "unconstrained"; do \
+	  grep -q "$$finding" $(BUILD)/bad/ci_check.log || { echo "ci-check-bad: no finding '$$finding'"; exit 1; }; done
+	@echo "ci-check-bad: the check refused each fault, as it must"
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,38 @@
+# Karst-DLY repair and detailed placement
+
+source [file join [file dirname [info script]] views.tcl]
+load_stage $::env(INPUT_DEF)
+set_dont_use $logic_dont_use
+set_routing_layers -signal $route_layer_bottom-$signal_layer_top
+set report_dir $::env(REPORT_DIR)
+file mkdir $report_dir
+
+# Repair slew, load and fan-out, then legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# Repair setup on the placed wires where it misses. Skip the repair otherwise, because its finishing
+# pass also pads hold against ideal clocks, which the clock tree will change.
+estimate_parasitics -placement
+if {[worst_slack -max] < 0} {
+  repair_timing -setup -skip_last_gasp
+  detailed_placement
+  check_placement -verbose
+}
+
+# Report setup at the slow corner
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report_dir/place_setup.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_electrical.rpt
+report_design_area > $report_dir/place_area.rpt
+set wns [worst_slack -max]
+set tns [total_negative_slack -max]
+puts [format "place: worst setup slack %.3f ns, total %.3f ns" $wns $tns]
+set summary [open $report_dir/place_summary.txt w]
+puts $summary [format "wns_ns %.3f" $wns]
+puts $summary [format "tns_ns %.3f" $tns]
+close $summary
+
+save_stage $::env(STAGE_DEF)

@@ -1,0 +1,83 @@
+# Karst-DLY flow settings
+
+set design_top karst_dly
+
+# Kit views
+set kit_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set corners {
+  slow slow_1p08V_125C slow_1p08V_125C
+  typ  typ_1p20V_25C   typ_1p20V_25C
+  fast fast_1p32V_m40C fast_1p32V_m55C
+}
+set sram_masters {RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+
+# Approved cell list
+set removed_cells {
+  sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
+  sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+  sg13g2_a221oi_1 sg13g2_a22oi_1 sg13g2_and4_1 sg13g2_and4_2 sg13g2_nand4_1
+  sg13g2_nor4_1 sg13g2_nor4_2 sg13g2_or4_1 sg13g2_or4_2 sg13g2_mux4_1
+}
+set clock_tree_cells {sg13g2_buf_16 sg13g2_inv_16}
+
+# Clock gates
+set clock_gate_cell sg13g2_slgcp_1
+
+# Keep sg13g2_lgcp_1 out of synthesis and repair, because it has no test enable and a register behind it
+# would get no shift clock
+set logic_dont_use [concat $clock_tree_cells sg13g2_lgcp_1 sg13g2_sighold]
+
+# Synthesis
+set synth_threads 8
+set synth_effort high
+
+# Scan
+set scan_pairs {
+  sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set scan_enable_port scan_en
+set scan_chains {
+  0 clk_core 1 clk_core 2 clk_core 3 clk_core
+  4 clk_core 5 clk_core 6 clk_core 7 clk_fab
+}
+
+# Floorplan
+set site CoreSite
+set utilization_pct 54.0
+set utilization_margin_pct 3.0
+set aspect_ratio 1.4
+
+# Core width and height in um once the outline is frozen at RTL freeze, empty until then
+set frozen_core {}
+set core_space 10.0
+set macro_pin_halo 40.0
+set macro_side_halo 10.0
+set west_strip 140.0
+set store_channel 260.0
+set centre_column 350.0
+set buffer_channel 130.0
+set lane_strip 350.0
+set lane_guide_margin 20.0
+set out_stage_strip 40.0
+
+# Pins
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+
+# Routing layers
+set signal_layer_top Metal5
+set route_layer_bottom Metal2
+set grid_layers {Metal1 Metal5 TopMetal1}
+
+# Power grid
+set rail_width 0.44
+set strap_top_width 2.2
+set strap_top_pitch 75.6
+set macro_strap_width 2.0
+set macro_strap_pitch 20.0
+
+# Placement
+set place_density 0.62

@@ -1,0 +1,113 @@
+# Karst-DLY sign-off configuration
+include = "signoff/karst_dly.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/karst_dly/synth/synth.v"
+def = "build/karst_dly/final.def"
+gds = "build/karst_dly/final.gds"
+
+# The approved views that the flow builds from the kit
+[platform]
+lef = ["build/karst_dly/kit/sg13g2_tech.lef", "build/karst_dly/kit/sg13g2_stdcell.lef"]
+
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib = "build/karst_dly/kit/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib = "build/karst_dly/kit/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib = "build/karst_dly/kit/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
+[[macro]]
+name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/karst_dly_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/karst_dly_shift.sdc"]
+
+# Every port: a 4x buffer drives the inputs and clocks, as the chip's own repeaters do, and each output sees
+# 10 fF, the pin of that repeater and a short wire
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# The ready flag returns to the scan sequencer over the same route as the descriptor, so it gets its 5.0 ns
+[[timing.port]]
+name = "seq_desc_ready"
+modes = ["func"]
+output_ns = [0.0, 5.0]
+
+# Scan ports carry nothing in func, and take the descriptor's 5.0 ns so that no path stays open
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# The chip's test controller shifts at 20 MHz and launches and captures in 40% of the 50 ns period each way
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+# Scan flip-flops, chains and the test enables of inferred clock gates are added by the layout flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flip-flops after the floorplan and stitches the chains after global placement"
+
+# Resets are asserted asynchronously and released through reset_sync
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fab_n"]
+modes = ["func"]
+reason = "outside pins, asserted at any time and released through a two-stage synchronizer on each clock"
+
+# In shift, test_mode bypasses the reset synchronizers
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_fab_n"]
+modes = ["shift"]
+reason = "the tester holds the resets steady through the shift, and test_mode lets them reach the flip-flops directly"
+
+# Fabric levels into the core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.req", "u_ahb_slave.flush"]
+reason = "held request and flush levels, each through sync_bit in table_ctrl"
+
+# Core levels into the fabric
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_table_ctrl.ack", "u_table_ctrl.flush_ack", "u_table_ctrl.core_in_reset", "u_table_ctrl.core_idle"]
+reason = "acknowledge, flush acknowledge, core-in-reset and core-idle levels, each through sync_bit in ahb_slave"
+
+# Request payload, held while the request level is high
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.req_write", "u_ahb_slave.req_addr", "u_ahb_slave.req_wdata"]
+reason = "held from the request until the synchronized acknowledge, and read only once the request has been synchronized"
+
+# Answer, held while the acknowledge level is high
+[[crossing]]
+scheme = "qualified"
+from = ["u_table_ctrl.ans_refused", "u_table_ctrl.ans_rdata"]
+reason = "written before the acknowledge toggles, and read only once the acknowledge has been synchronized"

@@ -55,12 +55,24 @@
       "tb/karst_dly_tb.sv"
     ],
     "inc": [],
-    "data": [],
-    "seconds": null,
-    "plusargs": []
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 4,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=lead",
+      "+test=reset_core",
+      "+test=reset_fab",
+      "+test=busy",
+      "+test=regs",
+      "+test=stale_idle",
+      "+test=strobe"
+    ]
   },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "model/schedule.py",
   "macros": [
     "RM_IHPSG13_1P_2048x64_c2_bm_bist",
     "RM_IHPSG13_1P_256x64_c2_bm_bist"

@@ -134,31 +134,35 @@ codeword is therefore 2 L - K + 1 bits long, with at most 16 leading zeros and a
 Decoding
 --------
 
-Decode jobs
-~~~~~~~~~~~
+Decode jobs and steps
+~~~~~~~~~~~~~~~~~~~~~
 
-The sequencer hands out one job at a time: a cell and the slot into which it must be written. Both decoders work on
-the same job, each on the four corners in its own bank, which lie in two columns (x, y). A decoder takes its two
-columns in order of their lowest field index, and decodes four nodes in this order:
+The sequencer gives the decoders jobs: a cell, the line that needs it and the slot into which it must be written.
+Both decoders work on the same job, each on the four corners in its own bank, which lie in two columns (x, y). A
+decoder takes its two columns in order of their lowest field index, and decodes four nodes in this order:
 
 .. table:: Decode order
 
-   =========  ============================================================
-   Decoder    Order
-   =========  ============================================================
+   =========  ==================================================================================
+   Decoder    Order (steps 0 to 3)
+   =========  ==================================================================================
    0          first column near, first column far, second column near, second column far
    1          first column far, first column near, second column far, second column near
-   =========  ============================================================
+   =========  ==================================================================================
 
-Because of this order the two decoders write opposite faces, so all eight buffers take writes, except where one
-decoder has walked further than the other. The next job starts when both decoders have decoded all four nodes.
+A job is carried out in four steps. In step i each decoder decodes node i of its own order, with any walk that the
+node needs, and the next step starts only when both decoders have finished step i. So the two decoders always
+write opposite faces, and all eight buffers take writes. Between two steps the sequencer may turn to another job
+(see Prefetch and slots).
 
 Column state and walks
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each decoder keeps two column entries. An entry holds a column (x, y), a depth h, the 16 head values of node
-(x, y, h) and, when marked valid, those of node (x, y, h - 1). At the start of a job, a column of the job that
-matches an entry keeps it, and the other column takes the entry that matched nothing.
+Each decoder keeps four column entries, two for each of the sequencer's two line contexts. A line context keeps its
+entries when its line moves from pending to active, so the pending line's decoding never disturbs the heads that
+the active line needs. An entry holds a column (x, y), a depth h, the 16 head values of node (x, y, h) and, when
+marked valid, those of node (x, y, h - 1). At the start of each step, a column of the job that matches one of its
+line's two entries keeps it, and the other column takes the entry that matched nothing.
 
 To decode node (x, y, d) the decoder needs the heads of node d or of node d - 1 in the column's entry (node 0 needs
 neither). If neither is there, it first walks: for each node from 0 to d - 1 it reads the index entry, decodes the
@@ -178,7 +182,10 @@ Writes
 ~~~~~~
 
 Every decoded node (not a walk) writes its 256 values. Element e of a node at field f goes to the buffer of lane
-e mod 4 on the node's face, at word address 64 s + e / 4 for slot s, into bits [16 f + 15 : 16 f]. The write data
+e mod 4 on the node's face, at word address 64 s + e / 4 for slot s, into bits [16 f + 15 : 16 f]. The 16 heads
+lie first in the record but all belong to lane 0, so their writes are held back: the head of group g is written
+just before the other 15 values of group g. Each group's 16 writes then go to lanes 0, 1, 2 and 3 in turn, and no
+staging queue takes a burst. The write data
 is the value repeated four times with a 4-bit field mask, which is fanned out to the macro's data and bit-mask pins
 beside the macro.
 
@@ -187,8 +194,9 @@ Decoder timing
 
 A decoder decodes one symbol a cycle whenever it has store data and its target staging queue has room. The store
 word reaches the symbol loop through a capture register and never combinationally. A record start (the index read
-and the first record word) takes at most 8 cycles before its first symbol. These two figures are what the refill
-budget below assumes.
+and the first record word) takes at most 8 cycles before its first symbol. A decoded node takes 16 more cycles for
+its held-back head writes, 280 cycles in all when nothing stalls it, and a walked node takes at most 24. These
+figures are what the refill budget below assumes.
 
 Corner buffers and staging
 --------------------------
@@ -225,9 +233,17 @@ Prefetch and slots
 
 The four slots are shared by the active and the pending line. Each line holds at most two slots: its current cell
 and its next cell. The sequencer walks each line's focal points ahead of its frames, one point a cycle, to find the
-cells in the order the line reaches them, and issues a decode job for a cell as soon as the line holds fewer than
-two slots and a slot is free. The active line's jobs come before the pending line's. A slot is freed when the first
-frame of a focal point in a later cell of its line starts, or when its line has driven its last frame.
+cells in the order the line reaches them, and opens a decode job for a cell as soon as the line holds fewer than
+two slots and a slot is free. A slot is freed when the first frame of a focal point in a later cell of its line
+starts, or when its line has driven its last frame.
+
+A step of the active line's job starts whenever one is open. A step of the pending line's job starts only when the
+active line has no step to run and either the active line's walk has reached the end of its line, or the active
+line is at least 10 frames from entering its next cell (its next crossing point less its current focal point,
+counted from point 0 before its strobe). The active line needs the decoders again only when it enters its next
+cell, and 10 frames (800 cycles) cover one step: 256 writes at 64 a frame for one decoder, a walk of 15 nodes at
+24 cycles each and the record start. So the pending line never delays the active line's refill, and it loads its
+cells in the gaps between the active line's jobs, one step at a time.
 
 Frames
 ~~~~~~

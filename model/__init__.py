@@ -1,0 +1,1 @@
+"""Karst-DLY reference model"""

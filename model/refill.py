@@ -1,0 +1,152 @@
+"""Refill and lead-time figures"""
+
+import sys
+
+from .delay import Descriptor, check_compiler_rule, cells
+from .schedule import FRAME, Schedule
+
+GUARANTEE_FRAMES = 32
+LIMIT_FRAMES = 0.75 * GUARANTEE_FRAMES
+DEEPEST_CELL = 14
+STEP = 4096
+AXES = {"x": 0, "y": 1, "z": 2}
+MOVES = ["+x", "-x", "+y", "-y", "+z", "-z"]
+
+
+def line(cell, moves, count):
+    """Build a descriptor from a start cell and (move, first crossing point, period) for each axis."""
+    start = [c * STEP + STEP // 2 for c in cell]
+    step = [0, 0, 0]
+    for move, first, period in moves:
+        axis = AXES[move[1]]
+        size = STEP // period
+        if move[0] == "+":
+            step[axis] = size
+            start[axis] = (cell[axis] + 1) * STEP - first * size
+        else:
+            step[axis] = -size
+            start[axis] = cell[axis] * STEP - 1 + first * size
+    descriptor = Descriptor(start[0], start[1], start[2], step[0], step[1], step[2], count)
+    check_compiler_rule(descriptor)
+    return descriptor
+
+
+def moved(cell, move):
+    axis = AXES[move[1]]
+    result = list(cell)
+    result[axis] += 1 if move[0] == "+" else -1
+    return tuple(result)
+
+
+def two_crossings(last_cell, first_move, second_move, first_point):
+    """A line whose third cell is last_cell, entered by second_move 32 points after first_move."""
+    second_point = first_point + 32
+    middle = moved(last_cell, "-+"[second_move[0] == "-"] + second_move[1])
+    start = moved(middle, "-+"[first_move[0] == "-"] + first_move[1])
+    if first_move[1] == second_move[1]:
+        moves = [(first_move, first_point, 32)]
+    else:
+        moves = [(first_move, first_point, 64), (second_move, second_point, 64)]
+    descriptor = line(start, moves, second_point + 32)
+    sequence = []
+    for cell in cells(descriptor):
+        if not sequence or sequence[-1] != cell:
+            sequence.append(cell)
+    assert sequence[:3] == [start, middle, last_cell], (sequence, start, middle, last_cell)
+    return descriptor
+
+
+def pending_line():
+    """A line at the deepest node, in columns of its own, crossing at its first point."""
+    return line((0, 6, DEEPEST_CELL), [("+x", 1, 32)], 100)
+
+
+def lead_time(descriptor):
+    """Cycles from acceptance on an idle core until the line's first two cells are loaded."""
+    schedule = Schedule()
+    schedule.offer(0, descriptor)
+    schedule.run_until(lambda: len(schedule.jobs) >= 2 and all(j.loaded for j in schedule.jobs[:2]), 200000)
+    return max(j.loaded for j in schedule.jobs[:2])
+
+
+def crossing_figure(descriptor, event_point, pending_at=None):
+    """Frames from the start of frame event_point until the job it issues is loaded.
+
+    The strobe comes when the first two cells are loaded, and pending_at is the pending line's
+    acceptance relative to the event, or None."""
+    strobe = lead_time(descriptor)
+    event = strobe + FRAME * event_point
+    schedule = Schedule()
+    schedule.offer(0, descriptor)
+    schedule.strobe(strobe)
+    if pending_at is not None:
+        schedule.offer(max(1, event + pending_at), pending_line())
+    schedule.run(1)
+    active = schedule.lines[0]
+    schedule.run_until(lambda: len(active.jobs) >= 3 and active.jobs[2].loaded, 400000)
+    job = active.jobs[2]
+    if job.issued < event:
+        raise RuntimeError("third cell issued before its event")
+    return (job.loaded - event) / FRAME, active.frames
+
+
+def worst_with_pending(descriptor, event_point):
+    offsets = list(range(-32 * FRAME, 1, 8 * FRAME)) + [-FRAME, -8, -4, -2]
+    return max((crossing_figure(descriptor, event_point, offset)[0], offset) for offset in offsets)
+
+
+def cases():
+    """Yield (case, descriptor, event point): the job's cell is at the deepest node."""
+    lateral = ["+x", "-x", "+y", "-y"]
+    for second in lateral + ["-z"]:
+        for first in MOVES:
+            if first == "-" + second[1] or first == "+" + second[1] and first != second:
+                continue
+            if first == "-z" or (first == "+z" and second == "-z"):
+                continue
+            last = (3, 3, DEEPEST_CELL if second != "-z" else DEEPEST_CELL - 1)
+            yield "line start", f"{first} at 1, {second} at 33", two_crossings(last, first, second, 1), 1
+    for second in ["+z", "-z"] + lateral:
+        for first in MOVES:
+            if first[1] == second[1] and first != second:
+                continue
+            if first == "-z" or (first == "+z" and second == "-z"):
+                continue
+            if second == "-z":
+                last = (3, 3, DEEPEST_CELL - 1)
+            else:
+                last = (3, 3, DEEPEST_CELL)
+            kind = "depth crossing" if second[1] == "z" else "lateral crossing"
+            yield kind, f"{first} at 32, {second} at 64", two_crossings(last, first, second, 32), 32
+
+
+def main():
+    print("Refill at the deepest node, in frames of 80 cycles, from the event to the next cell loaded")
+    print(f"The guarantee is {GUARANTEE_FRAMES} frames between crossings and the limit is {LIMIT_FRAMES:g}.")
+    worst = {}
+    for kind, name, descriptor, event_point in cases():
+        alone, _ = crossing_figure(descriptor, event_point)
+        contended, offset = worst_with_pending(descriptor, event_point)
+        print(f"  {kind:17s} {name:22s} alone {alone:6.2f}  with a pending line {contended:6.2f}"
+              f" (accepted {offset:+d} cycles from the event)", flush=True)
+        for key, value in ((kind + ", alone", alone), (kind + ", with a pending line", contended)):
+            worst[key] = max(worst.get(key, 0), value)
+
+    lead = max(lead_time(two_crossings((3, 3, DEEPEST_CELL), move, move, 1)) for move in ("+x", "+y", "-x", "-y"))
+    print()
+    print(f"{'case':40s} {'frames':>7s} {'limit':>6s}")
+    failed = False
+    for key, value in worst.items():
+        verdict = "over" if value > LIMIT_FRAMES else "ok"
+        failed |= value > LIMIT_FRAMES
+        print(f"{key:40s} {value:7.2f} {LIMIT_FRAMES:6g}  {verdict}")
+    print(f"least lead time from an idle core: {lead} cycles, {lead / FRAME:.2f} frames, {lead * 11.111 / 1000:.2f} us")
+    if failed:
+        print("REFILL FAIL: a case is over the limit")
+        return 1
+    print("REFILL PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

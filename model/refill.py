@@ -1,9 +1,11 @@
 """Refill and lead-time figures"""
 
+import concurrent.futures
+import copy
 import sys
 
 from .delay import Descriptor, check_compiler_rule, cells
-from .schedule import FRAME, Schedule
+from .schedule import FRAME, PENDING_FRAMES, Schedule
 
 GUARANTEE_FRAMES = 32
 LIMIT_FRAMES = 0.75 * GUARANTEE_FRAMES
@@ -11,6 +13,7 @@ DEEPEST_CELL = 14
 STEP = 4096
 AXES = {"x": 0, "y": 1, "z": 2}
 MOVES = ["+x", "-x", "+y", "-y", "+z", "-z"]
+WORKERS = 3
 
 
 def line(cell, moves, count):
@@ -69,30 +72,55 @@ def lead_time(descriptor):
     return max(j.loaded for j in schedule.jobs[:2])
 
 
-def crossing_figure(descriptor, event_point, pending_at=None):
-    """Frames from the start of frame event_point until the job it issues is loaded.
-
-    The strobe comes when the first two cells are loaded, and pending_at is the pending line's
-    acceptance relative to the event, or None."""
+def crossing_schedule(descriptor, event_point):
+    """A schedule of the line alone, strobed when its first two cells are loaded, and its event cycle."""
     strobe = lead_time(descriptor)
-    event = strobe + FRAME * event_point
     schedule = Schedule()
     schedule.offer(0, descriptor)
     schedule.strobe(strobe)
-    if pending_at is not None:
-        schedule.offer(max(1, event + pending_at), pending_line())
     schedule.run(1)
+    return schedule, strobe + FRAME * event_point
+
+
+def third_cell_frames(schedule, event):
+    """Run on until the job that the event opens is loaded, and return its frames from the event."""
     active = schedule.lines[0]
     schedule.run_until(lambda: len(active.jobs) >= 3 and active.jobs[2].loaded, 400000)
     job = active.jobs[2]
     if job.issued < event:
         raise RuntimeError("third cell issued before its event")
-    return (job.loaded - event) / FRAME, active.frames
+    return (job.loaded - event) / FRAME
+
+
+def crossing_figure(descriptor, event_point):
+    """Frames from the start of frame event_point until the job it opens is loaded, with no other line."""
+    schedule, event = crossing_schedule(descriptor, event_point)
+    return third_cell_frames(schedule, event)
+
+
+def pending_offsets():
+    """Acceptance times of the pending line, densest in the last frame in which it may start a step."""
+    last = -PENDING_FRAMES * FRAME
+    offsets = set(range(-32 * FRAME, 1, 4 * FRAME))
+    offsets.update(range(last - FRAME // 2, last + FRAME + 1, 4))
+    offsets.update([-FRAME, -8, -4, -2])
+    return sorted(offsets)
 
 
 def worst_with_pending(descriptor, event_point):
-    offsets = list(range(-32 * FRAME, 1, 8 * FRAME)) + [-FRAME, -8, -4, -2]
-    return max((crossing_figure(descriptor, event_point, offset)[0], offset) for offset in offsets)
+    """The worst figure over the pending line's acceptance times, and the earliest time that gives it.
+
+    Each trial is a copy of one run of the line alone, taken at the acceptance cycle."""
+    schedule, event = crossing_schedule(descriptor, event_point)
+    worst = None
+    for offset in pending_offsets():
+        schedule.run(max(1, event + offset))
+        trial = copy.deepcopy(schedule)
+        trial.offer(trial.cycle, pending_line())
+        figure = third_cell_frames(trial, event)
+        if worst is None or figure > worst[0]:
+            worst = (figure, offset)
+    return worst
 
 
 def cases():
@@ -120,19 +148,31 @@ def cases():
             yield kind, f"{first} at 32, {second} at 64", two_crossings(last, first, second, 32), 32
 
 
+def case_figures(case):
+    kind, name, descriptor, event_point = case
+    alone = crossing_figure(descriptor, event_point)
+    contended, offset = worst_with_pending(descriptor, event_point)
+    return kind, name, alone, contended, offset
+
+
+def lead_lines():
+    """Lines from the deepest cell whose second cell is entered at focal point 1, by each move."""
+    start = (3, 3, DEEPEST_CELL)
+    return {move: line(start, [(move, 1, 32)], 40) for move in ("+x", "-x", "+y", "-y", "-z")}
+
+
 def main():
     print("Refill at the deepest node, in frames of 80 cycles, from the event to the next cell loaded")
     print(f"The guarantee is {GUARANTEE_FRAMES} frames between crossings and the limit is {LIMIT_FRAMES:g}.")
     worst = {}
-    for kind, name, descriptor, event_point in cases():
-        alone, _ = crossing_figure(descriptor, event_point)
-        contended, offset = worst_with_pending(descriptor, event_point)
-        print(f"  {kind:17s} {name:22s} alone {alone:6.2f}  with a pending line {contended:6.2f}"
-              f" (accepted {offset:+d} cycles from the event)", flush=True)
-        for key, value in ((kind + ", alone", alone), (kind + ", with a pending line", contended)):
-            worst[key] = max(worst.get(key, 0), value)
+    with concurrent.futures.ProcessPoolExecutor(max_workers=WORKERS) as pool:
+        for kind, name, alone, contended, offset in pool.map(case_figures, list(cases())):
+            print(f"  {kind:17s} {name:22s} alone {alone:6.2f}  with a pending line {contended:6.2f}"
+                  f" (worst when accepted {offset:+d} cycles from the event)", flush=True)
+            for key, value in ((kind + ", alone", alone), (kind + ", with a pending line", contended)):
+                worst[key] = max(worst.get(key, 0), value)
 
-    lead = max(lead_time(two_crossings((3, 3, DEEPEST_CELL), move, move, 1)) for move in ("+x", "+y", "-x", "-y"))
+    leads = {move: lead_time(descriptor) for move, descriptor in lead_lines().items()}
     print()
     print(f"{'case':40s} {'frames':>7s} {'limit':>6s}")
     failed = False
@@ -140,6 +180,9 @@ def main():
         verdict = "over" if value > LIMIT_FRAMES else "ok"
         failed |= value > LIMIT_FRAMES
         print(f"{key:40s} {value:7.2f} {LIMIT_FRAMES:6g}  {verdict}")
+    print("lead time from an idle core, first cell at the deepest node, second cell by "
+          + ", ".join(f"{move} {cycles}" for move, cycles in leads.items()) + " cycles")
+    lead = max(leads.values())
     print(f"least lead time from an idle core: {lead} cycles, {lead / FRAME:.2f} frames, {lead * 11.111 / 1000:.2f} us")
     if failed:
         print("REFILL FAIL: a case is over the limit")

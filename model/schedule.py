@@ -3,7 +3,7 @@
 from dataclasses import dataclass, field
 
 from .delay import cells, corner
-from .table import RECORD_ORDER, bank_of
+from .table import GROUPS, bank_of
 
 FRAME = 80
 READ_CYCLES = 64
@@ -12,9 +12,12 @@ RECORD_START = 8
 HEADS = 16
 SLOTS = 4
 BUFFERS = 8
+STEPS = 4
+CONTEXTS = 2
+PENDING_FRAMES = 10
 
-# queue of each record symbol on the near face; the far face adds 4
-RECORD_LANES = [e % 4 for e in RECORD_ORDER]
+# lanes of a decoded node's writes: each group's held-back head, then its other 15 values
+WRITE_LANES = [j % 4 for _ in range(GROUPS) for j in range(16)]
 
 
 class ColumnEntry:
@@ -44,30 +47,48 @@ class ColumnEntry:
             self.previous_valid = False
 
 
+def decode_order(bank, cell):
+    """Return (column, z, face) of the four nodes of a decoder's job, in step order."""
+    near, far = cell[2], (cell[2] + 1) % 16
+    if bank == 0:
+        return [(0, near, 0), (0, far, 1), (1, near, 0), (1, far, 1)]
+    return [(0, far, 1), (0, near, 0), (1, far, 1), (1, near, 0)]
+
+
 class Decoder:
     def __init__(self, bank):
         self.bank = bank
-        self.entries = [ColumnEntry(), ColumnEntry()]
-        self.nodes = []
-        self.steps = []
-        self.start_left = 0
-        self.symbols = []
+        self.entries = [[ColumnEntry(), ColumnEntry()] for _ in range(CONTEXTS)]
+        self.plan = []
+        self.node = None
+        self.targets = []
         self.position = 0
-        self.heads_at = None
+        self.start_left = 0
         self.busy_cycles = 0
         self.walk_nodes = 0
+        self.decoded_nodes = 0
 
-    def begin_job(self, cell):
+    def clear_columns(self):
+        for pair in self.entries:
+            for entry in pair:
+                entry.take(None)
+
+    def columns(self, cell):
+        """The job's two columns in this bank, in order of their lowest field index."""
         columns = []
         for f in range(4):
             x, y, _ = corner(cell, f % 2, f // 2, 0)
             if bank_of(x, y) == self.bank:
                 columns.append((x, y))
+        return columns
 
-        # entries: a column keeps its match, the other takes what matched nothing
+    def match(self, cell, context):
+        """Give each column of the job an entry of the line context's pair."""
+        pair = self.entries[context]
+        columns = self.columns(cell)
         kept = {}
         for column in columns:
-            for i, entry in enumerate(self.entries):
+            for i, entry in enumerate(pair):
                 if entry.column == column and i not in kept.values():
                     kept[column] = i
                     break
@@ -75,61 +96,53 @@ class Decoder:
         for column in columns:
             if column not in kept:
                 i = free.pop(0)
-                self.entries[i].take(column)
+                pair[i].take(column)
                 kept[column] = i
+        return [pair[kept[column]] for column in columns]
 
-        near, far = cell[2], (cell[2] + 1) % 16
-        if self.bank == 0:
-            order = [(0, near, 0), (0, far, 1), (1, near, 0), (1, far, 1)]
-        else:
-            order = [(0, far, 1), (0, near, 0), (1, far, 1), (1, near, 0)]
-        self.nodes = [(self.entries[kept[columns[c]]], z, face) for c, z, face in order]
-        self.steps = []
-        self.symbols = []
+    def begin_step(self, cell, context, index):
+        entries = self.match(cell, context)
+        column, z, face = decode_order(self.bank, cell)[index]
+        entry = entries[column]
+        self.plan = []
+        if z > 0 and not entry.knows(z) and not entry.knows(z - 1):
+            self.plan.extend(("walk", entry, k, None) for k in range(z))
+        self.plan.append(("decode", entry, z, face))
+        self.targets = []
+        self.position = 0
         self.start_left = 0
 
-    def plan_node(self):
-        """Expand the next node into its walk and its decode."""
-        entry, z, face = self.nodes.pop(0)
-        if z > 0 and not entry.knows(z) and not entry.knows(z - 1):
-            for k in range(z):
-                self.steps.append(("walk", entry, k, None))
-        self.steps.append(("decode", entry, z, face))
-
-    def next_step(self):
-        if not self.steps:
-            if not self.nodes:
-                return False
-            self.plan_node()
-        kind, entry, z, face = self.steps.pop(0)
-        self.step = (kind, entry, z)
+    def next_node(self):
+        kind, entry, z, face = self.plan.pop(0)
+        self.node = (entry, z)
         self.start_left = RECORD_START
+        self.targets = [None] * HEADS
         if kind == "walk":
-            self.symbols = [None] * HEADS
             self.walk_nodes += 1
         else:
-            self.symbols = [lane + 4 * face for lane in RECORD_LANES]
+            self.decoded_nodes += 1
+            self.targets += [lane + 4 * face for lane in WRITE_LANES]
         self.position = 0
-        return True
 
-    def idle(self):
-        return not self.nodes and not self.steps and self.position >= len(self.symbols) and self.start_left == 0
+    def done(self):
+        return not self.plan and self.start_left == 0 and self.position >= len(self.targets)
 
     def cycle(self, room, taken):
         """Run one cycle: return the queue pushed into, or None."""
-        if self.start_left == 0 and self.position >= len(self.symbols):
-            if not self.next_step():
+        if self.start_left == 0 and self.position >= len(self.targets):
+            if not self.plan:
                 return None
+            self.next_node()
         self.busy_cycles += 1
         if self.start_left > 0:
             self.start_left -= 1
             return None
-        target = self.symbols[self.position]
+        target = self.targets[self.position]
         if target is not None and (room[target] <= 0 or target in taken):
             return None
         self.position += 1
         if self.position == HEADS:
-            kind, entry, z = self.step
+            entry, z = self.node
             entry.found(z)
         return target
 
@@ -141,6 +154,9 @@ class Job:
     cell: tuple
     slot: int
     issued: int
+    steps_started: int = 0
+    steps_done: int = 0
+    step_starts: list = field(default_factory=list)
     decoded: int = None
     loaded: int = None
     writes_left: int = 0
@@ -150,11 +166,13 @@ class Job:
 class Line:
     descriptor: object
     accepted: int
+    context: int = 0
     strobe: int = None
     sequence: list = field(default_factory=list)
     point_cell: list = field(default_factory=list)
     held: dict = field(default_factory=dict)
     issued: int = 0
+    walk_point: int = 0
     frames: list = field(default_factory=list)
     jobs: list = field(default_factory=list)
     ended: int = None
@@ -169,11 +187,36 @@ class Line:
     def running(self, cycle):
         return self.strobe is not None and cycle < self.strobe + FRAME * self.descriptor.count
 
+    def walk_done(self):
+        return self.walk_point >= self.descriptor.count
+
+    def focal_point(self, cycle):
+        if self.strobe is None or cycle < self.strobe:
+            return 0
+        return (cycle - self.strobe) // FRAME
+
+    def frames_to_crossing(self, cycle):
+        """Next crossing point less the current focal point, as far as the walk has seen."""
+        current = self.focal_point(cycle)
+        for _, first_point in self.sequence:
+            if first_point > current:
+                if first_point < self.walk_point:
+                    return first_point - current
+                break
+        return self.walk_point - current
+
+    def next_job(self):
+        return next((job for job in self.jobs if job.steps_started < STEPS), None)
+
 
 class Schedule:
-    """The decode schedule of one core from an idle start, with descriptor offers and strobes."""
+    """The decode schedule of one core from an idle start, with descriptor offers and strobes.
 
-    def __init__(self):
+    With toggle set, a line accepted while no line is held takes the other line context than the last line
+    accepted, instead of the active line's. The specification leaves this choice open. A step gap adds idle
+    cycles between two steps, to try the cases against a slower implementation."""
+
+    def __init__(self, toggle=False, step_gap=0):
         self.decoders = [Decoder(0), Decoder(1)]
         self.queues = [[] for _ in range(BUFFERS)]
         self.slot_owner = [None] * SLOTS
@@ -181,16 +224,30 @@ class Schedule:
         self.finished = []
         self.offers = []
         self.strobes = []
-        self.job = None
         self.jobs = []
+        self.step_job = None
+        self.step_done = -1
+        self.steps = []
         self.cycle = 0
         self.ignored_strobes = []
+        self.toggle = toggle
+        self.step_gap = step_gap
+        self.pushes = None
+        self.active_context = 0
+        self.last_context = 1
 
     def offer(self, cycle, descriptor):
         self.offers.append((cycle, descriptor))
 
     def strobe(self, cycle):
         self.strobes.append(cycle)
+
+    def busy(self):
+        return self.step_job is not None
+
+    def clear_columns(self):
+        for decoder in self.decoders:
+            decoder.clear_columns()
 
     def writes_allowed(self):
         active = self.lines[0] if self.lines else None
@@ -201,7 +258,14 @@ class Schedule:
     def accept(self):
         if self.offers and self.offers[0][0] <= self.cycle and len(self.lines) < 2:
             _, descriptor = self.offers.pop(0)
-            self.lines.append(Line(descriptor, self.cycle))
+            if self.lines:
+                context = 1 - self.lines[0].context
+            elif self.toggle:
+                context = 1 - self.last_context
+            else:
+                context = self.active_context
+            self.last_context = context
+            self.lines.append(Line(descriptor, self.cycle, context))
 
     def take_strobe(self):
         if self.strobes and self.strobes[0] <= self.cycle:
@@ -226,6 +290,8 @@ class Schedule:
             active.held.clear()
             active.ended = self.cycle
             self.finished.append(self.lines.pop(0))
+            if self.lines:
+                self.active_context = self.lines[0].context
             return
         index = active.point_cell[k]
         for earlier in [i for i in active.held if i < index]:
@@ -235,28 +301,46 @@ class Schedule:
         loaded = slot is not None and job is not None and job.loaded is not None
         active.frames.append(loaded)
 
-    def issue(self):
-        if self.job is not None:
-            return
+    def walk(self):
+        """Advance each line's walk by one focal point, opening a job at each new cell."""
         for line in self.lines:
-            if len(line.held) >= 2 or line.issued >= len(line.sequence):
+            if line.walk_done() or self.cycle <= line.accepted:
                 continue
-            cell, first_point = line.sequence[line.issued]
-            if self.cycle < line.accepted + first_point + 1:
-                continue
-            if None not in self.slot_owner:
-                return
-            slot = self.slot_owner.index(None)
-            self.slot_owner[slot] = line
-            line.held[line.issued] = slot
-            job = Job(line, line.issued, cell, slot, self.cycle)
-            line.issued += 1
-            line.jobs.append(job)
-            self.jobs.append(job)
-            self.job = job
-            for decoder in self.decoders:
-                decoder.begin_job(cell)
+            index = line.point_cell[line.walk_point]
+            if index == line.issued:
+                if len(line.held) >= 2 or None not in self.slot_owner:
+                    continue
+                slot = self.slot_owner.index(None)
+                self.slot_owner[slot] = line
+                line.held[index] = slot
+                job = Job(line, index, line.sequence[index][0], slot, self.cycle)
+                line.issued += 1
+                line.jobs.append(job)
+                self.jobs.append(job)
+            line.walk_point += 1
+
+    def pending_may_step(self, active):
+        if active.next_job() is not None:
+            return False
+        return active.walk_done() or active.frames_to_crossing(self.cycle) >= PENDING_FRAMES
+
+    def start_step(self):
+        """Start one step of a job when both decoders have finished the last (job_start)."""
+        if self.step_job is not None or self.cycle <= self.step_done + self.step_gap:
             return
+        job = None
+        if self.lines:
+            job = self.lines[0].next_job()
+        if job is None and len(self.lines) > 1 and self.pending_may_step(self.lines[0]):
+            job = self.lines[1].next_job()
+        if job is None:
+            return
+        for decoder in self.decoders:
+            decoder.begin_step(job.cell, job.line.context, job.steps_started)
+        job.step_starts.append(self.cycle)
+        job.steps_started += 1
+        self.step_job = job
+        self.steps.append((self.cycle, job))
 
     def step(self):
         self.accept()
@@ -265,31 +349,38 @@ class Schedule:
         room = [QUEUE_ENTRIES - len(q) for q in self.queues]
 
         # decoders, decoder 0 first on a shared queue
-        if self.job is not None and self.job.issued < self.cycle:
+        job = self.step_job
+        if job is not None and job.step_starts[-1] < self.cycle:
             taken = set()
-            for decoder in self.decoders:
+            for number, decoder in enumerate(self.decoders):
                 target = decoder.cycle(room, taken)
                 if target is not None:
                     taken.add(target)
-                    self.queues[target].append(self.job)
-                    self.job.writes_left += 1
-            if all(d.idle() for d in self.decoders):
-                self.job.decoded = self.cycle
-                self.job = None
+                    self.queues[target].append(job)
+                    job.writes_left += 1
+                    if self.pushes is not None:
+                        self.pushes.append((self.cycle, number, target))
+            if all(d.done() for d in self.decoders):
+                job.steps_done += 1
+                if job.steps_done == STEPS:
+                    job.decoded = self.cycle
+                self.step_job = None
+                self.step_done = self.cycle
 
         # buffer writes from the entries present at the start of the cycle
         if self.writes_allowed():
             for q, queue in enumerate(self.queues):
                 if room[q] < QUEUE_ENTRIES:
-                    job = queue.pop(0)
-                    job.writes_left -= 1
-                    if job.decoded is not None and job.writes_left == 0:
-                        job.loaded = self.cycle + 1
-        for job in self.jobs:
+                    queue.pop(0).writes_left -= 1
+        for job in self.lines[0].jobs if self.lines else ():
+            if job.loaded is None and job.decoded is not None and job.writes_left == 0:
+                job.loaded = self.cycle + 1
+        for job in self.lines[1].jobs if len(self.lines) > 1 else ():
             if job.loaded is None and job.decoded is not None and job.writes_left == 0:
                 job.loaded = self.cycle + 1
 
-        self.issue()
+        self.walk()
+        self.start_step()
         self.cycle += 1
 
     def run(self, until):

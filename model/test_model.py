@@ -134,9 +134,9 @@ class ScheduleTest(unittest.TestCase):
         run = self.run_line(descriptor)
         line = run.lines[0]
         run.run_until(lambda: line.jobs and line.jobs[0].loaded, 20000)
-        # decoder 0 walks nodes 0 to 2 of both columns, decoder 1 walks 0 to 3 of its first
+        # decoder 0 starts each column on node 3 and walks nodes 0 to 2
         self.assertEqual(run.decoders[0].walk_nodes, 6)
-        # decoder 1 starts on far nodes, so it walks 0 to 3 of both its columns
+        # decoder 1 starts each column on node 4 and walks nodes 0 to 3
         self.assertEqual(run.decoders[1].walk_nodes, 8)
 
     def test_depth_crossing_needs_no_walk(self):
@@ -149,14 +149,131 @@ class ScheduleTest(unittest.TestCase):
         self.assertTrue(all(line.frames))
         self.assertEqual(len(line.frames), 80)
 
-    def test_idle_cell_time(self):
+    def test_step_times(self):
         descriptor = refill.line((0, 0, 0), [("+x", 100, 128)], 90)
         run = self.run_line(descriptor)
         line = run.lines[0]
         run.run_until(lambda: line.jobs and line.jobs[0].loaded, 20000)
-        # decoder 1 starts each column on its far node, so it walks node 0 twice
-        self.assertGreaterEqual(line.jobs[0].loaded, 4 * (8 + 256) + 2 * (8 + 16))
-        self.assertLess(line.jobs[0].loaded, 4 * (8 + 256) + 2 * (8 + 16) + 60)
+        starts = line.jobs[0].step_starts
+        # decoder 1 walks node 0 before its far node in steps 0 and 2
+        self.assertEqual(starts[1] - starts[0], 1 + 24 + 280)
+        self.assertEqual(starts[2] - starts[1], 1 + 280)
+        self.assertEqual(starts[3] - starts[2], 1 + 24 + 280)
+        self.assertLess(line.jobs[0].loaded - starts[3], 1 + 280 + 4)
+
+    def test_barrier_and_faces(self):
+        # a lateral crossing: one decoder walks a new column while the other has none
+        descriptor = refill.line((1, 1, 4), [("+x", 1, 64)], 10)
+        run = self.run_line(descriptor)
+        run.pushes = []
+        line = run.lines[0]
+        run.run_until(lambda: len(line.jobs) == 2 and line.jobs[1].loaded, 20000)
+        faces = {}
+        for cycle, number, target in run.pushes:
+            faces.setdefault(cycle, {})[number] = target // 4
+        self.assertTrue(any(len(f) == 2 for f in faces.values()))
+        for cycle, by_decoder in faces.items():
+            if len(by_decoder) == 2:
+                self.assertNotEqual(by_decoder[0], by_decoder[1], f"both decoders write one face in cycle {cycle}")
+
+        # every push of a step lies between its start and the next step's start
+        starts = sorted(start for start, _ in run.steps)
+        for (first, _), (second, _) in zip(run.steps, run.steps[1:]):
+            inside = [c for c, _, _ in run.pushes if first < c < second]
+            self.assertTrue(inside)
+            self.assertLess(max(inside), second)
+        self.assertEqual(len(starts), 8)
+
+    def test_held_back_heads(self):
+        self.assertEqual(schedule.WRITE_LANES, [0, 1, 2, 3] * 64)
+        descriptor = refill.line((0, 0, 0), [("+x", 100, 128)], 90)
+        run = self.run_line(descriptor)
+        run.pushes = []
+        line = run.lines[0]
+        run.run_until(lambda: line.jobs and line.jobs[0].loaded, 20000)
+        start = line.jobs[0].step_starts[0]
+        first = [(c, t) for c, number, t in run.pushes if number == 0]
+        # decoder 0 decodes near node 0 without a walk: record start, then the 16 heads, then the first head write
+        self.assertEqual(first[0][0], start + schedule.RECORD_START + schedule.HEADS + 1)
+        self.assertEqual([t for _, t in first[:256]], [lane for lane in schedule.WRITE_LANES])
+        self.assertEqual(first[255][0], start + 280)
+
+    def test_contexts(self):
+        run = schedule.Schedule()
+        active = refill.line((0, 0, 5), [("+z", 40, 40)], 160)
+        pending = refill.line((0, 0, 1), [], 30)
+        run.offer(0, active)
+        run.offer(1, pending)
+        run.strobe(6000)
+        run.run(2)
+        first, second = run.lines
+        self.assertEqual((first.context, second.context), (0, 1))
+        run.run_until(lambda: second.jobs and second.jobs[0].loaded and all(j.loaded for j in first.jobs[:2]), 40000)
+
+        # the pending line walks the active line's columns in entries of its own
+        walks = [d.walk_nodes for d in run.decoders]
+        run.run_until(lambda: len(first.jobs) >= 4 and first.jobs[3].loaded, 40000)
+        self.assertEqual([d.walk_nodes for d in run.decoders], walks)
+
+        # the pending line keeps its context when it becomes active, and a new line takes the other
+        run.run_until(lambda: first.ended is not None, 40000)
+        self.assertIs(run.lines[0], second)
+        run.offer(run.cycle, refill.line((1, 1, 1), [], 4))
+        run.run(run.cycle + 2)
+        self.assertEqual(run.lines[1].context, 0)
+
+    def test_context_of_a_line_alone(self):
+        lines = [refill.line((0, 0, 1), [], 2) for _ in range(3)]
+        for toggle, expected in ((False, [0, 0, 0]), (True, [0, 1, 0])):
+            run = schedule.Schedule(toggle=toggle)
+            contexts = []
+            for descriptor in lines:
+                run.offer(run.cycle, descriptor)
+                run.run(run.cycle + 2)
+                line = run.lines[0]
+                contexts.append(line.context)
+                run.strobe(run.cycle + 3000)
+                run.run_until(lambda: line.ended is not None, 20000)
+            self.assertEqual(contexts, expected)
+
+    def test_pending_rule(self):
+        # an active line crossing every 32 points, and a pending line waiting from the start
+        active = refill.line((0, 0, 1), [("+z", 32, 32)], 300)
+        pending = refill.line((4, 4, 3), [("+x", 1, 32)], 40)
+        lead = refill.lead_time(active)
+        run = schedule.Schedule()
+        run.offer(0, active)
+        run.offer(1, pending)
+        run.strobe(lead)
+        run.run(2)
+        first, second = run.lines
+        seen = 0
+        while first.ended is None:
+            run.step()
+            if run.steps and run.steps[-1][0] == run.cycle - 1 and run.steps[-1][1].line is second:
+                cycle = run.cycle - 1
+                self.assertIsNone(first.next_job())
+                self.assertTrue(first.walk_done() or first.frames_to_crossing(cycle) >= schedule.PENDING_FRAMES,
+                                f"pending step at cycle {cycle}, {first.frames_to_crossing(cycle)} frames from a crossing")
+                if first.running(cycle) and not first.walk_done():
+                    seen += 1
+        self.assertTrue(all(first.frames))
+        self.assertGreater(seen, 0, "no pending step in the gaps of the active line")
+        self.assertTrue(all(j.loaded for j in second.jobs[:2]))
+
+    def test_pending_waits_near_a_crossing(self):
+        # the active line crosses 5 points after its first: the pending line must wait for its strobe and crossing
+        active = refill.line((0, 0, 1), [("+z", 5, 32)], 40)
+        pending = refill.line((4, 4, 3), [], 4)
+        run = schedule.Schedule()
+        run.offer(0, active)
+        run.offer(1, pending)
+        run.run(2)
+        first, second = run.lines
+        run.run_until(lambda: all(j.loaded for j in first.jobs[:2]), 20000)
+        run.run(run.cycle + 2000)
+        self.assertEqual(second.jobs[0].steps_started, 0)
+        self.assertEqual(first.frames_to_crossing(run.cycle), 5)
 
     def test_early_strobe_underruns(self):
         descriptor = refill.line((0, 0, 1), [("+x", 1, 128)], 60)
@@ -180,7 +297,7 @@ class ScheduleTest(unittest.TestCase):
 
     def test_lead_time(self):
         lead = refill.lead_time(refill.two_crossings((3, 3, 14), "+x", "+x", 1))
-        self.assertGreater(lead, 2 * 4 * (8 + 256))
+        self.assertGreater(lead, 2 * 4 * 281)
 
 
 if __name__ == "__main__":

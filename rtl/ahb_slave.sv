@@ -49,9 +49,11 @@ module ahb_slave (
   );
 
   // Count the core as in reset until its level has been seen
+  // Keep the core's reset level out of the fabric reset, so that LINK.CORE_RESET is true from the first access
+  // after a fabric reset. The level settles within two edges of a running clk_fab.
   sync_bit #(.RESET_VALUE(1'b1)) u_core_reset_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (core_in_reset),
     .q     (core_reset_sync)
   );

@@ -16,6 +16,7 @@ module frame_timer #(
   input  logic [1:0][1:0] entry_slot,
   input  logic [3:0]      loaded,
   output logic            running,
+  output logic [11:0]     next_point,
   output logic            shift,
   output logic            line_end,
   output logic            write_window,
@@ -56,7 +57,6 @@ module frame_timer #(
 
   logic [TICK_BITS-1:0]       tick;
   logic [TICK_BITS-1:0]       tick_next;
-  logic [11:0]                next_point;
   logic [47:0]                next_position;
   logic                       frame_ok;
   logic [1:0]                 frame_slot;

@@ -82,6 +82,8 @@ module karst_dly #(
   logic [2:0]             job_cy;
   logic [3:0]             job_cz;
   logic [1:0]             job_slot;
+  logic [1:0]             job_step;
+  logic                   job_line;
   logic [1:0]             dec_busy;
   logic [1:0]             store_ren;
   logic [1:0][10:0]       store_addr;
@@ -257,6 +259,8 @@ module karst_dly #(
     .job_cy           (job_cy),
     .job_cz           (job_cz),
     .job_slot         (job_slot),
+    .job_step         (job_step),
+    .job_line         (job_line),
     .dec_busy         (dec_busy),
     .slot_pending     (slot_pending),
     .write_window     (write_window),
@@ -280,6 +284,8 @@ module karst_dly #(
     .code_k      (code_k),
     .columns_clear (load_lock),
     .job_start   (job_start),
+    .job_step    (job_step),
+    .job_line    (job_line),
     .job_cx      (job_cx),
     .job_cy      (job_cy),
     .job_cz      (job_cz),
@@ -304,6 +310,8 @@ module karst_dly #(
     .code_k      (code_k),
     .columns_clear (load_lock),
     .job_start   (job_start),
+    .job_step    (job_step),
+    .job_line    (job_line),
     .job_cx      (job_cx),
     .job_cy      (job_cy),
     .job_cz      (job_cz),

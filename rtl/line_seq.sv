@@ -21,6 +21,8 @@ module line_seq #(
   output logic [2:0]  job_cy,
   output logic [3:0]  job_cz,
   output logic [1:0]  job_slot,
+  output logic [1:0]  job_step,
+  output logic        job_line,
   input  logic [1:0]  dec_busy,
   input  logic [3:0]  slot_pending,
   output logic        write_window,
@@ -70,16 +72,32 @@ module line_seq #(
   logic                 beat_busy;
   logic                 buffer_busy;
 
-  logic                 job_ready;
+  logic [1:0]           walk_started;
+  logic [1:0]           walk_end;
+  logic [1:0]           cell_found;
+  logic [1:0][11:0]     crossing_bound;
+  logic [11:0]          next_point;
+
   logic                 slot_free;
   logic [1:0]           free_slot;
+  logic [3:0]           steps_left;
   logic [3:0]           loaded;
-  logic                 job_active;
+  logic                 step_ready;
+  logic                 step_active;
   logic [3:0]           free_mask;
   logic                 candidate;
   logic                 candidate_line;
   logic                 candidate_entry;
-  logic [9:0]           candidate_cell;
+  logic                 open_job;
+
+  logic [1:0][1:0]      entry_open;
+  logic [1:0]           line_step;
+  logic [1:0]           line_needs;
+  logic [12:0]          crossing_limit;
+  logic                 crossing_far;
+  logic                 pending_allowed;
+  logic                 step_line;
+  logic                 step_entry;
   logic                 issue;
 
   // Accept a descriptor into the free context, as the active line unless one is held
@@ -127,7 +145,11 @@ module line_seq #(
       .entry_cell        (entry_cell[line]),
       .crossing_point    (crossing_point[line]),
       .entry_has_slot    (entry_has_slot[line]),
-      .entry_slot        (entry_slot[line])
+      .entry_slot        (entry_slot[line]),
+      .walk_started      (walk_started[line]),
+      .walk_end          (walk_end[line]),
+      .cell_found        (cell_found[line]),
+      .crossing_bound    (crossing_bound[line])
     );
   end
 
@@ -164,6 +186,7 @@ module line_seq #(
     .entry_slot     (entry_slot[active]),
     .loaded         (loaded),
     .running        (running),
+    .next_point     (next_point),
     .shift          (frame_shift),
     .line_end       (line_end),
     .write_window   (write_window),
@@ -194,7 +217,7 @@ module line_seq #(
     end
   end
 
-  // Pick the next cell to decode, the active line's cells first
+  // Open a job for the next cell without a slot, the active line's cells first
   always_comb begin
     candidate = 1'b0;
     candidate_line = active;
@@ -208,36 +231,62 @@ module line_seq #(
     end
   end
 
-  // Hold a job back in the cycle of a crossing or a line end, so that no slot is given to an entry that moves
-  assign candidate_cell = entry_cell[candidate_line][candidate_entry];
-  assign issue = job_ready & slot_free & candidate & ~frame_shift & ~line_end;
-  assign assign_slot[0] = issue & ~candidate_line;
-  assign assign_slot[1] = issue & candidate_line;
+  // Hold slots and steps back in the cycle of a crossing or a line end, while the entries move
+  assign open_job = slot_free & candidate & ~frame_shift & ~line_end;
+  assign assign_slot[0] = open_job & ~candidate_line;
+  assign assign_slot[1] = open_job & candidate_line;
   assign assign_entry = candidate_entry;
+
+  // Find each line's next step, its current cell's job before its next cell's. A cell that the walk finds in this
+  // cycle already counts as needed, or a pending step could slip in just after a crossing.
+  for (genvar line = 0; line < 2; line++) begin : g_step
+    for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+      assign entry_open[line][entry] = entry_valid[line][entry] & entry_has_slot[line][entry]
+                                     & steps_left[entry_slot[line][entry]];
+    end
+    assign line_step[line] = |entry_open[line];
+    assign line_needs[line] = line_step[line] | (|(entry_valid[line] & ~entry_has_slot[line])) | cell_found[line];
+  end
+
+  // Let the pending line step only when the active line needs no step for at least 10 frames: its next crossing
+  // lies 10 points or more past its current point, which is next_point - 1 while it runs and 0 before its strobe.
+  assign crossing_limit = running ? 13'(next_point) + 13'd9 : 13'd10;
+  assign crossing_far = walk_started[active] & (13'(crossing_bound[active]) >= crossing_limit);
+  assign pending_allowed = ~line_needs[active] & (walk_end[active] | crossing_far);
+
+  assign step_line = line_step[active] ? active : ~active;
+  assign step_entry = ~entry_open[step_line][0];
+  assign issue = step_ready & ~frame_shift & ~line_end & (line_step[active] | (line_step[~active] & pending_allowed));
 
   slot_table u_slots (
     .clk          (gated_clk),
     .rst_n        (rst_n),
-    .issue        (issue),
-    .issue_cell   (candidate_cell),
+    .open_job     (open_job),
     .free_mask    (free_mask),
+    .issue        (issue),
+    .issue_slot   (entry_slot[step_line][step_entry]),
+    .issue_cell   (entry_cell[step_line][step_entry]),
+    .issue_line   (step_line),
     .dec_busy     (dec_busy),
     .slot_pending (slot_pending),
-    .job_ready    (job_ready),
+    .step_ready   (step_ready),
+    .step_active  (step_active),
     .slot_free    (slot_free),
     .free_slot    (free_slot),
+    .steps_left   (steps_left),
     .loaded       (loaded),
-    .job_active   (job_active),
     .job_start    (job_start),
     .job_cx       (job_cx),
     .job_cy       (job_cy),
     .job_cz       (job_cz),
-    .job_slot     (job_slot)
+    .job_slot     (job_slot),
+    .job_step     (job_step),
+    .job_line     (job_line)
   );
 
   // Report idle and state. A descriptor taken in this cycle already counts, so that table_ctrl may decide on
   // idle in the first cycle in which host_busy is high.
-  assign work = job_active | (|dec_busy) | (|slot_pending);
+  assign work = step_active | (|slot_pending);
   assign idle_state = ~|held & ~work & ~beat_busy;
   assign idle = idle_state & ~desc_transfer;
   assign state_bits = {running | start, pending_held, active_held, idle_state};

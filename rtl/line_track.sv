@@ -19,7 +19,11 @@ module line_track (
   output logic [1:0][9:0]  entry_cell,
   output logic [11:0]      crossing_point,
   output logic [1:0]       entry_has_slot,
-  output logic [1:0][1:0]  entry_slot
+  output logic [1:0][1:0]  entry_slot,
+  output logic             walk_started,
+  output logic             walk_end,
+  output logic             cell_found,
+  output logic [11:0]      crossing_bound
 );
 
   // Step each coordinate by its sign-extended 12-bit step
@@ -141,5 +145,12 @@ module line_track (
       entry_slot[assign_entry] <= assign_slot_index;
     end
   end
+
+  // Bound the next crossing point. Until the walk finds the next cell, every point before walk_point lies in the
+  // current one.
+  assign walk_started = started;
+  assign walk_end = walk_done;
+  assign cell_found = found;
+  assign crossing_bound = entry_valid[1] ? crossing_point : walk_point;
 
 endmodule

@@ -9,6 +9,8 @@ module resid_dec #(
   input  logic [1:0]  code_k,
   input  logic        columns_clear,
   input  logic        job_start,
+  input  logic [1:0]  job_step,
+  input  logic        job_line,
   input  logic [2:0]  job_cx,
   input  logic [2:0]  job_cy,
   input  logic [3:0]  job_cz,
@@ -32,91 +34,106 @@ module resid_dec #(
   localparam logic [2:0] STATE_DRAIN = 3'd4;
 
   logic [2:0] state;
+  logic       start;
+
+  assign start = job_start & (state == STATE_IDLE);
 
   // Find this bank's two columns of the cell
   // With (cx + cy) of the bank's parity the columns are fields 0 and 3, otherwise fields 1 and 2.
   logic       start_diagonal;
   logic [5:0] start_first_column;
   logic [5:0] start_second_column;
+  logic [2:0] start_row;
+  logic [1:0] start_index_field;
+  logic       start_face;
 
   assign start_diagonal = (job_cx[0] ^ job_cy[0]) == BANK;
   assign start_first_column = start_diagonal ? {job_cx, job_cy} : {job_cx + 3'd1, job_cy};
   assign start_second_column = start_diagonal ? {job_cx + 3'd1, job_cy + 3'd1} : {job_cx, job_cy + 3'd1};
+  assign start_row = job_step[1] ? start_second_column[2:0] : start_first_column[2:0];
+  assign start_index_field = job_step[1] ? start_second_column[5:4] : start_first_column[5:4];
+  assign start_face = job_step[0] ^ FAR_FIRST;
 
-  // Hold the job
-  logic       job_diagonal;
-  logic [5:0] first_column;
-  logic [5:0] second_column;
-  logic [3:0] near_depth;
+  // Match the cell's columns against the two entries of the step's line
+  logic [3:0][5:0] entry_column;
+  logic [3:0][3:0] entry_depth;
+  logic [3:0]      entry_known;
+  logic [3:0]      entry_previous;
+  logic [3:0]      entry_side;
+
+  logic [1:0][5:0] pair_column;
+  logic [1:0]      pair_known;
+  logic [1:0]      first_found;
+  logic [1:0]      second_found;
+  logic            first_kept;
+  logic            second_kept;
+  logic            start_first_entry;
+  logic [1:0]      start_entry;
+
+  assign pair_column = job_line ? entry_column[3:2] : entry_column[1:0];
+  assign pair_known = job_line ? entry_known[3:2] : entry_known[1:0];
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      first_found[i] = pair_known[i] & (pair_column[i] == start_first_column);
+      second_found[i] = pair_known[i] & (pair_column[i] == start_second_column);
+    end
+  end
+
+  assign first_kept = first_found[0] | first_found[1];
+  assign second_kept = second_found[0] | second_found[1];
+
+  // A first column that matches nothing takes entry 0, unless the second column keeps entry 0.
+  assign start_first_entry = first_found[0] ? 1'b0 : (first_found[1] ? 1'b1 : second_found[0]);
+  assign start_entry = {job_line, job_step[1] ? !start_first_entry : start_first_entry};
+
+  // Hold the step
+  logic [1:0] step_entry;
+  logic [3:0] step_target;
+  logic [2:0] index_row;
+  logic [1:0] index_field;
+  logic       step_face;
+  logic [1:0] step_field;
   logic [1:0] slot;
   logic [1:0] order_k;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      job_diagonal <= 1'b0;
-      first_column <= '0;
-      second_column <= '0;
-      near_depth <= '0;
+      step_entry <= '0;
+      step_target <= '0;
+      index_row <= '0;
+      index_field <= '0;
+      step_face <= 1'b0;
+      step_field <= '0;
       slot <= '0;
       order_k <= '0;
-    end else if (job_start && state == STATE_IDLE) begin
-      job_diagonal <= start_diagonal;
-      first_column <= start_first_column;
-      second_column <= start_second_column;
-      near_depth <= job_cz;
+    end else if (start) begin
+      step_entry <= start_entry;
+      step_target <= start_face ? job_cz + 4'd1 : job_cz;
+      index_row <= start_row;
+      index_field <= start_index_field;
+      step_face <= start_face;
+      step_field <= job_step[1] ? {1'b1, start_diagonal} : {1'b0, !start_diagonal};
       slot <= job_slot;
       order_k <= code_k;
     end
   end
 
-  // Match the job's columns against the two column entries
-  logic [1:0][5:0] entry_column;
-  logic [1:0][3:0] entry_depth;
-  logic [1:0]      entry_known;
-  logic [1:0]      entry_previous;
-  logic [1:0]      entry_side;
-  logic            first_entry;
-
-  logic [1:0] first_found;
-  logic [1:0] second_found;
-  logic       start_first_entry;
-
-  always_comb begin
-    for (int i = 0; i < 2; i++) begin
-      first_found[i] = entry_known[i] & (entry_column[i] == start_first_column);
-      second_found[i] = entry_known[i] & (entry_column[i] == start_second_column);
-    end
-  end
-
-  // A first column that matches nothing takes entry 0, unless the second column keeps entry 0.
-  assign start_first_entry = first_found[0] ? 1'b0 : (first_found[1] ? 1'b1 : second_found[0]);
-
   // Plan the next record
   logic       walking;
   logic [3:0] walk_depth;
-  logic [1:0] node_step;
 
-  logic       plan_second;
-  logic       plan_face;
-  logic [3:0] plan_target;
-  logic       plan_entry;
-  logic [5:0] plan_column;
   logic [3:0] plan_depth;
   logic       plan_known;
   logic       plan_older;
   logic       plan_side;
   logic [3:0] probe;
 
-  assign plan_second = node_step[1];
-  assign plan_face = node_step[0] ^ FAR_FIRST;
-  assign plan_target = plan_face ? near_depth + 4'd1 : near_depth;
-  assign plan_entry = plan_second ? !first_entry : first_entry;
-  assign plan_column = plan_second ? second_column : first_column;
-  assign plan_depth = entry_depth[plan_entry];
-  assign plan_known = entry_known[plan_entry];
-  assign plan_older = entry_previous[plan_entry];
-  assign plan_side = entry_side[plan_entry];
-  assign probe = walking ? walk_depth : plan_target;
+  assign plan_depth = entry_depth[step_entry];
+  assign plan_known = entry_known[step_entry];
+  assign plan_older = entry_previous[step_entry];
+  assign plan_side = entry_side[step_entry];
+  assign probe = walking ? walk_depth : step_target;
 
   // Classify the node against the entry
   logic probe_current;
@@ -154,12 +171,8 @@ module resid_dec #(
   logic       record_decode;
   logic       record_known;
   logic       record_previous;
-  logic [1:0] record_node_bank;
-  logic [1:0] record_previous_bank;
-  logic       record_face;
-  logic [1:0] record_field;
-  logic [1:0] record_index_field;
-  logic       final_record;
+  logic [2:0] record_node_bank;
+  logic [2:0] record_previous_bank;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -168,41 +181,43 @@ module resid_dec #(
       record_previous <= 1'b0;
       record_node_bank <= '0;
       record_previous_bank <= '0;
-      record_face <= 1'b0;
-      record_field <= '0;
-      record_index_field <= '0;
     end else if (state == STATE_PLAN) begin
       record_decode <= !record_walk;
       record_known <= heads_known;
       record_previous <= from_previous;
-      record_node_bank <= {plan_entry, use_current ? plan_side : !plan_side};
-      record_previous_bank <= {plan_entry, plan_side};
-      record_face <= plan_face;
-      record_field <= plan_second ? {1'b1, job_diagonal} : {1'b0, !job_diagonal};
-      record_index_field <= plan_column[5:4];
+      record_node_bank <= {step_entry, use_current ? plan_side : !plan_side};
+      record_previous_bank <= {step_entry, plan_side};
     end
   end
 
-  // Step through walks and nodes
+  // Step through the walk
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       walking <= 1'b0;
       walk_depth <= '0;
-      node_step <= '0;
-      final_record <= 1'b0;
-    end else if (job_start && state == STATE_IDLE) begin
+    end else if (start) begin
       walking <= 1'b0;
       walk_depth <= '0;
-      node_step <= '0;
-      final_record <= 1'b0;
     end else if (state == STATE_PLAN) begin
       if (record_walk) begin
         walk_depth <= record_node + 4'd1;
-        walking <= (record_node + 4'd1) != plan_target;
+        walking <= (record_node + 4'd1) != step_target;
       end else begin
         walking <= 1'b0;
-        node_step <= node_step + 2'd1;
-        final_record <= node_step == 2'd3;
+      end
+    end
+  end
+
+  // Tag the columns of the step's line
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_column <= '0;
+    end else if (start) begin
+      if (!first_kept) begin
+        entry_column[{job_line, start_first_entry}] <= start_first_column;
+      end
+      if (!second_kept) begin
+        entry_column[{job_line, !start_first_entry}] <= start_second_column;
       end
     end
   end
@@ -210,43 +225,43 @@ module resid_dec #(
   // Update the column entries
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      entry_column <= '0;
       entry_depth <= '0;
       entry_known <= '0;
       entry_previous <= '0;
       entry_side <= '0;
-      first_entry <= 1'b0;
     end else if (columns_clear) begin
       entry_known <= '0;
       entry_previous <= '0;
-    end else if (job_start && state == STATE_IDLE) begin
-      first_entry <= start_first_entry;
-      if (!(first_found[0] | first_found[1])) begin
-        entry_column[start_first_entry] <= start_first_column;
-        entry_known[start_first_entry] <= 1'b0;
-        entry_previous[start_first_entry] <= 1'b0;
+    end else if (start) begin
+      if (!first_kept) begin
+        entry_known[{job_line, start_first_entry}] <= 1'b0;
+        entry_previous[{job_line, start_first_entry}] <= 1'b0;
       end
-      if (!(second_found[0] | second_found[1])) begin
-        entry_column[!start_first_entry] <= start_second_column;
-        entry_known[!start_first_entry] <= 1'b0;
-        entry_previous[!start_first_entry] <= 1'b0;
+      if (!second_kept) begin
+        entry_known[{job_line, !start_first_entry}] <= 1'b0;
+        entry_previous[{job_line, !start_first_entry}] <= 1'b0;
       end
     end else if (state == STATE_PLAN && !heads_known) begin
-      entry_depth[plan_entry] <= record_node;
-      entry_known[plan_entry] <= 1'b1;
-      entry_previous[plan_entry] <= from_previous;
-      entry_side[plan_entry] <= !plan_side;
+      entry_depth[step_entry] <= record_node;
+      entry_known[step_entry] <= 1'b1;
+      entry_previous[step_entry] <= from_previous;
+      entry_side[step_entry] <= !plan_side;
     end
   end
 
   // Count the symbols of the record
+  // A decoded record writes no head while its heads are read. Position 0 of each group is a cycle without a
+  // symbol, in which the group's head is written just before the other 15 values of the group.
   logic       fire;
+  logic       head_write;
   logic       in_heads;
   logic [3:0] symbol_group;
   logic [3:0] symbol_position;
+  logic       body_start;
   logic       last_symbol;
   logic       flush;
 
+  assign body_start = !in_heads & (symbol_position == 4'd0);
   assign last_symbol = (symbol_group == 4'd15) & (record_decode ? (!in_heads & (symbol_position == 4'd15)) : in_heads);
   assign flush = fire & last_symbol;
 
@@ -264,24 +279,27 @@ module resid_dec #(
         symbol_group <= symbol_group + 4'd1;
         if (symbol_group == 4'd15) begin
           in_heads <= 1'b0;
-          symbol_position <= 4'd1;
         end
       end else if (symbol_position == 4'd15) begin
         symbol_group <= symbol_group + 4'd1;
-        symbol_position <= 4'd1;
+        symbol_position <= 4'd0;
       end else begin
         symbol_position <= symbol_position + 4'd1;
       end
+    end else if (head_write) begin
+      symbol_position <= 4'd1;
     end
   end
 
-  // Reserve a queue entry for every symbol that writes
+  // Reserve a queue entry for every write
   logic [2:0] reserved;
   logic [2:0] reserved_next;
+  logic       room;
   logic       pop;
 
+  assign room = !reserved[2];
   assign pop = wr_valid & wr_ready;
-  assign reserved_next = reserved + {2'd0, fire & record_decode} - {2'd0, pop};
+  assign reserved_next = reserved + {2'd0, head_write | (fire & !in_heads)} - {2'd0, pop};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -309,7 +327,7 @@ module resid_dec #(
   assign outstanding = word_count + {2'd0, store_ren & !read_index} + {2'd0, arrival_valid_1 & !arrival_index_1}
                      + {2'd0, arrive_word};
   assign issue_word = (state == STATE_STREAM) & !flush & (outstanding < 3'd4);
-  assign record_start = store_rdata[16 * record_index_field +: 11];
+  assign record_start = store_rdata[16 * index_field +: 11];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -319,7 +337,7 @@ module resid_dec #(
     end else if (state == STATE_PLAN) begin
       store_ren <= 1'b1;
       read_index <= 1'b1;
-      store_addr <= {4'd0, record_node, plan_column[2:0]};
+      store_addr <= {4'd0, record_node, index_row};
     end else if (state == STATE_INDEX && arrive_index) begin
       store_ren <= 1'b1;
       read_index <= 1'b0;
@@ -347,7 +365,7 @@ module resid_dec #(
     end
   end
 
-  // Sequence the records
+  // Sequence the records of the step
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= STATE_IDLE;
@@ -370,7 +388,7 @@ module resid_dec #(
         end
         STATE_STREAM: begin
           if (flush) begin
-            state <= final_record ? STATE_DRAIN : STATE_PLAN;
+            state <= record_decode ? STATE_DRAIN : STATE_PLAN;
           end
         end
         STATE_DRAIN: begin
@@ -388,12 +406,14 @@ module resid_dec #(
   end
 
   // Decode one symbol a cycle while the queue has room
+  // Head symbols write nothing, so they need no room.
   logic        enable;
   logic        symbol_valid;
   logic [32:0] symbol_bits;
   logic [5:0]  symbol_length;
 
-  assign enable = (state == STATE_STREAM) & (!record_decode | !reserved[2]);
+  assign enable = (state == STATE_STREAM) & (in_heads | (!body_start & room));
+  assign head_write = (state == STATE_STREAM) & body_start & room;
 
   resid_window u_window (
     .clk           (clk),
@@ -410,47 +430,43 @@ module resid_dec #(
     .symbol_length (symbol_length)
   );
 
-  // Tag each symbol with its element and record
-  logic       symbol_decode;
+  // Tag each symbol and head write with its element and record
+  logic       symbol_head_write;
   logic       symbol_head;
-  logic       symbol_first;
   logic       symbol_known;
   logic       symbol_previous;
-  logic [1:0] symbol_node_bank;
-  logic [1:0] symbol_previous_bank;
+  logic [2:0] symbol_node_bank;
+  logic [2:0] symbol_previous_bank;
   logic [7:0] symbol_element;
-  logic       symbol_face;
-  logic [1:0] symbol_field;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      symbol_decode <= 1'b0;
+      symbol_head_write <= 1'b0;
       symbol_head <= 1'b0;
-      symbol_first <= 1'b0;
       symbol_known <= 1'b0;
       symbol_previous <= 1'b0;
       symbol_node_bank <= '0;
       symbol_previous_bank <= '0;
-    end else if (fire) begin
-      symbol_decode <= record_decode;
-      symbol_head <= in_heads;
-      symbol_first <= symbol_position == 4'd1;
-      symbol_known <= record_known;
-      symbol_previous <= record_previous;
-      symbol_node_bank <= record_node_bank;
-      symbol_previous_bank <= record_previous_bank;
+    end else begin
+      symbol_head_write <= head_write;
+      if (fire | head_write) begin
+        symbol_head <= in_heads;
+        symbol_known <= record_known;
+        symbol_previous <= record_previous;
+        symbol_node_bank <= record_node_bank;
+        symbol_previous_bank <= record_previous_bank;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fire) begin
+    if (fire | head_write) begin
       symbol_element <= {symbol_group, symbol_position};
-      symbol_face <= record_face;
-      symbol_field <= record_field;
     end
   end
 
   // Rebuild the value
+  // The step's face, field and slot hold until its last write has left the queue.
   logic        push;
   logic [2:0]  push_buffer;
   logic [7:0]  push_addr;
@@ -462,19 +478,18 @@ module resid_dec #(
     .rst_n                (rst_n),
     .code_k               (order_k),
     .slot                 (slot),
+    .face                 (step_face),
+    .field                (step_field),
     .symbol_valid         (symbol_valid),
     .symbol_bits          (symbol_bits),
     .symbol_length        (symbol_length),
-    .symbol_decode        (symbol_decode),
+    .symbol_head_write    (symbol_head_write),
     .symbol_head          (symbol_head),
-    .symbol_first         (symbol_first),
     .symbol_known         (symbol_known),
     .symbol_previous      (symbol_previous),
     .symbol_node_bank     (symbol_node_bank),
     .symbol_previous_bank (symbol_previous_bank),
     .symbol_element       (symbol_element),
-    .symbol_face          (symbol_face),
-    .symbol_field         (symbol_field),
     .push                 (push),
     .push_buffer          (push_buffer),
     .push_addr            (push_addr),

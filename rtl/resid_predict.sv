@@ -5,19 +5,18 @@ module resid_predict (
   input  logic        rst_n,
   input  logic [1:0]  code_k,
   input  logic [1:0]  slot,
+  input  logic        face,
+  input  logic [1:0]  field,
   input  logic        symbol_valid,
   input  logic [32:0] symbol_bits,
   input  logic [5:0]  symbol_length,
-  input  logic        symbol_decode,
+  input  logic        symbol_head_write,
   input  logic        symbol_head,
-  input  logic        symbol_first,
   input  logic        symbol_known,
   input  logic        symbol_previous,
-  input  logic [1:0]  symbol_node_bank,
-  input  logic [1:0]  symbol_previous_bank,
+  input  logic [2:0]  symbol_node_bank,
+  input  logic [2:0]  symbol_previous_bank,
   input  logic [7:0]  symbol_element,
-  input  logic        symbol_face,
-  input  logic [1:0]  symbol_field,
   output logic        push,
   output logic [2:0]  push_buffer,
   output logic [7:0]  push_addr,
@@ -39,35 +38,34 @@ module resid_predict (
   assign residual = mapped[0] ? ~mapped[16:1] : mapped[16:1];
 
   // Register the residual with its tags
+  // A head write takes a zero residual, so that the adder needs no select.
   logic        value_valid;
+  logic        take;
   logic [15:0] value_residual;
-  logic        value_decode;
+  logic        value_head_write;
   logic        value_head;
-  logic        value_first;
   logic        value_known;
   logic        value_previous;
-  logic [1:0]  value_node_bank;
-  logic [1:0]  value_previous_bank;
+  logic [2:0]  value_node_bank;
+  logic [2:0]  value_previous_bank;
   logic [7:0]  value_element;
-  logic        value_face;
-  logic [1:0]  value_field;
+
+  assign take = symbol_valid | symbol_head_write;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       value_valid <= 1'b0;
-      value_decode <= 1'b0;
+      value_head_write <= 1'b0;
       value_head <= 1'b0;
-      value_first <= 1'b0;
       value_known <= 1'b0;
       value_previous <= 1'b0;
       value_node_bank <= '0;
       value_previous_bank <= '0;
     end else begin
-      value_valid <= symbol_valid;
-      if (symbol_valid) begin
-        value_decode <= symbol_decode;
+      value_valid <= take;
+      if (take) begin
+        value_head_write <= symbol_head_write;
         value_head <= symbol_head;
-        value_first <= symbol_first;
         value_known <= symbol_known;
         value_previous <= symbol_previous;
         value_node_bank <= symbol_node_bank;
@@ -77,16 +75,15 @@ module resid_predict (
   end
 
   always_ff @(posedge clk) begin
-    if (symbol_valid) begin
-      value_residual <= residual;
+    if (take) begin
+      value_residual <= symbol_head_write ? 16'd0 : residual;
       value_element <= symbol_element;
-      value_face <= symbol_face;
-      value_field <= symbol_field;
     end
   end
 
   // Read the front of each head bank
-  logic [3:0][15:0][15:0] heads;
+  // Bank {line, entry, side} holds one of the two head sets of a column entry.
+  logic [7:0][15:0][15:0] heads;
   logic [15:0]            node_head;
   logic [15:0]            previous_head;
   logic [15:0]            last_value;
@@ -96,27 +93,19 @@ module resid_predict (
 
   // Add the prediction
   logic [15:0] base;
-  logic [15:0] addend;
   logic [15:0] value;
 
   always_comb begin
-    if (value_head) begin
-      if (value_known) begin
-        base = node_head;
-      end else if (value_previous) begin
-        base = previous_head;
-      end else begin
-        base = '0;
-      end
-    end else if (value_first) begin
+    if (value_head_write) begin
       base = node_head;
+    end else if (value_head) begin
+      base = value_previous ? previous_head : 16'd0;
     end else begin
       base = last_value;
     end
   end
 
-  assign addend = (value_head & value_known) ? 16'd0 : value_residual;
-  assign value = base + addend;
+  assign value = base + value_residual;
 
   always_ff @(posedge clk) begin
     if (value_valid) begin
@@ -126,25 +115,21 @@ module resid_predict (
 
   // Rotate the head banks
   // A bank turns 16 or 32 times in a record, so head 0 is in front again when the next record starts.
-  logic [3:0] rotate;
-  logic [3:0] write_value;
+  logic [7:0] rotate;
+  logic [7:0] write_value;
 
   always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      write_value[b] = value_head & !value_known & (value_node_bank == 2'(b));
-      if (value_head) begin
-        rotate[b] = write_value[b]
-                  | (value_previous & !value_known & (value_previous_bank == 2'(b)))
-                  | (value_known & value_decode & (value_node_bank == 2'(b)));
-      end else begin
-        rotate[b] = value_first & (value_node_bank == 2'(b));
-      end
+    for (int b = 0; b < 8; b++) begin
+      write_value[b] = value_head & !value_known & (value_node_bank == 3'(b));
+      rotate[b] = write_value[b]
+                | (value_head & value_previous & (value_previous_bank == 3'(b)))
+                | (value_head_write & (value_node_bank == 3'(b)));
       rotate[b] = rotate[b] & value_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
+    for (int b = 0; b < 8; b++) begin
       if (rotate[b]) begin
         heads[b] <= {write_value[b] ? value : heads[b][0], heads[b][15:1]};
       end
@@ -152,10 +137,10 @@ module resid_predict (
   end
 
   // Format the buffer write
-  assign push = value_valid & value_decode;
-  assign push_buffer = {value_face, value_element[1:0]};
+  assign push = value_valid & !value_head;
+  assign push_buffer = {face, value_element[1:0]};
   assign push_addr = {slot, value_element[7:2]};
-  assign push_field = value_field;
+  assign push_field = field;
   assign push_data = value;
 
 endmodule

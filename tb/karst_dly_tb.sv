@@ -395,10 +395,65 @@ module karst_dly_tb;
     line_last_beat_ns[number] = $realtime;
   endfunction
 
+  // follow the running line; return 1 when it has ended, so that the next held line is looked at in this cycle
+  function automatic bit follow_line(logic valid, logic [7:0] index, logic [63:0] delay);
+    int number;
+    longint offset;
+    number = held[0];
+    offset = core_cycle - line_strobe[number];
+    if (line_latency[number] < 0) begin
+      if (valid && offset < longint'(FRAME) * line_points(number)) begin
+        int point;
+        point = int'(offset / FRAME);
+        line_latency[number] = int'(offset % FRAME);
+        if (line_latency[number] > LATENCY_LIMIT || line_latency[number] < 1)
+          error($sformatf("line %0d: first beat %0d cycles after a frame start", number, line_latency[number]));
+        if (point == 0 && line_latency[number] > worst_latency)
+          worst_latency = line_latency[number];
+        for (int k = 0; k < point; k++)
+          frame_started(number, k, 1'b0);
+        frame_started(number, point, 1'b1);
+        frame_has_beats = 1'b1;
+        check_beat(number, point, 0, index, delay);
+      end else if (valid || offset > longint'(FRAME) * line_points(number) + LATENCY_LIMIT) begin
+        for (int k = 0; k < line_points(number); k++)
+          frame_started(number, k, 1'b0);
+        line_latency[number] = 0;
+        end_line(number);
+        return 1'b1;
+      end
+    end else begin
+      longint relative;
+      int point;
+      int cycle;
+      relative = offset - line_latency[number];
+      point = int'(relative / FRAME);
+      cycle = int'(relative % FRAME);
+      if (point >= line_points(number)) begin
+        end_line(number);
+        return 1'b1;
+      end else if (cycle < READ_CYCLES) begin
+        if (cycle == 0) begin
+          frame_has_beats = valid;
+          frame_started(number, point, valid);
+        end else if (valid !== frame_has_beats) begin
+          error($sformatf("line %0d point %0d: dly_valid %0b at beat %0d of a frame that began with %0b", number,
+                          point, valid, cycle, frame_has_beats));
+        end
+        if (valid)
+          check_beat(number, point, cycle, index, delay);
+      end else if (valid) begin
+        error($sformatf("line %0d point %0d: dly_valid high in refill cycle %0d", number, point, cycle));
+      end
+    end
+    return 1'b0;
+  endfunction
+
   always @(posedge clk_core) begin
     logic valid;
     logic [7:0] index;
     logic [63:0] delay;
+    bit following;
     valid = dly_valid;
     index = dly_index;
     delay = dly_delay;
@@ -414,63 +469,18 @@ module karst_dly_tb;
       if (!valid && last_known && (index !== last_index || delay !== last_delay))
         error("dly_index or dly_delay changed while dly_valid was low");
 
-      if (held.size() > 0 && line_strobe[held[0]] >= 0 && line_strobe[held[0]] < core_cycle) begin
-        int number;
-        longint offset;
-        number = held[0];
-        offset = core_cycle - line_strobe[number];
-        if (line_latency[number] < 0) begin
-          if (valid) begin
-            int point;
-            point = int'(offset / FRAME);
-            line_latency[number] = int'(offset % FRAME);
-            if (line_latency[number] > LATENCY_LIMIT || line_latency[number] < 1)
-              error($sformatf("line %0d: first beat %0d cycles after a frame start", number, line_latency[number]));
-            if (point == 0 && line_latency[number] > worst_latency)
-              worst_latency = line_latency[number];
-            for (int k = 0; k < point; k++)
-              frame_started(number, k, 1'b0);
-            if (point >= line_points(number)) begin
-              error($sformatf("line %0d: beat after its last frame", number));
-            end else begin
-              frame_started(number, point, 1'b1);
-              frame_has_beats = 1'b1;
-              check_beat(number, point, 0, index, delay);
-            end
-          end else if (offset > longint'(FRAME) * line_points(number) + LATENCY_LIMIT) begin
-            for (int k = 0; k < line_points(number); k++)
-              frame_started(number, k, 1'b0);
-            line_latency[number] = 0;
-            end_line(number);
-          end
-        end else begin
-          longint relative;
-          int point;
-          int cycle;
-          relative = offset - line_latency[number];
-          point = int'(relative / FRAME);
-          cycle = int'(relative % FRAME);
-          if (point >= line_points(number)) begin
-            end_line(number);
-            if (valid)
-              error($sformatf("line %0d: dly_valid high after the last frame", number));
-          end else if (cycle < READ_CYCLES) begin
-            if (cycle == 0) begin
-              frame_has_beats = valid;
-              frame_started(number, point, valid);
-            end else if (valid !== frame_has_beats) begin
-              error($sformatf("line %0d point %0d: dly_valid %0b at beat %0d of a frame that began with %0b", number,
-                              point, valid, cycle, frame_has_beats));
-            end
-            if (valid)
-              check_beat(number, point, cycle, index, delay);
-          end else if (valid) begin
-            error($sformatf("line %0d point %0d: dly_valid high in refill cycle %0d", number, point, cycle));
-          end
+      // a line strobed in the first cycle allowed starts while the line before still has beats in the pipeline
+      following = 1'b0;
+      for (int pass = 0; pass < 2; pass++) begin
+        if (held.size() > 0 && line_strobe[held[0]] >= 0 && line_strobe[held[0]] < core_cycle) begin
+          following = 1'b1;
+          if (!follow_line(valid, index, delay))
+            break;
+          following = 1'b0;
         end
-      end else if (valid) begin
-        error("dly_valid high with no line running");
       end
+      if (!following && valid)
+        error("dly_valid high with no line running");
       last_index = index;
       last_delay = delay;
       last_known = 1'b1;
@@ -582,11 +592,16 @@ module karst_dly_tb;
       #(DRIVE_NS);
       seq_tx_start = 1'b0;
       if (strobe_starts) begin
-        if (held.size() == 0 || line_strobe[held[0]] >= 0) begin
+        int waiting;
+        waiting = -1;
+        foreach (held[i])
+          if (waiting < 0 && line_strobe[held[i]] < 0)
+            waiting = held[i];
+        if (waiting < 0) begin
           error("bench: strobe expected to start a line with none waiting");
         end else begin
-          line_strobe[held[0]] = sampled;
-          $display("[%0.1f ns] line %0d strobed at cycle %0d", $realtime, held[0], sampled);
+          line_strobe[waiting] = sampled;
+          $display("[%0.1f ns] line %0d strobed at cycle %0d", $realtime, waiting, sampled);
         end
       end
       strobe_request = 1'b0;
@@ -1017,7 +1032,7 @@ module karst_dly_tb;
       begin
         for (int n = 1; n <= line_count; n++) begin
           longint due;
-          while (line_accepted[n] < 0 || held.size() == 0 || held[0] != n)
+          while (line_accepted[n] < 0 || (n > 1 && line_strobe[n - 1] < 0))
             @(posedge clk_core);
           due = line_strobe_after_accept[n] ? line_accepted[n] + line_strobe_delay[n] : start + line_strobe_delay[n];
           strobe_at(due, 1'b1);
@@ -1050,6 +1065,8 @@ module karst_dly_tb;
     load_table();
 
     step("strobe at the model's least lead time, no underrun");
+    // This strobe is the one without margin. It is tight against the model's load of the line's second cell,
+    // which frame 1 reads, so a design may be only a few cycles a step slower than the model here.
     run_line(1);
     check_read(EVENTS_ADDRESS, 32'h0);
     wait_core_idle();
@@ -1212,9 +1229,9 @@ module karst_dly_tb;
     first = bus_add(CTRL_ADDRESS, 1'b1, 32'h1, WORD, NONSEQ, ZERO_WAIT);
     bus_go(4);
 
-    step("from the third edge LINK shows the flush, and a core access is refused at once");
+    step("from the third edge LINK shows the flush with the core out of reset, and a core access is refused at once");
     bus_clear();
-    void'(bus_add(LINK_ADDRESS, 1'b0, '0, WORD, NONSEQ, ZERO_WAIT, 32'h4, 32'h4));
+    void'(bus_add(LINK_ADDRESS, 1'b0, '0, WORD, NONSEQ, ZERO_WAIT, 32'h4, 32'h5));
     void'(bus_add(CODE_ADDRESS, 1'b0, '0, WORD, NONSEQ, ERROR_AT_ONCE));
     bus_go();
     seen_flushing = bus_rdata[0][2];
@@ -1290,6 +1307,33 @@ module karst_dly_tb;
     after_fab_reset();
     check_store(word_caught, 64'h4444_4444_3333_3333);
     check_read(STORE_LOW_ADDRESS, 32'h3333_3333);
+    set_lock(1'b0);
+
+    step("a fabric reset inside a core reset: from the third edge LINK shows both");
+    wait_core_idle();
+    core_reset_assert();
+    fab_cycles(4);
+    fab_reset_assert();
+    fab_cycles(3);
+    fab_reset_release();
+    bus_clear();
+    void'(bus_add(CTRL_ADDRESS, 1'b1, 32'h1, WORD, NONSEQ, ZERO_WAIT));
+    bus_go(4);
+    bus_clear();
+    void'(bus_add(LINK_ADDRESS, 1'b0, '0, WORD, NONSEQ, ZERO_WAIT, 32'h5, 32'h5));
+    void'(bus_add(CODE_ADDRESS, 1'b0, '0, WORD, NONSEQ, ERROR_AT_ONCE));
+    bus_go();
+    fab_cycles(10);
+    check_read(LINK_ADDRESS, 32'h5, 32'h5);
+    read(STATE_ADDRESS, data, ERROR_AT_ONCE);
+
+    step("the core leaves reset and the flush completes");
+    core_reset_release();
+    wait_link(32'h0, 32'h5, 40);
+    check_read(CTRL_ADDRESS, 32'h0);
+    check_read(CODE_ADDRESS, 32'h0);
+    set_lock(1'b1);
+    write(CODE_ADDRESS, table_k);
     set_lock(1'b0);
 
     step("a line afterwards");

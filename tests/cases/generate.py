@@ -12,116 +12,194 @@ from model.refill import line  # noqa: E402
 
 COMMAND = "python3 tests/cases/generate.py"
 FRAME = schedule.FRAME
-MARGIN = 2 * FRAME
 
-# issue and write latency that the specification leaves open
-WARM_MARGIN = 40
+# strobe margin over the model, which an implementation a few tens of cycles slower still meets
+MARGIN_SHARE = 0.05
+MARGIN_LEAST = 100
+
+# idle cycles between steps in the slower reading of the schedule
+STEP_GAP = 8
 
 TABLES = {
-    0: ((3, 2, 4), 10, [(1, 0, 2), (2, 1, 3)]),
+    0: ((3, 2, 8), 10, [(1, 0, 2), (2, 1, 7)]),
     1: ((2, 2, 3), 11, [(0, 1, 1), (1, 1, 2)]),
     2: ((3, 3, 5), 21, [(1, 1, 2), (2, 1, 3)]),
     3: ((2, 2, 2), 13, [(1, 0, 1), (0, 1, 0)]),
 }
 
 
+def margin(cycles):
+    return max(MARGIN_LEAST, -(-cycles * int(100 * MARGIN_SHARE) // 100))
+
+
+def readings():
+    """Schedules for every reading that the bench must allow: either choice of line context for a line
+    accepted alone (the specification leaves it open), each with steps as the model has them and slower."""
+    return [schedule.Schedule(toggle=toggle, step_gap=gap) for toggle in (False, True) for gap in (0, STEP_GAP)]
+
+
 class Spec:
     """One line of a run: strobe at a cycle of the run, or a delay after its acceptance."""
 
-    def __init__(self, descriptor, offer=0, strobe=None, after_accept=True, underrun=False):
+    def __init__(self, descriptor, offer=0, strobe=None, after_accept=True, underrun=False, tight=False):
         self.descriptor = descriptor
         self.offer = offer
         self.strobe = strobe
         self.after_accept = after_accept
         self.underrun = underrun
+        self.tight = tight
 
 
-def lead_alone(descriptor):
+def first_cells_loaded(run, active):
+    wanted = min(2, len(active.sequence))
+    return len(active.jobs) >= wanted and all(j.loaded for j in active.jobs[:wanted])
+
+
+def load_time(run, active):
+    wanted = min(2, len(active.sequence))
+    return max(j.loaded for j in active.jobs[:wanted])
+
+
+def lead_alone(descriptor, run=None):
     """Cycles until the line's first two cells are loaded, from an idle core with no column state."""
-    run = schedule.Schedule()
+    run = run or schedule.Schedule()
     run.offer(0, descriptor)
     run.run(1)
     active = run.lines[0]
-    wanted = min(2, len(active.sequence))
-    run.run_until(lambda: len(active.jobs) >= wanted and all(j.loaded for j in active.jobs[:wanted]), 100000)
-    return max(j.loaded for j in active.jobs[:wanted])
+    run.run_until(lambda: first_cells_loaded(run, active), 100000)
+    return load_time(run, active)
 
 
 def procedural(descriptor, early=False, exact=False):
     """A line that a run offers on an idle core and strobes after a delay from its acceptance."""
     if early:
         return Spec(descriptor, strobe=2, underrun=True)
-    lead = lead_alone(descriptor)
-    return Spec(descriptor, strobe=lead if exact else lead + MARGIN)
+    if exact:
+        return Spec(descriptor, strobe=lead_alone(descriptor), tight=True)
+    lead = max(lead_alone(descriptor, run) for run in readings())
+    return Spec(descriptor, strobe=lead + margin(lead))
 
 
 def pending(first, descriptor, offer_after):
     """A second line offered while the first is held: strobe once its cells are loaded and the first has ended."""
-    run = schedule.Schedule()
-    run.offer(0, first.descriptor)
-    run.offer(offer_after, descriptor)
-    run.strobe(first.strobe)
-    run.run(offer_after + 1)
-    second = run.lines[1]
-    wanted = min(2, len(second.sequence))
-    run.run_until(lambda: len(second.jobs) >= wanted and all(j.loaded for j in second.jobs[:wanted])
-                  and run.finished, 100000)
-    loaded = max(j.loaded for j in second.jobs[:wanted])
-    strobe = max(loaded + MARGIN, run.finished[0].ended + 40)
-    return Spec(descriptor, strobe=strobe - second.accepted)
+    strobes = []
+    for run in readings():
+        run.offer(0, first.descriptor)
+        run.offer(offer_after, descriptor)
+        run.strobe(first.strobe)
+        run.run(offer_after + 1)
+        second = run.lines[1]
+        run.run_until(lambda: first_cells_loaded(run, second) and run.finished, 100000)
+        loaded = load_time(run, second)
+        strobes.append(max(loaded + margin(loaded - second.accepted), run.finished[0].ended + 40) - second.accepted)
+    return Spec(descriptor, strobe=max(strobes))
 
 
-def after_lines(specs, descriptor, margin):
-    """A line offered on an idle core after the given lines, each of which ran alone, with the column state they leave."""
-    run = schedule.Schedule()
-    for spec in specs:
-        run.offer(run.cycle, spec.descriptor)
-        run.run(run.cycle + 1)
-        active = run.lines[0]
-        run.strobe(active.accepted + spec.strobe)
-        run.run_until(lambda: active.ended is not None and run.job is None, 200000)
-        run.run(run.cycle + 100)
-    walked = sum(d.walk_nodes for d in run.decoders)
-    run.offer(run.cycle, descriptor)
+def run_alone(run, spec):
+    """Offer a line on an idle core, strobe it as the bench does and run it to the end and an idle core."""
+    run.offer(run.cycle, spec.descriptor)
     run.run(run.cycle + 1)
     active = run.lines[0]
-    wanted = min(2, len(active.sequence))
-    run.run_until(lambda: len(active.jobs) >= wanted and all(j.loaded for j in active.jobs[:wanted]), 100000)
-    walks = sum(d.walk_nodes for d in run.decoders) - walked
-    loaded = max(j.loaded for j in active.jobs[:wanted])
-    return Spec(descriptor, strobe=loaded - active.accepted + margin), walks
+    run.strobe(active.accepted + spec.strobe)
+    run.run_until(lambda: active.ended is not None and not run.busy(), 200000)
+    run.run(run.cycle + 100)
+    return active
 
 
-def scenario_slack(specs):
-    """Run a whole scenario and return the least slack of a frame of each line that allows no underrun."""
-    run = schedule.Schedule()
+def after_lines(specs, descriptor):
+    """A line offered on an idle core after the given lines, each of which ran alone, with the column state
+    they leave. Return its spec, its walks in each reading, and its lead from an idle core without column state."""
+    strobes = []
+    walks = []
+    for run in readings():
+        for spec in specs:
+            run_alone(run, spec)
+        walked = sum(d.walk_nodes for d in run.decoders)
+        run.offer(run.cycle, descriptor)
+        run.run(run.cycle + 1)
+        active = run.lines[0]
+        run.run_until(lambda: first_cells_loaded(run, active), 100000)
+        walks.append(sum(d.walk_nodes for d in run.decoders) - walked)
+        loaded = load_time(run, active) - active.accepted
+        strobes.append(loaded + margin(loaded))
+    return Spec(descriptor, strobe=max(strobes)), walks, lead_alone(descriptor)
+
+
+def run_timed(specs, run):
+    """Run lines with offers and strobes at cycles of the run, as the workload does, and return each line."""
     for spec in specs:
         run.offer(spec.offer, spec.descriptor)
-    slacks = []
-    index = 0
-    while index < len(specs):
-        spec = specs[index]
-        accepted = next((ln for ln in run.lines + run.finished if ln.descriptor is spec.descriptor), None)
-        if accepted is None:
-            run.step()
+    for spec in specs:
+        run.strobe(spec.strobe)
+    run.run_until(lambda: len(run.finished) == len(specs), 400000)
+    return run.finished
+
+
+def line_slack(spec, line, nominal=True):
+    """Least cycles between a frame start and the load of its cell, and the frames without beats.
+
+    Only the nominal reading holds a tight line to its strobe."""
+    if line.strobe is None:
+        raise RuntimeError("line was not strobed")
+    least = None
+    for k, loaded in enumerate(line.frames):
+        if not loaded:
+            if not spec.underrun and (nominal or not spec.tight):
+                raise RuntimeError(f"frame {k} underruns")
             continue
-        at = accepted.accepted + spec.strobe if spec.after_accept else spec.strobe
-        run.strobes.append(at)
-        run.strobes.sort()
-        run.run_until(lambda: accepted.ended is not None, at + FRAME * (spec.descriptor.count + 2) + 100000)
-        if accepted.strobe != at:
-            raise RuntimeError(f"line {index + 1} strobe at {at} was not taken ({accepted.strobe})")
-        least = None
-        for k, loaded in enumerate(accepted.frames):
-            job = next(j for j in accepted.jobs if j.index == accepted.point_cell[k])
-            slack = (accepted.strobe + FRAME * k) - job.loaded if loaded else None
-            if not spec.underrun and not loaded:
-                raise RuntimeError(f"line {index + 1} underruns at frame {k}")
-            if slack is not None:
-                least = slack if least is None else min(least, slack)
-        slacks.append((least, accepted.frames.count(False), accepted.accepted, accepted.strobe))
-        index += 1
-    return slacks
+        job = next(j for j in line.jobs if j.index == line.point_cell[k])
+        slack = line.strobe + FRAME * k - job.loaded
+        least = slack if least is None else min(least, slack)
+    return least, line.frames.count(False)
+
+
+def check_timed(name, specs):
+    """Check a timed run in every reading and report the least slack of each line."""
+    worst = [None] * len(specs)
+    for run in readings():
+        finished = run_timed(specs, run)
+        for number, (spec, ended) in enumerate(zip(specs, finished)):
+            if ended.descriptor is not spec.descriptor:
+                raise RuntimeError(f"{name}: lines end out of order")
+            if ended.strobe != spec.strobe:
+                raise RuntimeError(f"{name} line {number + 1}: strobe at {spec.strobe} not taken ({ended.strobe})")
+            least, empty = line_slack(spec, ended)
+            if worst[number] is None or (least is not None and least < worst[number][0]):
+                worst[number] = (least, empty, ended.accepted, ended.strobe)
+    return worst
+
+
+def check_sequence(name, groups):
+    """Check lines that a run offers in turn on an idle core: a group is a line and any line offered as
+    pending after it (spec, offer cycles after the first's acceptance). Return the least slack of each line."""
+    results = {}
+    for run in readings():
+        for group in groups:
+            start = run.cycle
+            lines = []
+            for spec, offer_after in group:
+                run.offer(start + offer_after, spec.descriptor)
+                run.run(start + offer_after + 1)
+                held = run.lines[-1]
+                if held.descriptor is not spec.descriptor:
+                    raise RuntimeError(f"{name}: a line was not taken when offered")
+                lines.append(held)
+                run.strobe(held.accepted + spec.strobe)
+                run.strobes.sort()
+            run.run_until(lambda: all(held.ended is not None for held in lines) and not run.busy()
+                          and not any(run.queues), 400000)
+            run.run(run.cycle + 100)
+            for (spec, _), held in zip(group, lines):
+                if held.strobe != held.accepted + spec.strobe:
+                    raise RuntimeError(f"{name}: strobe of a line not taken")
+                nominal = not run.toggle and not run.step_gap
+                least, empty = line_slack(spec, held, nominal)
+                if spec.tight and not nominal:
+                    continue
+                key = id(spec)
+                if key not in results or (least is not None and (results[key][0] is None or least < results[key][0])):
+                    results[key] = (least, empty, held.accepted, held.strobe)
+    return [results[id(spec)] for group in groups for spec, _ in group]
 
 
 def write_hex(path, comment, entries, digits):
@@ -185,53 +263,85 @@ def report(name, specs, slacks):
               f" strobe {strobe - accepted} after acceptance, least slack {least_text}, frames without beats {empty}")
 
 
-def main():
-    values = {k: write_table(k).values for k in TABLES}
-
-    # sustained workload: two lines loaded before the first strobe, a third taken while the second runs
+def workload(values):
+    """Three lines back to back, each strobed at the first cycle that the line before it allows. Line 1
+    crosses every 32 points. Line 2 waits as the pending line from the start and is loaded in the gaps
+    between line 1's jobs, in columns that line 1 decodes at other depths. Line 3 is taken while line 2 runs."""
     first = line((0, 0, 0), [("+z", 1, 64), ("+x", 33, 128), ("+y", 97, 128)], 150)
-    second = line((0, 1, 2), [("+z", 1, 64)], 60)
+    second = line((1, 1, 0), [("+z", 1, 64)], 60)
     third = line((1, 0, 3), [("-z", 1, 64), ("+y", 33, 128), ("-x", 97, 128)], 125)
     specs = [Spec(first, 0, None, False), Spec(second, 1, None, False), Spec(third, 0, None, False)]
-    probe = schedule.Schedule()
-    probe.offer(0, first)
-    probe.offer(1, second)
-    probe.run_until(lambda: len(probe.jobs) >= 4 and all(j.loaded for j in probe.jobs), 100000)
-    specs[0].strobe = max(j.loaded for j in probe.jobs) + MARGIN
-    specs[1].strobe = specs[0].strobe + FRAME * first.count + 40
+    lead = max(lead_alone(first, run) for run in readings())
+    specs[0].strobe = lead + margin(lead)
+    specs[1].strobe = specs[0].strobe + FRAME * first.count + 1
     specs[2].offer = specs[1].strobe + 100
-    specs[2].strobe = specs[1].strobe + FRAME * second.count + 40
-    slacks = scenario_slack(specs)
+    specs[2].strobe = specs[1].strobe + FRAME * second.count + 1
+
+    # every later strobe must leave the margin after the model's load in every reading
+    for run in readings():
+        finished = run_timed(specs, run)
+        for number in (1, 2):
+            line_held = finished[number]
+            loaded = load_time(run, line_held)
+            if loaded + margin(loaded - line_held.accepted) > line_held.strobe:
+                raise RuntimeError(f"workload line {number + 1} is loaded at {loaded}, too late for its strobe")
+    slacks = check_timed("workload", specs)
     write_run("workload", 2, specs, values[2])
     report("workload", specs, slacks)
 
-    # least lead time, an early strobe, then a cell whose columns the decoders already hold
-    specs = [procedural(line((0, 0, 2), [("+x", 1, 128)], 24), exact=True),
-             procedural(line((1, 0, 1), [], 32), early=True)]
-    held, walks = after_lines(specs, line((1, 0, 1), [], 8), WARM_MARGIN)
-    report("lead", specs, [scenario_slack([s])[0] for s in specs])
-    specs.append(held)
-    write_run("lead", 0, specs, values[0])
-    print(f"  lead line 3: strobe {held.strobe} after acceptance, {WARM_MARGIN} cycles after the model has loaded its"
-          f" cell from the column state that lines 1 and 2 leave, with {walks} node walks")
 
-    # second lines offered while the first is held
+def lead(values):
+    """The least lead time, an early strobe, then a cell whose columns the decoders hold in either context."""
+    # Strobe line 1 exactly at the model's load of its second cell, the one tight strobe. The cell is needed at
+    # frame 1, but the writes left after the strobe go only into refill cycles, so little slowness is allowed.
+    specs = [procedural(line((0, 0, 6), [("+x", 1, 128)], 24), exact=True),
+             procedural(line((1, 0, 6), [], 32), early=True)]
+    tight = specs[0]
+    slower = 0
+    while slower < 40:
+        run = schedule.Schedule(step_gap=slower + 1)
+        if not all(run_alone(run, tight).frames):
+            break
+        slower += 1
+    held, walks, idle_lead = after_lines(specs, line((1, 0, 6), [], 8))
+    if any(walks):
+        raise RuntimeError(f"lead line 3 walks {walks} nodes in the readings")
+    if idle_lead <= held.strobe:
+        raise RuntimeError("lead line 3 would not underrun with walks from an idle core")
+    specs.append(held)
+    slacks = check_sequence("lead", [[(spec, 0)] for spec in specs])
+    write_run("lead", 0, specs, values[0])
+    report("lead", specs, slacks)
+    print(f"  lead line 1 has no underrun with up to {slower} idle cycles between steps ({8 * slower} in all)")
+    print(f"  lead line 3: strobe {held.strobe} after acceptance, against {idle_lead} with every column walked")
+
+
+def main():
+    values = {k: write_table(k).values for k in TABLES}
+    workload(values)
+    lead(values)
+
+    # lines offered on an idle core, and second lines offered while the first is held
     regs_first = procedural(line((0, 0, 0), [], 3))
     strobe_first = procedural(line((0, 0, 0), [], 12))
     runs = {
-        "reset_core": (1, [procedural(line((0, 0, 1), [], 40)),
-                           procedural(line((0, 0, 0), [], 30), early=True),
-                           procedural(line((0, 0, 0), [], 8))]),
-        "reset_fab": (1, [procedural(line((0, 0, 0), [("+z", 10, 128)], 60))]),
-        "busy": (3, [procedural(line((0, 0, 0), [], 40)), procedural(line((0, 0, 0), [], 4))]),
-        "regs": (3, [regs_first, pending(regs_first, line((0, 0, 0), [], 3), 25),
-                     procedural(line((0, 0, 0), [], 20), early=True)]),
-        "stale_idle": (3, [procedural(line((0, 0, 0), [], 2))]),
-        "strobe": (3, [strobe_first, pending(strobe_first, line((0, 0, 0), [], 6), strobe_first.strobe + 280)]),
+        "reset_core": (1, [[procedural(line((0, 0, 1), [], 40))],
+                           [procedural(line((0, 0, 0), [], 30), early=True)],
+                           [procedural(line((0, 0, 0), [], 8))]]),
+        "reset_fab": (1, [[procedural(line((0, 0, 0), [("+z", 10, 128)], 60))]]),
+        "busy": (3, [[procedural(line((0, 0, 0), [], 40))], [procedural(line((0, 0, 0), [], 4))]]),
+        "regs": (3, [[regs_first, (pending(regs_first, line((0, 0, 0), [], 3), 25), 25)],
+                     [procedural(line((0, 0, 0), [], 20), early=True)]]),
+        "stale_idle": (3, [[procedural(line((0, 0, 0), [], 2))]]),
+        "strobe": (3, [[strobe_first, (pending(strobe_first, line((0, 0, 0), [], 6), strobe_first.strobe + 280),
+                                       strobe_first.strobe + 280)]]),
     }
-    for name, (k, specs) in runs.items():
+    for name, (k, groups) in runs.items():
+        groups = [[item if isinstance(item, tuple) else (item, 0) for item in group] for group in groups]
+        specs = [spec for group in groups for spec, _ in group]
+        slacks = check_sequence(name, groups)
         write_run(name, k, specs, values[k])
-        report(name, specs, [scenario_slack([s])[0] for s in specs])
+        report(name, specs, slacks)
 
 
 if __name__ == "__main__":

@@ -139,7 +139,9 @@ Decode jobs and steps
 
 The sequencer gives the decoders jobs: a cell, the line that needs it and the slot into which it must be written.
 Both decoders work on the same job, each on the four corners in its own bank, which lie in two columns (x, y). A
-decoder takes its two columns in order of their lowest field index, and decodes four nodes in this order:
+decoder takes its two columns in order of their lowest field index, except that a column that matches none of the line's column entries
+goes first when the other column matches one. The column order is fixed at the job's first step. The decoder then
+decodes four nodes in this order:
 
 .. table:: Decode order
 
@@ -165,15 +167,22 @@ marked valid, those of node (x, y, h - 1). At the start of each step, a column o
 line's two entries keeps it, and the other column takes the entry that matched nothing.
 
 To decode node (x, y, d) the decoder needs the heads of node d or of node d - 1 in the column's entry (node 0 needs
-neither). If neither is there, it first walks: for each node from 0 to d - 1 it reads the index entry, decodes the
+neither). If neither is there but the entry holds the heads of node d + 1, it steps back: it reads the 16 head
+residuals of node d + 1 and subtracts them from that node's heads, which gives the heads of node d for one record
+start and 16 symbols. Otherwise it first walks: for each node from 0 to d - 1 it reads the index entry, decodes the
 16 head residuals of the record and drops the rest. A node whose heads are already known is decoded with those
 heads (its head residuals are read and ignored). A node decoded from the heads of node d - 1 yields its own heads.
-Whenever the heads of node k are found, the entry is updated: if k = h + 1 the old heads become those of h - 1 and
-h becomes k; if k is h, or h - 1 with valid heads, nothing changes; otherwise h becomes k and the older heads are
-marked invalid.
 
-So a depth crossing needs no walk, and a lateral crossing walks one new column in each bank. A line that starts in
-columns already held walks only where the held heads do not serve.
+Whenever the heads of node k are found, the entry is updated:
+
+* if k = h + 1, the old heads become those of h - 1 (valid) and h becomes k;
+* if k = h - 1 by a step back, the heads of k become the older heads (valid) and h stays;
+* if k = h, or k = h - 1 with valid older heads, nothing changes;
+* otherwise h becomes k and the older heads are marked invalid.
+
+So a depth crossing needs at most one step back, a lateral crossing walks the new column of each bank in the same
+step of both decoders, and a line that starts in columns already held walks only where the held heads do not
+serve.
 
 While ``CTRL.LOAD_LOCK`` is set every column entry is cleared, because a new table or a new ``CODE.K`` makes the
 held heads wrong.

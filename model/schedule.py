@@ -36,10 +36,12 @@ class ColumnEntry:
             return False
         return z == self.depth or (self.previous_valid and z == self.depth - 1)
 
-    def found(self, z):
+    def found(self, z, back=False):
         if self.depth is not None and z == self.depth + 1:
             self.previous_valid = True
             self.depth = z
+        elif back and self.depth is not None and z == self.depth - 1:
+            self.previous_valid = True
         elif self.knows(z):
             pass
         else:
@@ -56,9 +58,12 @@ def decode_order(bank, cell):
 
 
 class Decoder:
-    def __init__(self, bank):
+    def __init__(self, bank, column_order=True, step_back=True):
         self.bank = bank
+        self.column_order = column_order
+        self.step_back = step_back
         self.entries = [[ColumnEntry(), ColumnEntry()] for _ in range(CONTEXTS)]
+        self.order = [None] * CONTEXTS
         self.plan = []
         self.node = None
         self.targets = []
@@ -66,6 +71,7 @@ class Decoder:
         self.start_left = 0
         self.busy_cycles = 0
         self.walk_nodes = 0
+        self.back_nodes = 0
         self.decoded_nodes = 0
 
     def clear_columns(self):
@@ -82,10 +88,17 @@ class Decoder:
                 columns.append((x, y))
         return columns
 
-    def match(self, cell, context):
+    def ordered_columns(self, cell, context):
+        """The job's two columns in step order: a new column goes first when the other is held."""
+        columns = self.columns(cell)
+        held = [column for column in columns if any(entry.column == column for entry in self.entries[context])]
+        if self.column_order and held == columns[:1]:
+            columns.reverse()
+        return columns
+
+    def match(self, columns, context):
         """Give each column of the job an entry of the line context's pair."""
         pair = self.entries[context]
-        columns = self.columns(cell)
         kept = {}
         for column in columns:
             for i, entry in enumerate(pair):
@@ -101,12 +114,18 @@ class Decoder:
         return [pair[kept[column]] for column in columns]
 
     def begin_step(self, cell, context, index):
-        entries = self.match(cell, context)
+        # fix the column order at the job's first step, before the entries move
+        if index == 0:
+            self.order[context] = self.ordered_columns(cell, context)
+        entries = self.match(self.order[context], context)
         column, z, face = decode_order(self.bank, cell)[index]
         entry = entries[column]
         self.plan = []
         if z > 0 and not entry.knows(z) and not entry.knows(z - 1):
-            self.plan.extend(("walk", entry, k, None) for k in range(z))
+            if self.step_back and entry.knows(z + 1):
+                self.plan.append(("back", entry, z, None))
+            else:
+                self.plan.extend(("walk", entry, k, None) for k in range(z))
         self.plan.append(("decode", entry, z, face))
         self.targets = []
         self.position = 0
@@ -114,11 +133,13 @@ class Decoder:
 
     def next_node(self):
         kind, entry, z, face = self.plan.pop(0)
-        self.node = (entry, z)
+        self.node = (kind, entry, z)
         self.start_left = RECORD_START
         self.targets = [None] * HEADS
         if kind == "walk":
             self.walk_nodes += 1
+        elif kind == "back":
+            self.back_nodes += 1
         else:
             self.decoded_nodes += 1
             self.targets += [lane + 4 * face for lane in WRITE_LANES]
@@ -142,8 +163,8 @@ class Decoder:
             return None
         self.position += 1
         if self.position == HEADS:
-            entry, z = self.node
-            entry.found(z)
+            kind, entry, z = self.node
+            entry.found(z, back=kind == "back")
         return target
 
 
@@ -214,10 +235,11 @@ class Schedule:
 
     With toggle set, a line accepted while no line is held takes the other line context than the last line
     accepted, instead of the active line's. The specification leaves this choice open. A step gap adds idle
-    cycles between two steps, to try the cases against a slower implementation."""
+    cycles between two steps, to try the cases against a slower implementation. Clearing column_order or
+    step_back drops that rule (field order always, or a walk from node 0), to show which cases need it."""
 
-    def __init__(self, toggle=False, step_gap=0):
-        self.decoders = [Decoder(0), Decoder(1)]
+    def __init__(self, toggle=False, step_gap=0, column_order=True, step_back=True):
+        self.decoders = [Decoder(bank, column_order, step_back) for bank in range(2)]
         self.queues = [[] for _ in range(BUFFERS)]
         self.slot_owner = [None] * SLOTS
         self.lines = []

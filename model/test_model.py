@@ -295,6 +295,105 @@ class ScheduleTest(unittest.TestCase):
                     self.assertGreaterEqual(len(queue), before[q])
         self.assertTrue(line.frames[0])
 
+    def step_records(self, descriptor, job_number):
+        """Run a line alone until a job is loaded, and return each decoder's walks and step backs by step of it."""
+        run = self.run_line(descriptor)
+        line = run.lines[0]
+        records = []
+        seen = 0
+        while not (len(line.jobs) > job_number and line.jobs[job_number].loaded):
+            run.step()
+            if len(run.steps) > seen:
+                seen = len(run.steps)
+                records.append([(d.walk_nodes, d.back_nodes) for d in run.decoders])
+            if run.cycle > 40000:
+                self.fail("job not loaded")
+        records.append([(d.walk_nodes, d.back_nodes) for d in run.decoders])
+        first = 4 * job_number
+        counts = []
+        for step in range(first, first + 4):
+            counts.append([tuple(b - a for a, b in zip(records[step][n], records[step + 1][n])) for n in range(2)])
+        return run, counts
+
+    def test_entry_updates(self):
+        entry = schedule.ColumnEntry()
+        entry.take((1, 1))
+        entry.found(5)
+        self.assertEqual((entry.depth, entry.previous_valid), (5, False))
+        entry.found(6)
+        self.assertEqual((entry.depth, entry.previous_valid), (6, True))
+        entry.found(5)
+        self.assertEqual((entry.depth, entry.previous_valid), (6, True))
+
+        # a step back from the current heads keeps them and fills the older heads
+        entry.found(3)
+        entry.found(2, back=True)
+        self.assertEqual((entry.depth, entry.previous_valid), (3, True))
+        self.assertTrue(entry.knows(2) and entry.knows(3))
+
+        # a step back from the older heads leaves only the new heads
+        entry.found(1, back=True)
+        self.assertEqual((entry.depth, entry.previous_valid), (1, False))
+
+        # heads found otherwise than by a step back replace the entry
+        entry.found(4)
+        entry.found(3)
+        self.assertEqual((entry.depth, entry.previous_valid), (3, False))
+
+    def test_step_back(self):
+        # a -z crossing: every decoder steps back once in each column instead of walking from node 0
+        descriptor = refill.line((1, 1, 6), [("-z", 1, 64)], 10)
+        run, counts = self.step_records(descriptor, 1)
+        self.assertEqual(counts, [[(0, 1), (0, 0)], [(0, 0), (0, 1)], [(0, 1), (0, 0)], [(0, 0), (0, 1)]])
+        line = run.lines[0]
+        starts = line.jobs[1].step_starts
+        self.assertEqual(starts[1] - starts[0], 1 + 24 + 280)
+        # node 5 steps back from the older heads of node 6, which drops node 7, and decoder 0 then decodes node 6
+        entries = [[(e.depth, e.previous_valid) for e in decoder.entries[0]] for decoder in run.decoders]
+        self.assertEqual(entries, [[(6, True), (6, True)], [(5, False), (5, False)]])
+
+        # without the step back each step walks nodes 0 to 4, four nodes more than the step back
+        run = schedule.Schedule(step_back=False)
+        run.offer(0, descriptor)
+        run.run_until(lambda: run.lines and len(run.lines[0].jobs) > 1 and run.lines[0].jobs[1].loaded, 40000)
+        self.assertEqual([d.back_nodes for d in run.decoders], [0, 0])
+        self.assertEqual(run.lines[0].jobs[1].loaded - line.jobs[1].loaded, 4 * 4 * 24)
+
+    def test_column_order(self):
+        # cell (1, 1) to (2, 1): decoder 0 holds (2, 2) of fields 1 and 3, decoder 1 holds (2, 1) of fields 0 and 2
+        descriptor = refill.line((1, 1, 5), [("+x", 1, 64)], 10)
+        run, counts = self.step_records(descriptor, 1)
+        self.assertEqual(run.decoders[0].order[0], [(3, 1), (2, 2)])
+        self.assertEqual(run.decoders[1].order[0], [(3, 2), (2, 1)])
+
+        # so both decoders walk the new column in the job's first two steps
+        self.assertEqual(counts, [[(5, 0), (6, 0)], [(0, 0), (0, 0)], [(0, 0), (0, 0)], [(0, 0), (0, 0)]])
+
+        # a depth crossing holds both columns, which keep field order
+        run, counts = self.step_records(refill.line((1, 1, 5), [("+z", 1, 64)], 10), 1)
+        self.assertEqual(run.decoders[0].order[0], [(1, 1), (2, 2)])
+        self.assertEqual(run.decoders[1].order[0], [(2, 1), (1, 2)])
+
+        # a line start holds no column, and columns are then taken in field order
+        run = self.run_line(refill.line((2, 2, 5), [], 10))
+        run.run_until(lambda: run.lines[0].jobs and run.lines[0].jobs[0].loaded, 20000)
+        self.assertEqual(run.decoders[0].order[0], [(2, 2), (3, 3)])
+        self.assertEqual(run.decoders[1].order[0], [(3, 2), (2, 3)])
+
+    def test_column_order_only_for_a_new_first(self):
+        # cell (2, 1) to (3, 1): decoder 1's new column (4, 1) has the lower field index and keeps its place
+        descriptor = refill.line((2, 1, 5), [("+x", 1, 64)], 10)
+        run, counts = self.step_records(descriptor, 1)
+        self.assertEqual(run.decoders[0].order[0], [(4, 2), (3, 1)])
+        self.assertEqual(run.decoders[1].order[0], [(4, 1), (3, 2)])
+        self.assertEqual(counts[2:], [[(0, 0), (0, 0)], [(0, 0), (0, 0)]])
+
+        # without the rule decoder 1 walks its new column two steps after decoder 0
+        run = self.run_line(refill.line((1, 1, 5), [("+x", 1, 64)], 10))
+        run.decoders[0].column_order = run.decoders[1].column_order = False
+        run.run_until(lambda: len(run.lines[0].jobs) > 1 and run.lines[0].jobs[1].loaded, 40000)
+        self.assertEqual(run.decoders[1].order[0], [(2, 1), (3, 2)])
+
     def test_lead_time(self):
         lead = refill.lead_time(refill.two_crossings((3, 3, 14), "+x", "+x", 1))
         self.assertGreater(lead, 2 * 4 * 281)

@@ -43,40 +43,34 @@ module resid_dec #(
   logic       start_diagonal;
   logic [5:0] start_first_column;
   logic [5:0] start_second_column;
-  logic [2:0] start_row;
-  logic [1:0] start_index_field;
-  logic       start_face;
 
   assign start_diagonal = (job_cx[0] ^ job_cy[0]) == BANK;
   assign start_first_column = start_diagonal ? {job_cx, job_cy} : {job_cx + 3'd1, job_cy};
   assign start_second_column = start_diagonal ? {job_cx + 3'd1, job_cy + 3'd1} : {job_cx, job_cy + 3'd1};
-  assign start_row = job_step[1] ? start_second_column[2:0] : start_first_column[2:0];
-  assign start_index_field = job_step[1] ? start_second_column[5:4] : start_first_column[5:4];
-  assign start_face = job_step[0] ^ FAR_FIRST;
 
   // Match the cell's columns against the two entries of the step's line
   logic [3:0][5:0] entry_column;
+  logic [3:0]      entry_tagged;
   logic [3:0][3:0] entry_depth;
   logic [3:0]      entry_known;
   logic [3:0]      entry_previous;
   logic [3:0]      entry_side;
 
   logic [1:0][5:0] pair_column;
-  logic [1:0]      pair_known;
+  logic [1:0]      pair_tagged;
   logic [1:0]      first_found;
   logic [1:0]      second_found;
   logic            first_kept;
   logic            second_kept;
   logic            start_first_entry;
-  logic [1:0]      start_entry;
 
   assign pair_column = job_line ? entry_column[3:2] : entry_column[1:0];
-  assign pair_known = job_line ? entry_known[3:2] : entry_known[1:0];
+  assign pair_tagged = job_line ? entry_tagged[3:2] : entry_tagged[1:0];
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      first_found[i] = pair_known[i] & (pair_column[i] == start_first_column);
-      second_found[i] = pair_known[i] & (pair_column[i] == start_second_column);
+      first_found[i] = pair_tagged[i] & (pair_column[i] == start_first_column);
+      second_found[i] = pair_tagged[i] & (pair_column[i] == start_second_column);
     end
   end
 
@@ -85,7 +79,31 @@ module resid_dec #(
 
   // A first column that matches nothing takes entry 0, unless the second column keeps entry 0.
   assign start_first_entry = first_found[0] ? 1'b0 : (first_found[1] ? 1'b1 : second_found[0]);
-  assign start_entry = {job_line, job_step[1] ? !start_first_entry : start_first_entry};
+
+  // Order the columns at the job's first step
+  // A new column beside a held one goes first, so that both decoders walk in the same steps.
+  logic [1:0] column_swap;
+  logic       start_swap;
+  logic       start_second;
+  logic [2:0] start_row;
+  logic [1:0] start_index_field;
+  logic       start_face;
+  logic [1:0] start_entry;
+
+  assign start_swap = (job_step == 2'd0) ? (first_kept & !second_kept) : column_swap[job_line];
+  assign start_second = job_step[1] ^ start_swap;
+  assign start_row = start_second ? start_second_column[2:0] : start_first_column[2:0];
+  assign start_index_field = start_second ? start_second_column[5:4] : start_first_column[5:4];
+  assign start_face = job_step[0] ^ FAR_FIRST;
+  assign start_entry = {job_line, start_second ? !start_first_entry : start_first_entry};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      column_swap <= '0;
+    end else if (start && job_step == 2'd0) begin
+      column_swap[job_line] <= start_swap;
+    end
+  end
 
   // Hold the step
   logic [1:0] step_entry;
@@ -113,7 +131,7 @@ module resid_dec #(
       index_row <= start_row;
       index_field <= start_index_field;
       step_face <= start_face;
-      step_field <= job_step[1] ? {1'b1, start_diagonal} : {1'b0, !start_diagonal};
+      step_field <= start_second ? {1'b1, start_diagonal} : {1'b0, !start_diagonal};
       slot <= job_slot;
       order_k <= code_k;
     end
@@ -140,17 +158,30 @@ module resid_dec #(
   logic probe_older;
   logic probe_next;
   logic probe_zero;
-  logic need_walk;
   logic zero_current;
   logic zero_older;
+  logic need_walk;
 
   assign probe_current = plan_known & (probe == plan_depth);
   assign probe_older = plan_known & plan_older & (probe == plan_depth - 4'd1);
   assign probe_next = plan_known & (plan_depth != 4'd15) & (probe == plan_depth + 4'd1);
   assign probe_zero = probe == 4'd0;
-  assign need_walk = !walking & !(probe_current | probe_older | probe_next | probe_zero);
   assign zero_current = plan_known & (plan_depth == 4'd0);
   assign zero_older = plan_known & plan_older & (plan_depth == 4'd1);
+
+  // Step back from the heads of the next node
+  logic probe_served;
+  logic back_current;
+  logic back_older;
+  logic step_back;
+  logic back_from_older;
+
+  assign probe_served = probe_current | probe_older | probe_next | probe_zero;
+  assign back_current = plan_known & (plan_depth != 4'd0) & (probe == plan_depth - 4'd1);
+  assign back_older = plan_known & plan_older & (plan_depth > 4'd1) & (probe == plan_depth - 4'd2);
+  assign step_back = !walking & !probe_served & (back_current | back_older);
+  assign back_from_older = step_back & back_older;
+  assign need_walk = !walking & !probe_served & !(back_current | back_older);
 
   // Start a needed walk with node 0 in the same plan cycle
   logic [3:0] record_node;
@@ -160,7 +191,7 @@ module resid_dec #(
   logic       from_previous;
   logic       heads_known;
 
-  assign record_node = need_walk ? 4'd0 : probe;
+  assign record_node = need_walk ? 4'd0 : (step_back ? probe + 4'd1 : probe);
   assign record_walk = walking | need_walk;
   assign use_current = need_walk ? zero_current : probe_current;
   assign use_older = need_walk ? (!zero_current & zero_older) : (!probe_current & probe_older);
@@ -168,9 +199,11 @@ module resid_dec #(
   assign heads_known = use_current | use_older;
 
   // Keep the record's settings
+  // A step back reads the heads of one side and writes the result into the other.
   logic       record_decode;
   logic       record_known;
   logic       record_previous;
+  logic       record_back;
   logic [2:0] record_node_bank;
   logic [2:0] record_previous_bank;
 
@@ -179,14 +212,16 @@ module resid_dec #(
       record_decode <= 1'b0;
       record_known <= 1'b0;
       record_previous <= 1'b0;
+      record_back <= 1'b0;
       record_node_bank <= '0;
       record_previous_bank <= '0;
     end else if (state == STATE_PLAN) begin
-      record_decode <= !record_walk;
+      record_decode <= !record_walk & !step_back;
       record_known <= heads_known;
-      record_previous <= from_previous;
-      record_node_bank <= {step_entry, use_current ? plan_side : !plan_side};
-      record_previous_bank <= {step_entry, plan_side};
+      record_previous <= from_previous | step_back;
+      record_back <= step_back;
+      record_node_bank <= {step_entry, (use_current | back_from_older) ? plan_side : !plan_side};
+      record_previous_bank <= {step_entry, back_from_older ? !plan_side : plan_side};
     end
   end
 
@@ -223,23 +258,34 @@ module resid_dec #(
   end
 
   // Update the column entries
+  // A step back from the current heads keeps the depth and side and fills the older heads. From the older heads
+  // it overwrites the current side, which then holds the depth looked for.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      entry_tagged <= '0;
       entry_depth <= '0;
       entry_known <= '0;
       entry_previous <= '0;
       entry_side <= '0;
     end else if (columns_clear) begin
+      entry_tagged <= '0;
       entry_known <= '0;
       entry_previous <= '0;
     end else if (start) begin
       if (!first_kept) begin
+        entry_tagged[{job_line, start_first_entry}] <= 1'b1;
         entry_known[{job_line, start_first_entry}] <= 1'b0;
         entry_previous[{job_line, start_first_entry}] <= 1'b0;
       end
       if (!second_kept) begin
+        entry_tagged[{job_line, !start_first_entry}] <= 1'b1;
         entry_known[{job_line, !start_first_entry}] <= 1'b0;
         entry_previous[{job_line, !start_first_entry}] <= 1'b0;
+      end
+    end else if (state == STATE_PLAN && step_back) begin
+      entry_previous[step_entry] <= back_current;
+      if (back_from_older) begin
+        entry_depth[step_entry] <= probe;
       end
     end else if (state == STATE_PLAN && !heads_known) begin
       entry_depth[step_entry] <= record_node;
@@ -435,6 +481,7 @@ module resid_dec #(
   logic       symbol_head;
   logic       symbol_known;
   logic       symbol_previous;
+  logic       symbol_back;
   logic [2:0] symbol_node_bank;
   logic [2:0] symbol_previous_bank;
   logic [7:0] symbol_element;
@@ -445,6 +492,7 @@ module resid_dec #(
       symbol_head <= 1'b0;
       symbol_known <= 1'b0;
       symbol_previous <= 1'b0;
+      symbol_back <= 1'b0;
       symbol_node_bank <= '0;
       symbol_previous_bank <= '0;
     end else begin
@@ -453,6 +501,7 @@ module resid_dec #(
         symbol_head <= in_heads;
         symbol_known <= record_known;
         symbol_previous <= record_previous;
+        symbol_back <= record_back;
         symbol_node_bank <= record_node_bank;
         symbol_previous_bank <= record_previous_bank;
       end
@@ -487,6 +536,7 @@ module resid_dec #(
     .symbol_head          (symbol_head),
     .symbol_known         (symbol_known),
     .symbol_previous      (symbol_previous),
+    .symbol_back          (symbol_back),
     .symbol_node_bank     (symbol_node_bank),
     .symbol_previous_bank (symbol_previous_bank),
     .symbol_element       (symbol_element),

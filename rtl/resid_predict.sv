@@ -14,6 +14,7 @@ module resid_predict (
   input  logic        symbol_head,
   input  logic        symbol_known,
   input  logic        symbol_previous,
+  input  logic        symbol_back,
   input  logic [2:0]  symbol_node_bank,
   input  logic [2:0]  symbol_previous_bank,
   input  logic [7:0]  symbol_element,
@@ -34,8 +35,9 @@ module resid_predict (
   assign codeword = 17'(symbol_bits >> shift);
 
   // Remove the order offset and undo the sign mapping
+  // A step back subtracts the residual, so it is inverted here and the adder takes a carry in.
   assign mapped = codeword - (17'd1 << code_k);
-  assign residual = mapped[0] ? ~mapped[16:1] : mapped[16:1];
+  assign residual = (mapped[0] ^ symbol_back) ? ~mapped[16:1] : mapped[16:1];
 
   // Register the residual with its tags
   // A head write takes a zero residual, so that the adder needs no select.
@@ -46,6 +48,7 @@ module resid_predict (
   logic        value_head;
   logic        value_known;
   logic        value_previous;
+  logic        value_back;
   logic [2:0]  value_node_bank;
   logic [2:0]  value_previous_bank;
   logic [7:0]  value_element;
@@ -59,6 +62,7 @@ module resid_predict (
       value_head <= 1'b0;
       value_known <= 1'b0;
       value_previous <= 1'b0;
+      value_back <= 1'b0;
       value_node_bank <= '0;
       value_previous_bank <= '0;
     end else begin
@@ -68,6 +72,7 @@ module resid_predict (
         value_head <= symbol_head;
         value_known <= symbol_known;
         value_previous <= symbol_previous;
+        value_back <= symbol_back;
         value_node_bank <= symbol_node_bank;
         value_previous_bank <= symbol_previous_bank;
       end
@@ -105,7 +110,7 @@ module resid_predict (
     end
   end
 
-  assign value = base + value_residual;
+  assign value = base + value_residual + {15'd0, value_back};
 
   always_ff @(posedge clk) begin
     if (value_valid) begin

@@ -1086,6 +1086,18 @@ module karst_dly_tb;
     step("a cell whose columns the decoders hold needs no walk: strobe soon after the model has loaded it");
     run_line(3);
     check_read(EVENTS_ADDRESS, 32'h0);
+    wait_core_idle();
+
+    // Both strobes come before a design that takes the columns in field order, or walks from node 0 for the
+    // depth crossing, would have the cell loaded, so such a design underruns here.
+    step("an x crossing at the deepest cell at point 1: each decoder takes its new column first");
+    run_line(4);
+    check_read(EVENTS_ADDRESS, 32'h0);
+    wait_core_idle();
+
+    step("a depth crossing towards the surface at the deepest cell: a step back instead of a walk");
+    run_line(5);
+    check_read(EVENTS_ADDRESS, 32'h0);
   endtask
 
   task automatic run_reset_core();

@@ -8,7 +8,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.dirname(os.path.dirname(HERE)))
 
 from model import delay, schedule, table  # noqa: E402
-from model.refill import line  # noqa: E402
+from model.refill import DEEPEST_CELL, line, two_crossings  # noqa: E402
 
 COMMAND = "python3 tests/cases/generate.py"
 FRAME = schedule.FRAME
@@ -21,7 +21,7 @@ MARGIN_LEAST = 100
 STEP_GAP = 8
 
 TABLES = {
-    0: ((3, 2, 8), 10, [(1, 0, 2), (2, 1, 7)]),
+    0: ((3, 2, 16), 10, [(1, 0, 2), (2, 1, 7)]),
     1: ((2, 2, 3), 11, [(0, 1, 1), (1, 1, 2)]),
     2: ((3, 3, 5), 21, [(1, 1, 2), (2, 1, 3)]),
     3: ((2, 2, 2), 13, [(1, 0, 1), (0, 1, 0)]),
@@ -169,37 +169,56 @@ def check_timed(name, specs):
     return worst
 
 
+def run_groups(name, run, groups):
+    """Offer the groups of lines in turn on an idle core, and return every line as held by the schedule."""
+    held_lines = []
+    for group in groups:
+        start = run.cycle
+        lines = []
+        for spec, offer_after in group:
+            run.offer(start + offer_after, spec.descriptor)
+            run.run(start + offer_after + 1)
+            held = run.lines[-1]
+            if held.descriptor is not spec.descriptor:
+                raise RuntimeError(f"{name}: a line was not taken when offered")
+            lines.append(held)
+            run.strobe(held.accepted + spec.strobe)
+            run.strobes.sort()
+        run.run_until(lambda: all(held.ended is not None for held in lines) and not run.busy()
+                      and not any(run.queues), 400000)
+        run.run(run.cycle + 100)
+        for (spec, _), held in zip(group, lines):
+            if held.strobe != held.accepted + spec.strobe:
+                raise RuntimeError(f"{name}: strobe of a line not taken")
+        held_lines.extend(lines)
+    return held_lines
+
+
 def check_sequence(name, groups):
     """Check lines that a run offers in turn on an idle core: a group is a line and any line offered as
     pending after it (spec, offer cycles after the first's acceptance). Return the least slack of each line."""
     results = {}
+    specs = [spec for group in groups for spec, _ in group]
     for run in readings():
-        for group in groups:
-            start = run.cycle
-            lines = []
-            for spec, offer_after in group:
-                run.offer(start + offer_after, spec.descriptor)
-                run.run(start + offer_after + 1)
-                held = run.lines[-1]
-                if held.descriptor is not spec.descriptor:
-                    raise RuntimeError(f"{name}: a line was not taken when offered")
-                lines.append(held)
-                run.strobe(held.accepted + spec.strobe)
-                run.strobes.sort()
-            run.run_until(lambda: all(held.ended is not None for held in lines) and not run.busy()
-                          and not any(run.queues), 400000)
-            run.run(run.cycle + 100)
-            for (spec, _), held in zip(group, lines):
-                if held.strobe != held.accepted + spec.strobe:
-                    raise RuntimeError(f"{name}: strobe of a line not taken")
-                nominal = not run.toggle and not run.step_gap
-                least, empty = line_slack(spec, held, nominal)
-                if spec.tight and not nominal:
-                    continue
-                key = id(spec)
-                if key not in results or (least is not None and (results[key][0] is None or least < results[key][0])):
-                    results[key] = (least, empty, held.accepted, held.strobe)
-    return [results[id(spec)] for group in groups for spec, _ in group]
+        nominal = not run.toggle and not run.step_gap
+        for spec, held in zip(specs, run_groups(name, run, groups)):
+            least, empty = line_slack(spec, held, nominal)
+            if spec.tight and not nominal:
+                continue
+            key = id(spec)
+            if key not in results or (least is not None and (results[key][0] is None or least < results[key][0])):
+                results[key] = (least, empty, held.accepted, held.strobe)
+    return [results[id(spec)] for spec in specs]
+
+
+def check_needs_rule(name, groups, number, rule):
+    """Raise unless line number (from 1) underruns in the nominal reading when the decoders drop a rule."""
+    run = schedule.Schedule(**{rule: False})
+    frames = run_groups(name, run, groups)[number - 1].frames
+    empty = [k for k, loaded in enumerate(frames) if not loaded]
+    if not empty:
+        raise RuntimeError(f"{name} line {number} does not need the rule {rule}")
+    return empty
 
 
 def write_hex(path, comment, entries, digits):
@@ -291,7 +310,8 @@ def workload(values):
 
 
 def lead(values):
-    """The least lead time, an early strobe, then a cell whose columns the decoders hold in either context."""
+    """The least lead time, an early strobe, a cell whose columns the decoders hold in either context, and two
+    lines at the deepest cell that a design without the column order or the step back would underrun."""
     # Strobe line 1 exactly at the model's load of its second cell, the one tight strobe. The cell is needed at
     # frame 1, but the writes left after the strobe go only into refill cycles, so little slowness is allowed.
     specs = [procedural(line((0, 0, 6), [("+x", 1, 128)], 24), exact=True),
@@ -309,11 +329,21 @@ def lead(values):
     if idle_lead <= held.strobe:
         raise RuntimeError("lead line 3 would not underrun with walks from an idle core")
     specs.append(held)
-    slacks = check_sequence("lead", [[(spec, 0)] for spec in specs])
+
+    # line 4 crosses in x at its first point, line 5 crosses in depth 32 points after its crossing in x
+    specs.append(procedural(line((0, 0, DEEPEST_CELL), [("+x", 1, 128)], 24)))
+    specs.append(procedural(two_crossings((1, 0, DEEPEST_CELL - 1), "+x", "-z", 32)))
+    groups = [[(spec, 0)] for spec in specs]
+    without_order = check_needs_rule("lead", groups, 4, "column_order")
+    without_back = check_needs_rule("lead", groups, 5, "step_back")
+
+    slacks = check_sequence("lead", groups)
     write_run("lead", 0, specs, values[0])
     report("lead", specs, slacks)
     print(f"  lead line 1 has no underrun with up to {slower} idle cycles between steps ({8 * slower} in all)")
     print(f"  lead line 3: strobe {held.strobe} after acceptance, against {idle_lead} with every column walked")
+    print(f"  lead line 4 underruns frames {without_order} with the columns in field order")
+    print(f"  lead line 5 underruns frames {without_back} with a walk from node 0 for the depth crossing")
 
 
 def main():

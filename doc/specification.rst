@@ -205,7 +205,8 @@ A decoder decodes one symbol a cycle whenever it has store data and its target s
 word reaches the symbol loop through a capture register and never combinationally. A record start (the index read
 and the first record word) takes at most 8 cycles before its first symbol. A decoded node takes 16 more cycles for
 its held-back head writes, 280 cycles in all when nothing stalls it, and a walked node takes at most 24. These
-figures are what the refill budget below assumes.
+figures are what the refill budget below assumes. A step back costs one record start and 16 symbols, 23 cycles, like
+one walked node.
 
 Corner buffers and staging
 --------------------------
@@ -230,7 +231,8 @@ Descriptors and lines
 
 The sequencer holds two lines: the active line and a pending line. ``seq_desc_ready`` is high when no pending line
 is held, ``CTRL.LOAD_LOCK`` is clear, no host access is being carried out, and the core is out of reset. A descriptor
-accepted with no line held becomes the active line. Otherwise it becomes the pending line. When the active line has
+accepted with no line held becomes the active line. Otherwise it becomes the pending line. Each line takes the line
+context that the previous line did not use, so the two contexts alternate. When the active line has
 driven its last frame, the pending line becomes the active line.
 
 The active line waits for the transmit start strobe. ``seq_tx_start`` high in a cycle while the active line waits
@@ -365,17 +367,36 @@ Refill
 
 A cell is 8 nodes of 256 values, 2,048 field writes. While a line runs, the write capacity is 8 buffers x 16 refill
 cycles = 128 writes a frame, so a cell needs at least 16 frames. Outside a running line each decoder decodes one
-symbol a cycle and the cell needs at least 1,024 cycles. The table compiler guarantees 32 frames between crossings.
-The reference model (model/) runs the decode schedule cycle by cycle and computes the worst line start, depth
-crossing and lateral crossing, each with a pending line, against the 75% limit (24 frames). Its figures are given
-in the refill analysis of the design-review record and in the runs.
+symbol a cycle. The table compiler guarantees 32 frames between crossings, and the design must load the next cell
+within 75% of that, 24 frames.
+
+The reference model runs the decode schedule cycle by cycle (``python3 -m model.refill``) at the deepest node, from
+the crossing (or from frame 1 for a line start) until the next cell is loaded, for every direction, with and
+without a pending line:
+
+.. table:: Refill at the deepest node (frames of 80 cycles)
+
+   ========================  =====  ===================  =========================================
+   Case                      Alone  With a pending line  What sets it
+   ========================  =====  ===================  =========================================
+   line start, then +x       21.93  21.93                a 15-node walk in both decoders' step 0
+   depth crossing, +z        17.00  17.00                four steps of 256 writes, no walk
+   depth crossing, -z        18.82  18.82                one step back in each decoder
+   lateral crossing, x or y  21.93  21.93                a 15-node walk, taken first by both decoders
+   ========================  =====  ===================  =========================================
+
+Every case is within the 24-frame limit. A pending line moves no figure, because its steps start only where they
+cannot delay the active line. Without the column order rule the lateral crossing took 25.98 frames, and without the
+step back the -z crossing took 32.90.
 
 Lead time
 ~~~~~~~~~
 
-A line's first two cells are decoded between the acceptance of its descriptor and its strobe. The least lead time is
-the time the reference model needs for them from an idle core at the deepest start. A strobe given earlier is not an
-error: frames whose cell is not loaded yet are run without beats and set ``EVENTS.UNDERRUN``.
+A line's first two cells are decoded between the acceptance of its descriptor and its strobe. From an idle core the
+worst start (the deepest cell, with a lateral second cell) needs 3,330 cycles (37.0 us). A strobe given earlier is
+not an error: frames whose cell is not loaded yet are run without beats and set ``EVENTS.UNDERRUN``. A line accepted
+while another line runs is loaded in the gaps of that line's jobs, so its lead time counts from the later of its
+acceptance and the running line's last job.
 
 SRAM clock advance
 ~~~~~~~~~~~~~~~~~~

@@ -63,6 +63,7 @@
     "plusargs": [
       "+test=workload",
       "+test=lead",
+      "+test=pending",
       "+test=reset_core",
       "+test=reset_fab",
       "+test=busy",

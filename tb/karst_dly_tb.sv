@@ -1012,15 +1012,10 @@ module karst_dly_tb;
   // ------------------------------------------------------------------
   // runs
 
-  task automatic run_workload();
-    logic [31:0] events;
-    realtime idle_start;
-    realtime idle_end;
+  // offer every line at its cycle of the run and strobe it at its own
+  task automatic run_timed_lines();
     longint start;
-    load_table();
     start = core_cycle;
-
-    step("offers in order, strobes at their cycles");
     fork
       begin
         for (int n = 1; n <= line_count; n++) begin
@@ -1041,6 +1036,15 @@ module karst_dly_tb;
     join
     for (int n = 1; n <= line_count; n++)
       wait_line_done(n);
+  endtask
+
+  task automatic run_workload();
+    realtime idle_start;
+    realtime idle_end;
+    load_table();
+
+    step("offers in order, strobes at their cycles");
+    run_timed_lines();
     check_read(EVENTS_ADDRESS, 32'h0);
     wait_core_idle();
 
@@ -1088,16 +1092,35 @@ module karst_dly_tb;
     check_read(EVENTS_ADDRESS, 32'h0);
     wait_core_idle();
 
-    // Both strobes come before a design that takes the columns in field order, or walks from node 0 for the
-    // depth crossing, would have the cell loaded, so such a design underruns here.
-    step("an x crossing at the deepest cell at point 1: each decoder takes its new column first");
+    // The second cell needs node 13 in every column while the entries hold nodes 15 and 14, so each decoder steps
+    // back from its older heads. A decoder that walks from node 0 there misses frame 1.
+    step("a depth crossing towards the surface at point 1: each decoder steps back from its older heads");
     run_line(4);
     check_read(EVENTS_ADDRESS, 32'h0);
     wait_core_idle();
 
-    step("a depth crossing towards the surface at the deepest cell: a step back instead of a walk");
+    // Both strobes come before a design that takes the columns in field order, or walks from node 0 for the
+    // depth crossing, would have the cell loaded, so such a design underruns here.
+    step("an x crossing at the deepest cell at point 1: each decoder takes its new column first");
     run_line(5);
     check_read(EVENTS_ADDRESS, 32'h0);
+    wait_core_idle();
+
+    step("a depth crossing towards the surface at the deepest cell: a step back instead of a walk");
+    run_line(6);
+    check_read(EVENTS_ADDRESS, 32'h0);
+  endtask
+
+  task automatic run_pending();
+    load_table();
+
+    // Lines 2 and 3 are strobed in the first cycle that the line before them allows. The line before each crosses
+    // at points 1, 60 and 92 and ends 12 points later, so its walk ends too late for a pending line's first two
+    // cells, which must load in the gaps that open while the active line is 10 frames or more from its next cell.
+    step("pending lines loaded while the active line is far from its next crossing");
+    run_timed_lines();
+    check_read(EVENTS_ADDRESS, 32'h0);
+    wait_core_idle();
   endtask
 
   task automatic run_reset_core();
@@ -1270,6 +1293,48 @@ module karst_dly_tb;
     check_read(CTRL_ADDRESS, lock_known ? 32'h1 : 32'h0);
   endtask
 
+  // Move a fabric reset across the first core cycles of a CODE write's request. Whether the core has taken the
+  // write or not, no other register may change. Each write follows a CTRL write, so that a core that acts on a
+  // request it has only half seen clears LOAD_LOCK.
+  task automatic sweep_code_write_reset();
+    logic [31:0] code;
+    int index;
+    int taken;
+    int withdrawn;
+    taken = 0;
+    withdrawn = 0;
+    for (int offset = 0; offset < 20; offset++) begin
+      set_lock(1'b1);
+      align_to_fabric(1);
+      bus_clear();
+      index = bus_add(CODE_ADDRESS, 1'b1, 32'h2, WORD, NONSEQ, ANY);
+      fork
+        bus_go();
+        begin
+          do @(bus_data_phase); while (bus_data_index != index);
+          #(FAB_PERIOD_NS + 0.2 + 1.5 * offset);
+          fab_reset_assert();
+        end
+      join
+      fab_cycles(3);
+      fab_reset_release();
+      fab_cycles(3);
+      wait_link(32'h0, 32'h4, 40);
+      check_read(CTRL_ADDRESS, 32'h1);
+      read(CODE_ADDRESS, code);
+      if (code === 32'h2)
+        taken++;
+      else if (code === table_k)
+        withdrawn++;
+      else
+        error($sformatf("CODE %h after a withdrawn write of 2 over %0d", code, table_k));
+      write(CODE_ADDRESS, table_k);
+    end
+    $display("[%0.1f ns] CODE write against a fabric reset: %0d taken, %0d withdrawn", $realtime, taken, withdrawn);
+    if (taken == 0 || withdrawn == 0)
+      error("CODE write against a fabric reset: one outcome never seen");
+  endtask
+
   task automatic run_reset_fab();
     logic [31:0] data;
     int index;
@@ -1319,6 +1384,9 @@ module karst_dly_tb;
     after_fab_reset();
     check_store(word_caught, 64'h4444_4444_3333_3333);
     check_read(STORE_LOW_ADDRESS, 32'h3333_3333);
+
+    step("a CODE write withdrawn or taken at each offset of a fabric reset, with CTRL unchanged");
+    sweep_code_write_reset();
     set_lock(1'b0);
 
     step("a fabric reset inside a core reset: from the third edge LINK shows both");
@@ -1714,6 +1782,7 @@ module karst_dly_tb;
     case (test_name)
       "workload": run_workload();
       "lead": run_lead();
+      "pending": run_pending();
       "reset_core": run_reset_core();
       "reset_fab": run_reset_fab();
       "busy": run_busy();

@@ -211,14 +211,26 @@ def check_sequence(name, groups):
     return [results[id(spec)] for spec in specs]
 
 
-def check_needs_rule(name, groups, number, rule):
-    """Raise unless line number (from 1) underruns in the nominal reading when the decoders drop a rule."""
-    run = schedule.Schedule(**{rule: False})
+def check_needs_rule(name, groups, number, rule, decoder=None):
+    """Raise unless line number (from 1) underruns in the nominal reading when the decoders, or the one decoder
+    given, drop a rule."""
+    if decoder is None:
+        run = schedule.Schedule(**{rule: False})
+    else:
+        run = schedule.Schedule()
+        setattr(run.decoders[decoder], rule, False)
     frames = run_groups(name, run, groups)[number - 1].frames
     empty = [k for k, loaded in enumerate(frames) if not loaded]
     if not empty:
         raise RuntimeError(f"{name} line {number} does not need the rule {rule}")
     return empty
+
+
+class WithoutPendingGaps(schedule.Schedule):
+    """The schedule with a pending line that steps only once the active line's walk has reached its end."""
+
+    def pending_may_step(self, active):
+        return active.next_job() is None and active.walk_done()
 
 
 def write_hex(path, comment, entries, digits):
@@ -309,9 +321,44 @@ def workload(values):
     report("workload", specs, slacks)
 
 
+def pending_lines(values):
+    """Two lines that each wait as the pending line while the line before them runs, and load only in the gaps
+    that the 10-frame rule opens. Each line before them crosses at points 1, 60 and 92 and ends 12 points after
+    its last crossing, so its walk ends too late for the pending line's first two cells."""
+    first = line((0, 0, 1), [("+z", 1, 58), ("+x", 92, 128)], 104)
+    second = line((0, 0, 12), [("+z", 1, 58), ("+x", 92, 128)], 104)
+    third = line((0, 0, 14), [("+x", 1, 128)], 24)
+    specs = [Spec(first, 0, None, False), Spec(second, 1, None, False), Spec(third, 0, None, False)]
+    lead = max(lead_alone(first, run) for run in readings())
+    specs[0].strobe = lead + margin(lead)
+    specs[1].strobe = specs[0].strobe + FRAME * first.count + 1
+    specs[2].offer = specs[1].strobe + 100
+    specs[2].strobe = specs[1].strobe + FRAME * second.count + 1
+
+    # every later strobe must leave the margin after the model's load in every reading
+    for run in readings():
+        finished = run_timed(specs, run)
+        for number in (1, 2):
+            line_held = finished[number]
+            loaded = load_time(run, line_held)
+            if loaded + margin(loaded - line_held.accepted) > line_held.strobe:
+                raise RuntimeError(f"pending line {number + 1} is loaded at {loaded}, too late for its strobe")
+    slacks = check_timed("pending", specs)
+
+    # both pending lines must need the gaps: without them their first frames have no beats
+    without = [ended.frames.count(False) for ended in run_timed(specs, WithoutPendingGaps())]
+    if not without[1] or not without[2]:
+        raise RuntimeError(f"pending lines do not need the 10-frame rule: frames without beats {without}")
+    write_run("pending", 0, specs, values[0])
+    report("pending", specs, slacks)
+    print(f"  pending lines 2 and 3 have {without[1]} and {without[2]} frames without beats when a pending line"
+          " steps only after the active line's walk has ended")
+
+
 def lead(values):
-    """The least lead time, an early strobe, a cell whose columns the decoders hold in either context, and two
-    lines at the deepest cell that a design without the column order or the step back would underrun."""
+    """The least lead time, an early strobe, a cell whose columns the decoders hold in either context, and three
+    lines at the deepest cell that a design without the step back from the older heads, the column order or the
+    step back would underrun."""
     # Strobe line 1 exactly at the model's load of its second cell, the one tight strobe. The cell is needed at
     # frame 1, but the writes left after the strobe go only into refill cycles, so little slowness is allowed.
     specs = [procedural(line((0, 0, 6), [("+x", 1, 128)], 24), exact=True),
@@ -330,26 +377,35 @@ def lead(values):
         raise RuntimeError("lead line 3 would not underrun with walks from an idle core")
     specs.append(held)
 
-    # line 4 crosses in x at its first point, line 5 crosses in depth 32 points after its crossing in x
+    # Line 4 crosses towards the surface at its first point, where each decoder steps back from its older heads.
+    # No column that the lines before it leave serves it, so it loads alike in either context, and its strobe
+    # counts from that load. A walk of 13 nodes in two steps of one decoder then underruns.
+    specs.append(after_lines(specs, line((0, 0, DEEPEST_CELL), [("-z", 1, 32)], 24))[0])
+
+    # line 5 crosses in x at its first point, line 6 crosses in depth 32 points after its crossing in x
     specs.append(procedural(line((0, 0, DEEPEST_CELL), [("+x", 1, 128)], 24)))
     specs.append(procedural(two_crossings((1, 0, DEEPEST_CELL - 1), "+x", "-z", 32)))
     groups = [[(spec, 0)] for spec in specs]
-    without_order = check_needs_rule("lead", groups, 4, "column_order")
-    without_back = check_needs_rule("lead", groups, 5, "step_back")
+    without_back_one = [check_needs_rule("lead", groups, 4, "step_back", decoder) for decoder in (0, 1)]
+    without_order = check_needs_rule("lead", groups, 5, "column_order")
+    without_back = check_needs_rule("lead", groups, 6, "step_back")
 
     slacks = check_sequence("lead", groups)
     write_run("lead", 0, specs, values[0])
     report("lead", specs, slacks)
     print(f"  lead line 1 has no underrun with up to {slower} idle cycles between steps ({8 * slower} in all)")
     print(f"  lead line 3: strobe {held.strobe} after acceptance, against {idle_lead} with every column walked")
-    print(f"  lead line 4 underruns frames {without_order} with the columns in field order")
-    print(f"  lead line 5 underruns frames {without_back} with a walk from node 0 for the depth crossing")
+    for decoder, frames in enumerate(without_back_one):
+        print(f"  lead line 4 underruns frames {frames} when decoder {decoder} alone walks instead of stepping back")
+    print(f"  lead line 5 underruns frames {without_order} with the columns in field order")
+    print(f"  lead line 6 underruns frames {without_back} with a walk from node 0 for the depth crossing")
 
 
 def main():
     values = {k: write_table(k).values for k in TABLES}
     workload(values)
     lead(values)
+    pending_lines(values)
 
     # lines offered on an idle core, and second lines offered while the first is held
     regs_first = procedural(line((0, 0, 0), [], 3))

@@ -13,6 +13,7 @@ synth_reference = $(SYNTH_TOOL) ref --top $(DESIGN) --lib $(KIT_DIR)/sg13g2_stdc
   $(foreach lib,$(SRAM_SLOW_LIBS),--lib $(lib)) -o $(1) $(2)
 
 # Layout step: $(1) script, $(2) log
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
 layout_run = $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null \
   || { tail -20 $(2); exit 1; }
 

@@ -1,0 +1,6 @@
+# Layout tool hooks (laypnr)
+
+# Bound the tree's skew, since the tree builder otherwise spends skew on setup timing
+proc tool_cts_options {} {
+  list -max_skew $::cts_max_skew
+}

@@ -16,16 +16,17 @@ SRAM_LEFS := $(foreach m,$(SRAMS),$(KIT_REF)/sg13g2_sram/lef/$(m).lef)
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC := constraints/$(DESIGN)_func.sdc
 SETTINGS := flow/settings.tcl
-VIEWS := flow/views.tcl $(SETTINGS)
+VIEWS := flow/views.tcl tools/layout_hooks.tcl $(SETTINGS)
 
 LIMITS_FILE := signoff/$(DESIGN).limits.toml
 export KIT_DIR FUNC_SDC LIMITS_FILE
 export FLOW_SETTINGS := $(SETTINGS)
 
 include tools/tools.mk
+-include checks/checks.mk
 .DEFAULT_GOAL := all
 
-.PHONY: all setup synth floorplan pdn global place check check-bad early equiv picture ci-flow ci-check ci-check-bad clean FORCE
+.PHONY: all setup synth floorplan pdn global place cts route finish signoff check check-bad early equiv picture ci-flow ci-check ci-check-bad clean FORCE
 all: place
 
 # Content stamps: a stamp changes, and its stage reruns, only when the listed files or words change
@@ -88,7 +89,45 @@ $(BUILD)/place.def: $(STAMPS)/place
 	@grep "^place:" $(BUILD)/place.log
 place: $(BUILD)/place.def
 
-# Later stages (clock tree, routing, finishing, sign-off and hand-off views) take place.def from here
+# Clock tree, SRAM clock feeds and timing repair at both corners
+$(STAMPS)/cts: $(BUILD)/place.def FORCE
+	$(call stamp,$< flow/cts.tcl $(VIEWS) $(FUNC_SDC) $(KIT_VIEWS),)
+$(BUILD)/cts.def: $(STAMPS)/cts
+	INPUT_DEF=$(BUILD)/place.def STAGE_DEF=$@ REPORT_DIR=$(REPORTS) \
+	  $(call layout_run,flow/cts.tcl,$(BUILD)/cts.log)
+	@grep "^cts:" $(BUILD)/cts.log
+cts: $(BUILD)/cts.def
+
+# Global route, antennas, fill and detailed route
+$(STAMPS)/route: $(BUILD)/cts.def FORCE
+	$(call stamp,$< flow/route.tcl $(VIEWS) $(FUNC_SDC) $(KIT_VIEWS),)
+$(BUILD)/route.def: $(STAMPS)/route
+	INPUT_DEF=$(BUILD)/cts.def STAGE_DEF=$@ REPORT_DIR=$(REPORTS) \
+	  $(call layout_run,flow/route.tcl,$(BUILD)/route.log)
+	@grep "^route:" $(BUILD)/route.log
+route: $(BUILD)/route.def
+
+# Final DEF and netlist, the GDS merged from the kit's cell and SRAM layouts, and a picture
+KIT_GDS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach m,$(SRAMS),$(KIT_REF)/sg13g2_sram/gds/$(m).gds)
+GDS_LEFS = $(abspath $(KIT_DIR)/sg13g2_tech.lef $(KIT_DIR)/sg13g2_stdcell.lef) $(SRAM_LEFS)
+$(STAMPS)/finish: $(BUILD)/route.def FORCE
+	$(call stamp,$< flow/finish.tcl flow/gds.py flow/picture.tcl $(VIEWS) $(KIT_VIEWS) $(KIT_GDS),)
+$(BUILD)/final.gds: $(STAMPS)/finish
+	INPUT_DEF=$(BUILD)/route.def FINAL_DEF=$(BUILD)/final.def FINAL_NETLIST=$(BUILD)/final.v \
+	  $(call layout_run,flow/finish.tcl,$(BUILD)/finish.log)
+	@grep "^finish:" $(BUILD)/finish.log
+	klayout -zz -r flow/gds.py -rd def_file=$(abspath $(BUILD)/final.def) -rd out_file=$(abspath $(BUILD)/final_merge.gds) \
+	  -rd map_file=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map -rd lef_files="$(GDS_LEFS)" \
+	  -rd gds_files="$(KIT_GDS)" > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
+	@grep "^gds:" $(BUILD)/gds.log
+	mv -f $(BUILD)/final_merge.gds $@
+	INPUT_DEF=$(BUILD)/final.def IMAGE=$(BUILD)/final.png PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/final_picture.log 2>&1 || { tail -20 $(BUILD)/final_picture.log; exit 1; }
+finish: $(BUILD)/final.gds
+
+# Whole sign-off run, every check in both modes at every corner
+signoff: $(BUILD)/final.gds
+	signoff run signoff/$(DESIGN).toml -j $(THREADS)
 
 # Floorplan and scan targets on the placed database
 check: $(BUILD)/place.def

@@ -3,13 +3,8 @@
 source [file join [file dirname [info script]] views.tcl]
 load_stage $::env(INPUT_DEF)
 
-# Connect the supply nets, the SRAM array supply included
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VDD -pin_pattern {^VDD!$}
-add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VSS -pin_pattern {^VSS!$}
-global_connect
+# Connect the supply nets
+connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the core grid of Metal1 rails and pinned TopMetal1 straps

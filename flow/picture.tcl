@@ -1,4 +1,4 @@
-# Picture of a placed layout
+# Picture of a layout
 
 source [file join [file dirname [info script]] views.tcl]
 read_def $::env(INPUT_DEF)
@@ -10,7 +10,8 @@ foreach control {"Nets/Power" "Nets/Ground" "Instances/Physical/*"} {
 }
 set image [file normalize $::env(IMAGE)]
 file delete $image
-save_image -width 1600 {*}$hidden $image
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+save_image -width $width {*}$hidden $image
 if {![file exists $image]} {
   puts "picture: FAIL no image written"
   exit 1

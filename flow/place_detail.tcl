@@ -7,6 +7,24 @@ set_routing_layers -signal $route_layer_bottom-$signal_layer_top
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
 
+# Put a buffer on every port but the clocks, so that no port meets logic directly. The buffering command
+# skips inputs under case analysis, so those get theirs one by one. Outputs tied to a constant never switch.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in {clk_core clk_fab}} continue
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [regexp {^sg13g2_buf_\d+$} [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  if {[$bterm getIoType] ne "INPUT"} {
+    if {[llength $loads] == 1 && [string match sg13g2_tie* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    error "place: output [$bterm getName] is not driven by a port buffer"
+  }
+  set name "port_[string map {[ _ ] _} [$bterm getName]]"
+  insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name $name -net_name ${name}_net
+  puts "place: buffered input [$bterm getName]"
+}
+
 # Repair slew, load and fan-out, then legalize
 estimate_parasitics -placement
 repair_design
@@ -21,6 +39,9 @@ if {[worst_slack -max] < 0} {
   detailed_placement
   check_placement -verbose
 }
+
+# Tie the supplies of the new buffers
+connect_supplies
 
 # Report setup at the slow corner
 estimate_parasitics -placement

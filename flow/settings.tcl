@@ -81,3 +81,29 @@ set macro_strap_pitch 20.0
 
 # Placement
 set place_density 0.62
+set port_buffer sg13g2_buf_4
+
+# Clock tree. The coarse gates sit in a row above the clk_core pin, and each SRAM clock pin is fed from its
+# gate output through buffers spaced along the way.
+set coarse_gate_pitch 8.0
+set coarse_gate_rise 15.0
+set clock_fanout_limit 8
+set cts_max_skew 0.2
+set sram_feed_buffer sg13g2_buf_16
+set sram_clock_buffer sg13g2_buf_16
+set sram_clock_hop 800.0
+set clock_chain_buffer sg13g2_buf_2
+set clock_chain_step 0.1
+
+# Timing repair, with the SRAM clock pins held to a wider hold margin
+set hold_uncertainty 0.05
+set hold_margin 0.08
+set sram_hold_margin 0.05
+
+# Routing
+set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set routed_hold_margin 0.05
+set antenna_diode sg13g2_antennanp
+set antenna_ratio_margin 30
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set droute_iterations 64

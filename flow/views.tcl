@@ -11,10 +11,32 @@ foreach master $sram_masters {
   read_lef $kit_ref/sg13g2_sram/lef/$master.lef
 }
 
-# Read the slow corner for setup through placement
-read_liberty $kit_dir/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach master $sram_masters {
-  read_liberty $kit_ref/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+# Read the slow corner through placement, and the fast one as well where a stage names both in timing_corners
+if {![info exists timing_corners]} { set timing_corners slow }
+if {[llength $timing_corners] > 1} { define_corners {*}$timing_corners }
+foreach {corner cell_suffix macro_suffix} $corners {
+  if {$corner ni $timing_corners} continue
+  set corner_option [expr {[llength $timing_corners] > 1 ? [list -corner $corner] : {}}]
+  read_liberty {*}$corner_option $kit_dir/sg13g2_stdcell_$cell_suffix.lib
+  foreach master $sram_masters {
+    read_liberty {*}$corner_option $kit_ref/sg13g2_sram/lib/${master}_$macro_suffix.lib
+  }
+}
+
+# Options that only the layout tool in use takes, from its hook file in tools/
+proc tool_cts_options {} { return {} }
+if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
+
+# Count the markers in a detailed router's report
+proc router_violations {report} {
+  if {![file exists $report]} { error "no router report $report" }
+  set count 0
+  set in [open $report r]
+  while {[gets $in line] >= 0} {
+    if {[string match "violation type*" [string trim $line]]} { incr count }
+  }
+  close $in
+  return $count
 }
 
 # Load a stage's database, the functional constraints and the platform's wire values
@@ -22,6 +44,26 @@ proc load_stage {def_file} {
   read_def $def_file
   read_sdc $::env(FUNC_SDC)
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+}
+
+# Tie every cell's supply pins, the SRAM array supply included. The DEF keeps no connection rules, so
+# each stage that adds cells sets them again before global_connect.
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VDD -pin_pattern {^VDD!$}
+  add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  add_global_connection -net VSS -pin_pattern {^VSS!$}
+  global_connect
+}
+
+# Keep repairs off the wire between each port and its lone buffer. Clock ports are left to the tree builder.
+proc keep_port_buffers {} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in {clk_core clk_fab}} continue
+    $net setDoNotTouch 1
+  }
 }
 
 # Write a stage's database

@@ -26,6 +26,11 @@ name = "fast_1p32V_m40C"
 role = "fast"
 lib = "build/karst_dly/kit/sg13g2_stdcell_fast_1p32V_m40C.lib"
 
+# Over 10,000 cells the kit's main rules run without its extra ones, as at a release, to keep a whole run
+# within the hour
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
 
@@ -73,6 +78,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flip-flops after the floorplan and stitches the chains after global placement"
+
+# The delay bus carries element indices in steps of four, so the two low bits never change
+[[allow]]
+what = "constant_output"
+names = ["dly_index[0]", "dly_index[1]"]
+reason = "dly_index is 4 t in read cycle t, as the specification's delay bus section states, so bits 1 and 0 are always low"
+
+# Inputs that the specification ignores
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "seq_desc_data[15]", "seq_desc_data[31]"]
+reason = "a transfer is decoded on ahb_htrans[1] alone, NONSEQ and SEQ alike, and bit 15 of the x and y positions of a line descriptor is ignored, as the interface and the specification's positions section state"
 
 # Resets are asserted asynchronously and released through reset_sync
 [[crossing]]

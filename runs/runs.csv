@@ -1,0 +1,5 @@
+run,stage,source,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,record
+1,route,signoff slack and electrical,1.998,0.000,-0.021,0,0,1258139,first_signoff.rst
+2,route,signoff slack and electrical,2.284,0.000,0.068,0,0,1257272,first_signoff.rst
+3,signoff,signoff whole run,1.547,0.000,0.078,0,0,1257319,first_signoff.rst
+4,signoff,signoff whole run,1.547,0.000,0.078,0,0,1257319,first_signoff.rst

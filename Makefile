@@ -197,3 +197,8 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# Continuous integration: the steps that every landing must pass, each reported as it ends
+ci:
+	tclsh tests/ci.tcl
+.PHONY: ci

@@ -39,8 +39,9 @@ Ports
    ``scan_out``         out    8                scan chain outputs
    ===================  =====  ========  =====  ============================================================
 
-Every output is driven by a flip-flop. ``test_mode`` and ``scan_en`` must be low in functional operation.
-``scan_out`` is low until the chains are stitched in the layout.
+Every output is driven by a flip-flop. ``test_mode`` and ``scan_en`` must be low in functional operation. The RTL
+ties ``scan_out`` low, and the layout connects each bit to the last flip-flop of its chain, which is always one
+that the reset clears, so ``scan_out`` is known after reset.
 
 Line descriptors and strobe
 ---------------------------

@@ -67,7 +67,24 @@ proc net_of_port {name} {
   return $net
 }
 
-# Cut each clock's order into its chains and wire them
+# End each chain on a flip-flop that the reset clears, so that scan_out is known after reset in every mode
+proc has_reset {inst} {
+  if {[dict exists $::second_of $inst] || [dict exists $::is_second $inst]} { return 0 }
+  set pin [$inst findITerm RESET_B]
+  if {$pin eq "NULL"} { return 0 }
+  set net [$pin getNet]
+  if {$net eq "NULL"} { return 0 }
+  set source [source_inst $net]
+  expr {$source ne "" && ![string match *tie* [[$source getMaster] getName]]}
+}
+
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  expr {abs($ax - $bx) + abs($ay - $by)}
+}
+
+# Cut each clock's order into its chains
 set tie_nets {}
 set stitched 0
 foreach port [lsort -unique [dict values $domain]] {
@@ -84,13 +101,56 @@ foreach port [lsort -unique [dict values $domain]] {
   }
   set count [llength $order]
   set start 0
+  set segments {}
   foreach chain $chains {
     set index [lsearch $chains $chain]
     set stop [expr {($index + 1) * $count / [llength $chains]}]
     if {[dict exists $second_of [lindex $order [expr {$stop - 1}]]]} { incr stop }
+    lappend segments [lrange $order $start [expr {$stop - 1}]]
+    set start $stop
+  }
+
+  # Move the last reset flip-flop of each chain to its end
+  set ends {}
+  for {set k 0} {$k < [llength $segments]} {incr k} {
+    set segment [lindex $segments $k]
+    set end ""
+    for {set at [expr {[llength $segment] - 1}]} {$at >= 0} {incr at -1} {
+      if {[has_reset [lindex $segment $at]]} {
+        set end [lindex $segment $at]
+        lset segments $k [concat [lreplace $segment $at $at] [list $end]]
+        break
+      }
+    }
+    lappend ends $end
+  }
+
+  # Borrow the nearest spare reset flip-flop for a chain that has none, from a chain that has more than one
+  for {set k 0} {$k < [llength $segments]} {incr k} {
+    if {[lindex $ends $k] ne ""} continue
+    set last [lindex $segments $k end]
+    set best ""
+    foreach other [lsearch -all -not -exact $ends ""] {
+      foreach inst [lrange [lindex $segments $other] 0 end-1] {
+        if {![has_reset $inst]} continue
+        if {$best eq "" || [distance $inst $last] < [distance $best $last]} {
+          set best $inst
+          set from $other
+        }
+      }
+    }
+    if {$best eq ""} { error "scan: no flip-flop with a reset to end chain [lindex $chains $k] on" }
+    set donor [lindex $segments $from]
+    lset segments $from [lreplace $donor [lsearch -exact $donor $best] [lsearch -exact $donor $best]]
+    lset segments $k [concat [lindex $segments $k] [list $best]]
+    lset ends $k $best
+    puts "scan: chain [lindex $chains $k] ends on [$best getName], taken from chain [lindex $chains $from]"
+  }
+
+  # Wire the chains
+  foreach chain $chains segment $segments {
     set previous [net_of_port "scan_in\[$chain\]"]
-    for {set at $start} {$at < $stop} {incr at} {
-      set flop [lindex $order $at]
+    foreach flop $segment {
       set shift_in [$flop findITerm SCD]
       $shift_in disconnect
       $shift_in connect $previous
@@ -103,9 +163,8 @@ foreach port [lsort -unique [dict values $domain]] {
       lappend tie_nets $tied
     }
     $scan_out connect $previous
-    puts "scan: chain $chain on $port holds [expr {$stop - $start}] flip-flops"
-    incr stitched [expr {$stop - $start}]
-    set start $stop
+    puts "scan: chain $chain on $port holds [llength $segment] flip-flops"
+    incr stitched [llength $segment]
   }
 }
 puts "scan: $stitched flip-flops stitched, [dict size $second_of] synchronizer pairs kept together"

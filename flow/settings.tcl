@@ -50,8 +50,8 @@ set utilization_pct 54.0
 set utilization_margin_pct 3.0
 set aspect_ratio 1.4
 
-# Core width and height in um once the outline is frozen at RTL freeze, empty until then
-set frozen_core {}
+# Core width and height in um, frozen at RTL freeze from the synthesized area at 54% and 1.4 to 1
+set frozen_core {2738.40 1958.04}
 set core_space 10.0
 set macro_pin_halo 40.0
 set macro_side_halo 10.0

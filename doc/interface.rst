@@ -100,19 +100,18 @@ Register map
 
 .. table:: Registers
 
-   ===============  ======  ======  =====================================================================
-   Address          Name    Side    Fields
-   ===============  ======  ======  =====================================================================
-   0x0000           ID      fabric  RO: 0x4B44_4C59
-   0x0004           LINK    fabric  RO: [0] CORE_RESET, [1] CORE_IDLE, [2] FLUSHING
-   0x0008           STORE_  fabric  RW: the low half of the next store write (no reset)
-                    LOW
-   0x0100           CTRL    core    RW: [0] LOAD_LOCK
-   0x0104           CODE    core    RW: [1:0] K, the Exp-Golomb order
-   0x0108           EVENTS  core    RW1C: [0] UNDERRUN, [1] TX_IGNORED (sticky)
-   0x010C           STATE   core    RO: [0] IDLE, [1] ACTIVE (a line is held), [2] PENDING, [3] RUNNING
-   0x8000-0xFFFF    STORE   core    the node store, 4,096 words of 64 bits
-   ===============  ======  ======  =====================================================================
+   =============  =========  ======  ===================================================================
+   Address        Name       Side    Fields
+   =============  =========  ======  ===================================================================
+   0x0000         ID         fabric  RO: 0x4B44_4C59
+   0x0004         LINK       fabric  RO: [0] CORE_RESET, [1] CORE_IDLE, [2] FLUSHING
+   0x0008         STORE_LOW  fabric  RW: the low half of the next store write (no reset)
+   0x0100         CTRL       core    RW: [0] LOAD_LOCK
+   0x0104         CODE       core    RW: [1:0] K, the Exp-Golomb order
+   0x0108         EVENTS     core    RW1C: [0] UNDERRUN, [1] TX_IGNORED (sticky)
+   0x010C         STATE      core    RO: [0] IDLE, [1] ACTIVE (a line is held), [2] PENDING, [3] RUNNING
+   0x8000-0xFFFF  STORE      core    the node store, 4,096 words of 64 bits
+   =============  =========  ======  ===================================================================
 
 Unlisted addresses get ERROR. Writes to read-only registers get ERROR. Unused bits read as zero.
 

@@ -273,7 +273,7 @@ Interpolation
 Each lane turns the near word (c_n) and the far word (c_f) of one element and the frame's weights into one delay in
 three levels, one level a pipeline stage, with the weights registered in each lane:
 
-.. code-block:: none
+::
 
    lerp(a, b, w) = a + floor(((b - a) w + 128) / 256)
 
@@ -315,14 +315,14 @@ Four coarse gates (``clock_gate``, on ``sg13g2_slgcp_1``) sit near the ``clk_cor
 
 .. table:: Coarse clock gates
 
-   ==============  ========================================  ================================================
-   Gate            Clocks                                    Open while
-   ==============  ========================================  ================================================
+   ==============  ==========================================  ==================================================
+   Gate            Clocks                                      Open while
+   ==============  ==========================================  ==================================================
    ``u_cg_seq``    ``line_seq`` core, decoders, ``corner_wr``  a line is held, a job or write is in progress
-   ``u_cg_lane``   lanes, ``out_stage``                      a line is held, or a beat is still in the pipeline
-   ``u_cg_store``  node-store clocks                         a decoder or ``table_ctrl`` uses the store
-   ``u_cg_buf``    corner-buffer clocks                      a buffer is read or written
-   ==============  ========================================  ================================================
+   ``u_cg_lane``   lanes, ``out_stage``                        a line is held, or a beat is still in the pipeline
+   ``u_cg_store``  node-store clocks                           a decoder or ``table_ctrl`` uses the store
+   ``u_cg_buf``    corner-buffer clocks                        a buffer is read or written
+   ==============  ==========================================  ==================================================
 
 Each enable is registered on the ungated clock. The lane gate is open from the moment a line is held, so it is open
 before the strobe, and it stays open until ``dly_valid`` has fallen after the last beat. Synthesis infers fine
@@ -410,6 +410,19 @@ costs input setup, which ``A_ADDR``, ``A_DIN`` and ``A_BM`` cover with negative 
 ``A_REN`` (up to 0.5 ns of setup) cover from their 9 ns of slack. Hold buffers that remain are counted against the
 8% cap.
 
+.. table:: SRAM clock advance after routing (extracted wires, ``make check-clocks``)
+
+   =====================  ===========  ===========  ============================
+   SRAMs                  Slow         Fast         Least hold slack at the pins
+   =====================  ===========  ===========  ============================
+   store banks            1.02-1.14    0.41-0.47    0.36 ns slow, 0.13 ns fast
+   lane tiles 0 and 1     1.14-1.22    0.47-0.50    0.47 ns slow, 0.18 ns fast
+   lane tiles 2 and 3     0.83-1.05    0.31-0.40    0.63 ns slow, 0.21 ns fast
+   =====================  ===========  ===========  ============================
+
+The advance is shortest in the top tiles, whose clock runs up to 1.7 mm from the gate by the south edge. Hold at
+every SRAM pin is met at both corners, with hold buffers at 1.31% of cell area.
+
 Store read path
 ~~~~~~~~~~~~~~~
 
@@ -433,5 +446,38 @@ synchronizers and the descriptor registers; the store column (bank 0 at the bott
 up, bank 1 above it with its pins facing down, and the decoders in the channel between them); a centre column for
 ``line_seq``, the decoder back ends and ``corner_wr``; the buffer column of four lane tiles, each a near buffer at
 the bottom, a channel of capture registers and write drivers, and a far buffer above; and a lane strip with each
-``interp_lane`` beside its tile and ``out_stage`` by the delay-bus pins on the east edge. The figures of the outline
-are derived in the flow's floorplan script from the synthesized area.
+``interp_lane`` beside its tile and ``out_stage`` by the delay-bus pins on the east edge.
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+The outline was fixed at RTL freeze from the synthesis of the frozen RTL (flat, slow corner, approved cells, with
+inferred clock gates):
+
+.. table:: Area at RTL freeze
+
+   ===================================  ================================================
+   Item                                 Value
+   ===================================  ================================================
+   cells                                54,671
+   registers                            10,409
+   standard-cell area                   1,012,533 um2
+   growth from scan flip-flops          151,089 um2
+   macros (2 x 491,634 + 8 x 93,181)    1,728,712 um2
+   sum                                  2,892,334 um2
+   core at 54% utilization              5.356 mm2
+   core (frozen)                        2,738.40 x 1,958.04 um, 5.362 mm2, aspect 1.40
+   ===================================  ================================================
+
+The cell count is above the plan's estimate of 32,000. Most of the difference is register storage that the
+function needs: each decoder holds 2,048 bits of column heads (four entries of two depths of 16 heads), and the
+eight staging queues of ``corner_wr`` hold 2,496 bits. ``LANES`` stays at 4, because the 80-cycle focal update
+needs it, and the architecture accepts 2 to 4. The figures of the columns (west strip 140 um, store column 784 um,
+centre column 515 um, buffer column 784 um, lane strip 515 um) are derived in the floorplan script from this
+outline.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL was frozen at the commit that last changed rtl/ ("Take an unheld column first and step back one node
+instead of walking"). A later RTL change needs a reason from a report, a review or a failing test.

@@ -9,9 +9,10 @@ if {[info exists ::env(THREADS)]} {
 
 set rtl_files [exec python3 -c {import json; print(" ".join(json.load(open("design.json"))["files"]))}]
 set kit_sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-set kit_cells $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+set kit_cells $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 set lint_files [concat $rtl_files [list $kit_sram/RM_IHPSG13_1P_2048x64_c2_bm_bist.v \
-  $kit_sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v $kit_sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $kit_cells]]
+  $kit_sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v $kit_sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $kit_cells/sg13g2_udp.v $kit_cells/sg13g2_stdcell.v]]
 set lint [list verilator --lint-only -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -DFUNCTIONAL \
   --top-module karst_dly]
 
@@ -19,6 +20,7 @@ set lint [list verilator --lint-only -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIF
 set steps [list \
   [list model_selftest [list python3 -m unittest discover -s model -t .] pass] \
   [list model_refill [list python3 -m model.refill] pass] \
+  [list kit_views [list make setup] pass] \
   [list elaborate_lanes_4 [concat $lint -GLANES=4 $lint_files] pass] \
   [list elaborate_lanes_2 [concat $lint -GLANES=2 $lint_files] pass] \
   [list elaborate_lanes_3 [concat $lint -GLANES=3 $lint_files] fail] \

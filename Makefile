@@ -124,6 +124,21 @@ $(BUILD)/final.gds: $(STAMPS)/finish
 	INPUT_DEF=$(BUILD)/final.def IMAGE=$(BUILD)/final.png PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/final_picture.log 2>&1 || { tail -20 $(BUILD)/final_picture.log; exit 1; }
 finish: $(BUILD)/final.gds
+$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.gds ;
+
+# Hand-off views: abstract, netlist, and the timing model and parasitics of each corner, each corner in a session
+# of its own and from constraints without the driving cells, which a timing model would count into every arc
+VIEWS_DIR := $(BUILD)/views
+views: $(BUILD)/final.gds
+	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
+	grep -v set_driving_cell $(FUNC_SDC) > $(VIEWS_DIR)/model.sdc
+	@for corner in slow typ fast; do \
+	  INPUT_DEF=$(BUILD)/final.def VIEW_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner VIEW_SDC=$(VIEWS_DIR)/model.sdc \
+	    $(call layout_run,flow/handoff.tcl,$(VIEWS_DIR)/$$corner.log) || exit 1; \
+	  grep "^handoff:" $(VIEWS_DIR)/$$corner.log; done
+	cp $(BUILD)/final.gds $(VIEWS_DIR)/karst_dly.gds
+	cp constraints/karst_dly_func.sdc constraints/karst_dly_shift.sdc $(VIEWS_DIR)/
+.PHONY: views
 
 # Whole sign-off run, every check in both modes at every corner
 signoff: $(BUILD)/final.gds

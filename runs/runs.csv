@@ -3,3 +3,4 @@ run,stage,source,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,record
 2,route,signoff slack and electrical,2.284,0.000,0.068,0,0,1257272,first_signoff.rst
 3,signoff,signoff whole run,1.547,0.000,0.078,0,0,1257319,first_signoff.rst
 4,signoff,signoff whole run,1.547,0.000,0.078,0,0,1257319,first_signoff.rst
+5,signoff,signoff whole run at RTL freeze,1.935,0.000,0.051,0,0,1262873,rtl_freeze_signoff.rst

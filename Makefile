@@ -126,6 +126,12 @@ $(BUILD)/final.gds: $(STAMPS)/finish
 finish: $(BUILD)/final.gds
 $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.gds ;
 
+# Small picture of the routed layout for the README
+readme-picture: $(BUILD)/final.gds
+	INPUT_DEF=$(BUILD)/final.def IMAGE=doc/karst_dly_routed.png PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/readme_picture.log 2>&1 || { tail -20 $(BUILD)/readme_picture.log; exit 1; }
+.PHONY: readme-picture
+
 # Hand-off views: abstract, netlist, and the timing model and parasitics of each corner, each corner in a session
 # of its own and from constraints without the driving cells, which a timing model would count into every arc
 VIEWS_DIR := $(BUILD)/views

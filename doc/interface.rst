@@ -2,7 +2,7 @@ Karst-DLY interface
 ===================
 
 This page gives what you see at the ports and registers of ``karst_dly``, fully enough to verify the block from.
-The function behind it is in the specification (doc/specification.rst).
+The function behind it is in the Karst-DLY specification.
 
 Ports
 -----

@@ -7,8 +7,7 @@ four delays a cycle, and drives them to the micro-beamformers. The delays are tr
 Cartesian grid of delay nodes that is held, losslessly coded, in an on-block node store. The block is one flat
 design, ``karst_dly``, on IHP SG13G2 with the approved cell list, at 90 MHz.
 
-The ports, the register map and the behaviour at each port are given in the interface description
-(doc/interface.rst). This document gives the function, the data formats, the timing of a line, the clocking and
+The ports, the register map and the behaviour at each port are given in the Karst-DLY interface. This document gives the function, the data formats, the timing of a line, the clocking and
 the floorplan, and it derives the sizes and margins.
 
 Data flow
@@ -472,7 +471,7 @@ inferred clock gates):
 The cell count is above the plan's estimate of 32,000. Most of the difference is register storage that the
 function needs: each decoder holds 2,048 bits of column heads (four entries of two depths of 16 heads), and the
 eight staging queues of ``corner_wr`` hold 2,496 bits. ``LANES`` stays at 4, because the 80-cycle focal update
-needs it, and the architecture accepts 2 to 4. The figures of the columns (west strip 140 um, store column 784 um,
+needs it, and the plan accepts 2 to 4. The figures of the columns (west strip 140 um, store column 784 um,
 centre column 515 um, buffer column 784 um, lane strip 515 um) are derived in the floorplan script from this
 outline.
 

@@ -51,7 +51,7 @@ Open:
   450 of 34,169 compare points, in the lanes' multipliers. The rest is proved.
 - Hold at the fast corner is met by 51 ps, on a scan input.
 - The cell count (54,671 at RTL freeze) is well above the plan's estimate of 32,000, because of the decoders'
-  column heads and the staging queues (doc/specification.rst, Area and outline).
+  column heads and the staging queues (Karst-DLY specification, Area and outline).
 
 ## Building
 
@@ -79,13 +79,13 @@ layout, and the self-test of the project checks.
 
 The project needs the sign-off command `signoff`, which is the only sign-off, together with the kit IHP SG13G2 in
 `$PDK_ROOT`, OpenROAD, KLayout, Verilator and Python 3. The tools that synthesize, lay out, simulate and prove
-equivalence, with their versions and the step each runs, are listed in [tools/README.rst](tools/README.rst).
+equivalence, with their versions and the step each runs, are listed in the [tool notes](tools/README.rst).
 
 ## Documents
 
-- [doc/specification.rst](doc/specification.rst): function, formats, timing of a line, clocking, floorplan and
-  budgets.
-- [doc/interface.rst](doc/interface.rst): ports, registers and the behaviour at every port.
-- [doc/design_review.rst](doc/design_review.rst): findings of the plan review and the runs that cover them.
-- [doc/integration.rst](doc/integration.rst): what chip integration needs.
+- [Karst-DLY specification](doc/specification.rst): function, formats, timing of a line, clocking, floorplan
+  and budgets.
+- [Karst-DLY interface](doc/interface.rst): ports, registers and the behaviour at every port.
+- [Karst-DLY design review](doc/design_review.rst): findings of the plan review and the runs that cover them.
+- [Karst-DLY integration notes](doc/integration.rst): what chip integration needs.
 - [runs/](runs/): the table of runs and the records of the runs that decided something.

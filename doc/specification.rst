@@ -7,8 +7,9 @@ four delays a cycle, and drives them to the micro-beamformers. The delays are tr
 Cartesian grid of delay nodes that is held, losslessly coded, in an on-block node store. The block is one flat
 design, ``karst_dly``, on IHP SG13G2 with the approved cell list, at 90 MHz.
 
-The ports, the register map and the behaviour at each port are given in the Karst-DLY interface. This document gives the function, the data formats, the timing of a line, the clocking and
-the floorplan, and it derives the sizes and margins.
+The ports, the register map and the behaviour at each port are given in the Karst-DLY interface. This document
+gives the function, the data formats, the timing of a line, the clocking and the floorplan, and it derives the
+sizes and margins.
 
 Data flow
 ---------

@@ -7,8 +7,9 @@ delays a cycle at 90 MHz. It is one flat block, `karst_dly`, on IHP SG13G2 with 
 
 ![Routed layout](doc/karst_dly_routed.png)
 
-The picture is the routed layout of the run below, made by `make readme-picture` (flow/picture.tcl): the store banks on
-the west, the four lane tiles of corner buffers in the middle, and the interpolation lanes in the east strip.
+The picture is the routed layout of the run below, made by `make readme-picture` (flow/picture.tcl): the store
+banks on the west, the four lane tiles of corner buffers in the middle, and the interpolation lanes in the east
+strip.
 
 ## Targets and results
 

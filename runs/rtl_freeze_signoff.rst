@@ -31,7 +31,9 @@ its figures for the record check.
 The shortest hold path at fast, +0.051 ns, runs from a scan input. The worst setup path at slow runs inside an
 interpolation lane, from a weight register into the x level.
 
-Not checked here: the kit's extra DRC rules (``[decks] extra_rules = false``, allowed above 10,000 cells) and its
-density rules. The rtl check proved 33,719 of 34,169 compare points and left 450 points of the lanes' multipliers
+The kit's extra DRC rules are left out of the whole run (``[decks] extra_rules = false``, allowed above 10,000
+cells). They were then run once on the same GDS, with a copy of the configuration that differs only in
+``extra_rules = true`` (``--only drc``, 71 minutes): ``PASS drc 3 of 3 items passed``, no marker in the main, the
+front-end, the well or the six extra rule decks. Not checked: the kit's density rules. The rtl check proved 33,719 of 34,169 compare points and left 450 points of the lanes' multipliers
 to 20,000 random cycles. The static drop is computed with ideal supplies at the block's TopMetal1 pins. Crossings
 were not searched in ``shift``, which only shifts scan chains.

@@ -33,7 +33,7 @@ walking". Slow corner 1.08 V 125 C, fast 1.32 V -40 C, 5% OCV.
 | Focal update | 80 cycles | 80 | bench `workload` (FIGURE focal_cycles) |
 | Strobe to first beat | at most 12 cycles | 9 | bench, every run (FIGURE latency_cycles) |
 | Refill at a crossing | at most 24 frames (75% of 32) | 21.93 | `python3 -m model.refill` |
-| DRC, LVS | no marker, no waiver | clean (main rules) | whole sign-off, drc and lvs |
+| DRC, LVS | no marker, no waiver | clean, main and extra rules | whole sign-off, drc and lvs; extra rules in runs/rtl_freeze_signoff.rst |
 
 ## Status
 
@@ -43,9 +43,9 @@ sign-off in both modes at every corner, which gave SIGNOFF PASS (run record in r
 
 Open:
 
-- The kit's extra DRC rules were not run. The sign-off configuration sets `[decks] extra_rules = false`, which
-  the sign-off command allows above 10,000 cells and which a release run also leaves out. Only the main rules
-  were checked.
+- The whole sign-off run sets `[decks] extra_rules = false`, which the sign-off command allows above 10,000
+  cells. The extra rules were run once on the same GDS, with a copy of the configuration that sets them (DRC
+  alone, 71 minutes): no marker. The kit's density rules were not run.
 - The SRAM clock advance is 0.83 ns at slow in the top lane tile, below the specification's 1.0 ns. Hold at every
   SRAM pin is met at both corners.
 - The equivalence of the routed netlist with the RTL (sign-off's rtl check) rests on 20,000 random cycles for

@@ -65,3 +65,9 @@ max = 80
 [[goal]]
 figure = "bench_latency_cycles"
 max = 12
+
+# Outline frozen at RTL freeze: 54% starting utilization at 1.4 to 1 gives a 2,738.40 x 1,958.04 um core
+# inside a 2,758.56 x 1,980.72 um die
+[[goal]]
+figure = "die_area_um2"
+max = 5464000

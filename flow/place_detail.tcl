@@ -25,9 +25,10 @@ foreach bterm [$block getBTerms] {
   puts "place: buffered input [$bterm getName]"
 }
 
-# Repair slew, load and fan-out, then legalize
+# Repair slew, load and fan-out, then add the spare cells and legalize
 estimate_parasitics -placement
 repair_design
+source $flow_dir/spares.tcl
 detailed_placement
 check_placement -verbose
 

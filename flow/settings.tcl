@@ -83,15 +83,22 @@ set macro_strap_pitch 20.0
 set place_density 0.62
 set port_buffer sg13g2_buf_4
 
+# Spare cells, one group for every 20,000 um2 of placed logic, about a thousand cells
+set spare_prefix spare_
+set spare_logic_per_group 20000.0
+set spare_cells {flop sg13g2_dfrbpq_1 nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 inv sg13g2_inv_1 mux2 sg13g2_mux2_1
+  buf sg13g2_buf_1 aoi21 sg13g2_a21oi_1}
+
 # Clock tree. The coarse gates sit in a row above the clk_core pin, and each SRAM clock pin is fed from its
-# gate output through buffers spaced along the way.
+# gate output through buffers spaced along the way. With a buffer every 0.8 mm the stages, not the wires,
+# made most of the feed's delay, so the chain has one buffer for each 1.6 mm.
 set coarse_gate_pitch 8.0
 set coarse_gate_rise 15.0
 set clock_fanout_limit 8
 set cts_max_skew 0.2
 set sram_feed_buffer sg13g2_buf_16
 set sram_clock_buffer sg13g2_buf_16
-set sram_clock_hop 800.0
+set sram_clock_hop 1600.0
 set clock_chain_buffer sg13g2_buf_2
 set clock_chain_step 0.1
 

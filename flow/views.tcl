@@ -44,6 +44,7 @@ proc load_stage {def_file} {
   read_def $def_file
   read_sdc $::env(FUNC_SDC)
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  hold_spares
 }
 
 # Tie every cell's supply pins, the SRAM array supply included. The DEF keeps no connection rules, so
@@ -64,6 +65,21 @@ proc keep_port_buffers {} {
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in {clk_core clk_fab}} continue
     $net setDoNotTouch 1
   }
+}
+
+# Keep the spare logic cells and their tie nets from repair. Spare flip-flops stay free, because the tree
+# builder stops on a flip-flop that it may not touch.
+proc hold_spares {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ${::spare_prefix}* [$inst getName]]} continue
+    incr count
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} { [$iterm getNet] setDoNotTouch 1 }
+    }
+    if {![string match *_flop [$inst getName]]} { $inst setDoNotTouch 1 }
+  }
+  return $count
 }
 
 # Write a stage's database

@@ -14,20 +14,22 @@ proc run_corners {} {
     set result ""
     foreach line [split $output \n] {
       if {[string match "$::check_name: *" $line]} { puts $line }
-      if {[regexp {^CORNER (\S+) (\S+) (\S+) (.*)$} $line -> name advance hold verdict]} {
-        set result [list $advance $hold $verdict]
+      if {[regexp {^CORNER (\S+) (\S+) (\S+) (\S+) (.*)$} $line -> name advance hold room verdict]} {
+        set result [list $advance $hold $room $verdict]
       }
       if {[regexp {^FAIL \S+ \S+ (.*)$} $line -> reason]} { say "$corner run failed: $reason" }
     }
     if {$result eq ""} { fail - "the $corner run gave no result (exit $status)" }
-    lassign $result advance hold verdict
-    dict set figures $corner [list $advance $hold]
+    lassign $result advance hold room verdict
+    dict set figures $corner [list $advance $hold $room]
     if {$verdict ne "ok"} { lappend problems "$corner: $verdict" }
   }
   set least_advance [tcl::mathfunc::min {*}[lmap pair [dict values $figures] { lindex $pair 0 }]]
   set least_hold [tcl::mathfunc::min {*}[lmap pair [dict values $figures] { lindex $pair 1 }]]
+  set least_room [tcl::mathfunc::min {*}[lmap pair [dict values $figures] { lindex $pair 2 }]]
   set figure [format "%.3fns" $least_advance]
-  say [format "least SRAM clock advance %.3f ns, worst hold slack at SRAM pins %.3f ns" $least_advance $least_hold]
+  say [format "least SRAM clock advance %.3f ns, least room to its window's edge %.3f ns, worst hold slack at SRAM pins %.3f ns" \
+    $least_advance $least_room $least_hold]
   if {[llength $problems]} { fail $figure [join $problems "; "] }
   pass $figure
 }
@@ -39,6 +41,13 @@ proc arrival {pin} {
 
 proc timing_pin {iterm} {
   get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Worst slack of the paths that the options select
+proc path_slack {args} {
+  set ends [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} { fail - "no path $args" }
+  get_property [lindex $ends 0] slack
 }
 
 proc mean {values} {
@@ -159,10 +168,15 @@ proc run_corner {corner} {
       [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] [llength $arrivals] $spread $average]
   }
 
-  # Measure the clock advance and hold slack of each SRAM
+  # Measure the clock advance of each SRAM and the window that its paths allow. The low edge is the
+  # advance at which each launching flip-flop, wired straight to the pin, would just meet the pin's hold,
+  # or at which the read through A_DOUT would just meet setup. The high edge is where setup on the enables
+  # or hold after the read would be used up.
   set least_advance 1e9
+  set least_room 1e9
   set worst_hold 1e9
   set srams 0
+  set q_arrival {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     incr srams
@@ -170,31 +184,62 @@ proc run_corner {corner} {
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} { fail - "[plain_name $inst] has no clock" }
     set launch {}
     set hold 1e9
+    set enable_setup 1e9
+    set direct 1e9
     foreach iterm [$inst getITerms] {
       set pin_name [[$iterm getMTerm] getName]
       if {![regexp {^A_(ADDR|DIN|BM|MEN|WEN|REN)} $pin_name -> group] || [$iterm getNet] eq "NULL"} continue
-      set slack [get_property [timing_pin $iterm] slack_min]
+      set pin [timing_pin $iterm]
+      set slack [get_property $pin slack_min]
       if {$slack < 1e9} { set hold [expr {min($hold, $slack)}] }
-      if {$group ni {ADDR DIN BM}} continue
-      foreach start [get_fanin -to [timing_pin $iterm] -startpoints_only -flat] {
-        if {[get_property $start is_register_clock]} { dict set launch [get_full_name $start] [arrival $start] }
+      if {$group in {MEN WEN REN}} {
+        set enable_setup [expr {min($enable_setup, [get_property $pin slack_max])}]
+        continue
+      }
+      set required -1e9
+      foreach edge {rise fall} {
+        set edge_slack [get_property $pin slack_min_$edge]
+        if {$edge_slack < 1e9} {
+          set required [expr {max($required, [get_property $pin arrival_min_$edge] - $edge_slack)}]
+        }
+      }
+      foreach start [get_fanin -to $pin -startpoints_only -flat] {
+        if {![get_property $start is_register_clock]} continue
+        set name [get_full_name $start]
+        dict set launch $name [arrival $start]
+        if {![dict exists $q_arrival $name]} {
+          set earliest 1e9
+          foreach output [get_pins -of_objects [get_cells -of_objects $start] -filter "direction == output"] {
+            foreach edge {rise fall} { set earliest [expr {min($earliest, [get_property $output arrival_min_$edge])}] }
+          }
+          dict set q_arrival $name $earliest
+        }
+        if {$required > -1e9} { set direct [expr {min($direct, [dict get $q_arrival $name] - $required)}] }
       }
     }
     if {![dict size $launch]} { fail - "no register drives [plain_name $inst]" }
-    if {$hold >= 1e9} { fail - "no hold check at the pins of [plain_name $inst]" }
+    if {$hold >= 1e9 || $direct >= 1e9} { fail - "no hold check at the pins of [plain_name $inst]" }
+    if {$enable_setup >= 1e9} { fail - "no setup check at the enables of [plain_name $inst]" }
+    set read_setup [path_slack -from [timing_pin $clock_pin] -path_delay max]
+    set read_hold [path_slack -from [timing_pin $clock_pin] -path_delay min]
     set sram_arrival [arrival [timing_pin $clock_pin]]
     set launch_arrival [mean [dict values $launch]]
     set advance [expr {$launch_arrival - $sram_arrival}]
-    say [format "%s: %-36s clock %.3f ns, %3d registers at %.3f ns, advance %.3f ns, hold slack %.3f ns" \
-      $corner [plain_name $inst] $sram_arrival [dict size $launch] $launch_arrival $advance $hold]
+    set low [expr {$advance - min($direct, $read_setup)}]
+    set high [expr {$advance + min($enable_setup, $read_hold)}]
+    set room [expr {min($advance - $low, $high - $advance)}]
+    say [format "%s: %-36s clock %.3f ns, %3d registers at %.3f ns, advance %.3f ns in %.3f to %.3f, hold slack %.3f ns" \
+      $corner [plain_name $inst] $sram_arrival [dict size $launch] $launch_arrival $advance $low $high $hold]
     set least_advance [expr {min($least_advance, $advance)}]
+    set least_room [expr {min($least_room, $room)}]
     set worst_hold [expr {min($worst_hold, $hold)}]
+    if {$room < 0.0} { lappend problems [format "the clock advance of %s lies outside its window" [plain_name $inst]] }
   }
   if {$srams == 0} { fail - "no SRAM in $input" }
   if {$least_advance <= 0.0} { lappend problems [format "an SRAM clock lags its registers by %.3f ns" [expr {-$least_advance}]] }
   if {$worst_hold < 0.0} { lappend problems [format "hold fails by %.3f ns at an SRAM pin" [expr {-$worst_hold}]] }
   set verdict [expr {[llength $problems] ? [join $problems ", "] : "ok"}]
-  puts [format "CORNER %s %.3f %.3f %s" $corner $least_advance $worst_hold $verdict]
+  puts [format "CORNER %s %.3f %.3f %.3f %s" $corner $least_advance $worst_hold $least_room $verdict]
   exit 0
 }
 

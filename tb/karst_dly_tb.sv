@@ -1335,6 +1335,65 @@ module karst_dly_tb;
       error("CODE write against a fabric reset: one outcome never seen");
   endtask
 
+  // Move a core reset across the flush that follows a fabric reset, from the fabric reset to the end of the flush.
+  // Once LINK shows neither the core's reset nor the flush, the core access in the next cycle must be carried out.
+  task automatic sweep_flush_core_reset();
+    logic [63:0] word;
+    int address;
+    int link;
+    int access;
+    int carried;
+    int flushing;
+    address = int'(store_file[1][79:64]);
+    word = store_file[1][63:0];
+    carried = 0;
+    flushing = 0;
+    for (int offset = 0; offset < 24; offset++) begin
+      bit clear;
+      fab_cycles(1);
+      #(0.2);
+      fab_reset_assert();
+      fork
+        begin
+          fab_cycles(3);
+          fab_reset_release();
+        end
+        begin
+          #(2.0 + 12.3 * offset);
+          core_reset_assert();
+          core_cycles(3);
+          core_reset_release();
+        end
+      join
+      fab_cycles(2);
+      clear = 1'b0;
+      for (int tries = 0; tries < 40 && !clear; tries++) begin
+        bus_clear();
+        link = bus_add(LINK_ADDRESS, 1'b0, '0, WORD, NONSEQ, ZERO_WAIT);
+        access = bus_add(store_address(address, offset % 2), 1'b0, '0, WORD, NONSEQ, ANY);
+        bus_go();
+        clear = (bus_rdata[link] & 32'h5) == 32'h0;
+        if (tries == 0 && bus_rdata[link][2])
+          flushing++;
+        if (clear) begin
+          carried++;
+          if (bus_error[access])
+            error($sformatf("offset %0d: store read refused with LINK clear", offset));
+          else if (bus_rdata[access] !== word[32 * (offset % 2) +: 32])
+            error($sformatf("offset %0d: store read gave %h, expected %h", offset, bus_rdata[access],
+                            word[32 * (offset % 2) +: 32]));
+        end
+      end
+      if (!clear)
+        error($sformatf("offset %0d: LINK stays %h after a core reset inside the flush", offset, bus_rdata[link]));
+      check_read(CTRL_ADDRESS, 32'h0);
+    end
+    $display("[%0.1f ns] core reset across the flush: %0d of 24 still flushing at the first look, %0d store reads",
+             $realtime, flushing, carried);
+    if (carried != 24)
+      error("core reset across the flush: a store read missing");
+  endtask
+
   task automatic run_reset_fab();
     logic [31:0] data;
     int index;
@@ -1412,6 +1471,12 @@ module karst_dly_tb;
     wait_link(32'h0, 32'h5, 40);
     check_read(CTRL_ADDRESS, 32'h0);
     check_read(CODE_ADDRESS, 32'h0);
+    set_lock(1'b1);
+    write(CODE_ADDRESS, table_k);
+    set_lock(1'b0);
+
+    step("core resets inside the flush after a fabric reset, then a store read as soon as LINK clears");
+    sweep_flush_core_reset();
     set_lock(1'b1);
     write(CODE_ADDRESS, table_k);
     set_lock(1'b0);

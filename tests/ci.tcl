@@ -30,6 +30,7 @@ set steps [list \
   [list equivalence [list make equiv THREADS=$threads] pass] \
   [list signoff_early [list make early THREADS=$threads] pass] \
   [list project_checks_selftest [list make check-selftest THREADS=$threads] pass] \
+  [list sram_model [list make check-sram-model] pass] \
 ]
 
 set passed 0

@@ -231,6 +231,7 @@ close $advance_report
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 unset_case_analysis [get_ports $scan_enable_port]
+tighten_scan_inputs
 estimate_parasitics -placement
 report_clock_skew > $report_dir/cts_skew.rpt
 foreach corner $timing_corners {

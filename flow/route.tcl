@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 load_stage $::env(INPUT_DEF)
 keep_port_buffers
 unset_case_analysis [get_ports $scan_enable_port]
+tighten_scan_inputs
 set_dont_use $logic_dont_use
 set_routing_layers -signal $route_layer_bottom-$signal_layer_top -clock $route_layer_bottom-$signal_layer_top
 set report_dir $::env(REPORT_DIR)
@@ -26,8 +27,8 @@ foreach corner $timing_corners {
     [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 }
 
-# Repair what the routed wires broke, then route the touched nets again
-if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
+# Repair what the routed wires broke, and hold below its margin, then route the touched nets again
+if {[worst_slack -max] < 0 || [worst_slack -min] < $routed_hold_margin} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -skip_last_gasp
@@ -57,8 +58,10 @@ connect_supplies
 # Save the routed design before extraction, which drops the router's patches
 save_stage $::env(STAGE_DEF)
 
-# Report timing on extracted wires
+# Report timing on extracted wires. The timer sees an extraction only once it is read back as SPEF.
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+write_spef $report_dir/route.spef
+read_spef $report_dir/route.spef
 set summary [open $report_dir/route_summary.txt w]
 foreach corner $timing_corners {
   set setup [worst_slack -max -corner $corner]

@@ -109,7 +109,10 @@ set sram_hold_margin 0.05
 
 # Routing
 set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-set routed_hold_margin 0.05
+# The routed repair keeps 0.15 ns of hold, and the scan inputs are timed 0.15 ns early for hold, because the
+# global routes read hold paths at the fast corner up to 0.1 ns better than sign-off's minimum-RC extraction did
+set routed_hold_margin 0.15
+set scan_input_hold_margin 0.15
 set antenna_diode sg13g2_antennanp
 set antenna_ratio_margin 30
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -67,6 +67,14 @@ proc keep_port_buffers {} {
   }
 }
 
+# Time the scan inputs earlier than the constraints do, for hold repair alone. On their long nets from the
+# south edge the flow's extraction read hold 0.1 ns better than sign-off's minimum-RC corner did.
+proc tighten_scan_inputs {} {
+  set_input_delay {*}[at_mean_arrival clk_core] -min [expr {-$::scan_input_hold_margin}] \
+    [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+  set_input_delay {*}[at_mean_arrival clk_fab] -min [expr {-$::scan_input_hold_margin}] [get_ports {scan_in[7]}]
+}
+
 # Keep the spare logic cells and their tie nets from repair. Spare flip-flops stay free, because the tree
 # builder stops on a flip-flop that it may not touch.
 proc hold_spares {} {

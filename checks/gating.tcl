@@ -20,6 +20,8 @@ run_check gating {
       set master [[$inst getMaster] getName]
       if {[dict exists $classes $master] && [dict get $classes $master kind] eq "gate"} {
         set source [list gate [plain_name $inst]]
+      } elseif {[string match sg13g2_tie* $master]} {
+        set source [list tied [plain_name $inst]]
       } elseif {[is_repeater $classes $master]} {
         set input [[$inst findITerm [lindex [dict get $classes $master inputs] 0]] getNet]
         if {$input ne "NULL"} { set source [clock_source $classes $input] }
@@ -37,13 +39,20 @@ run_check gating {
   set gated 0
   set ungated {}
   set gates {}
+  set spares 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![dict exists $classes $master] || [dict get $classes $master kind] ne "flop"} continue
-    incr flops
     set clock_net [[$inst findITerm [dict get $classes $master clock]] getNet]
     if {$clock_net eq "NULL"} { fail - "clock pin of [plain_name $inst] is not connected" }
     lassign [clock_source $classes $clock_net] kind source
+
+    # Leave out spare flip-flops, whose clock is tied off until a metal fix uses them
+    if {$kind eq "tied"} {
+      incr spares
+      continue
+    }
+    incr flops
     switch $kind {
       gate {
         incr gated
@@ -56,7 +65,7 @@ run_check gating {
   if {$flops == 0} { fail - "no flip-flops in $input" }
 
   # Report by clock source
-  say "$gated flip-flops behind [dict size $gates] clock gates"
+  say "$gated flip-flops behind [dict size $gates] clock gates, $spares spare flip-flops with a tied clock left out"
   dict for {port names} $ungated {
     say "[llength $names] flip-flops straight on $port, such as [join [lrange $names 0 2] ", "]"
   }

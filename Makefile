@@ -82,7 +82,7 @@ global: $(BUILD)/global.def
 
 # Repair and detailed placement
 $(STAMPS)/place: $(BUILD)/global.def FORCE
-	$(call stamp,$< flow/place_detail.tcl $(VIEWS) $(FUNC_SDC) $(KIT_VIEWS),)
+	$(call stamp,$< flow/place_detail.tcl flow/spares.tcl $(VIEWS) $(FUNC_SDC) $(KIT_VIEWS),)
 $(BUILD)/place.def: $(STAMPS)/place
 	INPUT_DEF=$(BUILD)/global.def STAGE_DEF=$@ REPORT_DIR=$(REPORTS) \
 	  $(call layout_run,flow/place_detail.tcl,$(BUILD)/place.log)
@@ -132,23 +132,43 @@ readme-picture: $(BUILD)/final.gds
 	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/readme_picture.log 2>&1 || { tail -20 $(BUILD)/readme_picture.log; exit 1; }
 .PHONY: readme-picture
 
-# Hand-off views: abstract, netlist, and the timing model and parasitics of each corner, each corner in a session
-# of its own and from constraints without the driving cells, which a timing model would count into every arc
+# Hand-off views: GDS, abstract, netlist, constraints, and the timing model and parasitics of each corner with
+# sign-off's capacitance for that corner. Each corner runs in a session of its own and from constraints without
+# the driving cells, which a timing model would count into every arc.
 VIEWS_DIR := $(BUILD)/views
+VIEWS_LOGS := $(BUILD)/handoff
 views: $(BUILD)/final.gds
-	@rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
-	grep -v set_driving_cell $(FUNC_SDC) > $(VIEWS_DIR)/model.sdc
+	@rm -rf $(VIEWS_DIR) $(VIEWS_LOGS) && mkdir -p $(VIEWS_DIR) $(VIEWS_LOGS)
+	grep -v set_driving_cell $(FUNC_SDC) > $(VIEWS_LOGS)/model.sdc
 	@for corner in slow typ fast; do \
-	  INPUT_DEF=$(BUILD)/final.def VIEW_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner VIEW_SDC=$(VIEWS_DIR)/model.sdc \
-	    $(call layout_run,flow/handoff.tcl,$(VIEWS_DIR)/$$corner.log) || exit 1; \
-	  grep "^handoff:" $(VIEWS_DIR)/$$corner.log; done
+	  INPUT_DEF=$(BUILD)/final.def VIEW_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner VIEW_SDC=$(VIEWS_LOGS)/model.sdc \
+	    $(call layout_run,flow/handoff.tcl,$(VIEWS_LOGS)/$$corner.log) || exit 1; \
+	  grep "^handoff:" $(VIEWS_LOGS)/$$corner.log; done
 	cp $(BUILD)/final.gds $(VIEWS_DIR)/karst_dly.gds
 	cp constraints/karst_dly_func.sdc constraints/karst_dly_shift.sdc $(VIEWS_DIR)/
 .PHONY: views
 
-# Whole sign-off run, every check in both modes at every corner
-signoff: $(BUILD)/final.gds
-	signoff run signoff/$(DESIGN).toml -j $(THREADS)
+# Whole sign-off: the sign-off command in both modes at every corner, then every project check on the routed
+# layout with sign-off's extracted wires, and the proof of the RTL against the synthesized netlist that,
+# with sign-off's own proof of the synthesized against the routed netlist, covers the lane multipliers.
+# Every step runs, and the target fails if any of them does.
+SIGNOFF_FLAGS ?= --release
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+SIGNOFF_CHECKS := check-cells check-gating check-holdbuf check-util check-idle-power check-fourstate check-scan \
+  check-clocks check-sram-model check-views check-views-selftest equiv
+signoff: $(BUILD)/final.gds views
+	@failed=""; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff.log 2>&1; \
+	tail -n 30 $(BUILD)/signoff.log; \
+	grep -qx 'SIGNOFF PASS' $(BUILD)/signoff.log || failed="sign-off"; \
+	for target in $(SIGNOFF_CHECKS); do \
+	  echo "signoff: make $$target"; \
+	  $(MAKE) --no-print-directory $$target EQUIV_LAYOUT=$(BUILD)/final.def \
+	    CHECK_SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+	    CHECK_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL signoff: $$failed"; exit 1; fi; \
+	echo "PASS signoff: SIGNOFF PASS and every project check"
 
 # Floorplan and scan targets on the placed database
 check: $(BUILD)/place.def
@@ -167,11 +187,12 @@ check-bad: $(BUILD)/place.def
 early: $(BUILD)/place.def
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $< --out $(BUILD)/early
 
-# Placed netlist against the RTL in two proofs: the synthesized netlist against the RTL, guided by the
-# synthesis hints, then the placed netlist against the synthesized one, register by register. Both run in
+# Placed or routed netlist against the RTL in two proofs: the synthesized netlist against the RTL, guided by
+# the synthesis hints, then the layout's netlist against the synthesized one, register by register. Both run in
 # the real folder behind build, since the checker refuses paths through links.
 EQUIV_DIR = $(realpath $(BUILD))/equiv
-equiv: $(BUILD)/place.def $(BUILD)/synth/synth.v
+EQUIV_LAYOUT ?= $(BUILD)/place.def
+equiv: $(EQUIV_LAYOUT) $(BUILD)/synth/synth.v
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/inputs
 	$(call synth_reference,$(EQUIV_DIR)/inputs/ref.v,$(RTL_FILES)) > $(BUILD)/equiv_reference.log 2>&1 \
 	  || { tail -20 $(BUILD)/equiv_reference.log; exit 1; }
@@ -179,7 +200,7 @@ equiv: $(BUILD)/place.def $(BUILD)/synth/synth.v
 	cp -r $(BUILD)/synth/hints $(EQUIV_DIR)/inputs/hints
 	NETLIST=$(EQUIV_DIR)/inputs/synth_cut.v INPUT_NETLIST=$(BUILD)/synth/synth.v \
 	  $(call layout_run,flow/equiv_netlist.tcl,$(BUILD)/equiv_synth_netlist.log)
-	NETLIST=$(EQUIV_DIR)/inputs/place_cut.v INPUT_DEF=$< \
+	NETLIST=$(EQUIV_DIR)/inputs/layout_cut.v INPUT_DEF=$< \
 	  $(call layout_run,flow/equiv_netlist.tcl,$(BUILD)/equiv_place_netlist.log)
 	cp $(KIT_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(EQUIV_DIR)/inputs/cells.lib
 	cp $(word 1,$(SRAM_SLOW_LIBS)) $(EQUIV_DIR)/inputs/sram_2048x64.lib

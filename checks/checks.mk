@@ -25,13 +25,22 @@ GATING_INPUT ?= $(BUILD)/final.def
 HOLDBUF_INPUT ?= $(BUILD)/final.def
 UTIL_FLOORPLAN ?= $(BUILD)/floorplan.def
 UTIL_LATEST ?= $(BUILD)/final.def
-POWER_NETLIST ?= $(BUILD)/synth/synth.v
-POWER_LAYOUT ?=
+POWER_NETLIST ?= $(BUILD)/final.v
+POWER_LAYOUT ?= $(BUILD)/final.def
 FOURSTATE_NETLIST ?= $(BUILD)/final.v
 SCAN_INPUT ?= $(BUILD)/final.v
 CLOCKS_INPUT ?= $(BUILD)/final.def
+VIEWS_LEF ?= $(BUILD)/views/karst_dly.lef
+VIEWS_LIB_SLOW ?= $(BUILD)/views/karst_dly_slow.lib
+VIEWS_LIB_FAST ?= $(BUILD)/views/karst_dly_fast.lib
+VIEWS_LAYOUT ?= $(BUILD)/final.def
+VIEWS_SIGNOFF ?= build/signoff/$(DESIGN)
 
-CHECK_ENV = CHECK_CLOCKS="$(CHECK_CLOCK_PORTS)" GATING_LEAST_PCT=$(GATING_LEAST_PCT) \
+# Parasitics of a corner, extracted here unless sign-off's are given
+CHECK_SPEF_SLOW ?=
+CHECK_SPEF_FAST ?=
+
+CHECK_ENV = CHECK_SPEF_SLOW=$(CHECK_SPEF_SLOW) CHECK_SPEF_FAST=$(CHECK_SPEF_FAST) CHECK_CLOCKS="$(CHECK_CLOCK_PORTS)" GATING_LEAST_PCT=$(GATING_LEAST_PCT) \
   HOLDBUF_MOST_PCT=$(HOLDBUF_MOST_PCT) UTIL_TOLERANCE_PCT=$(UTIL_TOLERANCE_PCT) CLOCK_FANOUT_MOST=$(CLOCK_FANOUT_MOST) \
   CHECK_CORNERS="slow fast" CHECK_TOOL="$(CHECK_TOOL)"
 
@@ -54,7 +63,8 @@ KIT_MODELS = -v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg
 
 .PHONY: checks check-cells check-gating check-holdbuf check-util check-idle-power check-fourstate check-scan \
   check-clocks check-selftest
-checks: check-cells check-gating check-holdbuf check-util check-idle-power check-fourstate check-scan check-clocks
+checks: check-cells check-gating check-holdbuf check-util check-idle-power check-fourstate check-scan check-clocks \
+  check-sram-model
 
 # Approved cells in the synthesized netlist, and in the layout with its clock tree
 check-cells: $(CELLS_INPUTS)
@@ -97,6 +107,14 @@ check-scan: $(SCAN_INPUT)
 check-clocks: $(CLOCKS_INPUT)
 	@$(call check_tcl,checks/clocks.tcl,clocks,$<,$(CHECKS_BUILD)/clocks/clocks.log,CHECK_OUT=$(CHECKS_BUILD)/clocks)
 
+# Port timing of the block by its abstract and slow and fast models in a top of its own, against the sign-off
+# run of the same layout. Build the models with make views first.
+check-views: $(VIEWS_LEF) $(VIEWS_LIB_SLOW) $(VIEWS_LIB_FAST)
+	@$(call check_tcl,checks/views.tcl,views,$(VIEWS_LEF),$(CHECKS_BUILD)/views/views.log,CHECK_OUT=$(CHECKS_BUILD)/views \
+	  VIEWS_LEF=$(VIEWS_LEF) VIEWS_LIB_SLOW=$(VIEWS_LIB_SLOW) VIEWS_LIB_FAST=$(VIEWS_LIB_FAST) \
+	  VIEWS_LAYOUT=$(VIEWS_LAYOUT) SIGNOFF_DIR=$(VIEWS_SIGNOFF))
+.PHONY: check-views
+
 # Every check must fail on its bad input, made by a script from the latest good one, and fail for its own
 # reason: $(1) name, $(2) make target and its bad input, $(3) the reason that the result line must give
 SELFTEST := $(CHECKS_BUILD)/selftest
@@ -131,5 +149,33 @@ check-selftest: $(CLOCKS_INPUT) $(UTIL_FLOORPLAN) $(POWER_NETLIST) $(SCAN_INPUT)
 	@$(call expect_fail,fourstate,check-fourstate FOURSTATE_NETLIST=$(FOURSTATE_NETLIST) \
 	  RTL_FILES="$(subst rtl/out_stage.sv,$(SELFTEST)/rtl/out_stage.sv,$(RTL_FILES))",unknown control output)
 	@$(PYTHON) tests/checks/make_bad.py idle_power $(POWER_NETLIST) $(SELFTEST)/idle_power.v
-	@$(call expect_fail,idle_power,check-idle-power POWER_NETLIST=$(SELFTEST)/idle_power.v,of full-load power at idle)
+	@$(call expect_fail,idle_power,check-idle-power POWER_NETLIST=$(SELFTEST)/idle_power.v POWER_LAYOUT=,of full-load power at idle)
 	@echo "PASS selftest 9 of 9 bad inputs refused"
+
+# The view check needs a whole sign-off run of the same layout, so its bad input is tried after that run: the
+# fast model read as the slow one
+check-views-selftest: $(VIEWS_LEF) $(VIEWS_LIB_SLOW) $(VIEWS_LIB_FAST)
+	@mkdir -p $(SELFTEST)
+	@$(call expect_fail,views,check-views VIEWS_LIB_SLOW=$(VIEWS_LIB_FAST),differs from sign-off)
+.PHONY: check-views-selftest
+
+# The corner-buffer model: random legal accesses read back, and each break of the enable rule fails its run with
+# the model's own message
+SRAM_MODEL_FILES = sim/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v tests/sram_model_tb.sv
+SRAM_MODEL_FAULTS = read_write:A_WEN.and.A_REN.high.together men_alone:A_MEN.high.with.neither \
+  read_alone:A_WEN.or.A_REN.high.with.A_MEN.low write_alone:A_WEN.or.A_REN.high.with.A_MEN.low
+
+.PHONY: check-sram-model
+check-sram-model:
+	@mkdir -p $(CHECKS_BUILD)/sram_model
+	@printf '%s\n' $(SRAM_MODEL_FILES) +fault=none > $(CHECKS_BUILD)/sram_model/none.f
+	@$(call check_sim,$(CHECKS_BUILD)/sram_model/none.f,sram_model_tb,sram-model,$(CHECKS_BUILD)/sram_model/none.log)
+	@for fault_case in $(SRAM_MODEL_FAULTS); do \
+	  fault=$${fault_case%%:*}; message=$${fault_case#*:}; log=$(CHECKS_BUILD)/sram_model/$$fault.log; \
+	  printf '%s\n' $(SRAM_MODEL_FILES) +fault=$$fault > $(CHECKS_BUILD)/sram_model/$$fault.f; \
+	  if $(call sim_run,$(CHECKS_BUILD)/sram_model/$$fault.f,sram_model_tb) > $$log 2>&1; then \
+	    echo "FAIL sram-model-faults $$fault passed, see $$log"; exit 1; fi; \
+	  grep -q "$$message" $$log || { echo "FAIL sram-model-faults $$fault failed without its message, see $$log"; exit 1; }; \
+	  echo "sram-model-faults: $$fault refused"; done
+	@echo "PASS sram-model-faults 4 of 4 faults refused"

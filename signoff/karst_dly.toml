@@ -2,29 +2,33 @@
 include = "signoff/karst_dly.limits.toml"
 design = "design.json"
 
+# The build folder, which a trial run may point elsewhere with -D build=...
+[vars]
+build = "build/karst_dly"
+
 [files]
-synth = "build/karst_dly/synth/synth.v"
-def = "build/karst_dly/final.def"
-gds = "build/karst_dly/final.gds"
+synth = "$build/synth/synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 # The approved views that the flow builds from the kit
 [platform]
-lef = ["build/karst_dly/kit/sg13g2_tech.lef", "build/karst_dly/kit/sg13g2_stdcell.lef"]
+lef = ["$build/kit/sg13g2_tech.lef", "$build/kit/sg13g2_stdcell.lef"]
 
 [[corner]]
 name = "slow_1p08V_125C"
 role = "slow"
-lib = "build/karst_dly/kit/sg13g2_stdcell_slow_1p08V_125C.lib"
+lib = "$build/kit/sg13g2_stdcell_slow_1p08V_125C.lib"
 
 [[corner]]
 name = "typ_1p20V_25C"
 role = "typical"
-lib = "build/karst_dly/kit/sg13g2_stdcell_typ_1p20V_25C.lib"
+lib = "$build/kit/sg13g2_stdcell_typ_1p20V_25C.lib"
 
 [[corner]]
 name = "fast_1p32V_m40C"
 role = "fast"
-lib = "build/karst_dly/kit/sg13g2_stdcell_fast_1p32V_m40C.lib"
+lib = "$build/kit/sg13g2_stdcell_fast_1p32V_m40C.lib"
 
 # Over 10,000 cells the kit's main rules run without its extra ones, as at a release, to keep a whole run
 # within the hour
@@ -34,8 +38,10 @@ extra_rules = false
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
 
+# The corner buffers run on a model that adds the specification's enable rule to the kit's memory behaviour
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["sim/RM_IHPSG13_1P_256x64_c2_bm_bist.v"]
 
 [[mode]]
 name = "func"
@@ -128,3 +134,12 @@ reason = "held from the request until the synchronized acknowledge, and read onl
 scheme = "qualified"
 from = ["u_table_ctrl.ans_refused", "u_table_ctrl.ans_rdata"]
 reason = "written before the acknowledge toggles, and read only once the acknowledge has been synchronized"
+
+# Released hand-off views, written by make views from the routed layout
+[[rebuilt]]
+committed = "views/karst_dly.lef"
+built = "$build/views/karst_dly.lef"
+
+[[rebuilt]]
+committed = "views/karst_dly_*.lib"
+built = "$build/views/karst_dly_*.lib"

@@ -160,7 +160,7 @@ signoff: $(BUILD)/final.gds views
 	@failed=""; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff.log 2>&1; \
 	tail -n 30 $(BUILD)/signoff.log; \
-	grep -qx 'SIGNOFF PASS' $(BUILD)/signoff.log || failed="sign-off"; \
+	grep -q '^SIGNOFF PASS ' $(BUILD)/signoff.log || failed="sign-off"; \
 	for target in $(SIGNOFF_CHECKS); do \
 	  echo "signoff: make $$target"; \
 	  $(MAKE) --no-print-directory $$target EQUIV_LAYOUT=$(BUILD)/final.def \

@@ -5,16 +5,16 @@ karst_dly,bench_idle_start_ns,574329
 karst_dly,bench_latency_cycles,9
 karst_dly,bench_load_end_ns,573596
 karst_dly,bench_load_start_ns,275961
-karst_dly,cell_area_um2,1.26287e+06
+karst_dly,cell_area_um2,1.27357e+06
 karst_dly,core_area_um2,5.3619e+06
 karst_dly,die_area_um2,5.46393e+06
 karst_dly,excepted_endpoints,2394
 karst_dly,exceptions,16
-karst_dly,hold_slack_ns,0.050717
+karst_dly,hold_slack_ns,0.044687
 karst_dly,max_delays_ns,91.111
 karst_dly,period_ns,11.111
-karst_dly,power_mw,52.2801
-karst_dly,setup_slack_ns,1.93508
+karst_dly,power_mw,52.7997
+karst_dly,setup_slack_ns,2.16338
 karst_dly,synth_cells,54661
 karst_dly,timed_endpoints,45136
-karst_dly,wire_length_um,3.75849e+06
+karst_dly,wire_length_um,3.76614e+06

@@ -330,6 +330,54 @@ gates on register enables beneath the coarse gates, mapped only to ``sg13g2_slgc
 ``scan_en``. Only the descriptor interface, idle detection, the synchronizers, ``table_ctrl``'s channel and the
 reset logic stay ungated.
 
+SRAM enables
+~~~~~~~~~~~~
+
+A macro acts only at a rising edge of its clock pin (``A_CLK``). With ``A_MEN`` high it writes when ``A_WEN`` is
+high and reads when ``A_REN`` is high. An enable that is high without an access still costs energy at every edge:
+the macros' typical Liberty charges ``A_REN`` or ``A_WEN`` with ``A_MEN`` low at 0.3 to 2 pJ an edge, against 50 to
+155 pJ for a read or write and nothing with all three low. The idle figures rely on these enables, so at every
+clock edge of a macro each enable may be high only in the cycles that the table allows. ``A_WEN`` and ``A_REN`` are
+never high together, and ``A_MEN`` is never high without one of them.
+
+.. table:: SRAM enables at a clock edge
+
+   ====================  ================================  ====================  =====================
+   Macro                 ``A_MEN``                         ``A_WEN``             ``A_REN``
+   ====================  ================================  ====================  =====================
+   store bank b          a record fetch of decoder b, or   a host write of a     any cycle
+                         a host read or write of a word    store word
+                         in bank b
+   near or far buffer    a read for lane l, or a write     a write into the      a read for lane l
+   of lane l             into the buffer                   buffer
+   ====================  ================================  ====================  =====================
+
+A store bank's ``A_REN`` may stay high between accesses. With ``A_MEN`` low it costs about 0.5% of a read at each
+edge of the store clock, and that clock stops whenever no unit uses the store.
+
+You can place these cycles from what the ports show:
+
+* A lane reads its two buffers in the SRAM read stage of each read cycle of a running line. With the strobe sampled
+  at edge 0, read cycle t of frame k reaches the buffers at edge 80 k + t + 3 (cycle 4 of the latency table), and
+  the buffers are read at no other edge.
+* Record fetches and corner writes serve decode jobs, which run only from the acceptance of a descriptor until the
+  core is idle again (``STATE.IDLE``). A corner write never falls on a read edge.
+* A host store access is carried out while its AHB transfer waits in the data phase. A request that the core took
+  before a fabric reset may still be carried out until ``LINK.FLUSHING`` has fallen.
+* A core reset does not recall the accesses already in the address stages of the pipeline (cycles 2 and 3 of the
+  latency table), so a buffer can still be read or written at the first two edges after the reset is asserted.
+  Every slot counts as empty after the reset, so these accesses change nothing that a line reads. Apart from them
+  no macro is accessed while the core is in reset.
+
+The enables are not seen at the ports, and the testbench, which sees only the ports, does not check this table.
+The corner buffers are simulated instead with the project's own model of ``RM_IHPSG13_1P_256x64_c2_bm_bist``, which
+keeps the PDK's memory behaviour and checks the part of the rule that a buffer can see by itself. At every rising
+edge of ``A_CLK``, ``A_MEN`` must be high exactly when ``A_WEN`` or ``A_REN`` is high, and ``A_WEN`` and ``A_REN``
+must not both be high. An edge that breaks this fails the run with an error, so this part of the rule is checked in
+every cycle of every testbench run, mutant run and gate-level simulation that sign-off makes. The first edge after
+power-up is not checked, because the registers that drive the enables have no reset. Whether a buffer read falls on
+a read edge, and the enables of the store banks, are not checked.
+
 Budgets
 -------
 
@@ -401,27 +449,54 @@ acceptance and the running line's last job.
 SRAM clock advance
 ~~~~~~~~~~~~~~~~~~
 
-At the slow corner the SRAMs need 0.85 to 0.92 ns of hold on ``A_ADDR`` and up to 1.05 ns on ``A_DIN`` and
-``A_BM`` (0.34 and 0.41 ns at fast), against 0.31 to 0.43 ns of clock-to-output from a flip-flop after derate. Each
-SRAM clock pin is therefore connected near the top of its gated branch, so that it arrives about 1.0 ns (slow,
-nominal) before the registers that drive it. After the 5% derate on the unshared part of the tree about 0.8 ns
-remains at slow, and about 0.4 ns at fast, where the SRAM needs less. The advance also adds to the read paths. It
-costs input setup, which ``A_ADDR``, ``A_DIN`` and ``A_BM`` cover with negative setup, and ``A_MEN``, ``A_WEN`` and
-``A_REN`` (up to 0.5 ns of setup) cover from their 9 ns of slack. Hold buffers that remain are counted against the
-8% cap.
+Each SRAM clock pin is fed from its coarse gate output through its own chain of buffers, ahead of the register
+tree, so that the SRAM clock arrives before the clock of the registers that drive it. The advance a is the mean
+clock arrival at those registers less the arrival at the SRAM clock pin. It must lie in a window whose edges
+follow from the macro's views and the period T:
 
-.. table:: SRAM clock advance after routing (extracted wires, ``make check-clocks``)
+.. table:: Edges of the advance window
 
-   =====================  ===========  ===========  ============================
-   SRAMs                  Slow         Fast         Least hold slack at the pins
-   =====================  ===========  ===========  ============================
-   store banks            1.02-1.14    0.41-0.47    0.36 ns slow, 0.13 ns fast
-   lane tiles 0 and 1     1.14-1.22    0.47-0.50    0.47 ns slow, 0.18 ns fast
-   lane tiles 2 and 3     0.83-1.05    0.31-0.40    0.63 ns slow, 0.21 ns fast
-   =====================  ===========  ===========  ============================
+   ========================================  =================================================  ===========================
+   Edge                                      Condition                                          Binds
+   ========================================  =================================================  ===========================
+   low: hold on ``A_ADDR``, ``A_DIN``,       a >= t_hold + u_hold - t_cq, with the register     yes, at both corners
+   ``A_BM``                                  wired straight to the pin
+   low: read through ``A_DOUT``              a >= 1.05 t_access + t_setup + u_setup - T         no (below zero)
+   high: setup on ``A_MEN``, ``A_WEN``,      a <= T - u_setup - t_setup - t_cq - t_logic        at slow
+   ``A_REN``
+   high: hold after the read                 a <= t_access,min - t_hold - u_hold                at fast
+   ========================================  =================================================  ===========================
 
-The advance is shortest in the top tiles, whose clock runs up to 1.7 mm from the gate by the south edge. Hold at
-every SRAM pin is met at both corners, with hold buffers at 1.31% of cell area.
+At the slow corner the macros ask up to 1.05 ns of hold on ``A_DIN`` and ``A_BM`` and 0.85 to 0.90 ns on
+``A_ADDR``, against about 0.30 ns of clock-to-output from a flip-flop after the early derate, so the low edge is
+about 0.8 ns. At the fast corner the hold is about 0.41 ns and the clock-to-output 0.13 ns, so the low edge is about
+0.33 ns. The read path leaves at least 1.2 ns of the period (store banks, 9.0 ns of access) and gives no low edge.
+The high edge at slow is the setup of the enables, whose logic leaves about 5 ns at the corner buffers and 8 ns at
+the store banks. At fast it is the earliest read data, 1.88 ns after the clock at a corner buffer and 3.33 ns at a
+store bank.
+
+Below the low edge the flow needs hold buffers on the data pins, which are counted against the 8% cap but add
+delay to every write. The feed therefore aims at the lower part of the window. ``make check-clocks`` computes
+both edges for each SRAM from the timing of the routed layout (the low edge from each launching register's own
+clock-to-output, the high edge from the worst slack of the enables and of the read) and fails when an advance
+lies outside its window.
+
+.. table:: SRAM clock advance in ns after routing (``make check-clocks`` on sign-off's parasitics, release 1.0)
+
+   ==================  ===========  ===================  ===========  ===================
+   SRAMs               Slow         Slow window          Fast         Fast window
+   ==================  ===========  ===================  ===========  ===================
+   store banks         1.34-1.47    0.88-0.90 to 8.33    0.52-0.58    0.39 to 3.03
+   lane tiles 0, 1     1.54-1.60    0.84-0.91 to 4.86    0.57-0.62    0.38-0.40 to 1.74
+   lane tiles 2, 3     1.34-1.37    0.86-0.95 to 4.88    0.46-0.47    0.39-0.43 to 1.74
+   ==================  ===========  ===================  ===========  ===================
+
+A window column gives the range of the group's low edges and its lowest high edge. The least room to an edge is 0.05 ns, at
+the fast corner in the far buffer of lane tile 3, and hold at the SRAM pins is met by 0.18 ns or more.
+
+The chain has one buffer for each 1.6 mm of distance from the gate. With one every 0.8 mm the buffer stages, not
+the wires, made most of the feed's delay, and the far buffer of the top lane tile was 0.83 ns ahead at slow and
+0.31 ns at fast, below its low edges of 0.90 and 0.38 ns.
 
 Store read path
 ~~~~~~~~~~~~~~~
@@ -475,6 +550,39 @@ eight staging queues of ``corner_wr`` hold 2,496 bits. ``LANES`` stays at 4, bec
 needs it, and the plan accepts 2 to 4. The figures of the columns (west strip 140 um, store column 784 um,
 centre column 515 um, buffer column 784 um, lane strip 515 um) are derived in the floorplan script from this
 outline.
+
+Spare cells
+~~~~~~~~~~~
+
+The block carries spare cells, so that a later fix can be made in the metal layers alone. A spare group holds
+one cell of each of these kinds, all from the approved list: a flip-flop with reset (``sg13g2_dfrbpq_1``), a
+two-input NAND and NOR, an inverter, a 2-to-1 multiplexer, a buffer and a three-input AND-OR-invert
+(``sg13g2_a21oi_1``). Its 15 inputs are tied low through two tie cells, because the kit allows a fanout of 8, and
+its outputs are left open. A group covers 117.9 um2.
+
+Each logic region gets one group for every 20,000 um2 of the cells placed in it, about a thousand cells, so that a
+fix finds a group within one or two hundred micrometres. The groups of a region lie on a grid whose pitch shares
+the region's area among them. The regions are the west strip, the channel between the store banks, the centre
+column, the channel of each lane tile and the lane strip. The flow step that adds them (flow/spares.tcl) finds the
+regions from the placed macros, after global placement and before legalization. Every spare instance is named
+with the prefix ``spare_``, followed by its region, its group number and its kind (for example
+``spare_centre_12_nand2``). They are counted in the utilization.
+
+.. table:: Spare groups (``make place``, flow/spares.tcl report, release 1.0)
+
+   ==================  ==================  ======  ==========
+   Region              Logic placed (um2)  Groups  Pitch (um)
+   ==================  ==================  ======  ==========
+   west strip          85,077              4       262
+   store channel       66,530              3       261
+   centre column       513,404             26      197
+   lane strip          256,246             13      278
+   tile 0 to 3         19,015 to 21,524    1 each  319
+   channels
+   total                                   50
+   ==================  ==================  ======  ==========
+
+The 50 groups cover 5,897 um2, 0.46% of the routed cell area of 1,273,565 um2.
 
 RTL freeze
 ~~~~~~~~~~

@@ -1,11 +1,11 @@
 Karst-DLY design review
 =======================
 
-The plan was reviewed against the requirements before design work, by reviewers who had no part in it and who
-worked concrete cases through it. A second reading of the plan added three cases on the request channel (S1 to
-S3). The reference model then showed that the planned decode schedule missed the refill budget, and the fix was
-reviewed in the same way (M1). Each finding gives the failing case, its severity, the fix and the run that covers
-it. Bench runs are the plusargs of the testbench (``+test=NAME``), the model run is ``python3 -m model.refill``,
+The plan's review against the requirements found the faults R1 to R13, each worked through a concrete case. A
+second reading of the plan added three cases on the request channel (S1 to S3). The reference model then showed
+that the planned decode schedule missed the refill budget (M1). The sign-off runs of the frozen RTL's layouts,
+and the project checks on them, gave the findings C1 to C7. Each finding gives the failing case, its severity,
+the fix and the run that covers it. Bench runs are the plusargs of the testbench (``+test=NAME``), the model run is ``python3 -m model.refill``,
 and flow runs are make targets.
 
 .. list-table:: Findings
@@ -111,3 +111,49 @@ and flow runs are make targets.
        from the active line's next crossing, an unheld column first, and a step back instead of a walk for a -z
        crossing; worst case now 21.93 frames
      - model refill run; bench ``workload``, ``lead`` and ``pending``
+   * - C1
+     - Mutants 8, 19 and 110 survive: a corner buffer's ``A_MEN`` held high, or a far buffer's ``A_REN`` high
+       outside read cycles, costs power but changes no port (run 5)
+     - serious
+     - the specification states when each macro's enables may be high; the corner buffers are simulated with a
+       model that keeps the kit's memory behaviour and fails any edge with ``A_MEN`` high without an access or an
+       access enable without ``A_MEN``
+     - whole sign-off mutants (all three caught); ``make check-sram-model`` (four enable faults refused)
+   * - C2
+     - Mutant 15 survives: the flush synchronizer's flip-flop without reset (run 5)
+     - minor
+     - ``reset_fab`` now moves a core reset through 24 points of the flush and checks the first access after
+       ``LINK`` clears; the mutant still survives, because the reset synchronizer gives the flip-flop at least
+       two clock edges in reset, so it differs only for a reset shorter than a clock period in test mode
+     - listed as a survivor in the README
+   * - C3
+     - Mutant 32 survives: bit 3 of an inverted term in ``u_resid_dec1.entry_previous`` (run 5)
+     - minor
+     - none in the design; the mutant only skips clearing that bit when a new column takes entry 3, whose
+       known flag is cleared at the same edge and gates every read of the bit, so no port can show it
+     - listed as a survivor in the README
+   * - C4
+     - SRAM clock advance in the top lane tile 0.83 ns at slow and 0.31 ns at fast, below the hold edge of its
+       window (0.90 and 0.38 ns) (run 5, ``make check-clocks``)
+     - serious
+     - the specification derives each SRAM's advance window; the check computes both edges from the routed
+       timing and fails outside them; the SRAM clock feeds have one buffer for each 1.6 mm instead of 0.8 mm
+     - ``make check-clocks`` (fails on the run-5 layout, passes on the release layout)
+   * - C5
+     - The rtl check leaves 450 of 34,169 compare points of the lane multipliers to 20,000 random cycles (run 5)
+     - minor
+     - the RTL is proved against the synthesized netlist with the synthesis hints, and sign-off proves the
+       synthesized against the routed netlist; together they cover every compare point
+     - ``make equiv`` inside ``make signoff``; whole sign-off equiv
+   * - C6
+     - Hold at fast fell to 0.5 ps on ``scan_in[3]``, because the routed repair only acted on negative slack
+       and the flow read that path 0.1 ns better than sign-off's minimum-RC corner
+     - serious
+     - routed repair keeps 0.15 ns of hold, scan inputs are timed 0.15 ns early for hold in the flow, and the
+       route stage reads its extraction back before it reports
+     - whole sign-off hold at fast
+   * - C7
+     - Spare flip-flops left their clock pins undriven (structure and constrained checks of a trial run)
+     - minor
+     - every spare input, the clock included, is tied low through a tie cell
+     - whole sign-off structure and constrained

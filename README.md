@@ -70,6 +70,9 @@ over the endpoints whose worst path starts or ends at the interface's ports):
 Closed: the full RTL at `LANES` = 4, the reference model and the self-checking testbench, RTL freeze, the
 constraints of `func` and `shift`, the flow from synthesis to GDS with spare cells, the SRAM clock advance inside
 its window, the hand-off views and their check, and release 1.0 with SIGNOFF PASS in both modes at every corner.
+The rtl check of sign-off notes that 450 of 34,169 compare points of the lane multipliers rest on random cycles.
+They are covered by proof: the RTL against the synthesized netlist with the synthesis hints (`make equiv`), and
+the synthesized against the routed netlist (sign-off's equiv check), both full proofs in the release run.
 
 Open:
 
@@ -83,8 +86,6 @@ Open:
   once on the release GDS in a run of their own.
 - The cell count (54,671 at RTL freeze) is well above the plan's estimate of 32,000, because of the decoders'
   column heads and the staging queues (Karst-DLY specification, Area and outline).
-- The rtl check of sign-off itself still notes that 450 of 34,169 compare points of the lane multipliers rest on
-  random cycles. The two proofs in the Equivalence row cover them.
 
 ## Building
 

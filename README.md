@@ -37,7 +37,7 @@ frozen at the commit "Take an unheld column first and step back one node instead
 | Flip-flops behind clock gates | at least 90% | 97.2% (10,118 of 10,409; 50 spare flip-flops left out) | `make check-gating` |
 | Hold buffers | under 8% of cell area | 1.45% | `make check-holdbuf` |
 | Approved list | zero instances outside | 0 in the synthesized netlist, 0 in the routed layout with its clock tree | `make check-cells` |
-| SRAM clock advance | inside each SRAM's window (specification, SRAM clock advance) | 1.34 to 1.60 ns at slow, 0.46 to 0.62 ns at fast; least room 0.05 ns | `make check-clocks` |
+| SRAM clock advance | inside each SRAM's window (specification, SRAM clock advance) | 1.34 to 1.60 ns at slow, 0.46 to 0.62 ns at fast; least room 0.05 ns | `make check-clocks` in `make signoff`, on sign-off's parasitics |
 | Spare cells | well under 1% of cell area | 50 groups, 5,897 um2, 0.46% | `make place` (spares report) |
 | Focal update | 80 cycles | 80 | bench `workload` (FIGURE focal_cycles) |
 | Strobe to first beat | at most 12 cycles | 9 | bench, every run (FIGURE latency_cycles) |

@@ -170,6 +170,25 @@ signoff: $(BUILD)/final.gds views
 	if [ -n "$$failed" ]; then echo "FAIL signoff: $$failed"; exit 1; fi; \
 	echo "PASS signoff: SIGNOFF PASS and every project check"
 
+# Release 1.1: the metal revision of release 1.0. The RTL, testbench and model changes are patches in eco/,
+# applied to copies under the ECO's build folder, so that rtl/, tb/ and model/ keep building release 1.0.
+ECO := $(DESIGN)_eco
+ECO_BUILD := build/$(ECO)
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES := $(wildcard eco/*.patch)
+ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+$(STAMPS)/eco_src: FORCE
+	$(call stamp,$(ECO_PATCHES) design.json $(RTL_FILES) $(wildcard tb/* model/*.py),$(ECO_PATCHES))
+$(ECO_SRC)/design.json: $(STAMPS)/eco_src
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb model design.json $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do echo "eco: apply $$patch"; patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	$(PYTHON) -c 'import json,sys; p=sys.argv[1]+"/"; d=json.load(open(p+"design.json")); \
+	  d["files"]=[p+f for f in d["files"]]; d["bench"]["files"]=[p+f for f in d["bench"]["files"]]; \
+	  d["model"]=p+d["model"]; json.dump(d,open(p+"design.json","w"),indent=2)' $(ECO_SRC)
+eco-src: $(ECO_SRC)/design.json
+.PHONY: eco-src
+
 # Floorplan and scan targets on the placed database
 check: $(BUILD)/place.def
 	$(call layout_check,flow/check_floorplan.tcl,$(BUILD)/check.log,check,$<)

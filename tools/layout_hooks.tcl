@@ -4,3 +4,8 @@
 proc tool_cts_options {} {
   list -max_skew $::cts_max_skew
 }
+
+# Count opens, dead ends and loops in the routed metal
+proc tool_wiring_faults {} {
+  check_wiring
+}

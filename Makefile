@@ -189,6 +189,29 @@ $(ECO_SRC)/design.json: $(STAMPS)/eco_src
 eco-src: $(ECO_SRC)/design.json
 .PHONY: eco-src
 
+# Synthesis of the patched RTL, which the ECO's equivalence proofs take as the reference netlist
+$(STAMPS)/eco_synth: $(ECO_SRC)/design.json $(KIT_DIR)/done FORCE
+	$(call stamp,tools/synth.tcl $(SETTINGS) $(FUNC_SDC) $(ECO_RTL_FILES) $(KIT_VIEWS),$(ECO_RTL_FILES))
+$(ECO_BUILD)/synth/synth.v: $(STAMPS)/eco_synth
+	@rm -rf $(ECO_BUILD)/synth
+	RTL_FILES="$(ECO_RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) $(call synth_run,$(ECO_BUILD)/synth) > $(ECO_BUILD)/synth.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/synth.log; exit 1; }
+	@grep -E "FLOW-040|^cells|^area" $(ECO_BUILD)/synth.log
+eco-synth: $(ECO_BUILD)/synth/synth.v
+.PHONY: eco-synth
+
+# The metal patch on the routed database of release 1.0, which must match the checksum recorded at its release
+ECO_REPORTS := $(ECO_BUILD)/reports
+$(STAMPS)/eco: $(BUILD)/final.gds FORCE
+	$(call stamp,$(BUILD)/final.def flow/eco.tcl eco/mute.tcl eco/release_1_0.sha256 $(VIEWS) $(FUNC_SDC) $(KIT_VIEWS),)
+$(ECO_BUILD)/eco.def: $(STAMPS)/eco
+	@mkdir -p $(ECO_BUILD)
+	INPUT_DEF=$(BUILD)/final.def STAGE_DEF=$@ REPORT_DIR=$(ECO_REPORTS) ECO_PATCH=eco/mute.tcl \
+	  ECO_BASE_SUM=eco/release_1_0.sha256 $(call layout_run,flow/eco.tcl,$(ECO_BUILD)/eco.log)
+	@grep "^eco:" $(ECO_BUILD)/eco.log
+eco: $(ECO_BUILD)/eco.def
+.PHONY: eco
+
 # Floorplan and scan targets on the placed database
 check: $(BUILD)/place.def
 	$(call layout_check,flow/check_floorplan.tcl,$(BUILD)/check.log,check,$<)

@@ -25,6 +25,7 @@ foreach {corner cell_suffix macro_suffix} $corners {
 
 # Options that only the layout tool in use takes, from its hook file in tools/
 proc tool_cts_options {} { return {} }
+proc tool_wiring_faults {} { error "the layout tool in use has no check of the wiring by metal" }
 if {[info exists ::env(LAYOUT_HOOKS)]} { source $::env(LAYOUT_HOOKS) }
 
 # Count the markers in a detailed router's report

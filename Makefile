@@ -13,7 +13,8 @@ SRAMS := RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 SRAM_SLOW_LIBS := $(foreach m,$(SRAMS),$(KIT_REF)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
 SRAM_LEFS := $(foreach m,$(SRAMS),$(KIT_REF)/sg13g2_sram/lef/$(m).lef)
 
-RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES ?= $(DESIGN_RTL_FILES)
 FUNC_SDC := constraints/$(DESIGN)_func.sdc
 SETTINGS := flow/settings.tcl
 VIEWS := flow/views.tcl tools/layout_hooks.tcl $(SETTINGS)
@@ -112,17 +113,21 @@ KIT_GDS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach m,$(SRAMS)
 GDS_LEFS = $(abspath $(KIT_DIR)/sg13g2_tech.lef $(KIT_DIR)/sg13g2_stdcell.lef) $(SRAM_LEFS)
 $(STAMPS)/finish: $(BUILD)/route.def FORCE
 	$(call stamp,$< flow/finish.tcl flow/gds.py flow/picture.tcl $(VIEWS) $(KIT_VIEWS) $(KIT_GDS),)
-$(BUILD)/final.gds: $(STAMPS)/finish
-	INPUT_DEF=$(BUILD)/route.def FINAL_DEF=$(BUILD)/final.def FINAL_NETLIST=$(BUILD)/final.v \
-	  $(call layout_run,flow/finish.tcl,$(BUILD)/finish.log)
-	@grep "^finish:" $(BUILD)/finish.log
-	klayout -zz -r flow/gds.py -rd def_file=$(abspath $(BUILD)/final.def) -rd out_file=$(abspath $(BUILD)/final_merge.gds) \
+# Write the final DEF and netlist of a routed DEF, merge the GDS and draw the picture: $(1) routed DEF, $(2) folder
+define finish_layout
+	INPUT_DEF=$(1) FINAL_DEF=$(2)/final.def FINAL_NETLIST=$(2)/final.v \
+	  $(call layout_run,flow/finish.tcl,$(2)/finish.log)
+	@grep "^finish:" $(2)/finish.log
+	klayout -zz -r flow/gds.py -rd def_file=$(abspath $(2)/final.def) -rd out_file=$(abspath $(2)/final_merge.gds) \
 	  -rd map_file=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map -rd lef_files="$(GDS_LEFS)" \
-	  -rd gds_files="$(KIT_GDS)" > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
-	@grep "^gds:" $(BUILD)/gds.log
-	mv -f $(BUILD)/final_merge.gds $@
-	INPUT_DEF=$(BUILD)/final.def IMAGE=$(BUILD)/final.png PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/final_picture.log 2>&1 || { tail -20 $(BUILD)/final_picture.log; exit 1; }
+	  -rd gds_files="$(KIT_GDS)" > $(2)/gds.log 2>&1 || { tail -20 $(2)/gds.log; exit 1; }
+	@grep "^gds:" $(2)/gds.log
+	mv -f $(2)/final_merge.gds $(2)/final.gds
+	INPUT_DEF=$(2)/final.def IMAGE=$(2)/final.png PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(2)/final_picture.log 2>&1 || { tail -20 $(2)/final_picture.log; exit 1; }
+endef
+$(BUILD)/final.gds: $(STAMPS)/finish
+	$(call finish_layout,$(BUILD)/route.def,$(BUILD))
 finish: $(BUILD)/final.gds
 $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.gds ;
 
@@ -135,40 +140,20 @@ readme-picture: $(BUILD)/final.gds
 # Hand-off views: GDS, abstract, netlist, constraints, and the timing model and parasitics of each corner with
 # sign-off's capacitance for that corner. Each corner runs in a session of its own and from constraints without
 # the driving cells, which a timing model would count into every arc.
-VIEWS_DIR := $(BUILD)/views
-VIEWS_LOGS := $(BUILD)/handoff
-views: $(BUILD)/final.gds
-	@rm -rf $(VIEWS_DIR) $(VIEWS_LOGS) && mkdir -p $(VIEWS_DIR) $(VIEWS_LOGS)
-	grep -v set_driving_cell $(FUNC_SDC) > $(VIEWS_LOGS)/model.sdc
+# Write the views of a layout: $(1) folder holding final.def and final.gds
+define write_views
+	@rm -rf $(1)/views $(1)/handoff && mkdir -p $(1)/views $(1)/handoff
+	grep -v set_driving_cell $(FUNC_SDC) > $(1)/handoff/model.sdc
 	@for corner in slow typ fast; do \
-	  INPUT_DEF=$(BUILD)/final.def VIEW_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner VIEW_SDC=$(VIEWS_LOGS)/model.sdc \
-	    $(call layout_run,flow/handoff.tcl,$(VIEWS_LOGS)/$$corner.log) || exit 1; \
-	  grep "^handoff:" $(VIEWS_LOGS)/$$corner.log; done
-	cp $(BUILD)/final.gds $(VIEWS_DIR)/karst_dly.gds
-	cp constraints/karst_dly_func.sdc constraints/karst_dly_shift.sdc $(VIEWS_DIR)/
+	  INPUT_DEF=$(1)/final.def VIEW_DIR=$(1)/views VIEW_CORNER=$$corner VIEW_SDC=$(1)/handoff/model.sdc \
+	    $(call layout_run,flow/handoff.tcl,$(1)/handoff/$$corner.log) || exit 1; \
+	  grep "^handoff:" $(1)/handoff/$$corner.log; done
+	cp $(1)/final.gds $(1)/views/karst_dly.gds
+	cp constraints/karst_dly_func.sdc constraints/karst_dly_shift.sdc $(1)/views/
+endef
+views: $(BUILD)/final.gds
+	$(call write_views,$(BUILD))
 .PHONY: views
-
-# Whole sign-off: the sign-off command in both modes at every corner, then every project check on the routed
-# layout with sign-off's extracted wires, and the proof of the RTL against the synthesized netlist that,
-# with sign-off's own proof of the synthesized against the routed netlist, covers the lane multipliers.
-# Every step runs, and the target fails if any of them does.
-SIGNOFF_FLAGS ?= --release
-SIGNOFF_OUT := build/signoff/$(DESIGN)
-SIGNOFF_CHECKS := check-cells check-gating check-holdbuf check-util check-idle-power check-fourstate check-scan \
-  check-clocks check-sram-model check-views check-views-selftest equiv
-signoff: $(BUILD)/final.gds views
-	@failed=""; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff.log 2>&1; \
-	tail -n 30 $(BUILD)/signoff.log; \
-	grep -q '^SIGNOFF PASS ' $(BUILD)/signoff.log || failed="sign-off"; \
-	for target in $(SIGNOFF_CHECKS); do \
-	  echo "signoff: make $$target"; \
-	  $(MAKE) --no-print-directory $$target EQUIV_LAYOUT=$(BUILD)/final.def \
-	    CHECK_SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
-	    CHECK_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef || failed="$$failed $$target"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "FAIL signoff: $$failed"; exit 1; fi; \
-	echo "PASS signoff: SIGNOFF PASS and every project check"
 
 # Release 1.1: the metal revision of release 1.0. The RTL, testbench and model changes are patches in eco/,
 # applied to copies under the ECO's build folder, so that rtl/, tb/ and model/ keep building release 1.0.
@@ -176,9 +161,9 @@ ECO := $(DESIGN)_eco
 ECO_BUILD := build/$(ECO)
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := $(wildcard eco/*.patch)
-ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(DESIGN_RTL_FILES))
 $(STAMPS)/eco_src: FORCE
-	$(call stamp,$(ECO_PATCHES) design.json $(RTL_FILES) $(wildcard tb/* model/*.py),$(ECO_PATCHES))
+	$(call stamp,$(ECO_PATCHES) design.json $(DESIGN_RTL_FILES) $(wildcard tb/* model/*.py),$(ECO_PATCHES))
 $(ECO_SRC)/design.json: $(STAMPS)/eco_src
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r rtl tb model design.json $(ECO_SRC)/
@@ -212,6 +197,70 @@ $(ECO_BUILD)/eco.def: $(STAMPS)/eco
 eco: $(ECO_BUILD)/eco.def
 .PHONY: eco
 
+# Final DEF, netlist, GDS and picture of the metal revision, and its hand-off views
+$(STAMPS)/eco_finish: $(ECO_BUILD)/eco.def FORCE
+	$(call stamp,$< flow/finish.tcl flow/gds.py flow/picture.tcl $(VIEWS) $(KIT_VIEWS) $(KIT_GDS),)
+$(ECO_BUILD)/final.gds: $(STAMPS)/eco_finish
+	$(call finish_layout,$(ECO_BUILD)/eco.def,$(ECO_BUILD))
+eco-finish: $(ECO_BUILD)/final.gds
+eco-views: $(ECO_BUILD)/final.gds
+	$(call write_views,$(ECO_BUILD))
+	sed -i '1s/make views from the routed layout/make eco-views from the revised layout/' $(ECO_BUILD)/views/*.lib
+.PHONY: eco-finish eco-views
+
+# Wire and clock arrival of the leaf that clocks the ECO flip-flop, before and after the patch, at each corner
+# in a session of its own and on the ECO stage's extraction
+eco-leaf: $(ECO_BUILD)/eco.def
+	@leaf=$$(sed -n 's/^clock: leaf \([^ ,]*\).*/\1/p' $(ECO_REPORTS)/eco_patch.rpt); \
+	test -n "$$leaf" || { echo "eco-leaf: no leaf in $(ECO_REPORTS)/eco_patch.rpt"; exit 1; }; \
+	for corner in slow fast; do \
+	  for tag in base eco; do \
+	    layout=$(BUILD)/final.def; test $$tag = eco && layout=$(ECO_BUILD)/eco.def; \
+	    LEAF_NET=$$leaf LEAF_CORNER=$$corner LEAF_TAG=$$tag INPUT_DEF=$$layout INPUT_SPEF=$(ECO_REPORTS)/$$tag.spef \
+	      $(call layout_run,flow/eco_leaf.tcl,$(ECO_REPORTS)/leaf_$${tag}_$$corner.log) || exit 1; \
+	    grep "^leaf:" $(ECO_REPORTS)/leaf_$${tag}_$$corner.log; done; done | tee $(ECO_REPORTS)/eco_leaf.rpt
+.PHONY: eco-leaf
+
+# Whole sign-off of release 1.0 and of its metal revision, each the sign-off command in both modes at every
+# corner, then every project check on its routed layout with sign-off's extracted wires, and the proof of the
+# RTL against the synthesized netlist that, with sign-off's own proof of the synthesized against the routed
+# netlist, covers the lane multipliers. Every step runs, and the target fails if any of them does.
+SIGNOFF_FLAGS ?= --release
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+ECO_SIGNOFF_OUT := build/signoff/$(ECO)
+SIGNOFF_CHECKS := check-cells check-gating check-holdbuf check-util check-idle-power check-fourstate check-scan \
+  check-clocks check-sram-model check-views check-views-selftest equiv
+SIGNOFF_VARS = EQUIV_LAYOUT=$(BUILD)/final.def CHECK_SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+  CHECK_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
+
+# The revision's checks read its own layout, netlists and views, and its proofs take the patched RTL against
+# its synthesis and that synthesis against the revised layout
+ECO_SIGNOFF_CHECKS := check-cells check-gating check-holdbuf check-util check-idle-power check-fourstate check-scan \
+  check-clocks check-views check-gds-compare equiv eco-leaf
+ECO_SIGNOFF_VARS = CHECKS_BUILD=build/checks-eco CELLS_INPUTS="$(ECO_BUILD)/synth/synth.v $(ECO_BUILD)/final.def" \
+  GATING_INPUT=$(ECO_BUILD)/final.def HOLDBUF_INPUT=$(ECO_BUILD)/final.def UTIL_LATEST=$(ECO_BUILD)/final.def \
+  POWER_NETLIST=$(ECO_BUILD)/final.v POWER_LAYOUT=$(ECO_BUILD)/final.def FOURSTATE_NETLIST=$(ECO_BUILD)/final.v \
+  RTL_FILES="$(ECO_RTL_FILES)" SCAN_INPUT=$(ECO_BUILD)/final.v CLOCKS_INPUT=$(ECO_BUILD)/final.def \
+  VIEWS_LEF=$(ECO_BUILD)/views/karst_dly.lef VIEWS_LIB_SLOW=$(ECO_BUILD)/views/karst_dly_slow.lib \
+  VIEWS_LIB_FAST=$(ECO_BUILD)/views/karst_dly_fast.lib VIEWS_LAYOUT=$(ECO_BUILD)/final.def \
+  VIEWS_SIGNOFF=$(ECO_SIGNOFF_OUT) GDS_OLD=$(BUILD)/final.gds GDS_NEW=$(ECO_BUILD)/final.gds \
+  EQUIV_BUILD=$(ECO_BUILD) EQUIV_LAYOUT=$(ECO_BUILD)/final.def EQUIV_SYNTH=$(ECO_BUILD)/synth \
+  CHECK_SPEF_SLOW=$(ECO_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+  CHECK_SPEF_FAST=$(ECO_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
+
+# Sign off one configuration and run its checks: $(1) configuration, $(2) log, $(3) checks, $(4) variables.
+# It adds the failed steps to the shell's list.
+signoff_level = signoff run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(2) 2>&1; tail -n 30 $(2); \
+  grep -q '^SIGNOFF PASS ' $(2) || failed="$$failed $(1):sign-off"; \
+  for target in $(3); do echo "signoff: $(1): make $$target"; \
+    $(MAKE) --no-print-directory $$target $(4) || failed="$$failed $(1):$$target"; done
+signoff: $(BUILD)/final.gds views $(ECO_BUILD)/final.gds eco-views $(ECO_BUILD)/synth/synth.v
+	@failed=""; \
+	$(call signoff_level,$(DESIGN),$(BUILD)/signoff.log,$(SIGNOFF_CHECKS),$(SIGNOFF_VARS)); \
+	$(call signoff_level,$(ECO),$(ECO_BUILD)/signoff.log,$(ECO_SIGNOFF_CHECKS),$(ECO_SIGNOFF_VARS)); \
+	if [ -n "$$failed" ]; then echo "FAIL signoff:$$failed"; exit 1; fi; \
+	echo "PASS signoff: SIGNOFF PASS of both configurations and every project check on both layouts"
+
 # Floorplan and scan targets on the placed database
 check: $(BUILD)/place.def
 	$(call layout_check,flow/check_floorplan.tcl,$(BUILD)/check.log,check,$<)
@@ -232,25 +281,27 @@ early: $(BUILD)/place.def
 # Placed or routed netlist against the RTL in two proofs: the synthesized netlist against the RTL, guided by
 # the synthesis hints, then the layout's netlist against the synthesized one, register by register. Both run in
 # the real folder behind build, since the checker refuses paths through links.
-EQUIV_DIR = $(realpath $(BUILD))/equiv
+EQUIV_BUILD ?= $(BUILD)
+EQUIV_DIR = $(realpath $(EQUIV_BUILD))/equiv
 EQUIV_LAYOUT ?= $(BUILD)/place.def
-equiv: $(EQUIV_LAYOUT) $(BUILD)/synth/synth.v
+EQUIV_SYNTH ?= $(BUILD)/synth
+EQUIV_JOBS ?= rtl layout
+equiv: $(EQUIV_LAYOUT) $(EQUIV_SYNTH)/synth.v
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/inputs
-	$(call synth_reference,$(EQUIV_DIR)/inputs/ref.v,$(RTL_FILES)) > $(BUILD)/equiv_reference.log 2>&1 \
-	  || { tail -20 $(BUILD)/equiv_reference.log; exit 1; }
-	cp $(BUILD)/synth/synth.v $(EQUIV_DIR)/inputs/synth.v
-	cp -r $(BUILD)/synth/hints $(EQUIV_DIR)/inputs/hints
-	NETLIST=$(EQUIV_DIR)/inputs/synth_cut.v INPUT_NETLIST=$(BUILD)/synth/synth.v \
-	  $(call layout_run,flow/equiv_netlist.tcl,$(BUILD)/equiv_synth_netlist.log)
+	$(call synth_reference,$(EQUIV_DIR)/inputs/ref.v,$(RTL_FILES)) > $(EQUIV_BUILD)/equiv_reference.log 2>&1 \
+	  || { tail -20 $(EQUIV_BUILD)/equiv_reference.log; exit 1; }
+	cp $(EQUIV_SYNTH)/synth.v $(EQUIV_DIR)/inputs/synth.v
+	cp -r $(EQUIV_SYNTH)/hints $(EQUIV_DIR)/inputs/hints
+	NETLIST=$(EQUIV_DIR)/inputs/synth_cut.v INPUT_NETLIST=$(EQUIV_SYNTH)/synth.v \
+	  $(call layout_run,flow/equiv_netlist.tcl,$(EQUIV_BUILD)/equiv_synth_netlist.log)
 	NETLIST=$(EQUIV_DIR)/inputs/layout_cut.v INPUT_DEF=$< \
-	  $(call layout_run,flow/equiv_netlist.tcl,$(BUILD)/equiv_place_netlist.log)
+	  $(call layout_run,flow/equiv_netlist.tcl,$(EQUIV_BUILD)/equiv_place_netlist.log)
 	cp $(KIT_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(EQUIV_DIR)/inputs/cells.lib
 	cp $(word 1,$(SRAM_SLOW_LIBS)) $(EQUIV_DIR)/inputs/sram_2048x64.lib
 	cp $(word 2,$(SRAM_SLOW_LIBS)) $(EQUIV_DIR)/inputs/sram_256x64.lib
 	@for job in rtl layout; do \
 	  sed 's/^threads: .*/threads: $(THREADS)/' tools/equiv_$$job.yaml > $(EQUIV_DIR)/$$job.yaml; done
-	$(call equiv_run,$(EQUIV_DIR),rtl)
-	$(call equiv_run,$(EQUIV_DIR),layout)
+	@for job in $(EQUIV_JOBS); do ( $(call equiv_run,$(EQUIV_DIR),$$job) ) || exit 1; done
 
 # Picture of the placed layout
 $(STAMPS)/picture: $(BUILD)/place.def FORCE

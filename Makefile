@@ -13,6 +13,8 @@ SRAMS := RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 SRAM_SLOW_LIBS := $(foreach m,$(SRAMS),$(KIT_REF)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
 SRAM_LEFS := $(foreach m,$(SRAMS),$(KIT_REF)/sg13g2_sram/lef/$(m).lef)
 
+# The design's RTL, which the build always takes, and the RTL that a check or proof reads, which the release 1.1
+# checks point at the patched copies
 DESIGN_RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RTL_FILES ?= $(DESIGN_RTL_FILES)
 FUNC_SDC := constraints/$(DESIGN)_func.sdc
@@ -52,10 +54,10 @@ setup: $(KIT_DIR)/done
 
 # Synthesis
 $(STAMPS)/synth: $(KIT_DIR)/done FORCE
-	$(call stamp,tools/synth.tcl $(SETTINGS) $(FUNC_SDC) $(RTL_FILES) $(KIT_VIEWS),$(RTL_FILES))
+	$(call stamp,tools/synth.tcl $(SETTINGS) $(FUNC_SDC) $(DESIGN_RTL_FILES) $(KIT_VIEWS),$(DESIGN_RTL_FILES))
 $(BUILD)/synth/synth.v: $(STAMPS)/synth
 	@rm -rf $(BUILD)/synth
-	RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) $(call synth_run,$(BUILD)/synth) > $(BUILD)/synth.log 2>&1 \
+	RTL_FILES="$(DESIGN_RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) $(call synth_run,$(BUILD)/synth) > $(BUILD)/synth.log 2>&1 \
 	  || { tail -20 $(BUILD)/synth.log; exit 1; }
 	@grep -E "FLOW-040|^cells|^area" $(BUILD)/synth.log
 synth: $(BUILD)/synth/synth.v
@@ -131,10 +133,10 @@ $(BUILD)/final.gds: $(STAMPS)/finish
 finish: $(BUILD)/final.gds
 $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.gds ;
 
-# Small picture of the routed layout for the README
-readme-picture: $(BUILD)/final.gds
-	INPUT_DEF=$(BUILD)/final.def IMAGE=doc/karst_dly_routed.png PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/readme_picture.log 2>&1 || { tail -20 $(BUILD)/readme_picture.log; exit 1; }
+# Small picture of the routed layout of the latest release for the README
+readme-picture: $(ECO_BUILD)/final.gds
+	INPUT_DEF=$(ECO_BUILD)/final.def IMAGE=doc/karst_dly_routed.png PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(ECO_BUILD)/readme_picture.log 2>&1 || { tail -20 $(ECO_BUILD)/readme_picture.log; exit 1; }
 .PHONY: readme-picture
 
 # Hand-off views: GDS, abstract, netlist, constraints, and the timing model and parasitics of each corner with

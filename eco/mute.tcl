@@ -310,37 +310,29 @@ foreach iterm $gated_loads {
 eco_connect $strobe_nor A $strobe_n_net
 eco_connect $strobe_nor Y $taken_net
 
-# Repeat MUTE from the store channel across the centre column and through a lane tile channel to the gate.
-# Each repeater is the free spare buffer that comes nearest the gate within a hop of the one before. A hop
-# of 1 mm loads a small buffer with under 0.2 pF, which gives about 1.1 ns of transition at the slow corner
-# against the kit's 2.5 ns.
+# Repeat MUTE with one spare buffer in the store channel, one in the centre column and one in a lane tile
+# channel, each the buffer of its region nearest the gate. A hop of up to 1 mm loads a small buffer with under
+# 0.2 pF, which gives about 1.1 ns of transition at the slow corner against the kit's 2.5 ns.
 set hop_most 1000.0
-set path_regions {store_channel centre tile0_channel tile1_channel tile2_channel tile3_channel}
 set driver $mute_flop
 set driver_net $mute_net
 set index 0
-while {[distance $driver $strobe_nor] > $hop_most} {
-  set best ""
-  foreach inst [$block getInsts] {
-    if {![regexp "^${spare_prefix}(\\w+)_\\d+_buf\$" [$inst getName] -> region]} continue
-    if {$region ni $path_regions || [$inst getName] in $eco_cells} continue
-    if {[distance $inst $driver] > $hop_most || [pin_cover $inst] ne ""} continue
-    if {$best eq "" || [distance $inst $strobe_nor] < [distance $best $strobe_nor]} { set best $inst }
-  }
-  if {$best eq "" || [distance $best $strobe_nor] >= [distance $driver $strobe_nor]} {
-    error "eco: no spare buffer within $hop_most um takes MUTE nearer the gate"
-  }
-  set repeater [eco_spare [$best getName]]
+foreach regions {store_channel centre {tile0_channel tile1_channel tile2_channel tile3_channel}} {
+  set repeater [nearest_spare $regions buf $strobe_nor]
+  set hop [distance $repeater $driver]
+  if {$hop > $hop_most} { error "eco: a hop of $hop um to [plain_name $repeater]" }
   set out_net [eco_net u_table_ctrl.mute_hop$index]
   eco_connect $repeater A $driver_net
   eco_connect $repeater X $out_net
-  note [format "repeater %s, hop of %.0f um" [plain_name $repeater] [distance $repeater $driver]]
+  note [format "repeater %s, hop of %.0f um" [plain_name $repeater] $hop]
   set driver $repeater
   set driver_net $out_net
   incr index
 }
+set hop [distance $strobe_nor $driver]
+if {$hop > $hop_most} { error "eco: a hop of $hop um to the gate" }
 eco_connect $strobe_nor B $driver_net
-note [format "gate %s, hop of %.0f um" [plain_name $strobe_nor] [distance $strobe_nor $driver]]
+note [format "gate %s, hop of %.0f um" [plain_name $strobe_nor] $hop]
 
 # Release the tie nets that lost all their loads
 foreach name $eco_nets {

@@ -173,7 +173,7 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# Only the nets whose pins the patch moved are routed again: 28, the ECO stage's own count
+# Only the nets whose pins the patch moved are routed again: 29, the ECO stage's own count
 [[goal]]
 figure = "nets_rerouted"
-max = 28
+max = 29

@@ -145,12 +145,14 @@ check-selftest: $(CLOCKS_INPUT) $(UTIL_FLOORPLAN) $(POWER_NETLIST) $(SCAN_INPUT)
 	@$(call expect_fail,clocks,check-clocks CLOCKS_INPUT=$(SELFTEST)/clocks.def,SRAM clock lags)
 	@$(PYTHON) tests/checks/make_bad.py scan $(SCAN_INPUT) $(SELFTEST)/scan.v
 	@$(call expect_fail,scan,check-scan SCAN_INPUT=$(SELFTEST)/scan.v,do not shift the pattern)
+	@$(PYTHON) tests/checks/make_bad.py scanmux_tied $(SCAN_INPUT) $(SELFTEST)/scanmux_tied.v
+	@$(call expect_fail,scanmux_tied,check-scan SCAN_INPUT=$(SELFTEST)/scanmux_tied.v,switched scan multiplexer)
 	@$(PYTHON) tests/checks/make_bad.py fourstate rtl/out_stage.sv $(SELFTEST)/rtl/out_stage.sv
 	@$(call expect_fail,fourstate,check-fourstate FOURSTATE_NETLIST=$(FOURSTATE_NETLIST) \
 	  RTL_FILES="$(subst rtl/out_stage.sv,$(SELFTEST)/rtl/out_stage.sv,$(RTL_FILES))",unknown control output)
 	@$(PYTHON) tests/checks/make_bad.py idle_power $(POWER_NETLIST) $(SELFTEST)/idle_power.v
 	@$(call expect_fail,idle_power,check-idle-power POWER_NETLIST=$(SELFTEST)/idle_power.v POWER_LAYOUT=,of full-load power at idle)
-	@echo "PASS selftest 9 of 9 bad inputs refused"
+	@echo "PASS selftest 10 of 10 bad inputs refused"
 
 # The view check needs a whole sign-off run of the same layout, so its bad input is tried after that run: the
 # fast model read as the slow one
@@ -158,6 +160,27 @@ check-views-selftest: $(VIEWS_LEF) $(VIEWS_LIB_SLOW) $(VIEWS_LIB_FAST)
 	@mkdir -p $(SELFTEST)
 	@$(call expect_fail,views,check-views VIEWS_LIB_SLOW=$(VIEWS_LIB_FAST),differs from sign-off)
 .PHONY: check-views-selftest
+
+# Layers of two GDS files. The new one may differ from the old one only on the signal routing layers, with the
+# same top cell and outline.
+GDS_OLD ?= $(BUILD)/final.gds
+GDS_NEW ?= build/$(DESIGN)_eco/final.gds
+GDS_ALLOWED ?= Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
+
+.PHONY: check-gds-compare check-gds-compare-selftest
+check-gds-compare: $(GDS_OLD) $(GDS_NEW)
+	@mkdir -p $(CHECKS_BUILD)/gds_compare; status=0; log=$(CHECKS_BUILD)/gds_compare/gds_compare.log; \
+	klayout -zz -r checks/gds_compare.py -rd old=$(GDS_OLD) -rd new=$(GDS_NEW) -rd allowed="$(GDS_ALLOWED)" \
+	  -rd report=$(CHECKS_BUILD)/gds_compare/report.txt -rd threads=$(CHECK_THREADS) > $$log 2>&1 || status=$$?; \
+	grep -E '^(gds-compare: |PASS gds-compare |FAIL gds-compare )' $$log; \
+	grep -qE '^PASS gds-compare ' $$log || { grep -qE '^FAIL gds-compare ' $$log || echo "FAIL gds-compare - no result line, see $$log"; exit 1; }; \
+	exit $$status
+
+# The comparison must refuse a copy of the old GDS with one square added on Activ
+check-gds-compare-selftest: $(GDS_OLD)
+	@mkdir -p $(SELFTEST) && rm -f $(SELFTEST)/gds_activ.gds $(SELFTEST)/gds_compare.out
+	@$(PYTHON) tests/checks/bad_gds.py Activ $(GDS_OLD) $(SELFTEST)/gds_activ.gds
+	@$(call expect_fail,gds_compare,check-gds-compare GDS_NEW=$(SELFTEST)/gds_activ.gds,outside the allowed list: Activ)
 
 # The corner-buffer model: random legal accesses read back, and each break of the enable rule fails its run with
 # the model's own message

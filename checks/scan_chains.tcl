@@ -23,16 +23,53 @@ run_check scan-chains {
   if {![dict size $scan_flops]} { fail - "no scan flip-flops in $input" }
   say "[dict size $scan_flops] scan flip-flops"
 
-  # Find the shift inputs and scan outputs that a net reaches, with the inversions on the way
+  # Find the scan-enable nets, from the port through buffers and inverter pairs. Repair has split the tree
+  # with inverters, so only the nets of the port's own polarity count.
+  set enable_port [$block findBTerm $scan_enable_port]
+  if {$enable_port eq "NULL" || [$enable_port getNet] eq "NULL"} { fail - "no $scan_enable_port port" }
+  set enable_tree {}
+  set queue [list [list [$enable_port getNet] 0]]
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net inverted
+    if {[dict exists $enable_tree $net]} continue
+    dict set enable_tree $net $inverted
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![is_repeater $classes $master]} continue
+      set output [[[$iterm getInst] findITerm [dict get $classes $master outputs]] getNet]
+      set inverting [string match *!* [dict get $classes $master function]]
+      if {$output ne "NULL"} { lappend queue [list $output [expr {$inverted ^ $inverting}]] }
+    }
+  }
+  set enable_nets [dict filter $enable_tree value 0]
+  set enables 0
+  dict for {inst flag} $scan_flops {
+    set net [[$inst findITerm SCE] getNet]
+    if {$net ne "NULL" && [dict exists $enable_nets $net]} { incr enables }
+  }
+  say "[dict size $enable_nets] scan-enable nets reach $enables of [dict size $scan_flops] shift enables"
+
+  # Tell a two-input multiplexer that passes A1 while S is high
+  proc is_scan_mux {classes master} {
+    if {![dict exists $classes $master]} { return 0 }
+    set class [dict get $classes $master]
+    expr {[lsort [dict get $class inputs]] eq {A0 A1 S} && [llength [dict get $class outputs]] == 1
+      && [string map {" " ""} [dict get $class function]] in {(!S*A0)+(S*A1) (S*A1)+(!S*A0)}}
+  }
+
+  # Find the shift inputs and scan outputs that a net reaches, with the inversions on the way. A plain
+  # flip-flop is a shift load only behind a multiplexer that the scan-enable nets switch to A1.
   proc chain_loads {classes net} {
     set found {}
-    set queue [list [list $net 0]]
+    set queue [list [list $net 0 0]]
     set seen {}
     while {[llength $queue]} {
       set queue [lassign $queue entry]
-      lassign $entry net inversions
-      if {[dict exists $seen $net]} continue
-      dict set seen $net 1
+      lassign $entry net inversions muxed
+      if {[dict exists $seen $net,$muxed]} continue
+      dict set seen $net,$muxed 1
       foreach bterm [$net getBTerms] {
         if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
           lappend found [list port $bterm $inversions]
@@ -42,12 +79,22 @@ run_check scan-chains {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[[$iterm getMTerm] getName] eq "SCD" && [dict exists $::scan_flops $inst]} {
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SCD" && [dict exists $::scan_flops $inst]} {
           lappend found [list flop $inst $inversions]
+        } elseif {$muxed && $pin eq "D" && [dict exists $classes $master]
+                  && [dict get $classes $master kind] eq "flop" && "SCD" ni [dict get $classes $master inputs]} {
+          lappend found [list muxed $inst $inversions]
         } elseif {[is_repeater $classes $master]} {
           set output [[$inst findITerm [dict get $classes $master outputs]] getNet]
           set inverting [string match !* [string map {( "" " " ""} [dict get $classes $master function]]]
-          if {$output ne "NULL"} { lappend queue [list $output [expr {$inversions + $inverting}]] }
+          if {$output ne "NULL"} { lappend queue [list $output [expr {$inversions + $inverting}] $muxed] }
+        } elseif {!$muxed && $pin eq "A1" && [is_scan_mux $classes $master]} {
+          set select [[$inst findITerm S] getNet]
+          set output [[$inst findITerm [dict get $classes $master outputs]] getNet]
+          if {$select ne "NULL" && [dict exists $::enable_nets $select] && $output ne "NULL"} {
+            lappend queue [list $output $inversions 1]
+          }
         }
       }
     }
@@ -57,12 +104,14 @@ run_check scan-chains {
   # Walk each chain from its input port to its output port
   set plusargs {}
   set chained 0
+  set scan_chained 0
   foreach {chain clock} $scan_chains {
     set in_term [$block findBTerm "scan_in\[$chain\]"]
     set out_term [$block findBTerm "scan_out\[$chain\]"]
     if {$in_term eq "NULL" || $out_term eq "NULL"} { fail - "no scan_in or scan_out port for chain $chain" }
     set net [$in_term getNet]
     set length 0
+    set muxed 0
     set inversions 0
     set ended 0
     while {$net ne "NULL" && $length <= [dict size $scan_flops]} {
@@ -78,6 +127,7 @@ run_check scan-chains {
         break
       }
       incr length
+      if {$kind eq "muxed"} { incr muxed }
 
       # Follow the flip-flop output that carries the chain
       set master [[$object getMaster] getName]
@@ -86,17 +136,22 @@ run_check scan-chains {
         set output [[$object findITerm $pin] getNet]
         if {$output ne "NULL" && [llength [chain_loads $classes $output]]} { lappend next $pin $output }
       }
+      if {![llength $next]} {
+        fail - "chain $chain stops at [plain_name $object], whose output reaches no shift input, switched scan multiplexer or scan output"
+      }
       if {[llength $next] != 2} { fail - "chain $chain leaves [plain_name $object] on [expr {[llength $next] / 2}] outputs" }
       lassign $next pin net
       if {$pin ne [lindex [dict get $classes $master outputs] 0]} { incr inversions }
     }
     if {!$ended || $length == 0} { fail - "chain $chain does not reach scan_out\[$chain\]" }
-    say "chain $chain on $clock: $length flip-flops, [expr {$inversions % 2 ? "inverting" : "not inverting"}]"
+    set behind [expr {$muxed ? " ($muxed behind a scan multiplexer)" : ""}]
+    say "chain $chain on $clock: $length flip-flops$behind, [expr {$inversions % 2 ? "inverting" : "not inverting"}]"
     lappend plusargs "+chain_length_$chain=$length" "+chain_invert_$chain=[expr {$inversions % 2}]"
     incr chained $length
+    incr scan_chained [expr {$length - $muxed}]
   }
-  if {$chained != [dict size $scan_flops]} {
-    fail $chained "of [dict size $scan_flops] scan flip-flops on the chains"
+  if {$scan_chained != [dict size $scan_flops]} {
+    fail $scan_chained "of [dict size $scan_flops] scan flip-flops on the chains"
   }
 
   # Write the netlist and the chain lengths

@@ -52,7 +52,92 @@ def unreset_valid(text):
     return text.replace(reset_line, "")
 
 
-FAULTS = {"idle_power": open_gates, "scan": drop_scan_enable, "fourstate": unreset_valid}
+# Put the spare flip-flop and multiplexer of one group on chain 0, in front of its middle scan flip-flop,
+# as a metal revision adds a plain flip-flop to a chain
+SPARE_GROUP = "spare_west_0"
+REPEATER = re.compile(r"sg13g2_(buf|inv)_\d+$")
+OUTPUTS = ("Q", "Q_N", "X", "Y")
+
+
+def read_cells(text):
+    cells = []
+    statement = re.compile(r"^[ \t]*(sg13g2_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.M | re.S)
+    for match in statement.finditer(text):
+        pins = {pin: net for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", match.group(3))}
+        cells.append({"master": match.group(1), "name": match.group(2).strip(), "span": match.span(), "pins": pins})
+    return cells
+
+
+def chain_flops(cells, chain):
+    loads = {}
+    for cell in cells:
+        for pin, net in cell["pins"].items():
+            if pin not in OUTPUTS:
+                loads.setdefault(net.strip(), []).append((cell, pin))
+
+    # Walk from the scan input through buffers and inverters to each next shift input
+    flops = []
+    net = f"scan_in[{chain}]"
+    while True:
+        found = []
+        queue = [net]
+        while queue:
+            for cell, pin in loads.get(queue.pop(), []):
+                if pin == "SCD":
+                    found.append(cell)
+                elif REPEATER.match(cell["master"]):
+                    queue += [cell["pins"][output].strip() for output in OUTPUTS if output in cell["pins"]]
+        if len(found) != 1:
+            break
+        flops.append(found[0])
+        net = found[0]["pins"].get("Q", "").strip()
+    return flops
+
+
+def scan_mux(text, tie_select=False):
+    cells = read_cells(text)
+    by_name = {cell["name"]: cell for cell in cells}
+    flop = by_name.get(f"{SPARE_GROUP}_flop")
+    mux = by_name.get(f"{SPARE_GROUP}_mux2")
+    if not flop or not mux or flop["master"] != "sg13g2_dfrbpq_1" or mux["master"] != "sg13g2_mux2_1":
+        fail(f"no spare flip-flop and multiplexer in {SPARE_GROUP}")
+    flops = chain_flops(cells, 0)
+    if len(flops) < 3:
+        fail(f"chain 0 has only {len(flops)} flip-flops")
+    target = flops[len(flops) // 2]
+    pins = target["pins"]
+    if any(pin not in pins for pin in ("SCD", "SCE", "D", "CLK", "RESET_B")):
+        fail(f"{target['name']} lacks a scan, clock or reset pin")
+
+    # Rewire the spare pair and the scan input of the target
+    flop_net = f"{SPARE_GROUP}_flop_net"
+    mux_net = f"{SPARE_GROUP}_mux2_net"
+    select = f"{SPARE_GROUP}_tie1_net" if tie_select else pins["SCE"]
+    statements = {
+        mux["span"]: f" sg13g2_mux2_1 {mux['name']} (.A0({pins['D']}),\n    .A1({pins['SCD']}),\n"
+                     f"    .S({select}),\n    .X({mux_net}));",
+        flop["span"]: f" sg13g2_dfrbpq_1 {flop['name']} (.RESET_B({pins['RESET_B']}),\n    .D({mux_net}),\n"
+                      f"    .CLK({pins['CLK']}),\n    .Q({flop_net}));",
+    }
+    start, end = target["span"]
+    statement = text[start:end]
+    statements[target["span"]] = statement.replace(f".SCD({pins['SCD']})", f".SCD({flop_net})")
+    for (start, end) in sorted(statements, reverse=True):
+        text = text[:start] + statements[(start, end)] + text[end:]
+
+    # Declare the two new nets beside the group's tie nets
+    tie_wire = f" wire {SPARE_GROUP}_tie1_net;\n"
+    if text.count(tie_wire) != 1:
+        fail(f"the wire {SPARE_GROUP}_tie1_net is not declared once")
+    text = text.replace(tie_wire, f"{tie_wire} wire {mux_net};\n wire {flop_net};\n")
+    print(f"bad: {flop['name']} and {mux['name']} put in front of {target['name']}, flip-flop "
+          f"{len(flops) // 2 + 1} of {len(flops)} on chain 0, multiplexer select on "
+          f"{select.strip()}")
+    return text
+
+
+FAULTS = {"idle_power": open_gates, "scan": drop_scan_enable, "fourstate": unreset_valid, "scanmux": scan_mux,
+          "scanmux_tied": lambda text: scan_mux(text, tie_select=True)}
 
 
 def main():

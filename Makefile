@@ -238,7 +238,7 @@ SIGNOFF_VARS = EQUIV_LAYOUT=$(BUILD)/final.def CHECK_SPEF_SLOW=$(SIGNOFF_OUT)/pa
 # The revision's checks read its own layout, netlists and views, and its proofs take the patched RTL against
 # its synthesis and that synthesis against the revised layout
 ECO_SIGNOFF_CHECKS := check-cells check-gating check-holdbuf check-util check-idle-power check-fourstate check-scan \
-  check-clocks check-views check-gds-compare equiv eco-leaf
+  check-clocks check-views check-views-selftest check-gds-compare check-gds-compare-selftest equiv eco-leaf
 ECO_SIGNOFF_VARS = CHECKS_BUILD=build/checks-eco CELLS_INPUTS="$(ECO_BUILD)/synth/synth.v $(ECO_BUILD)/final.def" \
   GATING_INPUT=$(ECO_BUILD)/final.def HOLDBUF_INPUT=$(ECO_BUILD)/final.def UTIL_LATEST=$(ECO_BUILD)/final.def \
   POWER_NETLIST=$(ECO_BUILD)/final.v POWER_LAYOUT=$(ECO_BUILD)/final.def FOURSTATE_NETLIST=$(ECO_BUILD)/final.v \

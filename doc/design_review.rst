@@ -157,3 +157,74 @@ and flow runs are make targets.
      - minor
      - every spare input, the clock included, is tied low through a tie cell
      - whole sign-off structure and constrained
+
+Release 1.1 plan review
+-----------------------
+
+The review of the plan of release 1.1, a metal-only revision that adds ``CTRL.MUTE`` on the spare cells of release
+1.0, against the requirements and the release 1.0 specification found the faults E1 to E6. Each is fixed in the
+plan and in these documents. The bench runs that cover them are ``mute``, ``mute_load`` and ``mute_reset`` of the
+patched testbench.
+
+.. list-table:: Release 1.1 plan review
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A ``MUTE`` write can lose. The host sets ``MUTE`` while the sequencer has a descriptor waiting, both reach
+       ``table_ctrl`` in one cycle, the descriptor wins, the write is refused and the line runs unmuted. After a
+       core reset ``MUTE`` is clear and a waiting descriptor starts before the host can write it again. After a
+       fabric reset alone ``MUTE`` stays set and ``LINK`` does not show it
+     - serious
+     - the interface and the integration notes state the system rules. The sequencer offers no descriptor from
+       before a ``MUTE`` write until its OKAY, and after a core reset it holds descriptors until the host has
+       restored ``CTRL`` and ``CODE``. After a fabric reset the host reads ``CTRL``
+     - ``mute``: a ``MUTE`` write racing a descriptor over 12 offsets (refused with ERROR, ``MUTE`` unchanged, the
+       line drives its beats). ``mute_reset``: each reset alone with ``MUTE`` set in mid-traffic, with an access in
+       the first cycle after it
+   * - E2
+     - A ``CTRL`` write sets both bits. A host that has set ``MUTE`` and loads a table with the 1.0 sequence
+       (write 1, load, write 0) clears ``MUTE`` at its first write, and a write meant for ``MUTE`` alone during a
+       load clears ``LOAD_LOCK``, so a waiting descriptor starts on a half-written store
+     - serious
+     - read-modify-write of ``CTRL`` is the rule, and the interface's load sequence reads ``CTRL`` before each of
+       its two writes
+     - ``mute_load``: ``MUTE`` set and cleared around a read-modify-write table load, with a descriptor waiting
+   * - E3
+     - Where the flip-flop goes. ``table_ctrl`` and ``out_stage`` are about 2.6 mm apart, and a flip-flop in a
+       centre-column group would pull seven nets across the store column, among them about 0.8 mm of new wire on
+       the clock leaf of ``load_lock`` in the frozen tree
+     - serious
+     - the flip-flop, both multiplexers and the read-back cells come from the spare groups beside
+       ``u_table_ctrl.load_lock``, so only the ``MUTE`` net crosses the block, repeated by spare buffers, and the
+       added clock wire and its effect on skew are reported. The plan took these cells from the west strip,
+       where it put ``table_ctrl``. In the 1.0 layout, however, the registers of ``table_ctrl`` were placed in the
+       store channel between the two store banks (``u_table_ctrl.load_lock`` at about x 402, y 994 um), and the
+       nearest west-strip spare group is about 560 um away. The patch therefore takes the two store-channel
+       groups, about 120 and 160 um from ``load_lock``, which keeps the new nets short as the fix intends
+     - release 1.1 sign-off slack, electrical, clocks and frozen, and ``make eco-leaf`` (3 um of leaf wire added,
+       the leaf's arrival 15 ps later at slow and 7 ps at fast)
+   * - E4
+     - The change would edit the frozen RTL and flow, so make would no longer rebuild the 1.0 database, and
+       rebuilding it would need the history of the release commit
+     - serious
+     - rtl/, tb/, model/ and the flow stay at 1.0. The RTL, testbench and model changes are patches in eco/ that
+       make applies to copies, and the ECO has a separate sign-off configuration
+     - ``make signoff`` from a clean checkout, which runs both sign-offs
+   * - E5
+     - The latency figure has no value for a muted line, which does not raise ``dly_valid``, or it pairs the
+       strobe with a later line's beat and exceeds 12
+     - minor
+     - the figure counts only unmuted lines whose first frame is loaded
+     - ``mute``: a muted line with no beat, then the next line unmuted, and the figure ``latency_cycles`` (9) over
+       the unmuted lines
+   * - E6
+     - Figures change. One core scan chain grows by a flip-flop, and the reset tables gain ``MUTE``
+     - minor
+     - the specification and the integration notes give the 1.1 figures beside those of 1.0
+     - ``make check-scan`` on the release 1.1 layout (chain 3 is 1,464 flip-flops, 1,463 in 1.0)

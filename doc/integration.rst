@@ -3,8 +3,11 @@ Karst-DLY integration notes
 
 Karst-DLY is delivered as one hard block, ``karst_dly``, for the quadrant slots of the probe ASIC. These notes give
 what you need to place it, connect it, time it and test it at the chip level. The ports and registers are in the
-Karst-DLY interface and the function in the Karst-DLY specification. Figures are from the release run recorded
-in runs/ and named in the README.
+Karst-DLY interface and the function in the Karst-DLY specification.
+
+Release 1.1 is the first metal revision of release 1.0. It adds ``CTRL.MUTE``, which lets lines run with the delay
+bus silent, and keeps the outline, pins and abstract of 1.0. Where a figure changes, these notes give the 1.1
+figure beside that of 1.0. Figures are from the release runs recorded in runs/.
 
 Outline and pins
 ----------------
@@ -33,9 +36,20 @@ Supplies
 over the whole height of the block, which the SRAM array supply shares. Connect them from TopMetal2 straps of the
 chip's grid with vias only.
 
-The block's static IR drop was computed with ideal supplies at its TopMetal1 pins, on the workload's power
-(52.8 mW at typical): 0.066% of ``VDD`` and 0.061% of ``VSS``. The specification allows 3% on each rail,
-so the chip's grid may add up to 2.9% (35 mV) of drop at those pins before the rail's 3% is used up.
+The block's static IR drop was computed with ideal supplies at its TopMetal1 pins, on the workload's power at
+typical. The specification allows 3% (36 mV) on each rail, and the chip's grid may add the rest of it at those
+pins.
+
+.. table:: Workload power and static IR drop
+
+   ========================================  =============  ========================
+   Figure                                    Release 1.0    Release 1.1
+   ========================================  =============  ========================
+   workload power at typical (mW)            52.8           52.8
+   static drop on ``VDD`` (%)                0.066          0.066
+   static drop on ``VSS`` (%)                0.061          0.061
+   drop left to the chip's grid (mV)         35             35
+   ========================================  =============  ========================
 
 The block carries no metal fill and no density fill. The chip's fill step fills it together with the rest of the
 die, and the kit's density rules are checked there.
@@ -50,14 +64,16 @@ from the mean arrival at the registers by the ports, so the chip's clock tree mu
 ahead of the chip's own registers that talk to the block. The timing models carry the spread of the block's tree as
 their clock-to-output and setup arcs.
 
-.. table:: Mean clock arrival at the block's registers, from which the port budgets count
+.. table:: Mean clock arrival at the block's registers in ns, from which the port budgets count
 
-   ============  ==============  ==============
-   Clock         Slow            Fast
-   ============  ==============  ==============
-   ``clk_core``  2.210 ns        0.907 ns
-   ``clk_fab``   0.664 ns        0.291 ns
-   ============  ==============  ==============
+   ============  ======  =============  ==============================
+   Clock         Corner  Release 1.0    Release 1.1
+   ============  ======  =============  ==============================
+   ``clk_core``  slow    2.210          2.210
+   ``clk_core``  fast    0.907          0.907
+   ``clk_fab``   slow    0.664          0.664
+   ``clk_fab``   fast    0.291          0.291
+   ============  ======  =============  ==============================
 
 Resets
 ------
@@ -70,15 +86,34 @@ two-stage synchronizer on their own clock. Either can be asserted alone.
    ==============  ================================================================================================
    Reset           What the block does
    ==============  ================================================================================================
-   ``rst_core_n``  Clears lines, jobs, slots, queues, column entries, ``CTRL``, ``CODE`` and ``EVENTS``.
+   ``rst_core_n``  Clears lines, jobs, slots, queues, column entries, ``CTRL``, ``CODE`` and ``EVENTS``. In
+                   release 1.1 ``CTRL`` holds ``MUTE`` as well, so a core reset unmutes the delay bus.
                    ``dly_valid`` and ``seq_desc_ready`` fall at once. The store and corner buffers keep their
                    contents. Core registers and the store answer ERROR over AHB until the core has left reset.
    ``rst_fab_n``   Returns the AHB slave to idle (``ahb_hreadyout`` high, ``ahb_hresp`` low) and drops a transfer in
-                   its data phase. The core keeps running. After the reset the slave flushes its channel to the core
-                   before it takes a new core access.
+                   its data phase. The core keeps running and keeps its registers, ``MUTE`` included. After the
+                   reset the slave flushes its channel to the core before it takes a new core access.
    ==============  ================================================================================================
 
 The AHB master must start no transfer before the third rising edge of ``clk_fab`` after ``rst_fab_n`` rises.
+
+Host and sequencer rules
+------------------------
+
+When a descriptor and a ``CTRL`` write reach the block together, the descriptor wins, and a reset of one domain
+alone can leave the host unaware of ``MUTE``. The chip's host software and scan sequencer must therefore keep these
+rules (Karst-DLY interface, Rules for the host and the sequencer):
+
+* The host changes a bit of ``CTRL`` by reading ``CTRL`` and writing the value back with only that bit changed,
+  because a ``CTRL`` write sets both ``LOAD_LOCK`` and ``MUTE``. A table load therefore reads ``CTRL``, writes it
+  with ``LOAD_LOCK`` set, loads, reads ``CTRL`` again and writes it with ``LOAD_LOCK`` clear. This sequence also
+  works on release 1.0.
+* The sequencer offers no descriptor from before the host writes ``MUTE`` until that write has its OKAY. A
+  descriptor that reaches the block together with the write is accepted, and the write is refused.
+* After a core reset ``MUTE`` and ``CODE`` are clear. The sequencer holds its descriptors until the host has
+  restored ``CTRL`` and ``CODE``.
+* After a fabric reset the core keeps ``MUTE``, and ``LINK`` does not show it. The host reads ``CTRL`` to learn
+  whether the bus is muted.
 
 Port budgets
 ------------
@@ -110,17 +145,20 @@ The block has eight scan chains of flip-flops with a scan multiplexer, stitched 
 ``test_mode`` bypasses the reset synchronizers and holds the SRAM enables low. There is no lockup latch, because
 each chain stays within one clock.
 
-.. table:: Scan chains
+.. table:: Scan chain lengths in flip-flops
 
-   ===========  =============  ============  ============================================
-   Chains       Clock          Length        Ports
-   ===========  =============  ============  ============================================
-   0 to 6       ``clk_core``   1,463-1,466   ``scan_in[0]`` to ``scan_in[6]``, ``scan_out[0]`` to ``scan_out[6]``
-   7            ``clk_fab``    160           ``scan_in[7]``, ``scan_out[7]``
-   ===========  =============  ============  ============================================
+   ======  ============  ===================================  ==================================================
+   Chains  Clock         Release 1.0                          Release 1.1
+   ======  ============  ===================================  ==================================================
+   0 to 6  ``clk_core``  1,465, 1,463, 1,464, 1,463, 1,464,   as in 1.0, except chain 3 with
+                         1,464 and 1,466                      1,464
+   7       ``clk_fab``   160                                  160
+   ======  ============  ===================================  ==================================================
 
-Each chain runs from its ``scan_in`` pin to its ``scan_out`` pin in the order of placement, and ends on a flip-flop
-that the reset clears, so that ``scan_out`` is known after reset. The order is in the routed netlist.
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]`` in the order of placement, and ends on a flip-flop that the
+reset clears, so that ``scan_out`` is known after reset. The order is in the routed netlist. In release 1.1 the
+``MUTE`` flip-flop joins chain 3, the chain of ``u_table_ctrl.load_lock``, through a spare scan
+multiplexer, so that chain is one flip-flop longer and the others keep their lengths.
 
 Views
 -----
@@ -151,6 +189,10 @@ cells, so that no arc counts a driver's delay. The models leave out the resets' 
 crossings, which the block closes on its own. ``make check-views`` times the abstract and each model in a top of
 its own against the port budgets and compares every interface's worst slack with the block's sign-off.
 
+The views of release 1.1 are written in the same way from its ECO layout, into ``build/karst_dly_eco/views/``. Its
+abstract must equal that of 1.0, so the chip's floorplan and routing need no change. Its layout, netlist,
+parasitics and timing models replace those of 1.0, and the constraints are unchanged.
+
 Spare cells
 -----------
 
@@ -160,3 +202,6 @@ inputs tied low through two ``sg13g2_tielo`` cells and outputs open. Their insta
 followed by the region, the group number and the kind. A metal fix disconnects the inputs that it needs from the
 tie net and wires them in. The groups are spread over every logic region at a pitch of about 200 to 320 um, as the
 specification's spare-cell section gives.
+
+Release 1.1 is such a fix. It wires 12 of the 350 spare cells into ``CTRL.MUTE``, as the
+specification's Release 1.1 section lists, and the others stay tied low for later fixes.

@@ -83,6 +83,13 @@ At ``LANES`` = 2 a beat comes every other cycle, the first 10 cycles after the s
 Slots are never shared between lines: a pending line whose cell equals one of the active line's has it decoded
 again into a slot of its own.
 
+While ``CTRL.MUTE`` is set, the output stage takes no beat. ``dly_valid`` stays low, and ``dly_index`` and
+``dly_delay`` hold their values. Everything else runs as with ``MUTE`` clear: lines, frames, refill, ``EVENTS``,
+``STATE``, the lane clock gate and the idle state. You can use it to run lines with the bus silent, for example
+while the micro-beamformers are tested with delays of their own. Because a ``CTRL`` write is carried out only while
+the core is idle, ``MUTE`` cannot change during a line, and a line is muted for all of its frames or for none. The
+12-cycle bound on the first beat applies to lines that are not muted.
+
 AHB-Lite slave
 --------------
 
@@ -106,7 +113,7 @@ Register map
    0x0000         ID         fabric  RO: 0x4B44_4C59
    0x0004         LINK       fabric  RO: [0] CORE_RESET, [1] CORE_IDLE, [2] FLUSHING
    0x0008         STORE_LOW  fabric  RW: the low half of the next store write (no reset)
-   0x0100         CTRL       core    RW: [0] LOAD_LOCK
+   0x0100         CTRL       core    RW: [0] LOAD_LOCK, [1] MUTE
    0x0104         CODE       core    RW: [1:0] K, the Exp-Golomb order
    0x0108         EVENTS     core    RW1C: [0] UNDERRUN, [1] TX_IGNORED (sticky)
    0x010C         STATE      core    RO: [0] IDLE, [1] ACTIVE (a line is held), [2] PENDING, [3] RUNNING
@@ -119,6 +126,23 @@ Unlisted addresses get ERROR. Writes to read-only registers get ERROR. Unused bi
 ``CORE_IDLE`` while the core holds no line, runs no job and no frame, and ``FLUSHING`` while the channel is being
 flushed after a fabric reset. ``CORE_IDLE`` is information only: the core makes its own idle check for every
 access.
+
+CTRL register
+~~~~~~~~~~~~~
+
+.. table:: CTRL bits
+
+   ===  =============  =====================================================================================
+   Bit  Name           Function
+   ===  =============  =====================================================================================
+   0    ``LOAD_LOCK``  holds off descriptors and allows store and ``CODE`` writes (see Core access rules)
+   1    ``MUTE``       stops the beats of the delay bus (see Delay bus)
+   ===  =============  =====================================================================================
+
+Both bits are cleared by the core reset and kept through a fabric reset. A ``CTRL`` write sets both bits from
+``ahb_hwdata[1:0]``, so you change one bit by reading ``CTRL`` and writing the value back with only that bit
+changed. The core answers a ``CTRL`` read during a line as well, so you can always read the value to start from.
+``MUTE`` is new in release 1.1. In release 1.0 bit 1 reads 0 and a write ignores it.
 
 Store window
 ~~~~~~~~~~~~
@@ -152,10 +176,20 @@ core answers it as follows. "Idle" is the core's own state at the moment it deci
    ``STATE`` read                always
    ============================  =========================================
 
-An access that is not carried out is refused and gets ERROR. A refused write changes nothing. ``LOAD_LOCK`` can
-only be set while the core is idle, and while it is set no descriptor is accepted, so a host can load a whole
-table or configuration set with no line starting on a half-written set. You set ``LOAD_LOCK`` before the first write
-of a set and clear it after the last.
+An access that is not carried out is refused and gets ERROR. A refused write changes nothing, so a refused
+``CTRL`` write leaves both bits as they were. ``LOAD_LOCK`` can only be set while the core is idle, and while it is
+set no descriptor is accepted, so a host can load a whole table or configuration set with no line starting on a
+half-written set. You load a set in this order:
+
+#. Read ``CTRL``.
+#. Write ``CTRL`` with ``LOAD_LOCK`` set and ``MUTE`` as read.
+#. Write the store words and ``CODE``.
+#. Read ``CTRL`` again.
+#. Write ``CTRL`` with ``LOAD_LOCK`` clear and ``MUTE`` as read in step 4.
+
+The second read keeps a change of ``MUTE`` that was made during the load by the same read-modify-write. Note that
+writing 1 and then 0 to ``CTRL`` around a load, which served release 1.0, clears ``MUTE``. The sequence above works
+on both releases.
 
 Reset behaviour
 ---------------
@@ -165,17 +199,18 @@ Reset behaviour
    ==============  ===========================================================================================
    Reset           Effect
    ==============  ===========================================================================================
-   ``rst_core_n``  Every core register is cleared: lines, jobs, slots, queues, column entries, ``CTRL``,
-                   ``CODE`` and ``EVENTS``. ``dly_valid`` and ``seq_desc_ready`` go low at once. The store and
-                   the corner buffers keep their contents, but every slot counts as empty. A request already
-                   raised by the fabric side stays raised and is answered after the core leaves reset, by the
-                   rules above (a store write is then refused, because ``LOAD_LOCK`` is clear). New core accesses
-                   get ERROR while ``LINK.CORE_RESET`` is high.
+   ``rst_core_n``  Every core register is cleared: lines, jobs, slots, queues, column entries, ``CTRL`` (both
+                   ``LOAD_LOCK`` and ``MUTE``), ``CODE`` and ``EVENTS``. ``dly_valid`` and ``seq_desc_ready`` go
+                   low at once. The store and the corner buffers keep their contents, but every slot counts as
+                   empty. A request already raised by the fabric side stays raised and is answered after the core
+                   leaves reset, by the rules above (a store write is then refused, because ``LOAD_LOCK`` is
+                   clear). New core accesses get ERROR while ``LINK.CORE_RESET`` is high.
    ``rst_fab_n``   The AHB slave returns to idle with ``ahb_hreadyout`` high and ``ahb_hresp`` low. A transfer in
                    its data phase is dropped. A request already raised to the core is withdrawn. The payload
                    registers have no reset, so a request that the core has already taken completes with its own
                    data and its answer is discarded. After the reset the fabric side flushes the channel (below)
-                   before it raises a new request.
+                   before it raises a new request. The core registers keep their values, ``MUTE`` included, and
+                   ``LINK`` does not show ``MUTE``.
    ==============  ===========================================================================================
 
 Each reset is released through a two-stage synchronizer, so a domain leaves reset on the second rising edge of its
@@ -217,7 +252,11 @@ Where requests meet
    Case                                           Outcome
    =============================================  ==================================================================
    AHB access and descriptor in the same cycle    the descriptor is accepted; the access is refused if it needs idle
-   store or ``CODE`` write during a line          refused (ERROR); the line is not affected
+   ``CTRL`` write and descriptor in the same      the descriptor is accepted and the write is refused (ERROR).
+   cycle                                          Neither ``CTRL`` bit changes, so the new line runs with the old
+                                                  ``MUTE``
+   store, ``CODE`` or ``CTRL`` write during a     refused (ERROR), and the line and ``CTRL`` are not affected
+   line
    descriptor while a line runs                   becomes the pending line, or waits while one is pending
    strobe while a line runs or none waits         ignored, ``EVENTS.TX_IGNORED`` set
    decoder writes against lane reads on a buffer  never in one cycle: writes only in refill cycles during a line
@@ -226,3 +265,18 @@ Where requests meet
                                                   words
    ``EVENTS`` write-one-to-clear and a new event  the event wins: the bit stays set
    =============================================  ==================================================================
+
+Rules for the host and the sequencer
+------------------------------------
+
+The block cannot hold off a descriptor that reaches ``table_ctrl`` together with a ``CTRL`` write, and a reset of
+one domain alone can leave the host and the core disagreeing about ``MUTE``. The system around the block must
+therefore keep these rules:
+
+* The scan sequencer offers no descriptor from before the host writes ``MUTE`` until that write has its OKAY.
+  Otherwise the descriptor can win (see Contention), the write is refused and the line runs with the old ``MUTE``.
+* After a core reset ``MUTE`` and ``CODE`` are clear. The sequencer holds its descriptors until the host has
+  restored ``CTRL`` and ``CODE`` by the load sequence of Core access rules, writing ``MUTE`` as it wants it in
+  steps 2 and 5.
+* After a fabric reset the core keeps ``MUTE`` and ``LINK`` does not show it. The host reads ``CTRL`` once
+  ``LINK.FLUSHING`` has fallen to learn whether the bus is muted.

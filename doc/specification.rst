@@ -40,7 +40,7 @@ while the core is idle.
    ``corner_wr``       core        a staging queue for each corner buffer and the write scheduler
    ``corner_buf``      core        eight ``sram_256x64``, a near and a far buffer for each lane
    ``interp_lane`` x4  core        eight corners and three 8-bit weights to one 16-bit delay a cycle
-   ``out_stage``       core        delay bus registers
+   ``out_stage``       core        delay bus registers and the beat gate
    ==================  ==========  ===========================================================================
 
 Geometry
@@ -292,6 +292,13 @@ Read cycle t of a frame gives beat t: ``dly_index`` = 4 t and ``dly_delay[16 l +
 element 4 t + l. Beats of a frame leave on 64 consecutive cycles, followed by 16 cycles with ``dly_valid`` low. With
 frames back to back this repeats every 80 cycles.
 
+The output stage takes a beat only when ``beat_valid`` is high and ``CTRL.MUTE`` is clear. This gated strobe drives
+every load of the beat strobe in ``out_stage``: the delay registers, the strobe and index registers, and at
+``LANES`` = 2 the register that holds the first read cycle of a beat. While ``MUTE`` is set, ``dly_valid`` stays low
+and ``dly_index`` and ``dly_delay`` hold. ``MUTE`` reaches no other unit, so lines, frames, refill, ``EVENTS``,
+``STATE``, the lane gate and the idle state run as with ``MUTE`` clear. ``MUTE`` is written only while the core is
+idle, so it stays constant from the acceptance of a line to the last beat of its frames.
+
 Clocking and reset
 ------------------
 
@@ -307,6 +314,46 @@ Clocking and reset
 The two clocks are asynchronous. Each reset is asserted asynchronously and released through a two-stage
 synchronizer (``reset_sync``) in its own domain. In ``shift`` (``test_mode`` high) the synchronizers are bypassed,
 so the reset pins act on the flip-flops directly, and the SRAM enables are held low.
+
+Either reset can be asserted alone. The table gives the state that each one clears. What the ports show during and
+after each reset is given in the Karst-DLY interface (Reset behaviour).
+
+.. table:: State after a reset of one domain
+
+   ===============================================  ==========================  ==========================
+   State                                            ``rst_core_n``              ``rst_fab_n``
+   ===============================================  ==========================  ==========================
+   ``CTRL.LOAD_LOCK`` and ``CTRL.MUTE``             cleared                     kept
+   ``CODE.K`` and ``EVENTS``                        cleared                     kept
+   lines, jobs, slots, staging queues, column       cleared                     kept
+   entries and the beat pipeline
+   node store and corner buffers                    kept, but every slot        kept
+                                                    counts as empty
+   AHB slave and request level                      kept                        cleared, then the channel
+                                                                                is flushed
+   ``STORE_LOW``, request payload, core answer      not reset                   not reset
+   ===============================================  ==========================  ==========================
+
+Scan chains
+~~~~~~~~~~~
+
+The layout flow replaces the functional flip-flops with scan flip-flops and stitches eight chains in the order
+of placement. A chain stays on one clock, because the approved list has no lockup latch, and ends on a flip-flop
+that the reset clears, so that ``scan_out`` is known after reset. In release 1.0 the spare flip-flops are on no
+chain.
+
+.. table:: Scan chains
+
+   ======  ============  ==========================  ==========================
+   Chains  Clock         Flip-flops, release 1.0     Flip-flops, release 1.1
+   ======  ============  ==========================  ==========================
+   0 to 6  ``clk_core``  10,249                      10,250
+   7       ``clk_fab``   160                         160
+   ======  ============  ==========================  ==========================
+
+In release 1.1 the ``MUTE`` flip-flop, a spare cell without a scan input, is put on the chain that holds
+``u_table_ctrl.load_lock`` through a spare multiplexer on ``scan_en``. That chain grows by one flip-flop and the
+other chains keep their length. The length of each chain is in the Karst-DLY integration notes.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -400,9 +447,11 @@ Latency
    9      output register
    =====  ====================================
 
-The bound is 12 cycles, so 3 are spare. The bench reports the worst case over all its lines as
-``FIGURE latency_cycles``, counted from the clock edge that samples ``seq_tx_start`` high to the edge that samples
-``dly_valid`` high, and the frame period in a sustained run as ``FIGURE focal_cycles``.
+The bound is 12 cycles, so 3 are spare. The bench reports the worst case as ``FIGURE latency_cycles``, counted
+from the clock edge that samples ``seq_tx_start`` high to the edge that samples ``dly_valid`` high. It counts only
+lines that are not muted and whose first frame is loaded. A muted line does not raise ``dly_valid`` and an
+underrun first frame drives no beat, so counting either would pair its strobe with a later beat. The bench also
+reports the frame period in a sustained run as ``FIGURE focal_cycles``.
 
 Frame and throughput
 ~~~~~~~~~~~~~~~~~~~~
@@ -589,3 +638,82 @@ RTL freeze
 
 The RTL was frozen at the commit that last changed rtl/ ("Take an unheld column first and step back one node
 instead of walking"). A later RTL change needs a reason from a report, a review or a failing test.
+
+Release 1.1
+-----------
+
+Release 1.1 is the first metal revision of release 1.0. It adds ``CTRL.MUTE`` (see Delay bus, and the Karst-DLY
+interface, CTRL register) and makes it in the metal layers alone, from the spare cells of 1.0. No cell is added,
+removed, moved or resized, and the fillers stay. With ``MUTE`` clear the block behaves as release 1.0 at both
+``LANES`` values.
+
+Sources
+~~~~~~~
+
+The RTL, testbench, reference model and flow of release 1.0 stay as they are, so make still builds the 1.0 database
+from the checkout. The change is kept in eco/ as patches and a patch script:
+
+* the RTL patch, in which ``table_ctrl`` holds the bit and reads it back, and ``karst_dly`` passes it to
+  ``out_stage``, which gates its beat strobe
+* the testbench and model patches, which add the ``MUTE`` cases
+* the patch script, which finds the nets and pins by query and rewires spare cells only
+
+Make applies the patches to copies under the build folder and leaves rtl/, tb/ and model/ untouched. The metal
+change starts from the routed database of 1.0, which the ECO build checks against the checksum recorded for release
+1.0.
+
+Cells and nets
+~~~~~~~~~~~~~~
+
+.. table:: Spare cells used by release 1.1
+
+   ========================================  ==================================  ================================
+   Function                                  Cells                               Spare group
+   ========================================  ==================================  ================================
+   ``MUTE`` register, cleared by the core    flip-flop (``sg13g2_dfrbpq_1``)     store channel 0
+   reset
+   hold on the ``CTRL`` write enable, with   2-to-1 multiplexer                  store channel 1
+   write-data bit 1 as the new value
+   scan path on ``scan_en``, from the        2-to-1 multiplexer                  store channel 0
+   chain of ``u_table_ctrl.load_lock``
+   read-back of ``MUTE`` into read-data      NAND2, NOR2, AND-OR-invert          store channel 0, and the
+   bit 1 while ``CTRL`` is selected          (``sg13g2_a21oi_1``) and inverter   inverter from store channel 1
+   beat gate, ``beat_valid`` and not         inverter and NOR2                   lane strip 6, beside
+   ``MUTE``                                                                      ``out_stage``
+   repeaters on the ``MUTE`` net             three buffers                       store channel 1, centre 13,
+                                                                                 tile 1 channel
+   ========================================  ==================================  ================================
+
+The floorplan gives ``table_ctrl`` to the west strip, but in the 1.0 layout its registers were placed in the store
+channel between the two banks, and the nearest west-strip group lies about 560 um from ``u_table_ctrl.load_lock``.
+The flip-flop, both multiplexers and the read-back cells therefore come from the two store-channel groups beside it,
+about 120 and 160 um away, so that their new nets stay short. A spare whose pins lie under another net's wire is
+passed over, because the router would move that wire to reach them. This is why the read-back inverter comes from
+the second group.
+
+The read-back uses the answer register's own load multiplexer, which loads in ``DECIDE`` and ``STORE_CAPTURE``.
+Those two steps differ in ``step[2]``, so the patch adds ``MUTE`` to the loaded value only while the decoded
+``CTRL`` select is high and ``step[2]`` is low. A store read therefore never sees ``MUTE``.
+
+Only the ``MUTE`` net crosses the block, about 2.6 to 3 mm from the store channel to ``out_stage`` by the east pins.
+One spare buffer in the store channel, one in the centre column and one in a lane tile channel repeat it, each the
+buffer of its region nearest the gate. No hop exceeds 1 mm, which loads a small buffer with under 0.2 pF and gives
+about 1.1 ns of transition at the slow corner against the kit's 2.5 ns. The path from the ``MUTE`` flip-flop to
+``out_stage`` is an ordinary single-cycle path on ``clk_core`` and has no timing exception.
+
+The flip-flop's clock pin joins the nearest leaf of the ungated ``clk_core`` tree that has room under the kit's
+fanout limit of 8, which runs whenever ``CTRL`` is written. Its reset pin joins the nearest branch of
+``load_lock``'s reset tree with room. The rest of the clock tree of 1.0 is kept. Only the nets whose pins change
+are routed again, on Metal1 to Metal5, and the other nets keep their wires. The ECO stage of the flow loads the
+routed database of 1.0, runs the patch script, routes the changed nets, extracts the layout, reports timing before
+and after, and fails if a cell changed or a net other than the changed ones has new wires.
+
+Sign-off
+~~~~~~~~
+
+Release 1.1 has a separate sign-off configuration (signoff/karst_dly_eco.toml), which includes the same locked
+limits. Its frozen table starts from the routed DEF of 1.0 and holds the ECO layout to the base layers, placement,
+pins, pin order, outline and clock tree of 1.0, apart from the spare cells. Equivalence is proved between the
+routed netlist and the synthesized patched RTL, the patched testbench runs on the patched RTL and on the routed
+netlist, and the project checks run as in 1.0. ``make signoff`` runs the sign-off of 1.0 and then that of 1.1.
+The hand-off views of 1.1 are built from the ECO layout, and its abstract must equal that of 1.0.

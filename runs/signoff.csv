@@ -18,3 +18,22 @@ karst_dly,setup_slack_ns,2.16338
 karst_dly,synth_cells,54661
 karst_dly,timed_endpoints,45136
 karst_dly,wire_length_um,3.76614e+06
+karst_dly_eco,bench_focal_cycles,80
+karst_dly_eco,bench_idle_end_ns,597664
+karst_dly_eco,bench_idle_start_ns,574329
+karst_dly_eco,bench_latency_cycles,9
+karst_dly_eco,bench_load_end_ns,573596
+karst_dly_eco,bench_load_start_ns,275961
+karst_dly_eco,cell_area_um2,1.27357e+06
+karst_dly_eco,core_area_um2,5.3619e+06
+karst_dly_eco,die_area_um2,5.46393e+06
+karst_dly_eco,excepted_endpoints,2398
+karst_dly_eco,exceptions,16
+karst_dly_eco,hold_slack_ns,0.044592
+karst_dly_eco,max_delays_ns,91.111
+karst_dly_eco,period_ns,11.111
+karst_dly_eco,power_mw,52.8062
+karst_dly_eco,setup_slack_ns,2.16332
+karst_dly_eco,synth_cells,54827
+karst_dly_eco,timed_endpoints,45140
+karst_dly_eco,wire_length_um,3.77043e+06

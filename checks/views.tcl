@@ -174,14 +174,17 @@ proc run_corner {corner} {
   exit 0
 }
 
-# Check the layout that the views came from against the one that sign-off timed
+# Check the layout that the views came from against the one that sign-off timed, found by its path in the report
 proc same_layout {} {
   set report [require_file [require_env SIGNOFF_DIR]/report.json]
   set layout [require_file [require_env VIEWS_LAYOUT]]
   set in [open $report r]
   set text [read $in]
   close $in
-  if {![regexp {"[^"]*final\.def": "([0-9a-f]{64})"} $text -> signed_off]} { fail - "$report names no final.def" }
+  set key "\"[require_env VIEWS_LAYOUT]\": \""
+  set at [string first $key $text]
+  if {$at < 0} { fail - "$report names no [require_env VIEWS_LAYOUT]" }
+  set signed_off [string range $text [expr {$at + [string length $key]}] [expr {$at + [string length $key] + 63}]]
   set built [lindex [exec sha256sum $layout] 0]
   if {$built ne $signed_off} { fail - "sign-off timed another layout than $layout" }
   say "sign-off timed the same layout, $layout"

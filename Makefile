@@ -2,6 +2,8 @@
 
 DESIGN := karst_dly
 BUILD := build/$(DESIGN)
+ECO := $(DESIGN)_eco
+ECO_BUILD := build/$(ECO)
 STAMPS := $(BUILD)/stamps
 REPORTS := $(BUILD)/reports
 THREADS ?= 8
@@ -159,8 +161,6 @@ views: $(BUILD)/final.gds
 
 # Release 1.1: the metal revision of release 1.0. The RTL, testbench and model changes are patches in eco/,
 # applied to copies under the ECO's build folder, so that rtl/, tb/ and model/ keep building release 1.0.
-ECO := $(DESIGN)_eco
-ECO_BUILD := build/$(ECO)
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := $(wildcard eco/*.patch)
 ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(DESIGN_RTL_FILES))

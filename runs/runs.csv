@@ -7,3 +7,4 @@ run,stage,source,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,record
 6,signoff,signoff whole run with --record after spare cells and new SRAM clock feeds,2.163,0.000,0.045,0,0,1273565,release_1_0.rst
 7,signoff,release 1.0: make signoff with --release on a clean checkout,2.163,0.000,0.045,0,0,1273565,release_1_0.rst
 8,signoff,release 1.1 whole run with --record after the metal patch (karst_dly_eco),2.163,0.000,0.045,0,0,1273565,eco_1_1.rst
+9,signoff,release 1.1: make signoff with --release of both configurations on a clean checkout,2.163,0.000,0.045,0,0,1273565,release_1_1.rst

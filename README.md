@@ -7,83 +7,114 @@ delays a cycle at 90 MHz. It is one flat block, `karst_dly`, on IHP SG13G2 with 
 
 ![Routed layout](doc/karst_dly_routed.png)
 
-The picture is the routed layout of release 1.0, made by `make readme-picture` (flow/picture.tcl): the store
+The picture is the routed layout of release 1.1, made by `make readme-picture` (flow/picture.tcl): the store
 banks on the west, the four lane tiles of corner buffers in the middle, and the interpolation lanes in the east
 strip.
 
+## Release 1.1
+
+Release 1.1 is the first metal revision of release 1.0. It adds `CTRL.MUTE`, which stops the beats of the delay
+bus while lines, frames and refill run on (Karst-DLY interface, CTRL register). The change is made on 12 spare
+cells of 1.0 in the metal and via layers alone: no cell is added, removed, moved or resized, 29 nets are routed
+again, every other net keeps its wires, and 8 of 33 mask layers change (Metal2 to Metal5, Via1 to Via4). The
+RTL, testbench, model and flow of 1.0 are unchanged, so `make finish` still builds the 1.0 database. The change
+lives in eco/ as patches to copies of the sources and as the patch script eco/mute.tcl, which the ECO stage
+(flow/eco.tcl) runs on the routed 1.0 DEF after checking it against the checksum of release 1.0. Its record is
+[runs/eco_1_1.rst](runs/eco_1_1.rst).
+
+Release 1.1 is the layout built from commit 98e6a6c ("Find the view check's layout in the sign-off report by its
+path, since the release 1.1 report also names the 1.0 DEF"). `make signoff` was run on a clean checkout of that
+commit with an empty build folder and `signoff run --release` as its sign-off step for both configurations:
+signoff/karst_dly.toml (release 1.0, SIGNOFF PASS) and signoff/karst_dly_eco.toml (release 1.1, SIGNOFF PASS),
+with every project check passing on both layouts, in 105 minutes. The run is recorded in
+[runs/release_1_1.rst](runs/release_1_1.rst). The figures below are its own; the commits after 98e6a6c change
+only documents, records, the tool notes and the README picture's make rule.
+
 ## Release 1.0
 
-Release 1.0 is the layout built from commit d1039f6 ("Add a script that tabulates each interface's worst
-port slack from a sign-off run"). `make signoff` was run on a clean checkout of that commit, with an empty build
-folder, and its sign-off step was `signoff run --release`: SIGNOFF PASS, with every project check and both
-equivalence proofs passing. The run is recorded in [runs/release_1_0.rst](runs/release_1_0.rst). The RTL was
-frozen at the commit "Take an unheld column first and step back one node instead of walking". Slow corner
-1.08 V 125 C with maximum RC, fast 1.32 V -40 C with minimum RC, 5% OCV.
+Release 1.0, the base that 1.1 revises, is the layout built from commit d1039f6 ("Add a script that tabulates
+each interface's worst port slack from a sign-off run"). `make signoff` on a clean checkout of that commit gave
+SIGNOFF PASS, with every project check and both equivalence proofs passing ([runs/release_1_0.rst](runs/release_1_0.rst)).
+The RTL was frozen at the commit "Take an unheld column first and step back one node instead of walking". Slow
+corner 1.08 V 125 C with maximum RC, fast 1.32 V -40 C with minimum RC, 5% OCV.
 
 ## Targets and results
 
-| Target | Limit | Result | Run |
-|---|---|---|---|
-| Setup, func | slack >= 0 at 11.111 ns (core), 25 ns (fabric) | +2.163 ns at slow, +4.605 ns at fast | release, sign-off slack |
-| Setup, shift | slack >= 0 at 50 ns | +20.721 ns at slow | release, sign-off slack |
-| Hold, func and shift | slack >= 0 | +0.045 ns at fast, +0.288 ns at slow | release, sign-off slack |
-| Port budgets | as specified, from the mean clock arrival | worst port slack of each interface in the next table | release, sign-off slack and sdc |
-| Die area | at most 5,464,000 um2 (goal) | 5,463,935 um2 (2,758.56 x 1,980.72 um) | release, sign-off goals |
-| Outline | rectangle 1.4:1, 54% starting utilization | 2,738.40 x 1,958.04 um core, 53.9% at floorplan, 56.0% routed | `make check-util` |
-| Pin edges, layers | west AHB and sequencer, east delay bus, south clocks and scan; signals Metal1 to Metal5 | 22 pins on Metal2 (south), 262 on Metal3 (west, east); supplies on TopMetal1 | `make check`, views |
-| Static IR drop | 3% per rail | 0.066% VDD, 0.061% VSS (ideal supplies at the TopMetal1 pins) | release, sign-off ir |
-| Power, workload | none, recorded | 52.8 mW at typical | release, sign-off power |
-| Idle power | at most 15% of full load | 3.0% (routed netlist, extracted wires) | `make check-idle-power` |
-| Flip-flops behind clock gates | at least 90% | 97.2% (10,118 of 10,409; 50 spare flip-flops left out) | `make check-gating` |
-| Hold buffers | under 8% of cell area | 1.45% | `make check-holdbuf` |
-| Approved list | zero instances outside | 0 in the synthesized netlist, 0 in the routed layout with its clock tree | `make check-cells` |
-| SRAM clock advance | inside each SRAM's window (specification, SRAM clock advance) | 1.34 to 1.60 ns at slow, 0.46 to 0.62 ns at fast; least room 0.05 ns | `make check-clocks` in `make signoff`, on sign-off's parasitics |
-| Spare cells | well under 1% of cell area | 50 groups, 5,897 um2, 0.46% | `make place` (spares report) |
-| Focal update | 80 cycles | 80 | bench `workload` (FIGURE focal_cycles) |
-| Strobe to first beat | at most 12 cycles | 9 | bench, every run (FIGURE latency_cycles) |
-| Refill at a crossing | at most 24 frames (75% of 32) | 21.93 | `python3 -m model.refill` |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.6% lines, 99.0% branches; 28 of 30 and 20 of 20 mutants | release, sign-off coverage and mutants |
-| Equivalence | routed netlist equal to the RTL | proved: RTL against synthesized (full proof with hints), synthesized against routed (sign-off equiv) | `make equiv` in `make signoff`, sign-off equiv |
-| DRC, main rules | no marker, no waiver | 0 markers | release, sign-off drc |
-| DRC, extra rules | no marker | 0 markers (main, front-end, well and extra decks) | separate run on the release GDS |
-| DRC, density | after fill | not run: the block carries no fill, which the chip's fill step adds | - |
-| LVS | clean | clean | release, sign-off lvs |
-| Hand-off views | models agree with the block's sign-off | every interface within tolerance at slow and fast | `make check-views` |
+The figures of release 1.1 are from its release run, and those of 1.0 from the release run of 1.0.
 
-Worst port slack of each interface (ns), from the release run's timing (`python3 runs/port_slack.py`, the worst
-over the endpoints whose worst path starts or ends at the interface's ports):
+| Target | Limit | Release 1.1 | Release 1.0 | Run |
+|---|---|---|---|---|
+| Setup, func | slack >= 0 at 11.111 ns (core), 25 ns (fabric) | +2.163 ns at slow, +4.404 ns at fast | +2.163 ns, +4.605 ns | sign-off slack |
+| Setup, shift | slack >= 0 at 50 ns | +20.721 ns at slow | +20.721 ns | sign-off slack |
+| Hold, func and shift | slack >= 0 | +0.045 ns at fast, +0.288 ns at slow | +0.045 ns, +0.288 ns | sign-off slack |
+| Port budgets | as specified, from the mean clock arrival | worst port slack of each interface in the next table | as 1.1 but `seq_*` setup at slow +2.856 ns | sign-off slack and sdc |
+| Die area | at most 5,464,000 um2 (goal) | 5,463,935 um2 (2,758.56 x 1,980.72 um) | the same | sign-off goals |
+| Outline | rectangle 1.4:1, 54% starting utilization | 2,738.40 x 1,958.04 um core, 53.9% at floorplan, 56.0% routed | the same | `make check-util` |
+| Pin edges, layers | west AHB and sequencer, east delay bus, south clocks and scan; signals Metal1 to Metal5 | 22 pins on Metal2 (south), 262 on Metal3 (west, east); supplies on TopMetal1; abstract equal to 1.0's | the same | `make check`, views |
+| Metal-only revision | no cell added, removed, moved or resized; only the changed nets rerouted | 0, 0, 0, 0 cells; 29 nets rerouted, 0 others; 8 of 33 mask layers changed, all metal and via | - | sign-off frozen and goals, `make check-gds-compare` |
+| Static IR drop | 3% per rail | 0.066% VDD, 0.061% VSS (ideal supplies at the TopMetal1 pins) | the same | sign-off ir |
+| Power, workload | none, recorded | 52.8 mW at typical | 52.8 mW | sign-off power |
+| Idle power | at most 15% of full load | 3.1% (routed netlist, extracted wires, `MUTE` clear) | 3.0% | `make check-idle-power` |
+| Flip-flops behind clock gates | at least 90% | 97.2% (10,118 of 10,410; 49 spare flip-flops left out) | 97.2% (10,118 of 10,409) | `make check-gating` |
+| Hold buffers | under 8% of cell area | 1.45% | 1.45% | `make check-holdbuf` |
+| Approved list | zero instances outside | 0 in the synthesized netlist, 0 in the routed layout with its clock tree | the same | `make check-cells` |
+| SRAM clock advance | inside each SRAM's window (specification, SRAM clock advance) | 1.34 to 1.60 ns at slow, 0.46 to 0.62 ns at fast; least room 0.05 ns | the same | `make check-clocks` on sign-off's parasitics |
+| Scan chains | every chain shifts | 7 on `clk_core` (chain 3 with the `MUTE` flip-flop, 1,464), 1 of 160 on `clk_fab` | chain 3 1,463 | `make check-scan` |
+| Spare cells | well under 1% of cell area | 50 groups, 5,897 um2, 0.46%; 12 cells used by 1.1 | 50 groups, none used | eco and spares reports |
+| Focal update | 80 cycles | 80 | 80 | bench `workload` (FIGURE focal_cycles) |
+| Strobe to first beat | at most 12 cycles | 9, over the unmuted lines | 9 | bench, every run (FIGURE latency_cycles) |
+| Refill at a crossing | at most 24 frames (75% of 32) | 21.93 | 21.93 | `python3 -m model.refill` |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.6% lines, 99.0% branches; 29 of 30 and 20 of 20 mutants | 99.6%, 99.0%; 28 of 30, 20 of 20 | sign-off coverage and mutants |
+| Equivalence | routed netlist equal to the RTL | proved: patched RTL against its synthesis (full proof with hints), that synthesis against the routed netlist (sign-off equiv and `make equiv`) | proved the same way | `make equiv`, sign-off equiv |
+| DRC, main rules | no marker, no waiver | 0 markers | 0 markers | sign-off drc |
+| DRC, extra rules | no marker | run of its own not ended when this was written | 0 markers, in a separate run | separate run |
+| DRC, density | after fill | not run: the block carries no fill, which the chip's fill step adds | not run | - |
+| LVS | clean | clean | clean | sign-off lvs |
+| Hand-off views | models agree with the block's sign-off | every interface within tolerance at slow and fast | the same | `make check-views` |
+
+Worst port slack of each interface in release 1.1 (ns), from its release run's timing (`python3 runs/port_slack.py`,
+the worst over the endpoints whose worst path starts or ends at the interface's ports). The `seq_*` inputs lost
+0.6 ns of setup at slow to the new path from `seq_desc_valid` through the `CTRL` write enable into the `MUTE`
+flip-flop.
 
 | Interface | Mode | Slow setup | Slow hold | Fast setup | Fast hold |
 |---|---|---|---|---|---|
-| `seq_*` in | func | +2.856 | +0.567 | +4.605 | +0.153 |
-| `seq_desc_ready` out | func | +4.880 | +0.709 | +5.406 | +0.262 |
-| `dly_*` out | func | +4.096 | +0.611 | +4.769 | +0.221 |
+| `seq_*` in | func | +2.257 | +0.571 | +4.404 | +0.150 |
+| `seq_desc_ready` out | func | +4.875 | +0.705 | +5.408 | +0.264 |
+| `dly_*` out | func | +4.087 | +0.606 | +4.770 | +0.223 |
 | `ahb_*` in | func | +8.652 | +0.599 | +12.175 | +0.205 |
 | `ahb_*` out | func | +12.412 | +0.492 | +12.933 | +0.160 |
-| `scan_in*` in | func | +3.698 | +0.813 | +4.963 | +0.264 |
-| `scan_out*` out | func | +3.389 | +0.867 | +4.967 | +0.259 |
-| every input | shift | +22.902 | +0.567 | +26.425 | +0.153 |
-| every output | shift | +26.112 | +0.492 | +28.092 | +0.160 |
+| `scan_in*` in | func | +3.702 | +0.813 | +4.961 | +0.261 |
+| `scan_out*` out | func | +3.384 | +0.862 | +4.969 | +0.262 |
+| every input | shift | +22.902 | +0.571 | +26.425 | +0.150 |
+| every output | shift | +26.107 | +0.492 | +27.692 | +0.160 |
 
 ## Status
 
 Closed: the full RTL at `LANES` = 4, the reference model and the self-checking testbench, RTL freeze, the
-constraints of `func` and `shift`, the flow from synthesis to GDS with spare cells, the SRAM clock advance inside
-its window, the hand-off views and their check, and release 1.0 with SIGNOFF PASS in both modes at every corner.
-The rtl check of sign-off notes that 450 of 34,169 compare points of the lane multipliers rest on random cycles.
-They are covered by proof: the RTL against the synthesized netlist with the synthesis hints (`make equiv`), and
-the synthesized against the routed netlist (sign-off's equiv check), both full proofs in the release run.
+constraints of `func` and `shift`, the flow from synthesis to GDS with spare cells, the hand-off views and their
+check, release 1.0, and release 1.1 with `CTRL.MUTE` as a metal-only revision on the spare cells, both with
+SIGNOFF PASS in both modes at every corner. The rtl check of sign-off notes that 450 of 34,172 compare points of
+the lane multipliers rest on random cycles. They are covered by proof in both releases: the RTL against the
+synthesized netlist with the synthesis hints (`make equiv`), and the synthesized against the routed netlist
+(sign-off's equiv check and `make equiv`).
+
+The plan takes the cells of the `MUTE` register from the west strip, where it puts `table_ctrl`. In the 1.0
+layout the registers of `table_ctrl` lie in the store channel, 560 um from the nearest west-strip spare group, so
+the patch takes the store-channel groups beside `load_lock`, which keeps the new nets short as the plan intends
+(Karst-DLY design review, E3).
 
 Open:
 
-- Two mutants survive the sign-off draw (28 of 30 caught, 85% needed): 15, the flush synchronizer's flip-flop
-  without reset, which differs only for a core reset shorter than a clock period in test mode, and 32, a bit of
-  a column entry that its known flag masks whenever it is read. No test at the ports can show either (Karst-DLY
-  design review, C2 and C3).
+- One mutant survives the sign-off draw of release 1.1 (29 of 30 caught, 85% needed): 15, the flush
+  synchronizer's flip-flop without reset, which differs only for a core reset shorter than a clock period in test
+  mode. No test at the ports can show it (Karst-DLY design review, C2). In release 1.0 mutant 32 survived as
+  well (C3); the 1.1 draw set it aside by rule.
 - The kit's density rules were not run, because the block carries no fill. The chip's fill step fills it and
   checks density.
-- The whole sign-off run leaves out the kit's extra DRC rules, as a release over 10,000 cells does. They were run
-  once on the release GDS in a run of their own.
+- The whole sign-off runs leave out the kit's extra DRC rules, as a release over 10,000 cells does. They were run
+  in a run of their own on the GDS of release 1.0 (0 markers); the same run on the GDS of release 1.1 had not
+  ended when these figures were written.
 - The cell count (54,671 at RTL freeze) is well above the plan's estimate of 32,000, because of the decoders'
   column heads and the staging queues (Karst-DLY specification, Area and outline).
 
@@ -97,7 +128,8 @@ Every result is rebuilt from the committed files by make, into `build/`:
 | `make place` | synthesis, floorplan, power grid, placement with scan chains and spare cells |
 | `make finish` | clock tree, routing, final DEF, netlist and GDS |
 | `make views` | hand-off views: GDS, LEF abstract, timing model and SPEF of each corner, netlist, SDC |
-| `make signoff` | the views, the sign-off command (`--release` unless `SIGNOFF_FLAGS` says otherwise), then every project check, the view check and its bad input, and the equivalence proofs of the routed netlist; fails if any fails |
+| `make eco` | the release 1.1 metal patch on the routed 1.0 database; `eco-src`, `eco-synth`, `eco-finish`, `eco-views` and `eco-leaf` build its patched sources, synthesis, final layout, views and clock-leaf report |
+| `make signoff` | for release 1.0 and then 1.1: the views, the sign-off command (`--release` unless `SIGNOFF_FLAGS` says otherwise), then every project check, the view check and its bad input, the GDS comparison (1.1) and the equivalence proofs of the routed netlist; fails if any fails |
 | `make checks` | the project's own checks of the targets that sign-off does not measure |
 | `make check-selftest` | each project check on a bad input, which it must refuse |
 
@@ -108,10 +140,13 @@ The test command is:
 It runs the model's self-test and refill figures, elaboration at `LANES` = 4, 2 and 3 (which must fail), the
 sign-off function checks (lock, design, bench, coverage, mutants), the flow through placement with its floorplan
 and scan checks, the equivalence check of the placed netlist against the RTL, the early sign-off on the placed
-layout, the self-test of the project checks and the test of the corner-buffer model.
+layout, the self-test of the project checks and the test of the corner-buffer model. For release 1.1 it applies
+the patches, runs the patched model's self-test, elaborates the patched RTL at `LANES` = 4, 2 and 3, and runs the
+sign-off function checks of signoff/karst_dly_eco.toml (lock, design, bench).
 
 The committed hand-off views in views/ (the LEF abstract and the timing model of each corner) are written by
-`make views`, and every whole sign-off run checks that they equal the ones it has just built.
+`make views`, and those of release 1.1 in views/1.1/ by `make eco-views`, whose abstract equals that of 1.0.
+Every whole sign-off run checks that they equal the ones it has just built.
 
 ## Tools
 

@@ -189,7 +189,8 @@ cells, so that no arc counts a driver's delay. The models leave out the resets' 
 crossings, which the block closes on its own. ``make check-views`` times the abstract and each model in a top of
 its own against the port budgets and compares every interface's worst slack with the block's sign-off.
 
-The views of release 1.1 are written in the same way from its ECO layout, into ``build/karst_dly_eco/views/``. Its
+The views of release 1.1 are written in the same way by ``make eco-views`` from its ECO layout, into
+``build/karst_dly_eco/views/``, and its three timing models are committed in views/1.1/. Its
 abstract must equal that of 1.0, so the chip's floorplan and routing need no change. Its layout, netlist,
 parasitics and timing models replace those of 1.0, and the constraints are unchanged.
 

@@ -79,8 +79,18 @@ The ``seq_*`` inputs lost 0.6 ns of setup at slow (+2.856 in 1.0) to the new pat
 the ``CTRL`` write enable and the two multiplexers into the ``MUTE`` flip-flop, which the descriptor port's 5 ns
 budget also binds.
 
+Extra DRC rules
+---------------
+
+The whole runs leave out the kit's extra DRC rules, as a release over 10,000 cells does. They were run on the GDS of
+release 1.1 built in the working checkout from the same commits (identical final DEF, and ``make check-gds-compare``
+found 0 of 33 layers changed against the release run's GDS), with a copy of the configuration that differs only in
+``extra_rules = true`` (``--only drc``, 8 threads, 60 minutes)::
+
+    PASS  drc          3 of 3 items passed, 3580 s
+            note: density was not checked
+
 Not run
 -------
 
-The kit's density rules were not run, because the block carries no fill. The whole runs leave out the kit's extra
-DRC rules, as a release over 10,000 cells does.
+The kit's density rules were not run, because the block carries no fill.

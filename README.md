@@ -67,7 +67,7 @@ The figures of release 1.1 are from its release run, and those of 1.0 from the r
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.6% lines, 99.0% branches; 29 of 30 and 20 of 20 mutants | 99.6%, 99.0%; 28 of 30, 20 of 20 | sign-off coverage and mutants |
 | Equivalence | routed netlist equal to the RTL | proved: patched RTL against its synthesis (full proof with hints), that synthesis against the routed netlist (sign-off equiv and `make equiv`) | proved the same way | `make equiv`, sign-off equiv |
 | DRC, main rules | no marker, no waiver | 0 markers | 0 markers | sign-off drc |
-| DRC, extra rules | no marker | run of its own not ended when this was written | 0 markers, in a separate run | separate run |
+| DRC, extra rules | no marker | 0 markers, in a separate run | 0 markers, in a separate run | separate run |
 | DRC, density | after fill | not run: the block carries no fill, which the chip's fill step adds | not run | - |
 | LVS | clean | clean | clean | sign-off lvs |
 | Hand-off views | models agree with the block's sign-off | every interface within tolerance at slow and fast | the same | `make check-views` |
@@ -113,8 +113,7 @@ Open:
 - The kit's density rules were not run, because the block carries no fill. The chip's fill step fills it and
   checks density.
 - The whole sign-off runs leave out the kit's extra DRC rules, as a release over 10,000 cells does. They were run
-  in a run of their own on the GDS of release 1.0 (0 markers); the same run on the GDS of release 1.1 had not
-  ended when these figures were written.
+  in runs of their own on the GDS of each release, with 0 markers (runs/release_1_1.rst, Extra DRC rules).
 - The cell count (54,671 at RTL freeze) is well above the plan's estimate of 32,000, because of the decoders'
   column heads and the staging queues (Karst-DLY specification, Area and outline).
 

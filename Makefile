@@ -15,8 +15,7 @@ SRAMS := RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 SRAM_SLOW_LIBS := $(foreach m,$(SRAMS),$(KIT_REF)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
 SRAM_LEFS := $(foreach m,$(SRAMS),$(KIT_REF)/sg13g2_sram/lef/$(m).lef)
 
-# The design's RTL, which the build always takes, and the RTL that a check or proof reads, which the release 1.1
-# checks point at the patched copies
+# The design's RTL, which the build always takes, and the RTL that a check or proof reads
 DESIGN_RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RTL_FILES ?= $(DESIGN_RTL_FILES)
 FUNC_SDC := constraints/$(DESIGN)_func.sdc
@@ -135,10 +134,10 @@ $(BUILD)/final.gds: $(STAMPS)/finish
 finish: $(BUILD)/final.gds
 $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.gds ;
 
-# Small picture of the routed layout of the latest release for the README
-readme-picture: $(ECO_BUILD)/final.gds
-	INPUT_DEF=$(ECO_BUILD)/final.def IMAGE=doc/karst_dly_routed.png PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit flow/picture.tcl > $(ECO_BUILD)/readme_picture.log 2>&1 || { tail -20 $(ECO_BUILD)/readme_picture.log; exit 1; }
+# Small picture of the routed layout for the README
+readme-picture: $(BUILD)/final.gds
+	INPUT_DEF=$(BUILD)/final.def IMAGE=doc/karst_dly_routed.png PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/readme_picture.log 2>&1 || { tail -20 $(BUILD)/readme_picture.log; exit 1; }
 .PHONY: readme-picture
 
 # Hand-off views: GDS, abstract, netlist, constraints, and the timing model and parasitics of each corner with
@@ -159,42 +158,18 @@ views: $(BUILD)/final.gds
 	$(call write_views,$(BUILD))
 .PHONY: views
 
-# Release 1.1: the metal revision of release 1.0. The RTL, testbench and model changes are patches in eco/,
-# applied to copies under the ECO's build folder, so that rtl/, tb/ and model/ keep building release 1.0.
-ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES := $(wildcard eco/*.patch)
-ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(DESIGN_RTL_FILES))
-$(STAMPS)/eco_src: FORCE
-	$(call stamp,$(ECO_PATCHES) design.json $(DESIGN_RTL_FILES) $(wildcard tb/* model/*.py),$(ECO_PATCHES))
-$(ECO_SRC)/design.json: $(STAMPS)/eco_src
-	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r rtl tb model design.json $(ECO_SRC)/
-	@for patch in $(ECO_PATCHES); do echo "eco: apply $$patch"; patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
-	$(PYTHON) -c 'import json,sys; p=sys.argv[1]+"/"; d=json.load(open(p+"design.json")); \
-	  d["files"]=[p+f for f in d["files"]]; d["bench"]["files"]=[p+f for f in d["bench"]["files"]]; \
-	  d["model"]=p+d["model"]; json.dump(d,open(p+"design.json","w"),indent=2)' $(ECO_SRC)
-eco-src: $(ECO_SRC)/design.json
-.PHONY: eco-src
-
-# Synthesis of the patched RTL, which the ECO's equivalence proofs take as the reference netlist
-$(STAMPS)/eco_synth: $(ECO_SRC)/design.json $(KIT_DIR)/done FORCE
-	$(call stamp,tools/synth.tcl $(SETTINGS) $(FUNC_SDC) $(ECO_RTL_FILES) $(KIT_VIEWS),$(ECO_RTL_FILES))
-$(ECO_BUILD)/synth/synth.v: $(STAMPS)/eco_synth
-	@rm -rf $(ECO_BUILD)/synth
-	RTL_FILES="$(ECO_RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) $(call synth_run,$(ECO_BUILD)/synth) > $(ECO_BUILD)/synth.log 2>&1 \
-	  || { tail -20 $(ECO_BUILD)/synth.log; exit 1; }
-	@grep -E "FLOW-040|^cells|^area" $(ECO_BUILD)/synth.log
-eco-synth: $(ECO_BUILD)/synth/synth.v
-.PHONY: eco-synth
-
-# The metal patch on the routed database of release 1.0, which must match the checksum recorded at its release
+# Metal revision of the release: a patch script (make eco ECO_PATCH=eco/NAME.tcl) on the release's routed
+# database, which must match the checksum recorded at its release
+ECO_PATCH ?=
+ECO_BASE_SUM := eco/release.sha256
 ECO_REPORTS := $(ECO_BUILD)/reports
 $(STAMPS)/eco: $(BUILD)/final.gds FORCE
-	$(call stamp,$(BUILD)/final.def flow/eco.tcl eco/mute.tcl eco/release_1_0.sha256 $(VIEWS) $(FUNC_SDC) $(KIT_VIEWS),)
+	$(call stamp,$(BUILD)/final.def flow/eco.tcl $(ECO_PATCH) $(ECO_BASE_SUM) $(VIEWS) $(FUNC_SDC) $(KIT_VIEWS),$(ECO_PATCH))
 $(ECO_BUILD)/eco.def: $(STAMPS)/eco
+	@test -n "$(ECO_PATCH)" || { echo "eco: name the patch script, make eco ECO_PATCH=eco/NAME.tcl"; exit 1; }
 	@mkdir -p $(ECO_BUILD)
-	INPUT_DEF=$(BUILD)/final.def STAGE_DEF=$@ REPORT_DIR=$(ECO_REPORTS) ECO_PATCH=eco/mute.tcl \
-	  ECO_BASE_SUM=eco/release_1_0.sha256 $(call layout_run,flow/eco.tcl,$(ECO_BUILD)/eco.log)
+	INPUT_DEF=$(BUILD)/final.def STAGE_DEF=$@ REPORT_DIR=$(ECO_REPORTS) ECO_PATCH=$(ECO_PATCH) \
+	  ECO_BASE_SUM=$(ECO_BASE_SUM) $(call layout_run,flow/eco.tcl,$(ECO_BUILD)/eco.log)
 	@grep "^eco:" $(ECO_BUILD)/eco.log
 eco: $(ECO_BUILD)/eco.def
 .PHONY: eco
@@ -210,7 +185,7 @@ eco-views: $(ECO_BUILD)/final.gds
 	sed -i '1s/make views from the routed layout/make eco-views from the revised layout/' $(ECO_BUILD)/views/*.lib
 .PHONY: eco-finish eco-views
 
-# Wire and clock arrival of the leaf that clocks the ECO flip-flop, before and after the patch, at each corner
+# Wire and clock arrival of the leaf that clocks a flip-flop of the patch, before and after it, at each corner
 # in a session of its own and on the ECO stage's extraction
 eco-leaf: $(ECO_BUILD)/eco.def
 	@leaf=$$(sed -n 's/^clock: leaf \([^ ,]*\).*/\1/p' $(ECO_REPORTS)/eco_patch.rpt); \
@@ -223,45 +198,25 @@ eco-leaf: $(ECO_BUILD)/eco.def
 	    grep "^leaf:" $(ECO_REPORTS)/leaf_$${tag}_$$corner.log; done; done | tee $(ECO_REPORTS)/eco_leaf.rpt
 .PHONY: eco-leaf
 
-# Whole sign-off of release 1.0 and of its metal revision, each the sign-off command in both modes at every
-# corner, then every project check on its routed layout with sign-off's extracted wires, and the proof of the
-# RTL against the synthesized netlist that, with sign-off's own proof of the synthesized against the routed
-# netlist, covers the lane multipliers. Every step runs, and the target fails if any of them does.
+# Whole sign-off: the sign-off command in both modes at every corner, then every project check on the routed
+# layout with sign-off's extracted wires, and the proof of the RTL against the synthesized netlist that, with
+# sign-off's own proof of the synthesized against the routed netlist, covers the lane multipliers. Every step
+# runs, and the target fails if any of them does.
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_OUT := build/signoff/$(DESIGN)
-ECO_SIGNOFF_OUT := build/signoff/$(ECO)
 SIGNOFF_CHECKS := check-cells check-gating check-holdbuf check-util check-idle-power check-fourstate check-scan \
   check-clocks check-sram-model check-views check-views-selftest equiv
 SIGNOFF_VARS = EQUIV_LAYOUT=$(BUILD)/final.def CHECK_SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
   CHECK_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
-
-# The revision's checks read its own layout, netlists and views, and its proofs take the patched RTL against
-# its synthesis and that synthesis against the revised layout
-ECO_SIGNOFF_CHECKS := check-cells check-gating check-holdbuf check-util check-idle-power check-fourstate check-scan \
-  check-clocks check-views check-views-selftest check-gds-compare check-gds-compare-selftest equiv eco-leaf
-ECO_SIGNOFF_VARS = CHECKS_BUILD=build/checks-eco CELLS_INPUTS="$(ECO_BUILD)/synth/synth.v $(ECO_BUILD)/final.def" \
-  GATING_INPUT=$(ECO_BUILD)/final.def HOLDBUF_INPUT=$(ECO_BUILD)/final.def UTIL_LATEST=$(ECO_BUILD)/final.def \
-  POWER_NETLIST=$(ECO_BUILD)/final.v POWER_LAYOUT=$(ECO_BUILD)/final.def FOURSTATE_NETLIST=$(ECO_BUILD)/final.v \
-  RTL_FILES="$(ECO_RTL_FILES)" SCAN_INPUT=$(ECO_BUILD)/final.v CLOCKS_INPUT=$(ECO_BUILD)/final.def \
-  VIEWS_LEF=$(ECO_BUILD)/views/karst_dly.lef VIEWS_LIB_SLOW=$(ECO_BUILD)/views/karst_dly_slow.lib \
-  VIEWS_LIB_FAST=$(ECO_BUILD)/views/karst_dly_fast.lib VIEWS_LAYOUT=$(ECO_BUILD)/final.def \
-  VIEWS_SIGNOFF=$(ECO_SIGNOFF_OUT) GDS_OLD=$(BUILD)/final.gds GDS_NEW=$(ECO_BUILD)/final.gds \
-  EQUIV_BUILD=$(ECO_BUILD) EQUIV_LAYOUT=$(ECO_BUILD)/final.def EQUIV_SYNTH=$(ECO_BUILD)/synth \
-  CHECK_SPEF_SLOW=$(ECO_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
-  CHECK_SPEF_FAST=$(ECO_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
-
-# Sign off one configuration and run its checks: $(1) configuration, $(2) log, $(3) checks, $(4) variables.
-# It adds the failed steps to the shell's list.
-signoff_level = signoff run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(2) 2>&1; tail -n 30 $(2); \
-  grep -q '^SIGNOFF PASS ' $(2) || failed="$$failed $(1):sign-off"; \
-  for target in $(3); do echo "signoff: $(1): make $$target"; \
-    $(MAKE) --no-print-directory $$target $(4) || failed="$$failed $(1):$$target"; done
-signoff: $(BUILD)/final.gds views $(ECO_BUILD)/final.gds eco-views $(ECO_BUILD)/synth/synth.v
+signoff: $(BUILD)/final.gds views
 	@failed=""; \
-	$(call signoff_level,$(DESIGN),$(BUILD)/signoff.log,$(SIGNOFF_CHECKS),$(SIGNOFF_VARS)); \
-	$(call signoff_level,$(ECO),$(ECO_BUILD)/signoff.log,$(ECO_SIGNOFF_CHECKS),$(ECO_SIGNOFF_VARS)); \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff.log 2>&1; \
+	tail -n 30 $(BUILD)/signoff.log; \
+	grep -q '^SIGNOFF PASS ' $(BUILD)/signoff.log || failed="$$failed sign-off"; \
+	for target in $(SIGNOFF_CHECKS); do echo "signoff: make $$target"; \
+	  $(MAKE) --no-print-directory $$target $(SIGNOFF_VARS) || failed="$$failed $$target"; done; \
 	if [ -n "$$failed" ]; then echo "FAIL signoff:$$failed"; exit 1; fi; \
-	echo "PASS signoff: SIGNOFF PASS of both configurations and every project check on both layouts"
+	echo "PASS signoff: SIGNOFF PASS and every project check on the routed layout"
 
 # Floorplan and scan targets on the placed database
 check: $(BUILD)/place.def

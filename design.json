@@ -69,7 +69,10 @@
       "+test=busy",
       "+test=regs",
       "+test=stale_idle",
-      "+test=strobe"
+      "+test=strobe",
+      "+test=mute",
+      "+test=mute_load",
+      "+test=mute_reset"
     ]
   },
   "spec": "doc/specification.rst",

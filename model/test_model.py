@@ -282,6 +282,26 @@ class ScheduleTest(unittest.TestCase):
         self.assertFalse(frames[0])
         self.assertTrue(frames[-1])
 
+    def test_muted_line(self):
+        # strobe early, so that the line has frames without beats as well as with
+        descriptor = refill.line((0, 0, 1), [("+x", 1, 128)], 60)
+        lines = []
+        steps = []
+        for mute in (False, True):
+            run = schedule.Schedule(mute=mute)
+            run.offer(0, descriptor)
+            run.strobe(2)
+            run.run(2 + 80 * 61)
+            lines.append(run.finished[0])
+            steps.append([cycle for cycle, _ in run.steps])
+        unmuted, muted = lines
+        self.assertEqual(steps[1], steps[0])
+        self.assertEqual(muted.frames, unmuted.frames)
+        self.assertEqual(muted.ended, unmuted.ended)
+        self.assertIn(False, unmuted.frames)
+        self.assertEqual(unmuted.beats, unmuted.frames)
+        self.assertFalse(any(muted.beats))
+
     def test_writes_only_in_refill(self):
         descriptor = refill.line((0, 0, 0), [("+z", 1, 32)], 40)
         run = self.run_line(descriptor, strobe=3000, until=3000)

@@ -63,6 +63,7 @@ module karst_dly #(
   logic                   idle;
   logic                   host_busy;
   logic                   load_lock;
+  logic                   mute;
   logic [1:0]             code_k;
   logic                   event_underrun;
   logic                   event_tx_ignored;
@@ -202,6 +203,7 @@ module karst_dly #(
     .idle             (idle),
     .host_busy        (host_busy),
     .load_lock        (load_lock),
+    .mute             (mute),
     .code_k           (code_k),
     .event_underrun   (event_underrun),
     .event_tx_ignored (event_tx_ignored),
@@ -386,6 +388,7 @@ module karst_dly #(
     .clk        (lane_clk),
     .rst_n      (core_rst_n),
     .beat_valid (beat_valid),
+    .mute       (mute),
     .beat_index (beat_index),
     .delay      (delay),
     .dly_valid  (dly_valid),

@@ -6,6 +6,7 @@ module out_stage #(
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   beat_valid,
+  input  logic                   mute,
   input  logic [7:0]             beat_index,
   input  logic [LANES-1:0][15:0] delay,
   output logic                   dly_valid,
@@ -13,14 +14,18 @@ module out_stage #(
   output logic [63:0]            dly_delay
 );
 
+  logic beat_taken;
   logic beat_ready;
 
+  // Take no beat while the bus is muted
+  assign beat_taken = beat_valid & ~mute;
+
   if (LANES == 4) begin : g_direct
-    assign beat_ready = beat_valid;
+    assign beat_ready = beat_taken;
 
     // Register the four delays of the beat
     always_ff @(posedge clk) begin
-      if (beat_valid) begin
+      if (beat_taken) begin
         dly_delay <= delay;
       end
     end
@@ -29,10 +34,10 @@ module out_stage #(
 
     // Hold the first read cycle of a beat and send it with the second. A read cycle whose index has bit 1 set
     // completes a beat.
-    assign beat_ready = beat_valid & beat_index[1];
+    assign beat_ready = beat_taken & beat_index[1];
 
     always_ff @(posedge clk) begin
-      if (beat_valid & ~beat_index[1]) begin
+      if (beat_taken & ~beat_index[1]) begin
         lower_pair <= delay;
       end
       if (beat_ready) begin

@@ -17,6 +17,7 @@ module table_ctrl (
   input  logic        idle,
   output logic        host_busy,
   output logic        load_lock,
+  output logic        mute,
   output logic [1:0]  code_k,
   input  logic        event_underrun,
   input  logic        event_tx_ignored,
@@ -104,7 +105,7 @@ module table_ctrl (
   // Read the core registers
   always_comb begin
     case (register_select)
-      2'd0:    register_data = {31'd0, load_lock};
+      2'd0:    register_data = {30'd0, mute, load_lock};
       2'd1:    register_data = {30'd0, code_k};
       2'd2:    register_data = {30'd0, events};
       default: register_data = {28'd0, state_bits};
@@ -225,10 +226,12 @@ module table_ctrl (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       load_lock <= 1'b0;
+      mute <= 1'b0;
       code_k <= 2'd0;
     end else begin
       if (register_write & select_ctrl) begin
         load_lock <= write_word[0];
+        mute <= write_word[1];
       end
       if (register_write & select_code) begin
         code_k <= write_word[1:0];

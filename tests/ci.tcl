@@ -16,10 +16,6 @@ set lint_files [concat $rtl_files [list $kit_sram/RM_IHPSG13_1P_2048x64_c2_bm_bi
 set lint [list verilator --lint-only -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -DFUNCTIONAL \
   --top-module karst_dly]
 
-# The patched copies of release 1.1, which make eco-src writes
-set eco_src build/karst_dly_eco/src
-set eco_lint_files [concat [lmap file $rtl_files { string cat $eco_src/ $file }] [lrange $lint_files [llength $rtl_files] end]]
-
 # Each step: name, command, and whether it must fail
 set steps [list \
   [list model_selftest [list python3 -m unittest discover -s model -t .] pass] \
@@ -35,13 +31,6 @@ set steps [list \
   [list signoff_early [list make early THREADS=$threads] pass] \
   [list project_checks_selftest [list make check-selftest THREADS=$threads] pass] \
   [list sram_model [list make check-sram-model] pass] \
-  [list eco_sources [list make eco-src] pass] \
-  [list eco_model_selftest [list sh -c "cd $eco_src && python3 -m unittest discover -s model -t ."] pass] \
-  [list eco_elaborate_lanes_4 [concat $lint -GLANES=4 $eco_lint_files] pass] \
-  [list eco_elaborate_lanes_2 [concat $lint -GLANES=2 $eco_lint_files] pass] \
-  [list eco_elaborate_lanes_3 [concat $lint -GLANES=3 $eco_lint_files] fail] \
-  [list signoff_eco_function [list signoff run signoff/karst_dly_eco.toml -j $threads --only lock,design,bench \
-    --out build/ci/signoff-eco] pass] \
 ]
 
 set passed 0

@@ -11,32 +11,39 @@ The picture is the routed layout of release 1.1, made by `make readme-picture` (
 banks on the west, the four lane tiles of corner buffers in the middle, and the interpolation lanes in the east
 strip.
 
+## Release 2.0, in progress
+
+Release 2.0 is the first all-layer revision of release 1.1. It keeps the function, ports, pin positions,
+outline and clock arrival of 1.1 and aims at 20% less standard-cell power at full load, by clock gates on the
+rarely written register groups. The sources on main are those of 1.1: the `CTRL.MUTE` change is folded into
+rtl/, tb/ and model/, and the ECO configuration and patches of 1.1 have left main. The ECO stage
+(flow/eco.tcl, `make eco ECO_PATCH=...`) stays for a metal revision of 2.0, whose base checksum is recorded at
+its release. Until then the figures below are those of release 1.1.
+
 ## Release 1.1
 
 Release 1.1 is the first metal revision of release 1.0. It adds `CTRL.MUTE`, which stops the beats of the delay
 bus while lines, frames and refill run on (Karst-DLY interface, CTRL register). The change is made on 12 spare
 cells of 1.0 in the metal and via layers alone: no cell is added, removed, moved or resized, 29 nets are routed
-again, every other net keeps its wires, and 8 of 33 mask layers change (Metal2 to Metal5, Via1 to Via4). The
-RTL, testbench, model and flow of 1.0 are unchanged, so `make finish` still builds the 1.0 database. The change
-lives in eco/ as patches to copies of the sources and as the patch script eco/mute.tcl, which the ECO stage
-(flow/eco.tcl) runs on the routed 1.0 DEF after checking it against the checksum of release 1.0. Its record is
-[runs/eco_1_1.rst](runs/eco_1_1.rst).
+again, every other net keeps its wires, and 8 of 33 mask layers change (Metal2 to Metal5, Via1 to Via4). Its
+record is [runs/eco_1_1.rst](runs/eco_1_1.rst).
 
 Release 1.1 is the layout built from commit 98e6a6c ("Find the view check's layout in the sign-off report by its
-path, since the release 1.1 report also names the 1.0 DEF"). `make signoff` was run on a clean checkout of that
-commit with an empty build folder and `signoff run --release` as its sign-off step for both configurations:
-signoff/karst_dly.toml (release 1.0, SIGNOFF PASS) and signoff/karst_dly_eco.toml (release 1.1, SIGNOFF PASS),
-with every project check passing on both layouts, in 105 minutes. The run is recorded in
-[runs/release_1_1.rst](runs/release_1_1.rst). The figures below are its own; the commits after 98e6a6c change
-only documents, records, the tool notes and the README picture's make rule.
+path, since the release 1.1 report also names the 1.0 DEF"). To rebuild it, check out that commit and run
+`make signoff`, which builds 1.0, applies the patches of its eco/ folder and the patch script eco/mute.tcl to
+the routed 1.0 DEF, and signs off both configurations, signoff/karst_dly.toml (1.0) and
+signoff/karst_dly_eco.toml (1.1). That run, on a clean checkout with an empty build folder and
+`signoff run --release`, gave SIGNOFF PASS for both, with every project check passing on both layouts, in 105
+minutes. It is recorded in [runs/release_1_1.rst](runs/release_1_1.rst), and the figures below are its own.
 
 ## Release 1.0
 
 Release 1.0, the base that 1.1 revises, is the layout built from commit d1039f6 ("Add a script that tabulates
-each interface's worst port slack from a sign-off run"). `make signoff` on a clean checkout of that commit gave
-SIGNOFF PASS, with every project check and both equivalence proofs passing ([runs/release_1_0.rst](runs/release_1_0.rst)).
-The RTL was frozen at the commit "Take an unheld column first and step back one node instead of walking". Slow
-corner 1.08 V 125 C with maximum RC, fast 1.32 V -40 C with minimum RC, 5% OCV.
+each interface's worst port slack from a sign-off run"). To rebuild it, check out that commit and run
+`make signoff`, which gave SIGNOFF PASS, with every project check and both equivalence proofs passing
+([runs/release_1_0.rst](runs/release_1_0.rst)). The RTL was frozen at the commit "Take an unheld column first
+and step back one node instead of walking". Slow corner 1.08 V 125 C with maximum RC, fast 1.32 V -40 C with
+minimum RC, 5% OCV.
 
 ## Targets and results
 
@@ -127,8 +134,8 @@ Every result is rebuilt from the committed files by make, into `build/`:
 | `make place` | synthesis, floorplan, power grid, placement with scan chains and spare cells |
 | `make finish` | clock tree, routing, final DEF, netlist and GDS |
 | `make views` | hand-off views: GDS, LEF abstract, timing model and SPEF of each corner, netlist, SDC |
-| `make eco` | the release 1.1 metal patch on the routed 1.0 database; `eco-src`, `eco-synth`, `eco-finish`, `eco-views` and `eco-leaf` build its patched sources, synthesis, final layout, views and clock-leaf report |
-| `make signoff` | for release 1.0 and then 1.1: the views, the sign-off command (`--release` unless `SIGNOFF_FLAGS` says otherwise), then every project check, the view check and its bad input, the GDS comparison (1.1) and the equivalence proofs of the routed netlist; fails if any fails |
+| `make eco ECO_PATCH=...` | a metal patch script on the routed database of the release, checked against its recorded checksum; `eco-finish`, `eco-views` and `eco-leaf` build the revised layout, its views and its clock-leaf report |
+| `make signoff` | the views, the sign-off command (`--release` unless `SIGNOFF_FLAGS` says otherwise), then every project check, the view check and its bad input and the equivalence proofs of the routed netlist; fails if any fails |
 | `make checks` | the project's own checks of the targets that sign-off does not measure |
 | `make check-selftest` | each project check on a bad input, which it must refuse |
 
@@ -139,13 +146,12 @@ The test command is:
 It runs the model's self-test and refill figures, elaboration at `LANES` = 4, 2 and 3 (which must fail), the
 sign-off function checks (lock, design, bench, coverage, mutants), the flow through placement with its floorplan
 and scan checks, the equivalence check of the placed netlist against the RTL, the early sign-off on the placed
-layout, the self-test of the project checks and the test of the corner-buffer model. For release 1.1 it applies
-the patches, runs the patched model's self-test, elaborates the patched RTL at `LANES` = 4, 2 and 3, and runs the
-sign-off function checks of signoff/karst_dly_eco.toml (lock, design, bench).
+layout, the self-test of the project checks and the test of the corner-buffer model.
 
-The committed hand-off views in views/ (the LEF abstract and the timing model of each corner) are written by
-`make views`, and those of release 1.1 in views/1.1/ by `make eco-views`, whose abstract equals that of 1.0.
-Every whole sign-off run checks that they equal the ones it has just built.
+The committed hand-off views in views/ (the LEF abstract and the timing model of each corner) are those of
+release 1.0, written by `make views`, and those of release 1.1 are in views/1.1/, written by `make eco-views` at
+commit 98e6a6c, whose abstract equals that of 1.0. A whole sign-off run checks that the views in views/ equal
+the ones it has just built, so until the 2.0 views are committed it fails that item on the 1.1 function.
 
 ## Tools
 

@@ -3,6 +3,7 @@
 module corner_wr (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  logic            write_window,
   input  logic            dec0_valid,
   input  logic [2:0]      dec0_buffer,
@@ -61,6 +62,7 @@ module corner_wr (
     ) u_queue (
       .clk          (clk),
       .rst_n        (rst_n),
+      .scan_en      (scan_en),
       .push         (push),
       .push_addr    (push_addr),
       .push_field   (push_field),

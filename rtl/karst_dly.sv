@@ -283,6 +283,7 @@ module karst_dly #(
   ) u_resid_dec0 (
     .clk         (seq_clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .code_k      (code_k),
     .columns_clear (load_lock),
     .job_start   (job_start),
@@ -309,6 +310,7 @@ module karst_dly #(
   ) u_resid_dec1 (
     .clk         (seq_clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .code_k      (code_k),
     .columns_clear (load_lock),
     .job_start   (job_start),
@@ -334,6 +336,7 @@ module karst_dly #(
   corner_wr u_corner_wr (
     .clk               (seq_clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .write_window      (write_window),
     .dec0_valid        (wr_valid[0]),
     .dec0_buffer       (wr_buffer[0]),

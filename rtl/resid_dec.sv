@@ -6,6 +6,7 @@ module resid_dec #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [1:0]  code_k,
   input  logic        columns_clear,
   input  logic        job_start,
@@ -464,6 +465,7 @@ module resid_dec #(
   resid_window u_window (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .code_k        (order_k),
     .flush         (flush),
     .push          (arrive_word),
@@ -525,6 +527,7 @@ module resid_dec #(
   resid_predict u_predict (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .code_k               (order_k),
     .slot                 (slot),
     .face                 (step_face),

@@ -3,6 +3,7 @@
 module resid_predict (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [1:0]  code_k,
   input  logic [1:0]  slot,
   input  logic        face,
@@ -133,10 +134,25 @@ module resid_predict (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 8; b++) begin
-      if (rotate[b]) begin
-        heads[b] <= {write_value[b] ? value : heads[b][0], heads[b][15:1]};
+  // A bank moves only when it rotates, so its registers are clocked through gates on rotate[b], eight
+  // flip-flops to a gate.
+  for (genvar bank = 0; bank < 8; bank++) begin : g_bank
+    logic [15:0][15:0] rotated;
+
+    assign rotated = {write_value[bank] ? value : heads[bank][0], heads[bank][15:1]};
+
+    for (genvar part = 0; part < 32; part++) begin : g_part
+      logic part_clk;
+
+      clock_gate u_cg (
+        .clk         (clk),
+        .enable      (rotate[bank]),
+        .test_enable (scan_en),
+        .gated_clk   (part_clk)
+      );
+
+      always_ff @(posedge part_clk) begin
+        heads[bank][part / 2][8 * (part % 2) +: 8] <= rotated[part / 2][8 * (part % 2) +: 8];
       end
     end
   end

@@ -3,6 +3,7 @@
 module resid_window (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [1:0]  code_k,
   input  logic        flush,
   input  logic        push,
@@ -126,9 +127,26 @@ module resid_window (
   end
 
   // Store the arriving word
-  always_ff @(posedge clk) begin
-    if (push) begin
-      ring[write_pointer] <= push_word;
+  // A ring word is written once in many cycles, so each one is clocked through gates on its own load
+  // condition, eight flip-flops to a gate.
+  for (genvar word = 0; word < 4; word++) begin : g_word
+    logic load;
+
+    assign load = push & (write_pointer == 2'(word));
+
+    for (genvar part = 0; part < 8; part++) begin : g_part
+      logic part_clk;
+
+      clock_gate u_cg (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (scan_en),
+        .gated_clk   (part_clk)
+      );
+
+      always_ff @(posedge part_clk) begin
+        ring[word][8 * part +: 8] <= push_word[8 * part +: 8];
+      end
     end
   end
 

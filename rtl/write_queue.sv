@@ -5,6 +5,7 @@ module write_queue #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        push,
   input  logic [7:0]  push_addr,
   input  logic [1:0]  push_field,
@@ -88,11 +89,59 @@ module write_queue #(
   end
 
   // Store the pushed write
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry_addr[tail] <= push_addr;
-      entry_field[tail] <= push_field;
-      entry_data[tail] <= push_data;
+  // An entry is written once for many cycles in which it only holds, so each one is clocked through gates on its
+  // own load condition, at most eight flip-flops to a gate.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic load;
+    logic data_low_clk;
+    logic data_high_clk;
+    logic addr_clk;
+    logic field_clk;
+
+    assign load = push & (tail == POINTER_BITS'(entry));
+
+    clock_gate u_cg_data_low (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (data_low_clk)
+    );
+
+    clock_gate u_cg_data_high (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (data_high_clk)
+    );
+
+    clock_gate u_cg_addr (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (addr_clk)
+    );
+
+    clock_gate u_cg_field (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (field_clk)
+    );
+
+    always_ff @(posedge data_low_clk) begin
+      entry_data[entry][7:0] <= push_data[7:0];
+    end
+
+    always_ff @(posedge data_high_clk) begin
+      entry_data[entry][15:8] <= push_data[15:8];
+    end
+
+    always_ff @(posedge addr_clk) begin
+      entry_addr[entry] <= push_addr;
+    end
+
+    always_ff @(posedge field_clk) begin
+      entry_field[entry] <= push_field;
     end
   end
 

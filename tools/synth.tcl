@@ -26,7 +26,7 @@ set_register_policy keep
 set_keep_registers
 
 # Gate register enables with the scan-ready clock gate
-set_clock_gating -cells $clock_gate_cell
+set_clock_gating -cells $clock_gate_cell -max_bits 8
 
 # Read the design and its functional constraints
 read_rtl -top $design_top {*}$rtl_files

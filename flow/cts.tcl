@@ -55,8 +55,112 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [dict size $sram_branch] SRAM clock pins taken off the tree"
 
-# Build the trees. The kit's fanout limit of 8 binds clock nets too, so the clusters hold 8 sinks at most.
-clock_tree_synthesis -sink_clustering_size $clock_fanout_limit {*}[tool_cts_options]
+# Build the leaf level. Every register clock pin hangs on a fine clock gate or on a leaf buffer, each with at
+# most 8 clock pins within a short span, so that gated and ungated registers sit at the same depth and the
+# tree above treats gates and leaf buffers alike. A group is split in halves across its longer side until it
+# fits, and its gate or buffer goes to its centre.
+set tree_nets {}
+foreach port {clk_core clk_fab} { lappend tree_nets [[$block findBTerm $port] getNet] }
+foreach gate $coarse_gates { lappend tree_nets [[$gate findITerm GCLK] getNet] }
+set span_limit [expr {round($leaf_span_limit * $dbu)}]
+proc split_group {pins fanout} {
+  set xs [lmap pin $pins { lindex [$pin getAvgXY] 1 }]
+  set ys [lmap pin $pins { lindex [$pin getAvgXY] 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $pins] <= $fanout && $width + $height <= $::span_limit} { return [list $pins] }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -command [list apply {{axis a b} {
+    expr {[lindex [$a getAvgXY] $axis] - [lindex [$b getAvgXY] $axis]}}} $axis] $pins]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_group [lrange $sorted 0 [expr {$half - 1}]] $fanout] [split_group [lrange $sorted $half end] $fanout]
+}
+proc place_at_centre {inst pins} {
+  set x 0
+  set y 0
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  $inst setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
+  $inst setPlacementStatus PLACED
+}
+proc move_pins {pins net} {
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# Copy each fine gate whose registers lie too far apart or load it too much, one copy for each further
+# group, on the same clock, enable and test enable. The gate cell comes in one size, and eight clock pins on
+# it read about 145 ps of slew at typical after routing, so a gate keeps at most four.
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+set gate_copies 0
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $gate_master || $inst in $coarse_gates} continue
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set pins {}
+  foreach iterm [$gated_net getITerms] {
+    if {![$iterm isOutputSignal]} { lappend pins $iterm }
+  }
+  if {![llength $pins]} continue
+  set groups [split_group $pins $gate_fanout_limit]
+  place_at_centre $inst [lindex $groups 0]
+  set part 1
+  foreach group [lrange $groups 1 end] {
+    set name "[$inst getName]_part_$part"
+    set copy [odb::dbInst_create $block $gate_master $name]
+    foreach pin {CLK GATE SCE} { [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet] }
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    move_pins $group $net
+    place_at_centre $copy $group
+    incr part
+    incr gate_copies
+  }
+}
+puts "cts: $gate_copies fine clock gates copied for registers that lie apart"
+
+# Hang the ungated registers of clk_core on leaf buffers. clk_fab has no new gates and keeps the builder's
+# own leaves.
+set leaf_master [[ord::get_db] findMaster $leaf_buffer]
+set leaf_count 0
+set leaf_pins 0
+foreach net [lreplace $tree_nets 1 1] {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getInst] getMaster] eq $gate_master} continue
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {![get_property $pin is_register_clock]} { error "cts: [plain_name [$iterm getInst]] is on a clock net but no register" }
+    lappend registers $iterm
+  }
+  foreach group [split_group $registers $clock_fanout_limit] {
+    set name "clkleaf_$leaf_count"
+    set buffer [odb::dbInst_create $block $leaf_master $name]
+    set leaf_net [odb::dbNet_create $block ${name}_net]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $leaf_net
+    move_pins $group $leaf_net
+    place_at_centre $buffer $group
+    incr leaf_count
+    incr leaf_pins [llength $group]
+  }
+}
+connect_supplies
+detailed_placement
+puts "cts: $leaf_count leaf buffers for $leaf_pins ungated register clock pins"
+
+# Build the trees above the gates and leaf buffers, which the builder leaves as they are: first behind the
+# coarse gates, then from the clock ports, so that the port trees see the delay behind each coarse gate and
+# balance the branches. The kit's fanout limit of 8 binds clock nets too, so the clusters hold 8 sinks at most.
+clock_tree_synthesis -clk_nets [lmap net [lrange $tree_nets 2 end] { $net getName }] \
+  -sink_clustering_size $clock_fanout_limit {*}[tool_cts_options]
+clock_tree_synthesis -clk_nets [lmap net [lrange $tree_nets 0 1] { $net getName }] \
+  -sink_clustering_size $clock_fanout_limit {*}[tool_cts_options]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -76,9 +180,50 @@ proc load_count {net} {
   return $count
 }
 
+# Delay the clk_core tree to the late arrival at the port registers of the last release. With most registers gated
+# at the leaves the builder's tree is faster than before, which would move the chip's clock budget and shorten
+# the SRAM clock advance. The buffers go on the trunk behind the port buffer, ahead of every gate and branch.
+set core_port_pins {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND} || [regexp {^(clk_|rst_|scan_|test_mode)} $name]} continue
+  if {[$bterm getIoType] eq "INPUT"} {
+    set found [get_fanout -from [get_ports $name] -endpoints_only -flat]
+  } else {
+    set found [get_fanin -to [get_ports $name] -startpoints_only -flat]
+  }
+  foreach pin $found {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] eq $clock_gate_cell} continue
+    set clock_pin [get_pins -quiet "[get_full_name $cell]/CLK"]
+    if {$clock_pin eq "" || "clk_core" ni [lmap clock [get_property $clock_pin clocks] { get_full_name $clock }]} continue
+    dict set core_port_pins [get_full_name $clock_pin] $clock_pin
+  }
+}
+proc core_port_mean {} {
+  set arrivals [lmap pin [dict values $::core_port_pins] { get_property $pin arrival_max_rise }]
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+set trunk_before [core_port_mean]
+set trunk_added 0
+set port_net [[$block findBTerm clk_core] getNet]
+set port_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set trunk_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set trunk_y [expr {[[$block getCoreArea] yMin] + 5 * $::dbu}]
+while {[core_port_mean] < $core_port_arrival - $clock_chain_step / 2} {
+  set trunk_name "clk_core_trunk_$trunk_added"
+  insert_buffer -buffer_cell $trunk_buffer -net [$port_net getName] -buffer_name $trunk_name \
+    -net_name ${trunk_name}_net -location [list [um $trunk_x] [um $trunk_y]]
+  estimate_parasitics -placement
+  incr trunk_added
+}
+puts [format "cts: %d trunk buffers on clk_core, %d port registers at %.3f ns, were %.3f ns, target %.3f ns" \
+  $trunk_added [dict size $core_port_pins] [core_port_mean] $trunk_before $core_port_arrival]
+
 # Find the registers that drive each SRAM's address, data and mask pins, and their mean clock arrival,
 # against which the SRAM clock's advance is reported. They are measured before any SRAM clock is hung.
 set sram_target {}
+set sram_launch {}
 dict for {sram gate} $sram_branch {
   set launch {}
   foreach iterm [$sram getITerms] {
@@ -90,6 +235,7 @@ dict for {sram gate} $sram_branch {
   if {![dict size $launch]} { error "cts: no register drives [plain_name $sram]" }
   set launch_arrival [expr {[tcl::mathop::+ {*}[lmap pin [dict values $launch] { arrival $pin }]] / [dict size $launch]}]
   dict set sram_target $sram [list $launch_arrival [dict size $launch]]
+  dict set sram_launch $sram [dict values $launch]
 }
 foreach gate $coarse_gates {
   puts [format "cts: %s clock in %.3f ns, gated clock out %.3f ns" [plain_name $gate] \
@@ -214,10 +360,50 @@ connect_supplies
 detailed_placement
 estimate_parasitics -placement
 
+# Delay the register tree of each SRAM branch behind its gate, after the SRAM feed, until every SRAM of the
+# branch has the least advance. Small gates at the leaves leave the register tree shallow, and the SRAM clock
+# would then come too close to its registers for hold at the fast corner.
+proc least_advance {gate} {
+  set least ""
+  dict for {sram branch_gate} $::sram_branch {
+    if {$branch_gate ne $gate} continue
+    set pins [dict get $::sram_launch $sram]
+    set launch [expr {[tcl::mathop::+ {*}[lmap pin $pins { arrival $pin }]] / [llength $pins]}]
+    set advance [expr {$launch - [arrival [timing_pin [$sram findITerm A_CLK]]]}]
+    if {$least eq "" || $advance < $least} { set least $advance }
+  }
+  return $least
+}
+foreach gate $sram_gates {
+  set added 0
+  set name [string map {. _} [plain_name $gate]]
+  while {[least_advance $gate] < $sram_advance_least} {
+    if {$added == $sram_advance_buffers_most} { error "cts: [plain_name $gate] misses the least SRAM advance" }
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$gated_net getITerms] {
+      if {[$iterm isOutputSignal] || [[$iterm getInst] getName] eq "sram_clock_feed_$name"} continue
+      lappend loads [timing_pin $iterm]
+    }
+    lassign [[$gate findITerm GCLK] getAvgXY] found x y
+    insert_buffer -buffer_cell $clock_chain_buffer -net [$gated_net getName] -load_pins $loads \
+      -buffer_name ${name}_advance_$added -net_name ${name}_advance_${added}_net -location [list [um $x] [um $y]]
+    estimate_parasitics -placement
+    incr added
+  }
+  puts [format "cts: %s has %d advance buffers ahead of its registers, least SRAM advance %.3f ns" \
+    [plain_name $gate] $added [least_advance $gate]]
+}
+connect_supplies
+detailed_placement
+estimate_parasitics -placement
+
 # Report the advance of each SRAM clock pin at the slow corner
 set advance_report [open $report_dir/cts_sram_advance.rpt w]
 dict for {sram hops} $sram_hung {
-  lassign [dict get $sram_target $sram] launch_arrival launch_count
+  set pins [dict get $sram_launch $sram]
+  set launch_count [llength $pins]
+  set launch_arrival [expr {[tcl::mathop::+ {*}[lmap pin $pins { arrival $pin }]] / $launch_count}]
   set clock_arrival [arrival [timing_pin [$sram findITerm A_CLK]]]
   set line [format "cts: %-44s over %d buffers, %4d registers at %.3f ns, SRAM clock %.3f ns, advance %.3f ns" \
     [plain_name $sram] $hops $launch_count $launch_arrival $clock_arrival [expr {$launch_arrival - $clock_arrival}]]

@@ -180,29 +180,36 @@ foreach lane $lanes y $tile_bottom {
   $region setRegionType INCLUSIVE
 }
 
-# Place AHB and sequencer pins west, the delay bus east beside its lanes, and clocks, resets and test south
-proc span {edge from to} { format "%s:%.0f-%.0f" $edge $from $to }
-set ahb_pins [get_ports {ahb_*}]
-set seq_pins [get_ports {seq_*}]
-set_io_pin_constraint -pin_names $ahb_pins -region [span left [expr {$core_y0 + 0.15 * $core_height}] [expr {$store_y + $store_height}]]
-set_io_pin_constraint -pin_names $seq_pins -region [span left [expr {$store_y + $store_height}] [expr {$core_y0 + 0.85 * $core_height}]]
-foreach lane $lanes y $tile_bottom {
-  set first [expr {16 * $lane}]
-  set bits {}
-  for {set bit $first} {$bit < $first + 16} {incr bit} { lappend bits "dly_delay\[$bit\]" }
-  set_io_pin_constraint -pin_names [get_ports $bits] -region [span right $y [expr {$y + $tile_height}]]
+# Place every signal pin where the released abstract has it, so that the block drops into the chip in place
+# of the last release. The release 1.0 pins were placed by the data flow: AHB and sequencer west, the delay
+# bus east beside its lanes, clocks, resets and test south.
+set abstract [open [file join $flow_dir .. $released_abstract] r]
+set pin_name ""
+set pin_shapes {}
+while {[gets $abstract line] >= 0} {
+  set words [regexp -all -inline {\S+} $line]
+  switch -- [lindex $words 0] {
+    PIN { set pin_name [lindex $words 1]; set pin_use ""; set pin_layer "" }
+    USE { set pin_use [lindex $words 1] }
+    LAYER { set pin_layer [lindex $words 1] }
+    RECT {
+      if {$pin_name ne "" && $pin_use eq "SIGNAL" && ![dict exists $pin_shapes $pin_name]} {
+        dict set pin_shapes $pin_name [list $pin_layer {*}[lrange $words 1 4]]
+      }
+    }
+    END { if {[lindex $words 1] eq $pin_name} { set pin_name "" } }
+  }
 }
-set middle [expr {[lindex $tile_bottom 1] + $tile_height}]
-set_io_pin_constraint -pin_names [get_ports {dly_valid dly_index[*]}] \
-  -region [span right [expr {$middle - 10}] [expr {[lindex $tile_bottom 2] + 10}]]
-set_io_pin_constraint -pin_names [get_ports {clk_fab rst_fab_n scan_in[7] scan_out[7]}] \
-  -region [span bottom $core_x0 [expr {$store_x + 0.5 * $store_width}]]
-set_io_pin_constraint -pin_names [get_ports {clk_core rst_core_n test_mode scan_en}] \
-  -region [span bottom [expr {$store_x + $store_width}] $buffer_x]
-set core_scan {}
-for {set chain 0} {$chain < 7} {incr chain} { lappend core_scan "scan_in\[$chain\]" "scan_out\[$chain\]" }
-set_io_pin_constraint -pin_names [get_ports $core_scan] -region [span bottom [expr {$store_x + 0.5 * $store_width}] $lane_x]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+close $abstract
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {![dict exists $pin_shapes $name]} { error "floorplan: $name has no pin in $released_abstract" }
+  lassign [dict get $pin_shapes $name] layer x0 y0 x1 y1
+  place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+    -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]] -placed_status
+}
+puts "floorplan: [dict size $pin_shapes] signal pins placed as in $released_abstract"
 
 # Swap in scan flip-flops and tie the clock-gate test enables
 source $flow_dir/scan_swap.tcl

@@ -62,6 +62,74 @@ save_stage $::env(STAGE_DEF)
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 write_spef $report_dir/route.spef
 read_spef $report_dir/route.spef
+
+# Size up each clock buffer whose register clock pins read over the slew aim on the extracted wires. Only
+# the sized cells may move, and only their nets are routed again.
+proc worst_pin_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {![get_property $pin is_register_clock]} { return -1.0 }
+    foreach edge {rise fall} {
+      set slew [get_property $pin slew_max_$edge]
+      if {![string is double -strict $slew]} { error "route: no slew at [get_full_name $pin]" }
+      if {$slew > $worst} { set worst $slew }
+    }
+  }
+  return $worst
+}
+set sized {}
+set worst_before 0.0
+foreach inst [$block getInsts] {
+  if {![regexp {^sg13g2_buf_([124])$} [[$inst getMaster] getName] -> strength]} continue
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  set slew [worst_pin_slew $net]
+  if {$slew > $worst_before} { set worst_before $slew }
+  if {$slew > $clock_slew_aim} {
+    replace_cell [get_cells [$inst getName]] sg13g2_buf_[expr {2 * $strength}]
+    lappend sized $inst
+  }
+}
+puts [format "route: %d clock buffers sized up for pin slew over %.3f ns at slow, worst was %.3f ns" \
+  [llength $sized] $clock_slew_aim $worst_before]
+if {[llength $sized]} {
+  set sized_nets {}
+  foreach inst $sized {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && $net ni $sized_nets} { lappend sized_nets $net }
+    }
+  }
+  remove_fillers
+  set moving {}
+  foreach inst $sized { dict set moving [$inst getName] 1 }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  filler_placement $filler_cells
+  connect_supplies
+  global_route -start_incremental
+  foreach net $sized_nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter $droute_iterations -verbose 1
+  set violations [router_violations $report_dir/route_drc.rpt]
+  puts "route: [llength $sized_nets] clock nets routed again, $violations router violations left"
+  connect_supplies
+  save_stage $::env(STAGE_DEF)
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+  write_spef $report_dir/route.spef
+  read_spef $report_dir/route.spef
+}
 set summary [open $report_dir/route_summary.txt w]
 foreach corner $timing_corners {
   set setup [worst_slack -max -corner $corner]

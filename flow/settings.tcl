@@ -67,6 +67,9 @@ set out_stage_strip 40.0
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 
+# Abstract of the released block, whose pins a later release keeps
+set released_abstract views/karst_dly.lef
+
 # Routing layers
 set signal_layer_top Metal5
 set route_layer_bottom Metal2
@@ -101,6 +104,27 @@ set sram_clock_buffer sg13g2_buf_16
 set sram_clock_hop 1600.0
 set clock_chain_buffer sg13g2_buf_2
 set clock_chain_step 0.1
+
+# Least SRAM clock advance after the tree step, as the mean of the slow late and fast early arrivals with
+# placement parasitics. 0.75 ns here gave about 0.1 ns of room to the low edge of each window at fast
+# after routing.
+set sram_advance_least 0.75
+set sram_advance_buffers_most 6
+
+# Mean late clock arrival at the clk_core port registers after the tree step, at slow with placement
+# parasitics, below which trunk buffers are added. Release 1.1 read 2.646 ns here and 2.04 ns routed. The
+# leaf-level tree reads closer to its routed figure (2.41 ns here, 2.02 ns routed).
+set core_port_arrival 2.39
+set trunk_buffer sg13g2_buf_8
+
+# Leaf buffer of the ungated registers, near a clock gate in delay with 8 clock pins, and the widest span
+# (half perimeter) of the registers on one leaf
+set leaf_buffer sg13g2_buf_2
+set leaf_span_limit 80.0
+set gate_fanout_limit 4
+
+# Clock-pin slew aim after routing, at slow, where it reads about 125 ps at typical
+set clock_slew_aim 0.185
 
 # Timing repair, with the SRAM clock pins held to a wider hold margin
 set hold_uncertainty 0.05

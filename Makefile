@@ -65,7 +65,7 @@ synth: $(BUILD)/synth/synth.v
 
 # Floorplan, scan flip-flops and pins
 $(STAMPS)/floorplan: $(BUILD)/synth/synth.v FORCE
-	$(call stamp,$< flow/floorplan.tcl flow/scan_swap.tcl views/karst_dly.lef $(VIEWS) $(FUNC_SDC) $(KIT_VIEWS),)
+	$(call stamp,$< flow/floorplan.tcl flow/scan_swap.tcl views/1.1/karst_dly.lef $(VIEWS) $(FUNC_SDC) $(KIT_VIEWS),)
 $(BUILD)/floorplan.def: $(STAMPS)/floorplan
 	SYNTH_NETLIST=$(BUILD)/synth/synth.v STAGE_DEF=$@ $(call layout_run,flow/floorplan.tcl,$(BUILD)/floorplan.log)
 floorplan: $(BUILD)/floorplan.def

@@ -68,7 +68,7 @@ set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 
 # Abstract of the released block, whose pins a later release keeps
-set released_abstract views/karst_dly.lef
+set released_abstract views/1.1/karst_dly.lef
 
 # Routing layers
 set signal_layer_top Metal5

@@ -205,7 +205,7 @@ eco-leaf: $(ECO_BUILD)/eco.def
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_OUT := build/signoff/$(DESIGN)
 SIGNOFF_CHECKS := check-cells check-gating check-holdbuf check-util check-idle-power check-fourstate check-scan \
-  check-clocks check-sram-model check-views check-views-selftest equiv
+  check-clocks check-sram-model check-views check-views-selftest check-abstract check-abstract-selftest equiv
 SIGNOFF_VARS = EQUIV_LAYOUT=$(BUILD)/final.def CHECK_SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
   CHECK_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
 signoff: $(BUILD)/final.gds views

@@ -11,10 +11,22 @@ POWER_TOOL = openroad -threads $(CHECK_THREADS)
 
 # The specification's targets
 GATING_LEAST_PCT := 90
-HOLDBUF_MOST_PCT := 8
+HOLDBUF_MOST_PCT := 3
 UTIL_TARGET_PCT := 54
 UTIL_TOLERANCE_PCT := 1.0
 IDLE_MOST_PCT := 15
+FULL_LOAD_MOST_MW := 45.6
+IDLE_MOST_MW := 1.83
+CLOCK_ARRIVAL_TOLERANCE_NS := 0.1
+CLOCK_ARRIVAL_SHARE_PCT := 5
+
+# Mean clock arrival of the flip-flops behind fine gates against those behind leaf buffers on the same branch (a
+# coarse gate's or the port's own), at most this far apart. A scan hop from an ungated into a gated flip-flop
+# loses the difference from its hold slack. At fast the bound is the worst hold slack of release 1.1, 0.045 ns,
+# so that no hop that held there goes negative and repair needs at most one buffer on each of the about 430
+# such hops, about 0.25% of cell area. At slow the bound scales with the clock tree's delay, by 2.127 / 0.889,
+# the ratio of the mean port register arrivals of release 1.1 at slow and fast.
+CLOCK_GATE_APART_NS := slow 0.108 fast 0.045
 
 # A clock net that drives more loads than this has no built tree behind it
 CLOCK_FANOUT_MOST := 32
@@ -39,6 +51,11 @@ VIEWS_SIGNOFF ?= build/signoff/$(DESIGN)
 # Parasitics of a corner, extracted here unless sign-off's are given
 CHECK_SPEF_SLOW ?=
 CHECK_SPEF_FAST ?=
+
+# Parasitics for the power of a netlist that no layout matches. The typical ones of the routed layout suit a
+# netlist changed from its own: sign-off's when given, else extracted by the self-test.
+POWER_SPEF ?=
+CHECK_SPEF_TYP ?=
 
 CHECK_ENV = CHECK_SPEF_SLOW=$(CHECK_SPEF_SLOW) CHECK_SPEF_FAST=$(CHECK_SPEF_FAST) CHECK_CLOCKS="$(CHECK_CLOCK_PORTS)" GATING_LEAST_PCT=$(GATING_LEAST_PCT) \
   HOLDBUF_MOST_PCT=$(HOLDBUF_MOST_PCT) UTIL_TOLERANCE_PCT=$(UTIL_TOLERANCE_PCT) CLOCK_FANOUT_MOST=$(CLOCK_FANOUT_MOST) \
@@ -86,8 +103,10 @@ check-util: $(UTIL_FLOORPLAN) $(UTIL_LATEST)
 
 # Standard-cell power at idle against full load, from the workload run on a netlist
 check-idle-power: $(POWER_NETLIST) $(POWER_LAYOUT)
-	@$(PYTHON) checks/idle_power.py --netlist $< $(if $(POWER_LAYOUT),--layout $(POWER_LAYOUT)) --sdc $(FUNC_SDC) \
-	  --out $(CHECKS_BUILD)/idle_power --tool "$(POWER_TOOL)" --threads $(CHECK_THREADS) --most-pct $(IDLE_MOST_PCT)
+	@$(PYTHON) checks/idle_power.py --netlist $< $(if $(POWER_LAYOUT),--layout $(POWER_LAYOUT)) \
+	  $(if $(POWER_SPEF),--spef $(POWER_SPEF)) --sdc $(FUNC_SDC) \
+	  --out $(CHECKS_BUILD)/idle_power --tool "$(POWER_TOOL)" --threads $(CHECK_THREADS) --most-pct $(IDLE_MOST_PCT) \
+	  --load-most-mw $(FULL_LOAD_MOST_MW) --idle-most-mw $(IDLE_MOST_MW)
 
 # No control output unknown after reset, on the RTL and on the final netlist
 check-fourstate: $(FOURSTATE_NETLIST)
@@ -103,9 +122,21 @@ check-scan: $(SCAN_INPUT)
 	@printf '%s\n' -nospecify -f $(CHECKS_BUILD)/scan/chains.f checks/scan_tb.sv $(KIT_MODELS) > $(CHECKS_BUILD)/scan/sim.f
 	@$(call check_sim,$(CHECKS_BUILD)/scan/sim.f,scan_tb,scan,$(CHECKS_BUILD)/scan/sim.log)
 
-# Insertion delay, port skew, SRAM clock advance and SRAM hold at both corners
+# Insertion delay, port skew, spread by clock gate, SRAM clock advance and SRAM hold at both corners, and the
+# arrival at the port registers against the reference release
+CLOCK_REFERENCE ?= checks/clock_reference.txt
+CLOCK_REFERENCE_LABEL ?= Release 1.1
+CLOCK_CHECK_ENV = CHECK_OUT=$(CHECKS_BUILD)/clocks CLOCK_REFERENCE=$(CLOCK_REFERENCE) \
+  CLOCK_ARRIVAL_TOLERANCE_NS=$(CLOCK_ARRIVAL_TOLERANCE_NS) CLOCK_ARRIVAL_SHARE_PCT=$(CLOCK_ARRIVAL_SHARE_PCT) \
+  CLOCK_GATE_APART_NS="$(CLOCK_GATE_APART_NS)"
 check-clocks: $(CLOCKS_INPUT)
-	@$(call check_tcl,checks/clocks.tcl,clocks,$<,$(CHECKS_BUILD)/clocks/clocks.log,CHECK_OUT=$(CHECKS_BUILD)/clocks)
+	@$(call check_tcl,checks/clocks.tcl,clocks,$<,$(CHECKS_BUILD)/clocks/clocks.log,$(CLOCK_CHECK_ENV))
+
+# Write the reference from the layout of the release that the next one must replace in place
+clock-reference: $(CLOCKS_INPUT)
+	@$(call check_tcl,checks/clocks.tcl,clocks,$<,$(CHECKS_BUILD)/clocks/reference.log,$(CLOCK_CHECK_ENV) \
+	  CLOCK_REFERENCE_WRITE=1 CLOCK_REFERENCE_LABEL="$(CLOCK_REFERENCE_LABEL)")
+.PHONY: clock-reference
 
 # Port timing of the block by its abstract and slow and fast models in a top of its own, against the sign-off
 # run of the same layout. Build the models with make views first.
@@ -124,13 +155,13 @@ expect_fail = if $(MAKE) --no-print-directory $(2) CHECKS_BUILD=$(SELFTEST)/$(1)
     || { tail -5 $(SELFTEST)/$(1).out; echo "selftest: $(1) did not fail for its reason: $(3)"; exit 1; }; \
   echo "selftest: $(1) refused its bad input: $$(grep -E '^FAIL ' $(SELFTEST)/$(1).out | tail -1)"
 
-# Make a bad layout: $(1) fault, $(2) good DEF
-bad_layout = env $(CHECK_ENV) BAD_FAULT=$(1) CHECK_INPUT=$(2) BAD_OUTPUT=$(SELFTEST)/$(1).def \
+# Make a bad layout: $(1) fault, $(2) good DEF, $(3) output if not $(SELFTEST)/$(1).def
+bad_layout = env $(CHECK_ENV) BAD_FAULT=$(1) CHECK_INPUT=$(2) BAD_OUTPUT=$(or $(3),$(SELFTEST)/$(1).def) \
   $(CHECK_TOOL) -no_splash -exit tests/checks/make_bad.tcl > $(SELFTEST)/make_$(1).log 2>&1 \
   || { tail -5 $(SELFTEST)/make_$(1).log; exit 1; }; grep -E '^bad: ' $(SELFTEST)/make_$(1).log
 
 check-selftest: $(CLOCKS_INPUT) $(UTIL_FLOORPLAN) $(POWER_NETLIST) $(SCAN_INPUT) $(FOURSTATE_NETLIST)
-	@mkdir -p $(SELFTEST)/rtl && rm -f $(SELFTEST)/*.def $(SELFTEST)/*.v $(SELFTEST)/*.out $(SELFTEST)/rtl/*
+	@mkdir -p $(SELFTEST)/rtl && rm -f $(SELFTEST)/*.def $(SELFTEST)/*.v $(SELFTEST)/*.spef $(SELFTEST)/*.out $(SELFTEST)/rtl/*
 	@$(call bad_layout,cells,$(CLOCKS_INPUT))
 	@$(call expect_fail,cells,check-cells CELLS_INPUTS=$(SELFTEST)/cells.def,instances outside the approved list)
 	@$(call bad_layout,gating,$(CLOCKS_INPUT))
@@ -143,6 +174,10 @@ check-selftest: $(CLOCKS_INPUT) $(UTIL_FLOORPLAN) $(POWER_NETLIST) $(SCAN_INPUT)
 	@$(call expect_fail,util,check-util UTIL_FLOORPLAN=$(SELFTEST)/util.def UTIL_LATEST=$(SELFTEST)/util.def,not within)
 	@$(call bad_layout,clocks,$(CLOCKS_INPUT))
 	@$(call expect_fail,clocks,check-clocks CLOCKS_INPUT=$(SELFTEST)/clocks.def,SRAM clock lags)
+	@$(call bad_layout,clock_delay,$(CLOCKS_INPUT))
+	@$(call expect_fail,clock_delay,check-clocks CLOCKS_INPUT=$(SELFTEST)/clock_delay.def,mean arrival at the port registers moved)
+	@$(call bad_layout,gate_delay,$(CLOCKS_INPUT))
+	@$(call expect_fail,gate_delay,check-clocks CLOCKS_INPUT=$(SELFTEST)/gate_delay.def,flip-flops behind fine gates lie)
 	@$(PYTHON) tests/checks/make_bad.py scan $(SCAN_INPUT) $(SELFTEST)/scan.v
 	@$(call expect_fail,scan,check-scan SCAN_INPUT=$(SELFTEST)/scan.v,do not shift the pattern)
 	@$(PYTHON) tests/checks/make_bad.py scanmux_tied $(SCAN_INPUT) $(SELFTEST)/scanmux_tied.v
@@ -152,7 +187,11 @@ check-selftest: $(CLOCKS_INPUT) $(UTIL_FLOORPLAN) $(POWER_NETLIST) $(SCAN_INPUT)
 	  RTL_FILES="$(subst rtl/out_stage.sv,$(SELFTEST)/rtl/out_stage.sv,$(RTL_FILES))",unknown control output)
 	@$(PYTHON) tests/checks/make_bad.py idle_power $(POWER_NETLIST) $(SELFTEST)/idle_power.v
 	@$(call expect_fail,idle_power,check-idle-power POWER_NETLIST=$(SELFTEST)/idle_power.v POWER_LAYOUT=,of full-load power at idle)
-	@echo "PASS selftest 10 of 10 bad inputs refused"
+	@$(PYTHON) tests/checks/make_bad.py fine_gates_open $(POWER_NETLIST) $(SELFTEST)/fine_gates_open.v
+	@$(if $(CHECK_SPEF_TYP),,$(call bad_layout,typ_parasitics,$(POWER_LAYOUT),$(SELFTEST)/typ.spef))
+	@$(call expect_fail,fine_gates_open,check-idle-power POWER_NETLIST=$(SELFTEST)/fine_gates_open.v POWER_LAYOUT= \
+	  POWER_SPEF=$(or $(CHECK_SPEF_TYP),$(SELFTEST)/typ.spef),full-load power over)
+	@echo "PASS selftest 13 of 13 bad inputs refused"
 
 # The view check needs a whole sign-off run of the same layout, so its bad input is tried after that run: the
 # fast model read as the slow one
@@ -160,6 +199,32 @@ check-views-selftest: $(VIEWS_LEF) $(VIEWS_LIB_SLOW) $(VIEWS_LIB_FAST)
 	@mkdir -p $(SELFTEST)
 	@$(call expect_fail,views,check-views VIEWS_LIB_SLOW=$(VIEWS_LIB_FAST),differs from sign-off)
 .PHONY: check-views-selftest
+
+# The abstract keeps every shape of the release that the block replaces in the chip. Only the antenna
+# figures of its pins may change, because they describe the block's own gates and wires.
+ABSTRACT_REFERENCE ?= views/1.1/karst_dly.lef
+check-abstract: $(VIEWS_LEF)
+	@mkdir -p $(CHECKS_BUILD)/abstract; folder=$(CHECKS_BUILD)/abstract; \
+	for file in $(ABSTRACT_REFERENCE) $(VIEWS_LEF); do \
+	  test -s $$file || { echo "FAIL abstract - $$file is missing or empty"; exit 1; }; done; \
+	grep -v '^ *ANTENNA' $(ABSTRACT_REFERENCE) | sed 1d > $$folder/reference.lef; \
+	grep -v '^ *ANTENNA' $(VIEWS_LEF) | sed 1d > $$folder/built.lef; \
+	pins=$$(grep -c '^ *PIN ' $$folder/built.lef); shapes=$$(grep -c '^ *RECT ' $$folder/built.lef); \
+	test "$$pins" -gt 0 || { echo "FAIL abstract - no pin in $(VIEWS_LEF)"; exit 1; }; \
+	echo "abstract: $$pins pins and $$shapes shapes in $(VIEWS_LEF), antenna figures left out"; \
+	diff $$folder/reference.lef $$folder/built.lef > $$folder/diff.txt && status=0 || status=$$?; \
+	if [ $$status -gt 1 ]; then echo "FAIL abstract - the comparison did not run"; exit 1; fi; \
+	if [ $$status -eq 1 ]; then \
+	  echo "FAIL abstract $$(grep -c '^[<>]' $$folder/diff.txt) lines differ from $(ABSTRACT_REFERENCE), see $$folder/diff.txt"; \
+	  exit 1; fi; \
+	echo "PASS abstract equal to $(ABSTRACT_REFERENCE)"
+
+# Its bad input: one pin shape moved by 1 um
+check-abstract-selftest: $(VIEWS_LEF)
+	@mkdir -p $(SELFTEST)
+	@awk '!done && /^ *RECT / { $$2 = $$2 + 1; done = 1 } { print }' $(VIEWS_LEF) > $(SELFTEST)/abstract.lef
+	@$(call expect_fail,abstract,check-abstract VIEWS_LEF=$(SELFTEST)/abstract.lef,lines differ)
+.PHONY: check-abstract check-abstract-selftest
 
 # Layers of two GDS files. The new one may differ from the old one only on the signal routing layers, with the
 # same top cell and outline.
@@ -202,3 +267,34 @@ check-sram-model:
 	  grep -q "$$message" $$log || { echo "FAIL sram-model-faults $$fault failed without its message, see $$log"; exit 1; }; \
 	  echo "sram-model-faults: $$fault refused"; done
 	@echo "PASS sram-model-faults 4 of 4 faults refused"
+
+# Power of the full-load and idle windows by unit, by clock gate and by clock-tree level, from the window
+# activity and power log that check-idle-power leaves in its folder
+POWER_GROUPS_NETLIST ?= $(BUILD)/final.v
+POWER_GROUPS_LAYOUT ?= $(BUILD)/final.def
+POWER_GROUPS_SPEF ?=
+POWER_GROUPS_ACTIVITY ?= $(CHECKS_BUILD)/idle_power
+POWER_GROUPS_SCOPE ?= power_trace/bench/dut
+POWER_GROUPS_OUT ?= $(CHECKS_BUILD)/power_groups
+
+.PHONY: power-groups power-groups-selftest
+power-groups:
+	@mkdir -p $(POWER_GROUPS_OUT); status=0; log=$(POWER_GROUPS_OUT)/power_groups.log; \
+	env CHECK_INPUT=$(or $(POWER_GROUPS_LAYOUT),$(POWER_GROUPS_NETLIST)) POWER_NETLIST=$(POWER_GROUPS_NETLIST) \
+	  CHECK_SPEF=$(POWER_GROUPS_SPEF) POWER_LOAD_SAIF=$(POWER_GROUPS_ACTIVITY)/load.saif \
+	  POWER_IDLE_SAIF=$(POWER_GROUPS_ACTIVITY)/idle.saif POWER_REFERENCE=$(POWER_GROUPS_ACTIVITY)/power.log \
+	  POWER_SCOPE=$(POWER_GROUPS_SCOPE) POWER_CLOCKS="$(CHECK_CLOCK_PORTS)" FUNC_SDC=$(FUNC_SDC) CHECK_OUT=$(POWER_GROUPS_OUT) \
+	  $(POWER_TOOL) -no_splash -exit checks/power_groups.tcl > $$log 2>&1 || status=$$?; \
+	grep -E '^(power-groups: |PASS power-groups |FAIL power-groups )' $$log; \
+	grep -qE '^PASS power-groups ' $$log || { grep -qE '^FAIL power-groups ' $$log || echo "FAIL power-groups - no result line, see $$log"; exit 1; }; \
+	exit $$status
+
+# The breakdown must refuse the idle window's activity given as the full-load window's
+POWER_GROUPS_BAD = $(SELFTEST)/power_groups_activity
+power-groups-selftest:
+	@mkdir -p $(POWER_GROUPS_BAD) && rm -f $(POWER_GROUPS_BAD)/*
+	@ln -s $(abspath $(POWER_GROUPS_ACTIVITY))/idle.saif $(POWER_GROUPS_BAD)/load.saif
+	@ln -s $(abspath $(POWER_GROUPS_ACTIVITY))/idle.saif $(POWER_GROUPS_BAD)/idle.saif
+	@ln -s $(abspath $(POWER_GROUPS_ACTIVITY))/power.log $(POWER_GROUPS_BAD)/power.log
+	@$(call expect_fail,power_groups,power-groups POWER_GROUPS_ACTIVITY=$(POWER_GROUPS_BAD) \
+	  POWER_GROUPS_OUT=$(SELFTEST)/power_groups,more than 1% apart)

@@ -155,8 +155,21 @@ def write_window(earlier, later, target):
     start_duration, start_nets = read_saif(earlier)
     duration = None
     written = 0
+    # Leave out the simulator's unnamed primitives inside the kit's cell models. They carry no nets, and the
+    # timer refuses their names.
+    skipped = 0
     with open(target, "w") as out:
         for line, scope, match in saif_lines(later):
+            stripped = line.strip()
+            if skipped:
+                if match or stripped.startswith("(INSTANCE"):
+                    fail("-", f"{scope} is an unnamed primitive with activity of its own")
+                if stripped == ")":
+                    skipped -= 1
+                continue
+            if stripped.startswith("(INSTANCE $"):
+                skipped = 1
+                continue
             if line.strip().startswith("(DURATION"):
                 duration = duration_of(line) - start_duration
                 out.write(f"(DURATION {duration})\n")
@@ -185,6 +198,8 @@ def main():
     parser.add_argument("--tool", required=True, help="command that runs checks/power.tcl in OpenSTA")
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--most-pct", type=float, required=True)
+    parser.add_argument("--load-most-mw", type=float, required=True)
+    parser.add_argument("--idle-most-mw", type=float, required=True)
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--layout", default="", help="routed DEF of the netlist, whose wires are extracted for power")
     parser.add_argument("--spef", default="")
@@ -305,11 +320,24 @@ def main():
     if cells["load"] <= 0.0:
         fail("-", "no standard-cell power under full load")
     share = 100.0 * cells["idle"] / cells["load"]
-    figure = f"{share:.1f}%"
-    say(f"idle power is {figure} of full-load power, at most {args.most_pct:g}% wanted ({time.time() - started:.0f} s)")
+    load_mw = cells["load"] * 1e3
+    idle_mw = cells["idle"] * 1e3
+    say(f"full-load power {load_mw:.3f} mW, at most {args.load_most_mw:g} mW wanted")
+    say(f"idle power {idle_mw:.3f} mW, at most {args.idle_most_mw:g} mW wanted")
+    say(f"idle power is {share:.1f}% of full-load power, at most {args.most_pct:g}% wanted ({time.time() - started:.0f} s)")
+
+    # Name every figure that misses its target
+    misses = []
+    if load_mw > args.load_most_mw:
+        misses.append((f"{load_mw:.3f}mW", f"full-load power over {args.load_most_mw:g} mW"))
+    if idle_mw > args.idle_most_mw:
+        misses.append((f"{idle_mw:.3f}mW", f"idle power over {args.idle_most_mw:g} mW"))
     if share > args.most_pct:
-        fail(figure, f"of full-load power at idle, over {args.most_pct:g}%")
-    print(f"PASS {NAME} {figure}", flush=True)
+        misses.append((f"{share:.1f}%", f"of full-load power at idle, over {args.most_pct:g}%"))
+    if misses:
+        reasons = [misses[0][1]] + [f"{figure} {reason}" for figure, reason in misses[1:]]
+        fail(misses[0][0], "; ".join(reasons))
+    print(f"PASS {NAME} {share:.1f}% of {load_mw:.3f} mW at full load, {idle_mw:.3f} mW idle", flush=True)
 
 
 if __name__ == "__main__":

@@ -143,3 +143,13 @@ built = "$build/views/karst_dly.lef"
 [[rebuilt]]
 committed = "views/karst_dly_*.lib"
 built = "$build/views/karst_dly_*.lib"
+
+# Hold slack over every mode and corner, at least 0.045 ns, the worst of release 1.1 at the fast corner to the
+# picosecond
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.045
+
+# Power over the workload, recorded without a bound
+[[goal]]
+figure = "power_mw"

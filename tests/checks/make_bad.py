@@ -32,6 +32,65 @@ def open_gates(text):
     return text
 
 
+# Hold every fine clock gate open, so that the flip-flops behind them are clocked in every cycle. Each of
+# those flip-flops gets a hold multiplexer on the gate's enable, as an enable flip-flop has, so that the
+# workload still passes. The four coarse gates keep their enables.
+def open_fine_gates(text):
+    cells = read_cells(text)
+    loads = {}
+    for cell in cells:
+        for pin, net in cell["pins"].items():
+            if pin not in OUTPUTS + ("GCLK",):
+                loads.setdefault(net.strip(), []).append((cell, pin))
+
+    edits = {}
+    wires = []
+    added = []
+    gates = 0
+    for gate in cells:
+        if gate["master"] != "sg13g2_slgcp_1" or gate["name"].lstrip("\\").startswith("u_cg_"):
+            continue
+        pins = gate["pins"]
+        if "GATE" not in pins or "GCLK" not in pins:
+            fail(f"{gate['name']} lacks GATE or GCLK")
+        enable = pins["GATE"]
+        start, end = gate["span"]
+        edits[gate["span"]] = text[start:end].replace(f".GATE({enable})", ".GATE(1'b1)")
+        gates += 1
+
+        # Walk the gated clock through the tree's buffers to the flip-flops
+        queue = [pins["GCLK"].strip()]
+        while queue:
+            for cell, pin in loads.get(queue.pop(), []):
+                if pin == "A" and re.match(r"sg13g2_buf_\d+$", cell["master"]):
+                    queue.append(cell["pins"]["X"].strip())
+                    continue
+                if pin != "CLK" or "D" not in cell["pins"] or not cell["pins"].get("Q", "").strip():
+                    fail(f"{cell['name']} behind {gate['name']} is no flip-flop with D and Q")
+                net = f"bad_hold_net_{len(added)}"
+                flop_start, flop_end = cell["span"]
+                statement = text[flop_start:flop_end]
+                data = cell["pins"]["D"]
+                if statement.count(f".D({data})") != 1:
+                    fail(f"the D pin of {cell['name']} is not found once")
+                edits[cell["span"]] = statement.replace(f".D({data})", f".D({net})")
+                wires.append(f" wire {net};\n")
+                added.append(f" sg13g2_mux2_1 bad_hold_mux_{len(added)} (.A0({cell['pins']['Q']}),\n    .A1({data}),\n"
+                             f"    .S({enable}),\n    .X({net}));\n")
+    if gates == 0:
+        fail("no fine clock gate found")
+
+    # Put the new wires ahead of the first cell and the multiplexers at the end of the module
+    for (start, end) in sorted(edits, reverse=True):
+        text = text[:start] + edits[(start, end)] + text[end:]
+    first = cells[0]["span"][0]
+    text = text[:first] + "".join(wires) + text[first:]
+    tail = text.rindex("endmodule")
+    text = text[:tail] + "".join(added) + text[tail:]
+    print(f"bad: {gates} fine clock gates held open, {len(added)} flip-flops behind them given a hold multiplexer")
+    return text
+
+
 # Take one scan flip-flop halfway along the netlist off scan_en
 def drop_scan_enable(text):
     flops = list(re.finditer(r"sg13g2_sdfrbpq?_\d\s+(\S+)\s*\([^;]*?\.SCE\(([^)]*)\)", text, re.S))
@@ -136,8 +195,8 @@ def scan_mux(text, tie_select=False):
     return text
 
 
-FAULTS = {"idle_power": open_gates, "scan": drop_scan_enable, "fourstate": unreset_valid, "scanmux": scan_mux,
-          "scanmux_tied": lambda text: scan_mux(text, tie_select=True)}
+FAULTS = {"idle_power": open_gates, "fine_gates_open": open_fine_gates, "scan": drop_scan_enable, "fourstate": unreset_valid,
+          "scanmux": scan_mux, "scanmux_tied": lambda text: scan_mux(text, tie_select=True)}
 
 
 def main():

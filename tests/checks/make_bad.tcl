@@ -123,6 +123,69 @@ run_check bad {
       [$sram findITerm A_CLK] connect $clock
       say "[plain_name $sram] clocked six buffers behind [plain_name $register]"
     }
+    clock_delay {
+      # Delay the whole clk_core tree by six small buffers after its port buffer, enough to move the mean
+      # past the tolerance at both corners
+      set port_net [[$block findBTerm clk_core] getNet]
+      set root ""
+      foreach iterm [$port_net getITerms] {
+        if {![$iterm isOutputSignal] && [is_repeater $classes [[[$iterm getInst] getMaster] getName]]} {
+          set root [$iterm getInst]
+        }
+      }
+      if {$root eq ""} { fail - "no buffer on the clk_core port" }
+      set clock ""
+      foreach iterm [$root getITerms] {
+        if {[$iterm isOutputSignal]} { set clock [$iterm getNet] }
+      }
+      if {$clock eq "" || $clock eq "NULL"} { fail - "[plain_name $root] drives no net" }
+      set loads {}
+      foreach iterm [$clock getITerms] {
+        if {![$iterm isOutputSignal]} { lappend loads $iterm }
+      }
+      foreach iterm $loads { $iterm disconnect }
+      for {set step 0} {$step < 6} {incr step} {
+        set buffer [add_cell sg13g2_buf_1 bad_clock_delay_$step $root]
+        [$buffer findITerm A] connect $clock
+        set clock [odb::dbNet_create $block bad_clock_delay_net_$step]
+        [$buffer findITerm X] connect $clock
+      }
+      foreach iterm $loads { $iterm connect $clock }
+      say "six buffers put after [plain_name $root], ahead of its [llength $loads] loads"
+    }
+    gate_delay {
+      # Clock the flip-flops behind every fine gate two small buffers later
+      set delayed 0
+      foreach inst [$block getInsts] {
+        set master_name [[$inst getMaster] getName]
+        if {![dict exists $classes $master_name] || [dict get $classes $master_name kind] ne "gate"} continue
+        if {[string match u_cg_* [plain_name $inst]]} continue
+        set clock [[$inst findITerm GCLK] getNet]
+        if {$clock eq "NULL"} continue
+        set loads {}
+        foreach iterm [$clock getITerms] {
+          if {![$iterm isOutputSignal]} { lappend loads $iterm }
+        }
+        foreach iterm $loads { $iterm disconnect }
+        for {set step 0} {$step < 2} {incr step} {
+          set buffer [add_cell sg13g2_buf_1 bad_gate_delay_${delayed}_$step $inst]
+          [$buffer findITerm A] connect $clock
+          set clock [odb::dbNet_create $block bad_gate_delay_net_${delayed}_$step]
+          [$buffer findITerm X] connect $clock
+        }
+        foreach iterm $loads { $iterm connect $clock }
+        incr delayed
+      }
+      if {$delayed == 0} { fail - "no fine clock gate found" }
+      say "two buffers put after each of $delayed fine clock gates"
+    }
+    typ_parasitics {
+      # Write the typical parasitics of the good layout, for a bad netlist made from its own
+      set found [read_parasitics {} $output]
+      if {![file isfile $output]} { fail - "no typical parasitics written, $found" }
+      say "typical $found, written to $output"
+      pass $fault
+    }
     default { fail - "no fault $fault" }
   }
   write_def $output

@@ -30,7 +30,7 @@ include tools/tools.mk
 -include checks/checks.mk
 .DEFAULT_GOAL := all
 
-.PHONY: all setup synth floorplan pdn global place cts route finish signoff check check-bad early equiv picture ci-flow ci-check ci-check-bad clean FORCE
+.PHONY: all setup synth floorplan pdn global place cts route balance finish signoff check check-bad early equiv picture ci-flow ci-check ci-check-bad clean FORCE
 all: place
 
 # Content stamps: a stamp changes, and its stage reruns, only when the listed files or words change
@@ -111,10 +111,19 @@ $(BUILD)/route.def: $(STAMPS)/route
 	@grep "^route:" $(BUILD)/route.log
 route: $(BUILD)/route.def
 
+# Port register leaves and clock slew on the extracted routed layout
+$(STAMPS)/balance: $(BUILD)/route.def FORCE
+	$(call stamp,$< flow/balance.tcl $(VIEWS) $(FUNC_SDC) $(KIT_VIEWS),)
+$(BUILD)/balance.def: $(STAMPS)/balance
+	INPUT_DEF=$(BUILD)/route.def STAGE_DEF=$@ REPORT_DIR=$(REPORTS) \
+	  $(call layout_run,flow/balance.tcl,$(BUILD)/balance.log)
+	@grep "^balance:" $(BUILD)/balance.log
+balance: $(BUILD)/balance.def
+
 # Final DEF and netlist, the GDS merged from the kit's cell and SRAM layouts, and a picture
 KIT_GDS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach m,$(SRAMS),$(KIT_REF)/sg13g2_sram/gds/$(m).gds)
 GDS_LEFS = $(abspath $(KIT_DIR)/sg13g2_tech.lef $(KIT_DIR)/sg13g2_stdcell.lef) $(SRAM_LEFS)
-$(STAMPS)/finish: $(BUILD)/route.def FORCE
+$(STAMPS)/finish: $(BUILD)/balance.def FORCE
 	$(call stamp,$< flow/finish.tcl flow/gds.py flow/picture.tcl $(VIEWS) $(KIT_VIEWS) $(KIT_GDS),)
 # Write the final DEF and netlist of a routed DEF, merge the GDS and draw the picture: $(1) routed DEF, $(2) folder
 define finish_layout
@@ -130,7 +139,7 @@ define finish_layout
 	  openroad -no_splash -exit flow/picture.tcl > $(2)/final_picture.log 2>&1 || { tail -20 $(2)/final_picture.log; exit 1; }
 endef
 $(BUILD)/final.gds: $(STAMPS)/finish
-	$(call finish_layout,$(BUILD)/route.def,$(BUILD))
+	$(call finish_layout,$(BUILD)/balance.def,$(BUILD))
 finish: $(BUILD)/final.gds
 $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.gds ;
 

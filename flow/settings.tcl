@@ -126,6 +126,14 @@ set gate_fanout_limit 4
 # Clock-pin slew aim after routing, at slow, where it reads about 125 ps at typical
 set clock_slew_aim 0.185
 
+# Port register leaves after routing: at most four delay buffers ahead of a leaf, a slow-corner distance
+# counted at a third (1.1's spreads are 0.128 ns at slow and 0.042 ns at fast), at most 0.008 ns past the
+# latest leaf in those terms, and hold repaired to this margin where the later clocks took it below
+set port_balance_most 4
+set port_balance_slow_share 3.0
+set port_balance_past 0.008
+set balance_hold_margin 0.06
+
 # Timing repair, with the SRAM clock pins held to a wider hold margin
 set hold_uncertainty 0.05
 set hold_margin 0.08

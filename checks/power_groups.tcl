@@ -16,6 +16,16 @@ proc coarse_gate {inst} {
   string match u_cg_* [plain_name $inst]
 }
 
+# Name the kind of a clock gate. The clock-tree step names each copy of a gate after it with _part_N, and a
+# gate of the clock_gate wrapper is its u_icg cell. Synthesis names the gates that it infers itself.
+proc gate_kind {inst} {
+  set name [plain_name $inst]
+  if {[coarse_gate $inst]} { return "coarse gates" }
+  if {[regexp {_part_[0-9]+$} $name]} { return "gate copies" }
+  if {[string match *.u_icg $name]} { return "RTL gates" }
+  return "inferred gates"
+}
+
 proc timing_pin {iterm} {
   get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
@@ -37,8 +47,8 @@ proc gate_row {domain port} {
   if {$domain eq ""} { return "$port, no gate" }
   if {[coarse_gate $domain]} { return "[plain_name $domain], no fine gate" }
   set above [lindex [dict get $::clock_cells $domain] 3]
-  if {$above eq ""} { return "fine gates on $port" }
-  return "fine gates under [plain_name $above]"
+  if {$above eq ""} { return "[gate_kind $domain] on $port" }
+  return "[gate_kind $domain] under [plain_name $above]"
 }
 
 proc range_text {values} {
@@ -422,6 +432,10 @@ run_check power-groups {
     set clock_pin_power($inst) [lindex [sta::instance_power $sta_of($inst) $scene] 0]
     set clock_pin_sum [expr {$clock_pin_sum + $clock_pin_power($inst)}]
     set clock_density [lindex [get_property [timing_pin [$inst findITerm [dict get $classes [[$inst getMaster] getName] clock]]] activity] 0]
+    if {[dict exists $sinks $inst]} {
+      set period [dict get $clock_period [lindex [dict get $sinks $inst] 1]]
+      set clocked_share($inst) [expr {$clock_density * $period * 1e-9 / 2.0}]
+    }
     if {$clock_density > 0} {
       incr clocked_flops
       set cycle_energy_sum [expr {$cycle_energy_sum + $clock_pin_power($inst) / ($clock_density / 2.0)}]
@@ -502,6 +516,8 @@ run_check power-groups {
     set mux_sum 0.0
     set sources {}
     set leaves {}
+    set group_gates {}
+    set clocked_sum 0.0
     set held 0
     set load_sum 0.0
     set unloaded_sum 0.0
@@ -510,6 +526,8 @@ run_check power-groups {
       incr count
       dict set sources [gate_row $domain $port] 1
       dict set leaves $leaf 1
+      if {$domain ne "" && ![coarse_gate $domain]} { dict set group_gates $domain 1 }
+      if {[info exists clocked_share($flop)]} { set clocked_sum [expr {$clocked_sum + $clocked_share($flop)}] }
       set pin_sum [expr {$pin_sum + $clock_pin_power($flop)}]
       set flop_sum [expr {$flop_sum + $power(load,$flop)}]
       set leaf_sum [expr {$leaf_sum + $leaf_share($flop)}]
@@ -522,15 +540,16 @@ run_check power-groups {
     }
     set load_text -
     if {$held} { set load_text [format %.4f [expr {$load_sum / $held}]] }
-    lappend group_rows [list $group $count [join [dict keys $sources] ", "] [dict size $leaves] [milliwatts $pin_sum] \
-      [milliwatts $leaf_sum] [milliwatts $flop_sum] $held [milliwatts $mux_sum] $load_text [milliwatts $unloaded_sum]]
+    set clocked_text [format %.4f [expr {$clocked_sum / $count}]]
+    lappend group_rows [list $group $count [join [dict keys $sources] ", "] [dict size $leaves] [dict size $group_gates] $clocked_text \
+      [milliwatts $pin_sum] [milliwatts $leaf_sum] [milliwatts $flop_sum] $held [milliwatts $mux_sum] $load_text [milliwatts $unloaded_sum]]
     if {[dict exists $named_groups $group]} {
       foreach {key value} [list flops $count clock_pin $pin_sum leaf $leaf_sum mux $mux_sum unloaded $unloaded_sum] {
         dict set totals $key [expr {[dict get $totals $key] + $value}]
       }
     }
-    say [format "%s: %d flip-flops, clock pins %s mW, leaf tree %s mW, loads in %s of cycles" \
-      $group $count [milliwatts $pin_sum] [milliwatts $leaf_sum] $load_text]
+    say [format "%s: %d flip-flops, %d fine gates, clocked in %s of cycles, clock pins %s mW, leaf tree %s mW, loads in %s of cycles" \
+      $group $count [dict size $group_gates] $clocked_text [milliwatts $pin_sum] [milliwatts $leaf_sum] $load_text]
   }
 
   # Sum flip-flops, gates and tree by the nearest gate above them
@@ -607,13 +626,51 @@ run_check power-groups {
   set gate_rows {}
   foreach gate $gates {
     lassign [dict get $clock_cells $gate] parent port depth domain
-    lappend gate_rows [list [plain_name $gate] [expr {[coarse_gate $gate] ? "coarse" : "fine"}] $port $depth \
+    set kind [dict get {"coarse gates" coarse "RTL gates" RTL "inferred gates" inferred "gate copies" copy} [gate_kind $gate]]
+    lappend gate_rows [list [plain_name $gate] $kind $port $depth \
       [expr {$domain eq "" ? "-" : [plain_name $domain]}] $behind($gate,flops_direct) $behind($gate,flops_all) \
       [format %.3f $gate_duty($gate)] [format %.3f $open_share($gate)] [format %.2f [expr {$power(load,$gate) * 1e6}]] \
       [format %.2f [expr {$power(idle,$gate) * 1e6}]] [milliwatts $behind($gate,flop_direct)] [milliwatts $behind($gate,tree_direct)] \
       [milliwatts [expr {$behind($gate,flop_all) + $behind($gate,tree_all)}]]]
   }
   set gate_rows [lsort -real -decreasing -index end $gate_rows]
+
+  # Sum the gates by kind, each with the registers and tree down to the next gate
+  set kind_rows {}
+  set kind_total 0.0
+  set kind_count 0
+  foreach kind {"coarse gates" "RTL gates" "inferred gates" "gate copies"} {
+    set kind_gates {}
+    foreach gate $gates {
+      if {[gate_kind $gate] eq $kind} { lappend kind_gates $gate }
+    }
+    if {![llength $kind_gates]} continue
+    set kind_flops 0
+    set duties {}
+    set open_sum 0.0
+    foreach key {gate_load gate_idle registers tree} { set kind_sum($key) 0.0 }
+    foreach gate $kind_gates {
+      incr kind_flops $behind($gate,flops_direct)
+      lappend duties $gate_duty($gate)
+      set open_sum [expr {$open_sum + $open_share($gate) * $behind($gate,flops_direct)}]
+      set kind_sum(gate_load) [expr {$kind_sum(gate_load) + $power(load,$gate)}]
+      set kind_sum(gate_idle) [expr {$kind_sum(gate_idle) + $power(idle,$gate)}]
+      set kind_sum(registers) [expr {$kind_sum(registers) + $behind($gate,flop_direct)}]
+      set kind_sum(tree) [expr {$kind_sum(tree) + $behind($gate,tree_direct) - $power(load,$gate)}]
+    }
+    set kind_total [expr {$kind_total + $kind_sum(gate_load)}]
+    incr kind_count [llength $kind_gates]
+    set open_text [expr {$kind_flops ? [format %.4f [expr {$open_sum / $kind_flops}]] : "-"}]
+    lappend kind_rows [list $kind [llength $kind_gates] $kind_flops [format %.1f [expr {double($kind_flops) / [llength $kind_gates]}]] \
+      [range_text $duties] $open_text [milliwatts $kind_sum(gate_load)] [milliwatts $kind_sum(gate_idle)] \
+      [milliwatts $kind_sum(registers)] [milliwatts $kind_sum(tree)] \
+      [milliwatts [expr {$kind_sum(gate_load) + $kind_sum(registers) + $kind_sum(tree)}]]]
+    say [format "%s: %d gates, %d flip-flops, enable duty %s, gates %s mW at full load, %s mW idle" $kind [llength $kind_gates] $kind_flops \
+      [range_text $duties] [milliwatts $kind_sum(gate_load)] [milliwatts $kind_sum(gate_idle)]]
+  }
+  if {$kind_count != [llength $gates] || abs($kind_total - $source_total(gates)) > 1e-9 + 1e-6 * $source_total(gates)} {
+    fail - "the gates by kind count $kind_count gates and [milliwatts $kind_total] mW, not [llength $gates] and [milliwatts $source_total(gates)] mW"
+  }
 
   # Sum power by unit and class
   foreach inst $instances {
@@ -643,6 +700,47 @@ run_check power-groups {
   set unit_rows [lsort -real -decreasing -index 4 $unit_rows]
   lappend unit_rows [list total [milliwatts $sum(load,register)] [milliwatts $sum(load,clock)] [milliwatts $sum(load,logic)] \
     [milliwatts $cells(load)] 100.0 [milliwatts $cells(idle)] 100.0]
+
+  # Sort the clock cells by what they drive: gates, leaves of flip-flops, cells ahead of gates, the rest
+  foreach inst [dict keys $clock_cells] { set drives($inst) {} }
+  foreach gate $gates { set is_gate($gate) 1 }
+  dict for {flop sink} $sinks {
+    set leaf [lindex $sink 0]
+    if {[dict exists $clock_cells $leaf]} { dict set drives($leaf) flop 1 }
+  }
+  dict for {inst cell} $clock_cells {
+    set parent [lindex $cell 0]
+    if {[dict exists $clock_cells $parent] && [info exists is_gate($inst)]} { dict set drives($parent) gate 1 }
+  }
+  set role_names {"clock gates" "leaf repeaters" "repeaters ahead of gates" "other repeaters"}
+  foreach role $role_names {
+    set role_count($role) 0
+    foreach window {load idle} { set role_power($role,$window) 0.0 }
+  }
+  foreach inst [dict keys $clock_cells] {
+    if {[info exists is_gate($inst)]} {
+      set role "clock gates"
+    } elseif {[dict exists $drives($inst) flop]} {
+      set role "leaf repeaters"
+    } elseif {[dict exists $drives($inst) gate]} {
+      set role "repeaters ahead of gates"
+    } else {
+      set role "other repeaters"
+    }
+    incr role_count($role)
+    foreach window {load idle} { set role_power($role,$window) [expr {$role_power($role,$window) + $power($window,$inst)}] }
+  }
+  set role_rows {}
+  set role_total 0.0
+  foreach role $role_names {
+    lappend role_rows [list $role $role_count($role) [milliwatts $role_power($role,load)] [milliwatts $role_power($role,idle)]]
+    set role_total [expr {$role_total + $role_power($role,load)}]
+    say [format "%s: %d cells, %s mW at full load, %s mW idle" $role $role_count($role) \
+      [milliwatts $role_power($role,load)] [milliwatts $role_power($role,idle)]]
+  }
+  if {abs($role_total - $sum(load,clock)) > 1e-9 + 1e-6 * $sum(load,clock)} {
+    fail - "the clock tree by role adds up to [milliwatts $role_total] mW, not [milliwatts $sum(load,clock)] mW"
+  }
 
   # Time the built tree for the clock tree by level, and take the total with its clock slews
   set_propagated_clock [all_clocks]
@@ -713,16 +811,20 @@ run_check power-groups {
     {unit registers clock_tree logic load_total load_% idle_total idle_%} $unit_rows
   write_table $channel "Flip-flops by the nearest clock gate above them (tree = clock cells between that gate and the next)" \
     {source gates flops enable_duty open_cycles clock_pins registers gates_mW tree load_total idle_total} $source_rows
+  write_table $channel "Clock gates by kind (flops and power down to the next gate; open_cycles weighted by flip-flops)" \
+    {kind gates flops flops_per_gate enable_duty open_cycles gates_load gates_idle registers tree load_total} $kind_rows
   puts $channel [format "\nThe %d clocked flip-flops spend %s mW in their clock pins, %.4f pJ a clocked cycle on average." \
     $clocked_flops [milliwatts $clock_pin_sum] $cycle_energy]
   write_table $channel "Register groups, full-load window (named groups, then groups of $group_least_flops or more behind a coarse gate alone)" \
-    {group flops source leaves clock_pins leaf_tree registers hold_muxes muxes_mW load_share without_load} $group_rows
-  puts $channel "\nleaf_tree is each flip-flop's share of its leaf cell and net, load_share the mean share of cycles in which a"
+    {group flops source leaves fine_gates clocked clock_pins leaf_tree registers hold_muxes muxes_mW load_share without_load} $group_rows
+  puts $channel "\nclocked is the mean share of cycles in which a flip-flop's clock pin runs, leaf_tree each flip-flop's share of"
+  puts $channel "its leaf cell and net (its gate, where a gate drives it), load_share the mean share of cycles in which a"
   puts $channel "flip-flop with a hold multiplexer loads, and without_load the clock-pin and leaf power of those flip-flops in"
   puts $channel "the cycles without a load."
   puts $channel [format "The named groups hold %d flip-flops, %s mW of clock pins, %s mW of leaf tree and %s mW of hold multiplexers;\
     %s mW of clock pins and leaf tree is spent in cycles without a load." [dict get $totals flops] [milliwatts [dict get $totals clock_pin]] \
     [milliwatts [dict get $totals leaf]] [milliwatts [dict get $totals mux]] [milliwatts [dict get $totals unloaded]]]
+  write_table $channel "Clock tree by role (a repeater that drives a flip-flop is a leaf)" {role cells load_mW idle_mW} $role_rows
   write_table $channel "Clock tree by level (level 1 follows the port; arrival in ns at typical with propagated clocks)" \
     {clock level repeaters gates load_mW idle_mW output_arrival flops flop_clock_arrival srams sram_clock_arrival} $level_rows
   close $channel

@@ -8,3 +8,10 @@ run,stage,source,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,record
 7,signoff,release 1.0: make signoff with --release on a clean checkout,2.163,0.000,0.045,0,0,1273565,release_1_0.rst
 8,signoff,release 1.1 whole run with --record after the metal patch (karst_dly_eco),2.163,0.000,0.045,0,0,1273565,eco_1_1.rst
 9,signoff,release 1.1: make signoff with --release of both configurations on a clean checkout,2.163,0.000,0.045,0,0,1273565,release_1_1.rst
+10,route,release 2.0 trial a: one tree call on every clock net,0.771,0.000,-0.119,0,0,1222719,clock_tree_2_0.rst
+11,route,release 2.0 trial b: trees in two calls behind leaf gates of 8 pins,1.327,0.000,0.101,0,0,1173131,clock_tree_2_0.rst
+12,route,release 2.0 trial c: leaf gates of at most 4 pins,1.254,0.000,0.066,0,0,1201378,clock_tree_2_0.rst
+13,route,release 2.0 trial d: port register leaves balanced on the global routes,1.076,0.000,0.090,0,0,1206984,clock_tree_2_0.rst
+14,route,release 2.0 trial e: SRAM advance buffers (commit bcaf7c8),1.074,0.000,0.093,0,0,1201862,clock_tree_2_0.rst
+15,balance,release 2.0 trial f: port register leaves balanced on the extraction (commit 377f5df),1.074,0.000,0.068,0,0,1202234,clock_tree_2_0.rst
+16,signoff,release 2.0 whole run with --record (layout of commit 7bde91b),1.059,0.000,0.064,0,0,1202234,signoff_2_0.rst

@@ -5,19 +5,19 @@ karst_dly,bench_idle_start_ns,574329
 karst_dly,bench_latency_cycles,9
 karst_dly,bench_load_end_ns,573596
 karst_dly,bench_load_start_ns,275961
-karst_dly,cell_area_um2,1.27357e+06
+karst_dly,cell_area_um2,1.20223e+06
 karst_dly,core_area_um2,5.3619e+06
 karst_dly,die_area_um2,5.46393e+06
-karst_dly,excepted_endpoints,2394
+karst_dly,excepted_endpoints,2400
 karst_dly,exceptions,16
-karst_dly,hold_slack_ns,0.044687
+karst_dly,hold_slack_ns,0.063967
 karst_dly,max_delays_ns,91.111
 karst_dly,period_ns,11.111
-karst_dly,power_mw,52.7997
-karst_dly,setup_slack_ns,2.16338
-karst_dly,synth_cells,54661
-karst_dly,timed_endpoints,45136
-karst_dly,wire_length_um,3.76614e+06
+karst_dly,power_mw,29.7606
+karst_dly,setup_slack_ns,1.05856
+karst_dly,synth_cells,46922
+karst_dly,timed_endpoints,49068
+karst_dly,wire_length_um,3.54423e+06
 karst_dly_eco,bench_focal_cycles,80
 karst_dly_eco,bench_idle_end_ns,597664
 karst_dly_eco,bench_idle_start_ns,574329

@@ -1,0 +1,128 @@
+Release 2.0 clock tree trials
+=============================
+
+The RTL of release 2.0 (commit 43ff1aa) puts about 1,050 fine clock gates of eight flip-flops each into the
+tree. The trials below built that netlist to GDS with one tree step after another (``make finish``, 8 threads),
+and each was judged by the project's checks on its routed layout, with the parasitics that the checks extract
+(``make check-holdbuf``, ``check-clocks``, ``check-idle-power``, and a clock-pin slew report at typical). Trial
+e is the layout of commit bcaf7c8. Trial f adds the balance stage after routing (commit 377f5df) and is the
+layout of release 2.0.
+
+.. table:: Trials (route stage on its own extraction; arrival and spread at the ``clk_core`` port registers)
+
+   =====  ==========================================  =======  =========  ========  ========  ===========  ==========  ========
+   Trial  Tree step                                   Setup    Hold fast  Hold      Mean      Spread       SRAM room   Power
+                                                      slow ns  ns         buffers   slow ns   slow / fast  fast ns     load/idle
+   =====  ==========================================  =======  =========  ========  ========  ===========  ==========  ========
+   a      leaf buffers, one tree call on all nets     +0.771   -0.080     7.68%     2.299     2.345 / -    0.031       27.8/1.63
+   b      two tree calls, gates of 8 pins             +1.327   +0.101     2.04%     2.328     0.284/0.107  0.104       not run
+   c      gates of at most 4 pins                     +1.254   +0.066     2.23%     2.014     0.291/0.113  -0.034      32.6/1.80
+   d      c, SRAM advance buffers, port leaves        +1.076   +0.090     2.47%     2.234     0.253/0.097  0.090       not run
+          balanced on the global routes
+   e      c and SRAM advance buffers                  +1.074   +0.093     2.25%     2.021     0.307/0.118  0.097       32.7/1.80
+   f      e and port register leaves balanced on      +1.074   +0.068     2.25%     2.071     0.160/0.049  0.097       see the
+          the extraction after routing                                                                               release
+   =====  ==========================================  =======  =========  ========  ========  ===========  ==========  ========
+
+Release 1.1 reads 2.039 ns mean and 0.128 / 0.042 ns spread in the same check. The mean may move by 0.202 ns at
+slow and 0.144 ns at fast.
+
+Trial a
+-------
+
+With every clock net named to one call of the tree builder, the nets behind the coarse gates were balanced
+each on its own, and the port trees did not see them: the coarse-gate branches reached their registers at 3.4
+to 4.4 ns against 1.7 ns on the port's own branch. Hold repair needed 7,868 buffers at the tree step
+(``cts: 7868 hold buffers, 66775 um2, 5.59% of cell area``). The fix was to build the trees in two calls,
+behind the coarse gates first and then from the ports, so that the port trees see the delay behind each gate.
+
+Trial b
+-------
+
+The two calls balanced the branches (gated and ungated registers within 0.05 ns on each branch) and hold
+buffers fell to 2.04%. But the gate comes in one size, and eight clock pins on it read up to 0.177 ns of
+slew at typical after routing, with 1,776 pins over 0.150 ns::
+
+    slew sg13g2_slgcp_1         n  7819 mean 0.128 p95 0.161 max 0.177 over125 5358 over150 1776
+
+Eight pins read 0.137 to 0.177 ns and four pins 0.078 to 0.113 ns, so each gate was copied beside its
+registers to keep at most four pins. The three trunk buffers that brought the port registers to 1.1's
+estimate at the tree step left them 0.289 ns late after routing, over the 0.202 ns allowed: the leaf-level
+tree reads closer to its routed figure than 1.1's did, so the trunk target was set from this run. The power
+check of this trial stopped on a primitive with no name in the simulator's activity file, which the timer
+refuses, and the check now leaves such primitives out.
+
+Trial c
+-------
+
+Gates of at most four pins (1,036 copies) brought the clock-pin slew at typical to at most 0.112 ns and
+the mean arrival to 2.014 ns. Full load fell to 32.641 mW and idle to 1.796 mW. The faster leaves made the
+register tree behind ``u_cg_buf`` shallower, so the corner-buffer SRAMs of lane tile 3 came 0.034 ns
+outside their windows at fast::
+
+    clocks: fast: u_corner_buf.g_buf[3].u_far.u_macro  clock 0.538 ns,  28 registers at 0.930 ns, advance 0.391 ns in 0.426 to 1.743
+
+The tree step now adds buffers ahead of the register tree of each SRAM branch, after the SRAM feed, until the
+least advance reaches 0.75 ns in its own estimate (two buffers, room 0.097 ns after routing).
+
+Trial d
+-------
+
+The spread at the port registers was the one target still missed. It comes from two sources: the port
+registers sit at opposite edges of the die, the sequencer's inputs on the west and the delay bus on the east,
+and the branch of ``u_cg_lane`` (the delay bus registers) routes 0.12 to 0.2 ns earlier than the sequencer's,
+though the tree step's estimate has them equal. This trial balanced the port register leaves on the global
+routes, where the estimate is nearer the routed wires: each leaf more than half a buffer before the latest got a
+delay buffer ahead of it, round by round. It took 275 buffers in four rounds and brought the leaves within
+0.1 ns on the global routes, but after routing the spread was still 0.253 ns at slow and 0.097 ns at fast. The
+``clk_fab`` mean moved 0.209 ns, over the 0.132 ns allowed, and the gated registers of the ``clk_core`` branch
+came 0.138 ns after the ungated ones, over 0.108 ns. The step was taken out again.
+
+Trial e
+-------
+
+Trial c with the SRAM advance buffers is the layout that was signed off. Its check-clocks lines::
+
+    clocks: slow: clk_core port registers at mean 2.021 ns against 2.039 (-0.018 of 0.202 allowed), spread 0.307 ns against 0.128, 277 registers against 277
+    clocks: slow: clk_fab port registers at mean 0.742 ns against 0.633 (+0.109 of 0.132 allowed), spread 0.052 ns against 0.027, 116 registers against 116
+    clocks: fast: clk_core port registers at mean 0.869 ns against 0.875 (-0.006 of 0.144 allowed), spread 0.118 ns against 0.042, 277 registers against 277
+    clocks: fast: clk_fab port registers at mean 0.333 ns against 0.281 (+0.052 of 0.114 allowed), spread 0.023 ns against 0.012, 116 registers against 116
+    clocks: least SRAM clock advance 0.512 ns, least room to its window's edge 0.097 ns, worst hold slack at SRAM pins 0.187 ns
+
+The mean arrival of each clock is within its tolerance at both corners, and the spread is wider than 1.1's at
+both corners and both clocks. Its power check gave 32.654 mW at full load and 1.796 mW idle (5.5%).
+
+Trial f
+-------
+
+Only the extraction after routing tells the arrival well enough, so a new stage (flow/balance.tcl) balances
+the port register leaves there and routes the change as one round of edits on the routed layout. Each leaf of
+port registers gets delay buffers ahead of it, one at a time, while each brings it nearer the latest leaf at
+both corners (a slow distance counts a third, as 1.1's spreads do) and none takes it past the latest. It took
+41 buffers and routed 58 nets again, with no router violation and no hold repair::
+
+    balance: before clk_core port registers at slow, mean 2.142 ns, spread 0.328 ns over 277 registers on 108 leaves
+    balance: before clk_core port registers at fast, mean 0.813 ns, spread 0.113 ns over 277 registers on 108 leaves
+    balance: 41 delay buffers ahead of early port register leaves
+    balance: 41 cells new or resized, 58 nets routed again, 0 router violations left
+    balance: after clk_core port registers at slow, mean 2.195 ns, spread 0.169 ns over 277 registers on 108 leaves
+    balance: after clk_core port registers at fast, mean 0.833 ns, spread 0.044 ns over 277 registers on 108 leaves
+
+check-clocks then read ``clk_core`` at 2.071 ns mean and 0.160 ns spread at slow, 0.890 ns and 0.049 ns at
+fast, against 1.1's 0.128 and 0.042 ns. ``clk_fab`` kept 0.052 and 0.023 ns: its early leaf is a gate of four
+pins 0.05 ns before the rest, and one buffer takes it 0.06 ns past the latest.
+
+A band rule was tried as well: every leaf brought into a band 0.09 ns wide at slow and 0.03 ns at fast below
+the latest, by delay buffers for early leaves and, for late ones, a stronger leaf buffer or a copy of the gate
+taking half its pins. It made 91 moves and left the spread wider (0.232 and 0.055 ns on ``clk_core``, 0.076 and
+0.031 ns on ``clk_fab``, from the stage's own report), because a resized leaf or an added gate loads the net
+above it and moves its neighbours, which the rule judged one leaf at a time. The delay-only rule stayed.
+
+The spread target stays open with the figures of trial f, after four attempts (the one-call tree of trial a,
+the two-call tree of trials b, c and e, the balance on global routes of trial d, and the balance on the
+extraction of trial f). What limits it is that a delay buffer moves a leaf by about 0.11 ns at slow and
+0.04 ns at fast together, while the leaves differ by other ratios at the two corners (wire against cell
+delay), so the slow spread cannot close without opening the fast one, and that ``clk_fab``'s early leaf is
+closer to the latest than one buffer.
+
+Not run: the power check of trials b and d, and any sign-off run of trials a to d.

@@ -186,11 +186,16 @@ check-selftest: $(CLOCKS_INPUT) $(UTIL_FLOORPLAN) $(POWER_NETLIST) $(SCAN_INPUT)
 	@$(call expect_fail,fourstate,check-fourstate FOURSTATE_NETLIST=$(FOURSTATE_NETLIST) \
 	  RTL_FILES="$(subst rtl/out_stage.sv,$(SELFTEST)/rtl/out_stage.sv,$(RTL_FILES))",unknown control output)
 	@$(PYTHON) tests/checks/make_bad.py idle_power $(POWER_NETLIST) $(SELFTEST)/idle_power.v
-	@$(call expect_fail,idle_power,check-idle-power POWER_NETLIST=$(SELFTEST)/idle_power.v POWER_LAYOUT=,of full-load power at idle)
 	@$(PYTHON) tests/checks/make_bad.py fine_gates_open $(POWER_NETLIST) $(SELFTEST)/fine_gates_open.v
 	@$(if $(CHECK_SPEF_TYP),,$(call bad_layout,typ_parasitics,$(POWER_LAYOUT),$(SELFTEST)/typ.spef))
-	@$(call expect_fail,fine_gates_open,check-idle-power POWER_NETLIST=$(SELFTEST)/fine_gates_open.v POWER_LAYOUT= \
-	  POWER_SPEF=$(or $(CHECK_SPEF_TYP),$(SELFTEST)/typ.spef),full-load power over)
+	@# The two power simulations take most of the self-test, so they run side by side, each in its own folder,
+	@# and the self-test fails if either bad input passes or fails for another reason
+	@( $(call expect_fail,idle_power,check-idle-power POWER_NETLIST=$(SELFTEST)/idle_power.v POWER_LAYOUT=,of full-load power at idle) ) & \
+	  first=$$!; \
+	  ( $(call expect_fail,fine_gates_open,check-idle-power POWER_NETLIST=$(SELFTEST)/fine_gates_open.v POWER_LAYOUT= \
+	  POWER_SPEF=$(or $(CHECK_SPEF_TYP),$(SELFTEST)/typ.spef),full-load power over) ) & \
+	  second=$$!; status=0; wait $$first || status=1; wait $$second || status=1; \
+	  if [ $$status -ne 0 ]; then echo "FAIL selftest: a power check's bad input was not refused"; exit 1; fi
 	@echo "PASS selftest 13 of 13 bad inputs refused"
 
 # The view check needs a whole sign-off run of the same layout, so its bad input is tried after that run: the

@@ -10,19 +10,19 @@ layout of release 2.0.
 
 .. table:: Trials (route stage on its own extraction; arrival and spread at the ``clk_core`` port registers)
 
-   =====  ==========================================  =======  =========  ========  ========  ===========  ==========  ========
+   =====  ==========================================  =======  =========  ========  ========  ===========  ==========  ==========
    Trial  Tree step                                   Setup    Hold fast  Hold      Mean      Spread       SRAM room   Power
                                                       slow ns  ns         buffers   slow ns   slow / fast  fast ns     load/idle
-   =====  ==========================================  =======  =========  ========  ========  ===========  ==========  ========
+   =====  ==========================================  =======  =========  ========  ========  ===========  ==========  ==========
    a      leaf buffers, one tree call on all nets     +0.771   -0.080     7.68%     2.299     2.345 / -    0.031       27.8/1.63
    b      two tree calls, gates of 8 pins             +1.327   +0.101     2.04%     2.328     0.284/0.107  0.104       not run
    c      gates of at most 4 pins                     +1.254   +0.066     2.23%     2.014     0.291/0.113  -0.034      32.6/1.80
    d      c, SRAM advance buffers, port leaves        +1.076   +0.090     2.47%     2.234     0.253/0.097  0.090       not run
           balanced on the global routes
    e      c and SRAM advance buffers                  +1.074   +0.093     2.25%     2.021     0.307/0.118  0.097       32.7/1.80
-   f      e and port register leaves balanced on      +1.074   +0.068     2.25%     2.071     0.160/0.049  0.097       see the
-          the extraction after routing                                                                               release
-   =====  ==========================================  =======  =========  ========  ========  ===========  ==========  ========
+   f      e and port register leaves balanced on      +1.074   +0.068     2.25%     2.071     0.160/0.049  0.097       32.7/1.80
+          the extraction after routing
+   =====  ==========================================  =======  =========  ========  ========  ===========  ==========  ==========
 
 Release 1.1 reads 2.039 ns mean and 0.128 / 0.042 ns spread in the same check. The mean may move by 0.202 ns at
 slow and 0.144 ns at fast.
@@ -124,5 +124,50 @@ extraction of trial f). What limits it is that a delay buffer moves a leaf by ab
 0.04 ns at fast together, while the leaves differ by other ratios at the two corners (wire against cell
 delay), so the slow spread cannot close without opening the fast one, and that ``clk_fab``'s early leaf is
 closer to the latest than one buffer.
+
+Spread on sign-off's parasitics
+-------------------------------
+
+The release run times ``make check-clocks`` on the parasitics of its whole sign-off run, which scale the kit's
+nominal capacitance by 1.12 at slow and 0.88 at fast, where the balance stage and the check's own extraction
+read nominal capacitance at both corners. On the release layout (trial f) that gives::
+
+    clocks: slow: clk_core port registers at mean 2.154 ns against 2.127 (+0.027 of 0.206 allowed), spread 0.131 ns against 0.128, 277 registers against 277
+    clocks: slow: clk_fab port registers at mean 0.775 ns against 0.665 (+0.110 of 0.133 allowed), spread 0.051 ns against 0.024, 116 registers against 116
+    clocks: fast: clk_core port registers at mean 0.894 ns against 0.889 (+0.005 of 0.144 allowed), spread 0.063 ns against 0.044, 277 registers against 277
+    clocks: fast: clk_fab port registers at mean 0.344 ns against 0.291 (+0.053 of 0.115 allowed), spread 0.026 ns against 0.014, 116 registers against 116
+
+The arrival of each port register on those parasitics, one corner a session, sorted by leaf (a script of the
+session, not kept), shows which leaves set the spread:
+
+- ``clk_core``, slow 2.094 to 2.224 ns and fast 0.864 to 0.927 ns. The earliest leaves at both corners are copies
+  of the gates of the line trackers' ``start_pos`` registers in ``u_line_seq`` (2.094 to 2.133 ns at slow, 0.864
+  to 0.875 ns at fast), which the balance stage, on nominal wires and with both corners in one session, left without a buffer. The latest
+  are the delay-bus leaves ``clkleaf_211`` and ``clkleaf_147`` (2.224 ns at slow, 0.922 ns at fast) and
+  ``clkleaf_257`` (0.927 ns at fast). With one delay buffer (about 0.11 ns at slow and 0.04 ns at fast) the early
+  gates would sit within both windows, so a balance on sign-off's parasitics might close ``clk_core``.
+- ``clk_fab``, slow 0.732 to 0.783 ns. The three early leaves are the inferred gate ``clockgate$_1``, its copy and
+  a copy of ``clockgate$_2`` (0.732, 0.742 and 0.763 ns at slow, 0.324 to 0.335 ns at fast), all three driven by
+  one ``sg13g2_buf_8``. Without them the spread is 0.014 ns at slow and 0.013 ns at fast, inside 1.1's. They differ
+  among themselves by 0.031 ns at slow, more than the 0.024 ns allowed, so no single step moves all three into the
+  window. Their shared driver, timed at each size on the same parasitics, moves them together and moves the leaf
+  of ``ahb_hreadyout`` with them:
+
+  ===============  ===================  ===================  =====================
+  Driver           three gates, slow    three gates, fast    ``ahb_hreadyout``,
+                   (ns)                 (ns)                 slow / fast (ns)
+  ===============  ===================  ===================  =====================
+  sg13g2_buf_8     0.732 to 0.763       0.324 to 0.334       0.769 / 0.338
+  sg13g2_buf_4     0.787 to 0.818       0.345 to 0.356       0.828 / 0.360
+  sg13g2_buf_2     0.814 to 0.845       0.354 to 0.365       0.860 / 0.371
+  ===============  ===================  ===================  =====================
+
+  Every size past the buffer in place takes them past the latest leaf (0.783 ns at slow), and a delay buffer
+  ahead of one gate takes it about 0.11 ns later. The gates of ``clk_fab`` were copied by the tree step to keep
+  four pins each; in release 1.1 they were not.
+
+A fifth attempt was not made: closing ``clk_fab`` needs steps finer than one buffer on the three gates, or a
+``clk_fab`` tree without gate copies, and either means a new tree, routing and sign-off, with the release
+figures made again.
 
 Not run: the power check of trials b and d, and any sign-off run of trials a to d.

@@ -15,3 +15,5 @@ run,stage,source,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,record
 14,route,release 2.0 trial e: SRAM advance buffers (commit bcaf7c8),1.074,0.000,0.093,0,0,1201862,clock_tree_2_0.rst
 15,balance,release 2.0 trial f: port register leaves balanced on the extraction (commit 377f5df),1.074,0.000,0.068,0,0,1202234,clock_tree_2_0.rst
 16,signoff,release 2.0 whole run with --record (layout of commit 7bde91b),1.059,0.000,0.064,0,0,1202234,signoff_2_0.rst
+17,signoff,release 2.0: make signoff with --release on a clean checkout of 932591d (SIGNOFF PASS; make equiv without an answer on gate copies),1.059,0.000,0.064,0,0,1202234,release_2_0.rst
+18,signoff,release 2.0: make signoff with --release on a clean checkout of a7c05cd (SIGNOFF PASS; check-util and check-clocks listed misses),1.059,0.000,0.064,0,0,1202234,release_2_0.rst

@@ -5,9 +5,12 @@ Karst-DLY is delivered as one hard block, ``karst_dly``, for the quadrant slots 
 what you need to place it, connect it, time it and test it at the chip level. The ports and registers are in the
 Karst-DLY interface and the function in the Karst-DLY specification.
 
-Release 1.1 is the first metal revision of release 1.0. It adds ``CTRL.MUTE``, which lets lines run with the delay
-bus silent, and keeps the outline, pins and abstract of 1.0. Where a figure changes, these notes give the 1.1
-figure beside that of 1.0. Figures are from the release runs recorded in runs/.
+Release 2.0 takes the place of release 1.1 in the chip. It keeps the function, the outline, the pins and the
+abstract of 1.1 and the mean clock arrival at the port registers, and it draws less power at full load, because
+its rarely written registers are clocked only when they load. Release 1.1, the first metal revision of release
+1.0, added ``CTRL.MUTE``, which lets lines run with the delay bus silent, and kept the outline, pins and abstract
+of 1.0. Where a figure changes, these notes give it for each release. The figures of 1.0 and 1.1 are from their
+release runs recorded in runs/, and each figure of 2.0 names its run.
 
 Outline and pins
 ----------------
@@ -16,6 +19,11 @@ The block is a rectangle of 2,758.56 x 1,980.72 um (5.464 mm2), with its core at
 11.34 um. All signal pins lie on the die edge, on Metal2 (south edge) and Metal3 (west and east edges), at the
 pitch of the router's tracks. Inside the outline Metal1 to Metal5 are obstructed. TopMetal1 carries only the
 block's supply straps, which are its supply pins, and TopMetal2 is left free for the chip.
+
+The abstract of release 2.0 equals that of 1.1 in every pin and shape (``make check-abstract``, which compares
+its 286 pins and 361 shapes with the 1.1 abstract, antenna figures left out). Only the antenna figures of the pins
+differ, because they describe the block's own gates and wires. The chip's floorplan and routing therefore need no
+change, but you must give the chip's antenna check the abstract of 2.0.
 
 .. table:: Pin edges
 
@@ -42,17 +50,46 @@ pins.
 
 .. table:: Workload power and static IR drop
 
-   ========================================  =============  ========================
-   Figure                                    Release 1.0    Release 1.1
-   ========================================  =============  ========================
-   workload power at typical (mW)            52.8           52.8
-   static drop on ``VDD`` (%)                0.066          0.066
-   static drop on ``VSS`` (%)                0.061          0.061
-   drop left to the chip's grid (mV)         35             35
-   ========================================  =============  ========================
+   ========================================  =============  =============  ==============================
+   Figure                                    Release 1.0    Release 1.1    Release 2.0
+   ========================================  =============  =============  ==============================
+   workload power at typical (mW)            52.8           52.8           29.8
+   static drop on ``VDD`` (%)                0.066          0.066          0.071
+   static drop on ``VSS`` (%)                0.061          0.061          0.057
+   drop left to the chip's grid (mV)         35             35             35
+   ========================================  =============  =============  ==============================
+
+The figures of 2.0 are from the whole sign-off run with --record on the release layout (run record "Release 2.0
+whole sign-off with --record"): 29.761 mW, and 0.86 mV on ``VDD``.
 
 The block carries no metal fill and no density fill. The chip's fill step fills it together with the rest of the
 die, and the kit's density rules are checked there.
+
+Power
+-----
+
+Release 2.0 gates the decoders' column heads, window rings and the staging-queue entries of ``corner_wr`` on their
+own write conditions, so these registers are clocked only in the cycles in which they load. The standard-cell power
+of the full-load and idle windows of the workload was computed at typical on the routed netlist, with the wires
+that ``make check-idle-power`` extracts:
+
+.. table:: Standard-cell power of the workload's windows at typical (mW)
+
+   ========================================  ==============  ==============
+   Figure                                    Release 1.1     Release 2.0
+   ========================================  ==============  ==============
+   full load, registers                      35.160          12.268
+   full load, clock tree                     17.037          15.837
+   full load, logic                          4.823           4.640
+   full load, standard cells                 57.020          32.745
+   idle, standard cells                      1.740           1.798
+   idle against full load                    3.1%            5.5%
+   macros, full load and idle                27.489, 0.005   27.489, 0.005
+   ========================================  ==============  ==============
+
+The figures of 1.1 are from its power measurement on its release layout, and those of 2.0 from
+``make check-idle-power`` in the release run of 2.0. Full load is 57.4% of 1.1's. Idle rose by 0.058 mW, in
+the clock tree (0.952 mW against 0.892), and stays within the 1.83 mW that release 2.0 allows.
 
 Clocks
 ------
@@ -66,14 +103,42 @@ their clock-to-output and setup arcs.
 
 .. table:: Mean clock arrival at the block's registers in ns, from which the port budgets count
 
-   ============  ======  =============  ==============================
-   Clock         Corner  Release 1.0    Release 1.1
-   ============  ======  =============  ==============================
-   ``clk_core``  slow    2.210          2.210
-   ``clk_core``  fast    0.907          0.907
-   ``clk_fab``   slow    0.664          0.664
-   ``clk_fab``   fast    0.291          0.291
-   ============  ======  =============  ==============================
+   ============  ======  =============  =============  ==============================
+   Clock         Corner  Release 1.0    Release 1.1    Release 2.0
+   ============  ======  =============  =============  ==============================
+   ``clk_core``  slow    2.210          2.210          2.127
+   ``clk_core``  fast    0.907          0.907          0.877
+   ``clk_fab``   slow    0.664          0.664          0.774
+   ``clk_fab``   fast    0.291          0.291          0.344
+   ============  ======  =============  =============  ==============================
+
+The figures of 2.0 are sign-off's clock arrivals in the whole sign-off run with --record, in which every port
+budget was met. In the release run of 2.0 the view check timed the slow and fast models of 2.0 against its own
+sign-off with these arrivals and found them within tolerance.
+
+Release 2.0 holds the mean arrival at the registers by the ports of each clock to that of 1.1, within 0.1 ns
+plus 5% of 1.1's mean, so that the chip's clock tree needs no change. The spread of these arrivals is wider than
+in 1.1:
+
+.. table:: Clock arrival at the port registers in ns (``make check-clocks`` with sign-off's parasitics, release run)
+
+   ============  ======  =========  ============  ===========  ============  ===========
+   Clock         Corner  Registers  Mean, 1.1     Mean, 2.0    Spread, 1.1   Spread, 2.0
+   ============  ======  =========  ============  ===========  ============  ===========
+   ``clk_core``  slow    277        2.127         2.154        0.128         0.131
+   ``clk_core``  fast    277        0.889         0.894        0.044         0.063
+   ``clk_fab``   slow    116        0.665         0.775        0.024         0.051
+   ``clk_fab``   fast    116        0.291         0.344        0.014         0.026
+   ============  ======  =========  ============  ===========  ============  ===========
+
+The mean moved by at most 0.110 ns, against 0.206 ns allowed on ``clk_core`` and 0.133 ns on ``clk_fab`` at
+slow, and 0.144 and 0.115 ns at fast. The chip can therefore deliver each clock as early as for release 1.1. The
+wider spread comes from the block's own tree: the registers at the ports sit at opposite edges of the die, the
+sequencer inputs on the west and the delay bus on the east, and before the balance stage the delay bus
+registers were clocked about 0.12 to 0.2 ns earlier than the sequencer's. The balance stage brought the
+``clk_core`` spread at slow to within 3 ps of 1.1's, and left the others wider. The timing models of 2.0 carry this spread in their clock-to-output and
+setup arcs, so time the chip with the models of 2.0 and not with those of 1.1. The spread is a listed miss of
+release 2.0 (Karst-DLY specification, Release 2.0).
 
 Resets
 ------
@@ -160,12 +225,16 @@ reset clears, so that ``scan_out`` is known after reset. The order is in the rou
 ``MUTE`` flip-flop joins chain 3, the chain of ``u_table_ctrl.load_lock``, through a spare scan
 multiplexer, so that chain is one flip-flop longer and the others keep their lengths.
 
+Release 2.0 has the same eight chains on the same ports, stitched again in the order of its own placement:
+1,465, 1,463, 1,464, 1,465, 1,464, 1,463 and 1,466 flip-flops on chains 0 to 6 (``clk_core``) and 160 on chain 7
+(``clk_fab``), 10,410 in all, each shifting in the scan check of the release run.
+
 Views
 -----
 
 ``make views`` writes the hand-off views from the routed layout into ``build/karst_dly/views/``. The abstract and
-the three timing models are also committed in views/, and the whole sign-off run shows that they equal the ones
-it has just built.
+the three timing models of release 2.0 are also committed in views/, and the whole sign-off run shows that they
+equal the ones it has just built. Those of release 1.1 are kept in views/1.1/.
 
 .. table:: Hand-off views
 
@@ -189,20 +258,21 @@ cells, so that no arc counts a driver's delay. The models leave out the resets' 
 crossings, which the block closes on its own. ``make check-views`` times the abstract and each model in a top of
 its own against the port budgets and compares every interface's worst slack with the block's sign-off.
 
-The views of release 1.1 are written in the same way by ``make eco-views`` from its ECO layout, into
-``build/karst_dly_eco/views/``, and its three timing models are committed in views/1.1/. Its
-abstract must equal that of 1.0, so the chip's floorplan and routing need no change. Its layout, netlist,
-parasitics and timing models replace those of 1.0, and the constraints are unchanged.
+The views of release 1.1 were written in the same way by ``make eco-views`` from its ECO layout, at its release
+commit, and its abstract equals that of 1.0. The views of release 2.0 replace them all: its layout, netlist,
+parasitics and timing models are new, its abstract equals that of 1.1 but for the antenna figures of the pins
+(see Outline and pins), and the constraints of both modes are unchanged.
 
 Spare cells
 -----------
 
-The block holds 50 spare groups (5,897 um2, 0.46% of cell area), each of a flip-flop with
-reset, a two-input NAND and NOR, an inverter, a 2-to-1 multiplexer, a buffer and a three-input AND-OR-invert, with
-inputs tied low through two ``sg13g2_tielo`` cells and outputs open. Their instance names begin with ``spare_``,
-followed by the region, the group number and the kind. A metal fix disconnects the inputs that it needs from the
-tie net and wires them in. The groups are spread over every logic region at a pitch of about 200 to 320 um, as the
-specification's spare-cell section gives.
+The block holds spare groups, each of a flip-flop with reset, a two-input NAND and NOR, an inverter, a 2-to-1
+multiplexer, a buffer and a three-input AND-OR-invert, with inputs tied low through two ``sg13g2_tielo`` cells and
+outputs open. Their instance names begin with ``spare_``, followed by the region, the group number and the kind. A
+metal fix disconnects the inputs that it needs from the tie net and wires them in. The groups are spread over every
+logic region at a pitch of about 200 to 320 um, as the specification's spare-cell section gives.
 
-Release 1.1 is such a fix. It wires 12 of the 350 spare cells into ``CTRL.MUTE``, as the
-specification's Release 1.1 section lists, and the others stay tied low for later fixes.
+Release 1.0 holds 50 groups (5,897 um2, 0.46% of cell area). Release 1.1 was such a fix. It wired 12 of these
+350 spare cells into ``CTRL.MUTE``, as the specification's Release 1.1 section lists. Release 2.0 places its
+spare groups again, 49 groups of 5,779 um2 (0.52% of the placed cell area, build of commit a7c05cd), and every
+spare cell is tied low.

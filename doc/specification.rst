@@ -372,10 +372,99 @@ Four coarse gates (``clock_gate``, on ``sg13g2_slgcp_1``) sit near the ``clk_cor
    ==============  ==========================================  ==================================================
 
 Each enable is registered on the ungated clock. The lane gate is open from the moment a line is held, so it is open
-before the strobe, and it stays open until ``dly_valid`` has fallen after the last beat. Synthesis infers fine
-gates on register enables beneath the coarse gates, mapped only to ``sg13g2_slgcp_1``. Every gate's test enable is
-``scan_en``. Only the descriptor interface, idle detection, the synchronizers, ``table_ctrl``'s channel and the
-reset logic stay ungated.
+before the strobe, and it stays open until ``dly_valid`` has fallen after the last beat.
+
+Beneath the coarse gates, fine gates clock groups of at most eight flip-flops. Every fine gate is a
+``clock_gate`` wrapper on ``sg13g2_slgcp_1`` or is inferred by synthesis on the same cell, and every gate's test
+enable is ``scan_en``. The rarely written register groups of the decoders and of ``corner_wr`` are gated in the
+RTL. Each gate opens on the register's own write condition, so every register holds the same value in every
+cycle as it would without the gate, and the register names are those of release 1.1.
+
+.. table:: Fine gates in the RTL
+
+   =====================  =================  ========================  ==================================  =====
+   Group                  Module             Gate opens on             Flip-flops behind each gate         Gates
+   =====================  =================  ========================  ==================================  =====
+   column heads           ``resid_predict``  a rotate of the bank      8                                   512
+   window rings           ``resid_window``   a push to the ring word   8                                   64
+   staging-queue entries  ``write_queue``    a push to the entry       8 (data low, data high, address)    384
+                                                                       and 2 (field)
+   total                                                                                                   960
+   =====================  =================  ========================  ==================================  =====
+
+A decoder has 32 gates for each of its 8 head banks and 8 gates for each of its 4 ring words. Each of the 12
+entries of the 8 staging queues has four gates. ``scan_en`` therefore reaches ``resid_dec``, ``resid_predict``,
+``resid_window``, ``corner_wr`` and ``write_queue``.
+
+Synthesis infers further fine gates on register enables and puts at most eight flip-flops behind each. It
+infers 90 in release 2.0, on the same registers as in release 1.1, the held fields of the line descriptor among
+them. The netlist holds 1,054 gates in all: 4 coarse, 960 from the RTL and 90 inferred.
+
+In release 1.1 the three groups were enable flip-flops with hold multiplexers, clocked in every cycle of a line
+behind the open ``u_cg_seq``, and the 123 inferred gates held about six flip-flops each. Synthesis keeps a
+register's hold multiplexer where its enable reads registers behind a set or clear that is neither timed nor a
+reset. The core reset reaches those registers through the test-mode multiplexer of ``reset_sync``
+(``test_mode ? rst_in_n : stage2``). The reset input is under a maximum-delay exception and ``test_mode``
+has no input delay, so synthesis saw the clear as neither timed nor a reset, and every enable of these groups
+kept its multiplexer. The gates of the RTL do not depend on that inference.
+
+The descriptor interface, idle detection, the synchronizers, ``table_ctrl``'s channel and the reset logic stay
+ungated.
+
+Clock tree
+~~~~~~~~~~
+
+Every register clock pin hangs on a fine gate or on a leaf buffer, so gated and ungated registers sit at the
+same depth of the tree, and the tree step adds no delay buffer to an ungated branch. The tree step builds the
+leaf level first and the tree above it afterwards:
+
+* The ungated registers of ``clk_core``, on the port's own branch and behind each coarse gate, hang on leaf
+  buffers (``sg13g2_buf_2``) of at most 8 clock pins within a span of 80 um (half perimeter).
+* Each fine gate is copied beside its registers until no copy clocks more than 4 pins within 80 um. A copy has
+  the gate's clock, enable and test enable. The gate comes in one size, and 8 clock pins on it read about 145 ps
+  of slew at typical after routing.
+* ``clk_fab`` has no gate of the RTL and keeps the tree builder's own leaves.
+* The trees above the gates and leaf buffers are built in two steps: behind the coarse gates first, then from the
+  clock ports. The port trees thus see the delay behind each coarse gate and balance the branches.
+* One trunk buffer (``sg13g2_buf_8``) at the ``clk_core`` pin, ahead of every gate and branch, brings the mean
+  arrival at the ``clk_core`` port registers to that of release 1.1. The leaf-level tree is faster than 1.1's, and
+  without the trunk buffer the chip's clock budget would move and the SRAM clock advance would shrink.
+* The SRAM clock feeds and hops are those of release 1.1 (see SRAM clock advance). Buffers are added ahead of
+  the register tree of each SRAM branch, after the tap of its SRAM feed, until every SRAM of the branch has an
+  advance of at least 0.75 ns in the tree step's own estimate. The branch of ``u_cg_buf`` takes two, which keep
+  each corner-buffer advance inside its window at the fast corner.
+
+The leaf level aims at about 125 ps of clock-pin slew at typical. After routing, the balance stage reads its
+own extraction of the routed wires back and makes one round of edits on the routed layout:
+
+* it sizes up each clock buffer whose register clock pins read over 185 ps at slow (about 125 ps at typical);
+  sign-off allows 150 ps;
+* it puts delay buffers (``sg13g2_buf_2``) ahead of the leaves of the ``clk_core`` port registers that arrive
+  early, one at a time, while each brings its leaf nearer the latest leaf at both corners and none takes it past
+  the latest, so that the spread of the arrival at the ports comes near that of 1.1 (see Release 2.0, Open);
+* it routes the changed nets again on the routed layout and repairs hold if any path fell below 0.06 ns.
+
+These delay buffers sit ahead of leaf buffers of ungated registers, so they are the one place where a delay
+buffer is added to an ungated branch. They are there for the arrival at the ports, not to match the gates, and cost
+0.091 mW at full load and 0.002 mW idle (run record "Release 2.0 power by unit, clock gate and clock-tree
+level").
+
+.. table:: Clock tree of release 2.0 (build of commit 7bde91b, flow on its own extraction)
+
+   ===============================================  ====================================
+   Item                                             Value
+   ===============================================  ====================================
+   fine gates in the netlist                        1,050 (960 from the RTL, 90 inferred)
+   gate copies                                      1,036
+   gates in the layout, coarse gates included       2,090
+   leaf buffers                                     697, for 2,446 register clock pins
+   trunk buffers on ``clk_core``                    1
+   advance buffers on the ``u_cg_buf`` branch       2
+   clock buffers sized up after routing             0 (worst 158 ps at slow)
+   delay buffers ahead of port register leaves      41, on 58 nets routed again
+   clock-pin slew at typical, routed extraction     at most 112 ps (gates), 110 ps (leaf
+                                                    buffers)
+   ===============================================  ====================================
 
 SRAM enables
 ~~~~~~~~~~~~
@@ -543,6 +632,20 @@ lies outside its window.
 A window column gives the range of the group's low edges and its lowest high edge. The least room to an edge is 0.05 ns, at
 the fast corner in the far buffer of lane tile 3, and hold at the SRAM pins is met by 0.18 ns or more.
 
+.. table:: SRAM clock advance in ns after routing (``make check-clocks`` on its own extraction, release 2.0)
+
+   ==================  ===========  ===================  ===========  ===================
+   SRAMs               Slow         Slow window          Fast         Fast window
+   ==================  ===========  ===================  ===========  ===================
+   store banks         1.27-1.39    0.87 to 8.10         0.52-0.58    0.37-0.38 to 3.03
+   lane tiles 0, 1     1.56-1.59    0.87-0.90 to 4.79    0.64-0.65    0.37-0.39 to 1.72
+   lane tiles 2, 3     1.32-1.40    0.93-0.97 to 4.84    0.51-0.55    0.40-0.42 to 1.73
+   ==================  ===========  ===================  ===========  ===================
+
+In release 2.0 (build of commit 7bde91b) the least room is 0.097 ns with the project check's own extraction and
+0.070 ns with the parasitics of the whole sign-off run, again at the fast corner in lane tile 3, and hold at the
+SRAM pins is met by 0.170 ns or more.
+
 The chain has one buffer for each 1.6 mm of distance from the gate. With one every 0.8 mm the buffer stages, not
 the wires, made most of the feed's delay, and the far buffer of the top lane tile was 0.83 ns ahead at slow and
 0.31 ns at fast, below its low edges of 0.90 and 0.38 ns.
@@ -600,6 +703,28 @@ needs it, and the plan accepts 2 to 4. The figures of the columns (west strip 14
 centre column 515 um, buffer column 784 um, lane strip 515 um) are derived in the floorplan script from this
 outline.
 
+Release 2.0 keeps this outline exactly, with the same abstract, and has less cell area. Its synthesis, in the
+build of commit 7bde91b, gives the figures below beside those of the RTL freeze, which releases 1.0 and 1.1
+share. Most of the difference is the hold multiplexers of the gated register groups (see Clock gating).
+
+.. table:: Synthesis of release 2.0 beside the RTL freeze
+
+   =======================================  ===============  ===============
+   Item                                     RTL freeze       Release 2.0
+   =======================================  ===============  ===============
+   cells                                    54,671           46,932
+   registers                                10,409           10,410 (``MUTE``
+                                                             included)
+   clock gates (``sg13g2_slgcp_1``)         127              1,054
+   2-to-1 multiplexers (``sg13g2_mux2_1``)  10,264           3,023
+   area reported by synthesis with macros   2,741,245 um2    2,621,474 um2
+   standard-cell area                       1,012,533 um2    892,763 um2
+   =======================================  ===============  ===============
+
+The utilization at the floorplan is therefore 51.7% against the specification's 54% with a tolerance of 1%
+(``make check-util``). The outline was fixed at RTL freeze, where it gave 53.9%, and release 2.0 must drop into
+the chip in place of release 1.1. The outline is therefore kept, and the utilization stays a listed miss.
+
 Spare cells
 ~~~~~~~~~~~
 
@@ -631,13 +756,17 @@ with the prefix ``spare_``, followed by its region, its group number and its kin
    total                                   50
    ==================  ==================  ======  ==========
 
-The 50 groups cover 5,897 um2, 0.46% of the routed cell area of 1,273,565 um2.
+The 50 groups cover 5,897 um2, 0.46% of the routed cell area of 1,273,565 um2. In release 2.0 (build of
+commit 7bde91b) the centre column holds less logic (504,663 um2) and gets 25 groups, so the block has 49 groups of
+5,779 um2, 0.52% of the placed cell area of 1,110,144 um2.
 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL was frozen at the commit that last changed rtl/ ("Take an unheld column first and step back one node
-instead of walking"). A later RTL change needs a reason from a report, a review or a failing test.
+The RTL was frozen at the commit "Take an unheld column first and step back one node instead of walking", the last
+that changed rtl/ before release 1.0. A later RTL change needs a reason from a report, a review or a failing test.
+The clock gates of release 2.0 have theirs in the run record "Release 1.1 power by unit, clock gate and
+clock-tree level".
 
 Release 1.1
 -----------
@@ -650,17 +779,22 @@ removed, moved or resized, and the fillers stay. With ``MUTE`` clear the block b
 Sources
 ~~~~~~~
 
-The RTL, testbench, reference model and flow of release 1.0 stay as they are, so make still builds the 1.0 database
-from the checkout. The change is kept in eco/ as patches and a patch script:
+The RTL, testbench, reference model and flow of release 1.0 were kept as they were, so that make still built the
+1.0 database from the checkout. The change was kept in eco/ as patches and a patch script:
 
 * the RTL patch, in which ``table_ctrl`` holds the bit and reads it back, and ``karst_dly`` passes it to
   ``out_stage``, which gates its beat strobe
-* the testbench and model patches, which add the ``MUTE`` cases
-* the patch script, which finds the nets and pins by query and rewires spare cells only
+* the testbench and model patches, which added the ``MUTE`` cases
+* the patch script, which found the nets and pins by query and rewired spare cells only
 
-Make applies the patches to copies under the build folder and leaves rtl/, tb/ and model/ untouched. The metal
-change starts from the routed database of 1.0, which the ECO build checks against the checksum recorded for release
-1.0.
+Make applied the patches to copies under the build folder and left rtl/, tb/ and model/ untouched. The metal
+change started from the routed database of 1.0, which the ECO build checked against the checksum recorded for
+release 1.0.
+
+For release 2.0 the patches were folded into rtl/, tb/ and model/, so the sources of 2.0 started equal to those
+of 1.1. The ECO configuration and the patches of 1.1 then left the checkout. Release 1.0 is rebuilt from its
+release commit d1039f6 and release 1.1 from its release commit 98e6a6c. The ECO stage of the flow (flow/eco.tcl,
+``make eco``) and the spare cells stay, so that a metal revision of 2.0 can be made the same way.
 
 Cells and nets
 ~~~~~~~~~~~~~~
@@ -704,16 +838,270 @@ about 1.1 ns of transition at the slow corner against the kit's 2.5 ns. The path
 The flip-flop's clock pin joins the nearest leaf of the ungated ``clk_core`` tree that has room under the kit's
 fanout limit of 8, which runs whenever ``CTRL`` is written. Its reset pin joins the nearest branch of
 ``load_lock``'s reset tree with room. The rest of the clock tree of 1.0 is kept. Only the nets whose pins change
-are routed again, on Metal1 to Metal5, and the other nets keep their wires. The ECO stage of the flow loads the
-routed database of 1.0, runs the patch script, routes the changed nets, extracts the layout, reports timing before
-and after, and fails if a cell changed or a net other than the changed ones has new wires.
+are routed again, on Metal1 to Metal5, and the other nets keep their wires. For 1.1 the ECO stage of the flow
+loaded the routed database of 1.0, ran the patch script, routed the changed nets, extracted the layout, reported
+timing before and after, and would have failed if a cell had changed or a net other than the changed ones had new
+wires.
 
 Sign-off
 ~~~~~~~~
 
-Release 1.1 has a separate sign-off configuration (signoff/karst_dly_eco.toml), which includes the same locked
-limits. Its frozen table starts from the routed DEF of 1.0 and holds the ECO layout to the base layers, placement,
-pins, pin order, outline and clock tree of 1.0, apart from the spare cells. Equivalence is proved between the
-routed netlist and the synthesized patched RTL, the patched testbench runs on the patched RTL and on the routed
-netlist, and the project checks run as in 1.0. ``make signoff`` runs the sign-off of 1.0 and then that of 1.1.
-The hand-off views of 1.1 are built from the ECO layout, and its abstract must equal that of 1.0.
+Release 1.1 had a separate sign-off configuration (signoff/karst_dly_eco.toml), which included the same locked
+limits. Its frozen table started from the routed DEF of 1.0 and held the ECO layout to the base layers,
+placement, pins, pin order, outline and clock tree of 1.0, apart from the spare cells. Equivalence was proved
+between the routed netlist and the synthesized patched RTL, the patched testbench ran on the patched RTL and on
+the routed netlist, and the project checks ran as in 1.0. ``make signoff`` at the release commit of 1.1 runs the
+sign-off of 1.0 and then that of 1.1. The hand-off views of 1.1 were built from the ECO layout, and its abstract
+equals that of 1.0.
+
+Release 2.0
+-----------
+
+Release 2.0 is the first all-layer revision of release 1.1. It keeps the function, the ports, the pin positions,
+the outline and the mean clock arrival of 1.1, so that it drops into the chip in place of 1.1, and it draws less
+standard-cell power at full load. In 1.1 the column heads, the staging-queue entries and the window rings, 7,200
+flip-flops that load in about 1% of cycles, drew 31.3 mW of clock-pin and leaf-tree power out of 57.0 mW (run
+record "Release 1.1 power by unit, clock gate and clock-tree level"). Release 2.0 gates them on their own write
+conditions.
+
+Targets
+~~~~~~~
+
+Every target of release 1.1 still holds. These are added or tightened:
+
+.. list-table:: Targets of release 2.0
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Release 1.1
+     - Release 2.0
+   * - standard-cell power, full-load window, typical, routed with extracted wires
+     - 57.0 mW
+     - at most 45.6 mW (80% of 1.1's)
+   * - standard-cell power, idle window
+     - 1.74 mW
+     - at most 1.83 mW (1.1's plus 5%), and at most 15% of full load
+   * - sign-off power over the workload (``power_mw``)
+     - 52.8 mW
+     - recorded
+   * - function
+     - the 1.1 testbench
+     - the locked testbench passes on the RTL and on the routed netlist, with ``focal_cycles`` 80 and
+       ``latency_cycles`` 9
+   * - abstract
+     - 1.1's
+     - equal to 1.1's
+   * - mean clock arrival at the port registers, each clock, slow and fast
+     - 1.1's (see Results)
+     - equal to 1.1's within 0.1 ns plus 5% of 1.1's mean, with a spread no wider
+   * - hold at fast
+     - +0.045 ns
+     - at least +0.045 ns
+   * - hold buffers
+     - 1.45% of cell area
+     - at most 3% of cell area
+
+The testbench of 1.1 (that of 1.0 with the ``MUTE`` change) and its case files were locked before the work
+started, and the function is held to them.
+
+Sources
+~~~~~~~
+
+The sources of 2.0 started equal to those of 1.1 (see Release 1.1, Sources). These changes followed:
+
+.. list-table:: Changes of release 2.0
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Commit
+     - Change
+   * - 43ff1aa
+     - 960 fine gates in the RTL on the column heads, window rings and staging-queue entries, and ``scan_en`` to
+       the modules that hold them (see Clock gating). ``LANES`` = 2 still elaborates, and 3 is still refused.
+   * - a217189
+     - Synthesis puts at most eight flip-flops behind an inferred gate, so that each sits in the place of a leaf
+       buffer like the gates of the RTL.
+   * - bcaf7c8
+     - The clock tree with gates and leaf buffers at the leaves (see Clock tree). The floorplan takes every
+       signal pin from the abstract of 1.1.
+   * - 377f5df
+     - The balance stage after routing: clock slew repair and delay buffers ahead of early port register leaves,
+       on the extraction of the routed wires (see Clock tree).
+   * - df68f27
+     - The timing models of the balanced layout in views/.
+   * - 7bde91b
+     - The proof of the 2.0 RTL against the 1.1 RTL (``make equiv-release``); no change to the design.
+
+The release is the build of commit a7c05cd, which adds to 7bde91b only records, the checksum of the routed
+DEF, the proof's acceptance of gate copies and a faster check self-test. The abstract of 1.1 is kept in
+views/1.1/, and views/ holds the abstract and timing models of 2.0.
+
+Clock tree of 2.0
+~~~~~~~~~~~~~~~~~
+
+The tree of 2.0 differs from that of 1.1 at the leaves and above them, and is described in Clock tree. The gates
+sit beside their registers in the place of leaf buffers, so a gate is clocked late in the tree and its enable
+has nearly the whole period. The SRAM clock feeds and their hops are those of 1.1. The trials that led to this
+tree are recorded in the run record "Release 2.0 clock tree trials".
+
+Results
+~~~~~~~
+
+The layout is the build of commit a7c05cd from a clean checkout, whose final DEF is the one recorded in
+eco/release.sha256 and equals that of the whole sign-off run with --record on commit 7bde91b. The figures of the
+sign-off command are from that run (run record "Release 2.0 whole sign-off with --record"), and the release run
+gave them again within the record's tolerance (run record "Release 2.0"). The project checks' figures are from the
+release run, which runs each of them after the sign-off command.
+
+.. list-table:: Results of release 2.0
+   :header-rows: 1
+   :widths: 26 30 24 20
+
+   * - Figure
+     - Release 2.0
+     - Release 1.1
+     - Run
+   * - sign-off verdict
+     - SIGNOFF PASS, 30 checks passed
+     - SIGNOFF PASS
+     - whole sign-off run with --record; release run with --release
+   * - setup, func
+     - +1.059 ns at slow, +4.381 ns at fast
+     - +2.163 ns, +4.404 ns
+     - whole sign-off run
+   * - setup, shift
+     - +22.589 ns at slow
+     - +20.721 ns
+     - whole sign-off run
+   * - hold, func and shift
+     - +0.266 ns at slow, +0.064 ns at fast
+     - +0.288 ns, +0.045 ns
+     - whole sign-off run
+   * - setup and hold, flow
+     - +1.074 ns and +0.253 ns at slow, +4.378 ns and +0.068 ns at fast
+     - -
+     - balance stage, on its own extraction
+   * - router violations
+     - 0, and 0 after the balance stage's edits
+     - -
+     - flow
+   * - DRC main rules, LVS
+     - 0 markers, clean (the extra rules not run)
+     - 0 markers, clean
+     - whole sign-off run
+   * - static IR drop
+     - 0.071% on ``VDD`` (0.86 mV), 0.057% on ``VSS``
+     - 0.066%, 0.061%
+     - whole sign-off run
+   * - function
+     - the locked testbench passes on the RTL and on the routed netlist, ``focal_cycles`` 80, ``latency_cycles``
+       9
+     - the same
+     - whole sign-off run
+   * - coverage, mutants
+     - 99.6% of lines, 99.0% of branches, 28 of 30 mutants and 20 of 20 control mutants (survivors 15 and 32)
+     - 99.6%, 99.0%, 29 of 30 and 20 of 20
+     - whole sign-off run
+   * - RTL against the RTL of 1.1
+     - equal, 33,519 of 33,519 compare points, every register matched by name
+     - -
+     - ``make equiv-release``
+   * - hold buffers
+     - 2.25% of cell area (3,574 buffers, 27,027 um2)
+     - 1.45%
+     - ``make check-holdbuf``
+   * - flip-flops behind clock gates
+     - 97.2% (10,118 of 10,410, the 49 spare flip-flops left out)
+     - 97.2%
+     - ``make check-gating``
+   * - approved list
+     - 0 instances outside, in the netlist and in the layout with its clock tree
+     - 0
+     - ``make check-cells``
+   * - standard-cell power at typical: full load, idle, ratio
+     - 32.745 mW, 1.798 mW, 5.5%
+     - 57.020 mW, 1.740 mW, 3.1%
+     - ``make check-idle-power``
+   * - sign-off power (``power_mw``)
+     - 29.761 mW
+     - 52.8 mW
+     - whole sign-off run
+   * - ``clk_core`` mean arrival at the port registers
+     - 2.154 ns at slow, 0.894 ns at fast
+     - 2.127 ns, 0.889 ns
+     - ``make check-clocks``, sign-off's parasitics
+   * - ``clk_fab`` mean arrival at the port registers
+     - 0.775 ns at slow, 0.344 ns at fast
+     - 0.665 ns, 0.291 ns
+     - ``make check-clocks``, sign-off's parasitics
+   * - ``clk_core`` spread at the port registers
+     - 0.131 ns at slow, 0.063 ns at fast
+     - 0.128 ns, 0.044 ns
+     - ``make check-clocks``, sign-off's parasitics
+   * - ``clk_fab`` spread at the port registers
+     - 0.051 ns at slow, 0.026 ns at fast
+     - 0.024 ns, 0.014 ns
+     - ``make check-clocks``, sign-off's parasitics
+   * - gated against ungated registers on each branch
+     - within 0.050 ns at slow and 0.014 ns at fast (bounds 0.108 and 0.045 ns)
+     - -
+     - ``make check-clocks``, sign-off's parasitics
+   * - SRAM clock advance
+     - least advance 0.495 ns, least room 0.070 ns, hold at the SRAM pins 0.170 ns or more
+     - least room 0.05 ns, hold 0.18 ns or more
+     - ``make check-clocks``, sign-off's parasitics
+   * - clock-pin slew at typical
+     - 106.9 ps, 0 of 10,410 pins over 150 ps
+     - -
+     - whole sign-off run
+   * - abstract
+     - equal to 1.1's in every pin and shape, antenna figures aside
+     - equal to 1.0's
+     - ``make check-abstract``
+   * - utilization at the floorplan
+     - 51.7%, outline kept; 54.7% routed
+     - 53.9%, 56.0%
+     - ``make check-util``
+   * - scan chains
+     - 8, each shifts: 1,465, 1,463, 1,464, 1,465, 1,464, 1,463 and 1,466 on ``clk_core``, 160 on ``clk_fab``
+     - 8, chain 3 of 1,464
+     - ``make check-scan``
+   * - reset: no control output unknown after reset
+     - 0 on the RTL and on the routed netlist
+     - 0
+     - ``make check-fourstate``
+   * - routed netlist against the RTL
+     - proved in two jobs, the second register by register with gate copies allowed
+     - proved
+     - ``make equiv``, sign-off equiv
+   * - hand-off views
+     - slow and fast models within tolerance of sign-off
+     - the same
+     - ``make check-views``
+
+The arrivals and spreads of both releases in this table are from ``make check-clocks`` on each release's layout
+with the parasitics of its sign-off run; the tolerance of the mean is 0.206 ns on ``clk_core`` and 0.133 ns on
+``clk_fab`` at slow, 0.144 and 0.115 ns at fast. With the parasitics that the check extracts itself, ``clk_core``
+reads 2.071 ns mean and 0.160 ns spread at slow against 1.1's 2.039 and 0.128 ns, and 0.890 and 0.049 ns at fast
+against 0.875 and 0.042 ns; ``clk_fab`` 0.742 and 0.052 ns against 0.633 and 0.027 ns at slow, 0.333 and 0.023
+ns against 0.281 and 0.012 ns at fast (run record "Release 2.0 clock tree trials", trial f). The other figures of
+1.1 are from its release run and its power measurement.
+
+Open
+~~~~
+
+- The spread of the clock arrival at the port registers is wider than 1.1's at both corners and on both clocks,
+  and stays a listed miss with the figures above, after four attempts (run record "Release 2.0 clock tree
+  trials"). The mean arrival of each clock is within its tolerance, so the chip's clock tree keeps its insertion,
+  but it must allow for the wider spread (Karst-DLY integration notes, Clocks). What limits it: a delay buffer
+  moves a leaf by about 0.11 ns at slow and 0.04 ns at fast together, while the leaves differ by other ratios at
+  the two corners, so the slow spread cannot close without opening the fast one; and the early leaf of
+  ``clk_fab`` is a gate of four pins nearer the latest leaf than one buffer.
+- The 41 delay buffers of the balance stage sit ahead of leaf buffers of ungated port registers, against the
+  rule that no delay buffer is added to an ungated branch (Karst-DLY design review, P2). They serve the arrival
+  at the ports and cost 0.091 mW at full load and 0.002 mW idle; every hold and idle target of P2 is met with
+  them.
+- The utilization at the floorplan stays a listed miss (see Area and outline).
+- ``make signoff`` therefore ends with ``FAIL`` on ``check-util`` and ``check-clocks``, after SIGNOFF PASS and
+  every other project check (run record "Release 2.0").

@@ -7,18 +7,27 @@ delays a cycle at 90 MHz. It is one flat block, `karst_dly`, on IHP SG13G2 with 
 
 ![Routed layout](doc/karst_dly_routed.png)
 
-The picture is the routed layout of release 1.1, made by `make readme-picture` (flow/picture.tcl): the store
+The picture is the routed layout of release 2.0, made by `make readme-picture` (flow/picture.tcl): the store
 banks on the west, the four lane tiles of corner buffers in the middle, and the interpolation lanes in the east
 strip.
 
-## Release 2.0, in progress
+## Release 2.0
 
-Release 2.0 is the first all-layer revision of release 1.1. It keeps the function, ports, pin positions,
-outline and clock arrival of 1.1 and aims at 20% less standard-cell power at full load, by clock gates on the
-rarely written register groups. The sources on main are those of 1.1: the `CTRL.MUTE` change is folded into
-rtl/, tb/ and model/, and the ECO configuration and patches of 1.1 have left main. The ECO stage
-(flow/eco.tcl, `make eco ECO_PATCH=...`) stays for a metal revision of 2.0, whose base checksum is recorded at
-its release. Until then the figures below are those of release 1.1.
+Release 2.0 is the first all-layer revision of release 1.1. It keeps the function, ports, pin positions, outline
+and abstract of 1.1 and the mean clock arrival at the port registers, so that it drops into the chip in place of
+1.1, and it draws 42.6% less standard-cell power at full load (32.7 mW against 57.0 mW), by clock gates on the
+rarely written register groups: the decoders' column heads and window rings and the staging-queue entries of
+`corner_wr` (Karst-DLY specification, Clock gating and Release 2.0).
+
+Release 2.0 is the layout built from commit a7c05cd ("Check self-test: the two power simulations run side by
+side"). To rebuild it, check out that commit and run `make signoff`. That run, on a clean checkout with an empty
+build folder and an empty home folder, 8 threads and `signoff run --release`, gave SIGNOFF PASS (30 checks
+passed, the record compared) and every project check but two, so `make signoff` ends with
+`FAIL signoff: check-util check-clocks` after 60 minutes. Both are listed misses (see Status). Its routed DEF
+has the sha256 checksum recorded in eco/release.sha256, the base of a metal revision of 2.0. It is recorded in
+[runs/release_2_0.rst](runs/release_2_0.rst), and the figures of 2.0 below are its own or those of the whole
+sign-off run with --record on the same layout ([runs/signoff_2_0.rst](runs/signoff_2_0.rst)), as each row says.
+The releases that 2.0 revises, 1.1 and 1.0, follow.
 
 ## Release 1.1
 
@@ -34,7 +43,7 @@ path, since the release 1.1 report also names the 1.0 DEF"). To rebuild it, chec
 the routed 1.0 DEF, and signs off both configurations, signoff/karst_dly.toml (1.0) and
 signoff/karst_dly_eco.toml (1.1). That run, on a clean checkout with an empty build folder and
 `signoff run --release`, gave SIGNOFF PASS for both, with every project check passing on both layouts, in 105
-minutes. It is recorded in [runs/release_1_1.rst](runs/release_1_1.rst), and the figures below are its own.
+minutes. It is recorded in [runs/release_1_1.rst](runs/release_1_1.rst), and the figures of 1.1 below are its own.
 
 ## Release 1.0
 
@@ -47,82 +56,110 @@ minimum RC, 5% OCV.
 
 ## Targets and results
 
-The figures of release 1.1 are from its release run, and those of 1.0 from the release run of 1.0.
+The figures of release 2.0 are from its release run of commit a7c05cd ([runs/release_2_0.rst](runs/release_2_0.rst))
+where the row names a project check, and from the whole sign-off run with --record on the same layout
+([runs/signoff_2_0.rst](runs/signoff_2_0.rst)) where it names sign-off; the release run's sign-off figures lie
+within the record's tolerance of them. The figures of 1.1 are from its release run and its power measurement
+([runs/power_1_1.rst](runs/power_1_1.rst)); those of 1.0 are in [runs/release_1_0.rst](runs/release_1_0.rst).
+Rows marked **miss** are listed misses, open in Status.
 
-| Target | Limit | Release 1.1 | Release 1.0 | Run |
+| Target | Limit | Release 2.0 | Release 1.1 | Run |
 |---|---|---|---|---|
-| Setup, func | slack >= 0 at 11.111 ns (core), 25 ns (fabric) | +2.163 ns at slow, +4.404 ns at fast | +2.163 ns, +4.605 ns | sign-off slack |
-| Setup, shift | slack >= 0 at 50 ns | +20.721 ns at slow | +20.721 ns | sign-off slack |
-| Hold, func and shift | slack >= 0 | +0.045 ns at fast, +0.288 ns at slow | +0.045 ns, +0.288 ns | sign-off slack |
-| Port budgets | as specified, from the mean clock arrival | worst port slack of each interface in the next table | as 1.1 but `seq_*` setup at slow +2.856 ns | sign-off slack and sdc |
+| Setup, func | slack >= 0 at 11.111 ns (core), 25 ns (fabric) | +1.059 ns at slow, +4.381 ns at fast | +2.163 ns, +4.404 ns | sign-off slack |
+| Setup, shift | slack >= 0 at 50 ns | +22.589 ns at slow | +20.721 ns | sign-off slack |
+| Hold, func and shift | slack >= 0; 2.0: at least +0.045 ns at fast | +0.064 ns at fast, +0.266 ns at slow | +0.045 ns, +0.288 ns | sign-off slack |
+| Port budgets | as specified, from the mean clock arrival | worst port slack of each interface in the next table | see runs/release_1_1.rst | sign-off slack and sdc |
 | Die area | at most 5,464,000 um2 (goal) | 5,463,935 um2 (2,758.56 x 1,980.72 um) | the same | sign-off goals |
-| Outline | rectangle 1.4:1, 54% starting utilization | 2,738.40 x 1,958.04 um core, 53.9% at floorplan, 56.0% routed | the same | `make check-util` |
-| Pin edges, layers | west AHB and sequencer, east delay bus, south clocks and scan; signals Metal1 to Metal5 | 22 pins on Metal2 (south), 262 on Metal3 (west, east); supplies on TopMetal1; abstract equal to 1.0's | the same | `make check`, views |
-| Metal-only revision | no cell added, removed, moved or resized; only the changed nets rerouted | 0, 0, 0, 0 cells; 29 nets rerouted, 0 others; 8 of 33 mask layers changed, all metal and via | - | sign-off frozen and goals, `make check-gds-compare` |
-| Static IR drop | 3% per rail | 0.066% VDD, 0.061% VSS (ideal supplies at the TopMetal1 pins) | the same | sign-off ir |
-| Power, workload | none, recorded | 52.8 mW at typical | 52.8 mW | sign-off power |
-| Idle power | at most 15% of full load | 3.1% (routed netlist, extracted wires, `MUTE` clear) | 3.0% | `make check-idle-power` |
-| Flip-flops behind clock gates | at least 90% | 97.2% (10,118 of 10,410; 49 spare flip-flops left out) | 97.2% (10,118 of 10,409) | `make check-gating` |
-| Hold buffers | under 8% of cell area | 1.45% | 1.45% | `make check-holdbuf` |
+| Outline | rectangle 1.4:1, 54% starting utilization, fixed at RTL freeze; 2.0: the outline of 1.1 | the outline of 1.1 (2,738.40 x 1,958.04 um core); **miss**: 51.7% at floorplan, 54.7% routed | 53.9% at floorplan, 56.0% routed | `make check-util` |
+| Pin edges, layers | west AHB and sequencer, east delay bus, south clocks and scan; signals Metal1 to Metal5 | every signal pin placed from the 1.1 abstract: 22 on Metal2 (south), 262 on Metal3 (west, east); supplies on TopMetal1 | the same | `make check`, views |
+| Abstract | 2.0: equal to 1.1's | equal in all 286 pins and 361 shapes; antenna figures of the pins differ | equal to 1.0's | `make check-abstract` |
+| Static IR drop | 3% per rail | 0.071% `VDD`, 0.057% `VSS` | 0.066%, 0.061% | sign-off ir |
+| Power, workload | none, recorded | 29.8 mW at typical | 52.8 mW | sign-off power |
+| Standard-cell power, full-load window | 2.0: at most 45.6 mW (80% of 1.1's) | 32.745 mW (57.4% of 1.1's) | 57.020 mW | `make check-idle-power` |
+| Standard-cell power, idle window | at most 15% of full load; 2.0: at most 1.83 mW | 1.798 mW, 5.5% | 1.740 mW, 3.1% | `make check-idle-power` |
+| Flip-flops behind clock gates | at least 90% | 97.2% (10,118 of 10,410; 49 spare flip-flops left out) | 97.2% | `make check-gating` |
+| Hold buffers | under 8% of cell area; 2.0: at most 3% | 2.25% (3,574 buffers) | 1.45% | `make check-holdbuf` |
 | Approved list | zero instances outside | 0 in the synthesized netlist, 0 in the routed layout with its clock tree | the same | `make check-cells` |
-| SRAM clock advance | inside each SRAM's window (specification, SRAM clock advance) | 1.34 to 1.60 ns at slow, 0.46 to 0.62 ns at fast; least room 0.05 ns | the same | `make check-clocks` on sign-off's parasitics |
-| Scan chains | every chain shifts | 7 on `clk_core` (chain 3 with the `MUTE` flip-flop, 1,464), 1 of 160 on `clk_fab` | chain 3 1,463 | `make check-scan` |
-| Spare cells | well under 1% of cell area | 50 groups, 5,897 um2, 0.46%; 12 cells used by 1.1 | 50 groups, none used | eco and spares reports |
+| Clock arrival at the port registers, mean | 2.0: within 0.1 ns plus 5% of 1.1's, each clock and corner | `clk_core` +0.027 ns at slow, +0.005 ns at fast; `clk_fab` +0.110 ns of 0.133, +0.053 ns of 0.115 | 2.127, 0.889, 0.665, 0.291 ns | `make check-clocks`, sign-off's parasitics |
+| Clock arrival at the port registers, spread | 2.0: no wider than 1.1's | **miss**: `clk_core` 0.131 ns at slow, 0.063 ns at fast; `clk_fab` 0.051 ns, 0.026 ns | 0.128, 0.044, 0.024, 0.014 ns | `make check-clocks`, sign-off's parasitics |
+| Gated against ungated registers | 2.0: same depth on each branch | within 0.050 ns at slow and 0.014 ns at fast (bounds 0.108, 0.045) | - | `make check-clocks` |
+| SRAM clock advance | inside each SRAM's window; 2.0: room at least 1.1's 0.05 ns | least advance 0.495 ns, least room 0.070 ns, hold at SRAM pins 0.170 ns or more | least room 0.05 ns | `make check-clocks`, sign-off's parasitics |
+| Clock slew | at most 150 ps; 2.0: leaves for about 125 ps at typical | 106.9 ps at typical, 0 of 10,410 pins over | passed | sign-off clocks |
+| Scan chains | every chain shifts | 7 on `clk_core` (1,463 to 1,466), 1 of 160 on `clk_fab` | chain 3 of 1,464 | `make check-scan` |
+| Reset | no control output unknown after reset | 0 on the RTL and the routed netlist | 0 | `make check-fourstate` |
+| Spare cells | well under 1% of cell area | 49 groups, 5,779 um2, 0.52% of the placed cell area, none used | 50 groups, 0.46%, 12 cells used | flow spares report |
 | Focal update | 80 cycles | 80 | 80 | bench `workload` (FIGURE focal_cycles) |
-| Strobe to first beat | at most 12 cycles | 9, over the unmuted lines | 9 | bench, every run (FIGURE latency_cycles) |
+| Strobe to first beat | at most 12 cycles | 9 | 9 | bench, every run (FIGURE latency_cycles) |
 | Refill at a crossing | at most 24 frames (75% of 32) | 21.93 | 21.93 | `python3 -m model.refill` |
-| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.6% lines, 99.0% branches; 29 of 30 and 20 of 20 mutants | 99.6%, 99.0%; 28 of 30, 20 of 20 | sign-off coverage and mutants |
-| Equivalence | routed netlist equal to the RTL | proved: patched RTL against its synthesis (full proof with hints), that synthesis against the routed netlist (sign-off equiv and `make equiv`) | proved the same way | `make equiv`, sign-off equiv |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.6% lines, 99.0% branches; 28 of 30 and 20 of 20 mutants | 99.6%, 99.0%; 29 of 30, 20 of 20 | sign-off coverage and mutants |
+| Equivalence, routed netlist | routed netlist equal to the RTL | proved: RTL against its synthesis (with hints), that synthesis against the routed netlist register by register, gate copies allowed | proved the same way | `make equiv`, sign-off equiv |
+| Equivalence, 2.0 RTL to 1.1 RTL | 2.0: registers by name, each gate as its register's enable | equal, 33,519 of 33,519 compare points | - | `make equiv-release` |
 | DRC, main rules | no marker, no waiver | 0 markers | 0 markers | sign-off drc |
-| DRC, extra rules | no marker | 0 markers, in a separate run | 0 markers, in a separate run | separate run |
+| DRC, extra rules | no marker | 0 markers, in a separate run on the same GDS | 0 markers, in a separate run | separate run (runs/release_2_0.rst) |
 | DRC, density | after fill | not run: the block carries no fill, which the chip's fill step adds | not run | - |
 | LVS | clean | clean | clean | sign-off lvs |
-| Hand-off views | models agree with the block's sign-off | every interface within tolerance at slow and fast | the same | `make check-views` |
+| Hand-off views | models agree with the block's sign-off | slow and fast within tolerance; committed models equal the rebuilt ones | the same | `make check-views`, sign-off rebuilt |
 
-Worst port slack of each interface in release 1.1 (ns), from its release run's timing (`python3 runs/port_slack.py`,
-the worst over the endpoints whose worst path starts or ends at the interface's ports). The `seq_*` inputs lost
-0.6 ns of setup at slow to the new path from `seq_desc_valid` through the `CTRL` write enable into the `MUTE`
-flip-flop.
+Worst port slack of each interface in release 2.0 (ns), from the timing of the whole sign-off run with --record
+(`python3 runs/port_slack.py`, the worst over the endpoints whose worst path starts or ends at the interface's
+ports). Those of 1.1 are in runs/release_1_1.rst.
 
 | Interface | Mode | Slow setup | Slow hold | Fast setup | Fast hold |
 |---|---|---|---|---|---|
-| `seq_*` in | func | +2.257 | +0.571 | +4.404 | +0.150 |
-| `seq_desc_ready` out | func | +4.875 | +0.705 | +5.408 | +0.264 |
-| `dly_*` out | func | +4.087 | +0.606 | +4.770 | +0.223 |
-| `ahb_*` in | func | +8.652 | +0.599 | +12.175 | +0.205 |
-| `ahb_*` out | func | +12.412 | +0.492 | +12.933 | +0.160 |
-| `scan_in*` in | func | +3.702 | +0.813 | +4.961 | +0.261 |
-| `scan_out*` out | func | +3.384 | +0.862 | +4.969 | +0.262 |
-| every input | shift | +22.902 | +0.571 | +26.425 | +0.150 |
-| every output | shift | +26.107 | +0.492 | +27.692 | +0.160 |
+| `seq_*` in | func | +2.128 | +0.419 | +4.381 | +0.136 |
+| `seq_desc_ready` out | func | +4.729 | +0.821 | +5.386 | +0.274 |
+| `dly_*` out | func | +4.092 | +0.450 | +4.747 | +0.174 |
+| `ahb_*` in | func | +8.339 | +0.438 | +12.096 | +0.143 |
+| `ahb_*` out | func | +12.328 | +0.554 | +12.898 | +0.185 |
+| `scan_in*` in | func | +3.843 | +0.625 | +5.012 | +0.250 |
+| `scan_out*` out | func | +3.734 | +0.869 | +5.037 | +0.282 |
+| every input | shift | +22.589 | +0.419 | +26.346 | +0.136 |
+| every output | shift | +26.457 | +0.451 | +27.760 | +0.174 |
 
 ## Status
 
 Closed: the full RTL at `LANES` = 4, the reference model and the self-checking testbench, RTL freeze, the
 constraints of `func` and `shift`, the flow from synthesis to GDS with spare cells, the hand-off views and their
-check, release 1.0, and release 1.1 with `CTRL.MUTE` as a metal-only revision on the spare cells, both with
-SIGNOFF PASS in both modes at every corner. The rtl check of sign-off notes that 450 of 34,172 compare points of
-the lane multipliers rest on random cycles. They are covered by proof in both releases: the RTL against the
-synthesized netlist with the synthesis hints (`make equiv`), and the synthesized against the routed netlist
-(sign-off's equiv check and `make equiv`).
+check, release 1.0 and release 1.1 (both SIGNOFF PASS with every project check), and of release 2.0: the power
+measurement of 1.1, the fine clock gates in the RTL and their proof against the 1.1 RTL, the clock tree with
+gates at the leaves, the balance stage after routing, SIGNOFF PASS with `--release` in both modes at every
+corner, the power targets (32.745 mW at full load against 45.6 mW allowed, 1.798 mW idle against 1.83 mW), the
+hold targets (+0.064 ns at fast, 2.25% hold buffers), the mean clock arrival, the SRAM clock advance, the abstract
+equal to 1.1's and the hand-off views. The rtl check of sign-off notes that 449 of 34,172 compare points of the
+lane multipliers rest on random cycles; `make equiv` proves them in each release.
 
-The plan takes the cells of the `MUTE` register from the west strip, where it puts `table_ctrl`. In the 1.0
-layout the registers of `table_ctrl` lie in the store channel, 560 um from the nearest west-strip spare group, so
-the patch takes the store-channel groups beside `load_lock`, which keeps the new nets short as the plan intends
-(Karst-DLY design review, E3).
+Open (release 2.0):
 
-Open:
-
-- One mutant survives the sign-off draw of release 1.1 (29 of 30 caught, 85% needed): 15, the flush
+- **Spread of the clock arrival at the port registers** is wider than 1.1's at both corners and on both clocks
+  (`clk_core` 0.131 ns against 0.128 at slow and 0.063 against 0.044 at fast; `clk_fab` 0.051 against 0.024 and
+  0.026 against 0.014), after four attempts ([runs/clock_tree_2_0.rst](runs/clock_tree_2_0.rst)). The mean
+  arrival of each clock is within its tolerance. What limits it: a delay buffer moves a leaf by about 0.11 ns at
+  slow and 0.04 ns at fast together while the leaves differ by other ratios, and the three early gate leaves of
+  `clk_fab` differ among themselves by more than the spread allowed. `make check-clocks` fails on it.
+- **Utilization at the floorplan** is 51.7% against 54% within 1%. The outline was fixed at RTL freeze at 53.9%,
+  and release 2.0 keeps it to drop in for 1.1 with 11.8% less synthesized cell area. `make check-util` fails on
+  it.
+- `make signoff` therefore ends with `FAIL signoff: check-util check-clocks`, after SIGNOFF PASS and every other
+  project check.
+- The balance stage puts 41 delay buffers ahead of leaf buffers of ungated port registers, for the arrival at
+  the ports, against the tree rule that no delay buffer goes on an ungated branch (Karst-DLY design review, P2).
+  They cost 0.091 mW at full load and 0.002 mW idle.
+- Two mutants survive the sign-off draw of release 2.0 (28 of 30 caught, 85% needed): 15, the flush
   synchronizer's flip-flop without reset, which differs only for a core reset shorter than a clock period in test
-  mode. No test at the ports can show it (Karst-DLY design review, C2). In release 1.0 mutant 32 survived as
-  well (C3); the 1.1 draw set it aside by rule.
+  mode, and 32, a stuck bit in the logic of `u_resid_dec1.entry_previous` that no port can show (Karst-DLY
+  design review, C2 and C3), as in release 1.0.
+- The bad input of `make equiv-release-selftest` (a staging-queue gate on the wrong entry's load) ends without an
+  answer (exit 2) rather than a counterexample. The target accepts that only with points that differ and the
+  spoiled gate named in the report (tool notes, Equivalence). `make equiv-release` is not part of `make signoff`
+  or CI.
+- The worst setup path at slow has 1.059 ns of slack against 2.163 ns in 1.1; why it lost 1.1 ns was not
+  analysed.
 - The kit's density rules were not run, because the block carries no fill. The chip's fill step fills it and
   checks density.
-- The whole sign-off runs leave out the kit's extra DRC rules, as a release over 10,000 cells does. They were run
-  in runs of their own on the GDS of each release, with 0 markers (runs/release_1_1.rst, Extra DRC rules).
-- The cell count (54,671 at RTL freeze) is well above the plan's estimate of 32,000, because of the decoders'
-  column heads and the staging queues (Karst-DLY specification, Area and outline).
+- The whole sign-off runs leave out the kit's extra DRC rules, as a release over 10,000 cells does; they are run
+  on the GDS of each release in a run of their own.
+- The cell count (46,932 in 2.0, 54,671 at RTL freeze) is above the plan's estimate of 32,000, because of the
+  decoders' column heads and the staging queues (Karst-DLY specification, Area and outline).
 
 ## Building
 
@@ -132,12 +169,14 @@ Every result is rebuilt from the committed files by make, into `build/`:
 |---|---|
 | `make ci` | the CI steps (tests/ci.tcl), also the test command of this repository |
 | `make place` | synthesis, floorplan, power grid, placement with scan chains and spare cells |
-| `make finish` | clock tree, routing, final DEF, netlist and GDS |
+| `make finish` | clock tree, routing, the balance stage (`make balance`: clock slew and port register leaves on the routed extraction), final DEF, netlist and GDS |
 | `make views` | hand-off views: GDS, LEF abstract, timing model and SPEF of each corner, netlist, SDC |
-| `make eco ECO_PATCH=...` | a metal patch script on the routed database of the release, checked against its recorded checksum; `eco-finish`, `eco-views` and `eco-leaf` build the revised layout, its views and its clock-leaf report |
-| `make signoff` | the views, the sign-off command (`--release` unless `SIGNOFF_FLAGS` says otherwise), then every project check, the view check and its bad input and the equivalence proofs of the routed netlist; fails if any fails |
+| `make eco ECO_PATCH=...` | a metal patch script on the routed database of the release, checked against the checksum in eco/release.sha256; `eco-finish`, `eco-views` and `eco-leaf` build the revised layout, its views and its clock-leaf report |
+| `make signoff` | the views, the sign-off command (`--release` unless `SIGNOFF_FLAGS` says otherwise), then every project check, the view and abstract checks with their bad inputs and the equivalence proofs of the routed netlist; fails if any fails |
 | `make checks` | the project's own checks of the targets that sign-off does not measure |
 | `make check-selftest` | each project check on a bad input, which it must refuse |
+| `make power-groups` | power by unit, clock gate and clock-tree level, from the activity of `make check-idle-power` |
+| `make equiv-release` | the RTL proved equal to the RTL of release 1.1, register by register (`equiv-release-selftest`: its bad input) |
 
 The test command is:
 
@@ -146,12 +185,13 @@ The test command is:
 It runs the model's self-test and refill figures, elaboration at `LANES` = 4, 2 and 3 (which must fail), the
 sign-off function checks (lock, design, bench, coverage, mutants), the flow through placement with its floorplan
 and scan checks, the equivalence check of the placed netlist against the RTL, the early sign-off on the placed
-layout, the self-test of the project checks and the test of the corner-buffer model.
+layout, the self-test of the project checks (which builds the layout to GDS) and the test of the corner-buffer
+model.
 
 The committed hand-off views in views/ (the LEF abstract and the timing model of each corner) are those of
-release 1.0, written by `make views`, and those of release 1.1 are in views/1.1/, written by `make eco-views` at
-commit 98e6a6c, whose abstract equals that of 1.0. A whole sign-off run checks that the views in views/ equal
-the ones it has just built, so until the 2.0 views are committed it fails that item on the 1.1 function.
+release 2.0, written by `make views`; a whole sign-off run checks that the timing models equal the ones it has
+just built. Those of release 1.1 are in views/1.1/, and its abstract is the reference of `make check-abstract`
+and of the pin positions that the floorplan takes.
 
 ## Tools
 

@@ -334,6 +334,11 @@ after each reset is given in the Karst-DLY interface (Reset behaviour).
    ``STORE_LOW``, request payload, core answer      not reset                   not reset
    ===============================================  ==========================  ==========================
 
+Release 2.0 keeps this table: the proof of its RTL against that of 1.1 pairs every register by name and finds
+each with the same next state in every cycle, with ``scan_en`` and ``test_mode`` low (``make equiv-release``), and
+the four-state check finds no control output unknown after reset on its RTL and routed netlist
+(``make check-fourstate``, release run).
+
 Scan chains
 ~~~~~~~~~~~
 
@@ -344,16 +349,19 @@ chain.
 
 .. table:: Scan chains
 
-   ======  ============  ==========================  ==========================
-   Chains  Clock         Flip-flops, release 1.0     Flip-flops, release 1.1
-   ======  ============  ==========================  ==========================
-   0 to 6  ``clk_core``  10,249                      10,250
-   7       ``clk_fab``   160                         160
-   ======  ============  ==========================  ==========================
+   ======  ============  ========================  ========================  ========================
+   Chains  Clock         Flip-flops, release 1.0   Flip-flops, release 1.1   Flip-flops, release 2.0
+   ======  ============  ========================  ========================  ========================
+   0 to 6  ``clk_core``  10,249                    10,250                    10,250 (1,463 to 1,466)
+   7       ``clk_fab``   160                       160                       160
+   ======  ============  ========================  ========================  ========================
 
 In release 1.1 the ``MUTE`` flip-flop, a spare cell without a scan input, is put on the chain that holds
 ``u_table_ctrl.load_lock`` through a spare multiplexer on ``scan_en``. That chain grows by one flip-flop and the
-other chains keep their length. The length of each chain is in the Karst-DLY integration notes.
+other chains keep their length. Release 2.0 stitches its chains again in the order of its own placement, with the
+``MUTE`` flip-flop an ordinary scan flip-flop of the RTL and the spare flip-flops again on no chain. Every fine
+clock gate takes ``scan_en`` as its test enable, so in ``shift`` every gated flip-flop is clocked. The length of
+each chain is in the Karst-DLY integration notes.
 
 Clock gating
 ~~~~~~~~~~~~

@@ -166,6 +166,27 @@ session, not kept), shows which leaves set the spread:
   ahead of one gate takes it about 0.11 ns later. The gates of ``clk_fab`` were copied by the tree step to keep
   four pins each; in release 1.1 they were not.
 
+The same check writes the spread of the flip-flops behind each clock gate, down to the next gate
+(``gates_slow.txt`` and ``gates_fast.txt`` in its output folder). On the release layout, with sign-off's
+parasitics:
+
+.. table:: Spread by gate (flip-flops down to the next gate; range and mean of their clock arrival in ns)
+
+   ====================  ==========  ==========================  ==========================
+   Gate                  Flip-flops  Slow: range, mean           Fast: range, mean
+   ====================  ==========  ==========================  ==========================
+   ``u_cg_seq``          8,402       0.246, 2.105                0.104, 0.864
+   ``u_cg_lane``         615         0.365, 2.026                0.152, 0.843
+   ``u_cg_buf``          768         0.322, 2.406                0.111, 1.017
+   ``u_cg_store``        130         0.038, 2.303                0.017, 0.968
+   fine gates, RTL       960 gates   at most 0.001 each          at most 0.001 each
+   fine gates, inferred  90 gates    at most 0.001 each          at most 0.001 each
+   gate copies           1,036       at most 0.001 each          at most 0.001 each
+   ====================  ==========  ==========================  ==========================
+
+The flip-flops behind a coarse gate count those behind its fine gates too. Each fine gate or copy drives its
+flip-flops within 1 ps, so the spread of a branch is the spread among its leaves.
+
 A fifth attempt was not made: closing ``clk_fab`` needs steps finer than one buffer on the three gates, or a
 ``clk_fab`` tree without gate copies, and either means a new tree, routing and sign-off, with the release
 figures made again.

@@ -37,8 +37,16 @@ lines are in ``signoff_2_0.txt`` beside this file.
    =====================================  ==========================  ==========================
 
 The worst setup path at slow runs from a corner-buffer capture register into a lane's interpolation register
-(``u_corner_buf.g_capture[1].near_capture[16]`` to ``g_lane[1].u_interp_lane.near_low[15]``). Why it has 1.1 ns
-less slack than the worst path of 1.1 was not analysed; it meets the period with 1.059 ns to spare. The worst hold path at fast is the scan hop from ``g_lane[1].u_interp_lane.delay[12]`` into
+(``u_corner_buf.g_capture[1].near_capture[16]`` to ``g_lane[1].u_interp_lane.near_low[15]``), +1.059 ns. Timed
+again on this run's slow parasitics (report_checks with the clock paths expanded), two things take its slack:
+
+- the launch register is clocked at 2.460 ns, through ``u_cg_buf`` and the two buffers ahead of that branch's
+  register tree that keep the corner-buffer SRAM advances in their windows (0.33 ns together), while the capture
+  register in the lane is clocked at 1.829 ns through ``u_cg_lane``, so the path loses 0.631 ns to the clock;
+- the launch register drives 0.120 pF with no buffer, which gives 0.762 ns of slew and 0.868 ns from clock to
+  output.
+
+The same path of release 1.1 was not timed again for comparison. The worst hold path at fast is the scan hop from ``g_lane[1].u_interp_lane.delay[12]`` into
 ``u_out_stage.dly_delay[31]``, +0.064 ns against the 0.045 ns that release 2.0 must keep.
 
 Mutants 15 and 32 survive, as in release 1.0 (Karst-DLY design review, C2 and C3); the draw of this run set

@@ -152,8 +152,10 @@ Open (release 2.0):
   answer (exit 2) rather than a counterexample. The target accepts that only with points that differ and the
   spoiled gate named in the report (tool notes, Equivalence). `make equiv-release` is not part of `make signoff`
   or CI.
-- The worst setup path at slow has 1.059 ns of slack against 2.163 ns in 1.1; why it lost 1.1 ns was not
-  analysed.
+- The worst setup path at slow has 1.059 ns of slack against 2.163 ns in 1.1. It runs from a corner-buffer
+  capture register, clocked late behind the SRAM advance buffers of `u_cg_buf`, into a lane register clocked
+  0.631 ns earlier, and its launch register drives 0.120 pF unbuffered (runs/signoff_2_0.rst). It meets the
+  period; nothing was changed for it.
 - The kit's density rules were not run, because the block carries no fill. The chip's fill step fills it and
   checks density.
 - The whole sign-off runs leave out the kit's extra DRC rules, as a release over 10,000 cells does; they are run

@@ -137,15 +137,30 @@ read nominal capacitance at both corners. On the release layout (trial f) that g
     clocks: fast: clk_core port registers at mean 0.894 ns against 0.889 (+0.005 of 0.144 allowed), spread 0.063 ns against 0.044, 277 registers against 277
     clocks: fast: clk_fab port registers at mean 0.344 ns against 0.291 (+0.053 of 0.115 allowed), spread 0.026 ns against 0.014, 116 registers against 116
 
-The arrival of each port register on those parasitics, one corner a session, sorted by leaf (a script of the
-session, not kept), shows which leaves set the spread:
+The arrival of each port register on those parasitics, one corner a session, sorted by leaf, shows which leaves
+set the spread. With ``SO`` the sign-off run's output folder and ``CORNER`` and ``SPEF`` set for each corner::
+
+    CHECK_INPUT=build/karst_dly/final.def CORNER=slow SPEF=$SO/parasitics/slow_1p08V_125C.spef OUT=ports_slow.txt \
+      RESIZE_CELL=clkbuf_leaf_0_clk_fab RESIZE_MASTERS="sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2" PROBE_PINS="..." \
+      openroad -no_splash -exit runs/port_leaves.tcl
+    python3 runs/port_leaves.py ports_slow.txt ports_fast.txt
+
+    clk_core: 277 registers on 108 leaves
+      slow: 2.094 to 2.224 ns, spread 0.130 ns
+      fast: 0.864 to 0.927 ns, spread 0.063 ns
+    clk_fab: 116 registers on 35 leaves
+      slow: 0.732 to 0.783 ns, spread 0.051 ns
+      fast: 0.324 to 0.350 ns, spread 0.026 ns
+
+The spreads are those of the check to within a rounding of 1 ps.
 
 - ``clk_core``, slow 2.094 to 2.224 ns and fast 0.864 to 0.927 ns. The earliest leaves at both corners are copies
   of the gates of the line trackers' ``start_pos`` registers in ``u_line_seq`` (2.094 to 2.133 ns at slow, 0.864
-  to 0.875 ns at fast), which the balance stage, on nominal wires and with both corners in one session, left without a buffer. The latest
-  are the delay-bus leaves ``clkleaf_211`` and ``clkleaf_147`` (2.224 ns at slow, 0.922 ns at fast) and
-  ``clkleaf_257`` (0.927 ns at fast). With one delay buffer (about 0.11 ns at slow and 0.04 ns at fast) the early
-  gates would sit within both windows, so a balance on sign-off's parasitics might close ``clk_core``.
+  to 0.875 ns at fast), which the balance stage, on nominal wires and with both corners in one session, left
+  without a buffer. The latest are the delay-bus leaves ``clkleaf_211`` and ``clkleaf_147`` (2.224 ns at slow,
+  0.922 ns at fast) and ``clkleaf_257`` (0.927 ns at fast). One delay buffer (about 0.11 ns at slow and 0.04 ns
+  at fast) would bring the earliest of these gates into both windows, but it would take those at 2.12 to 2.13 ns
+  at slow past the latest leaf, so a balance on sign-off's parasitics alone would not close ``clk_core`` either.
 - ``clk_fab``, slow 0.732 to 0.783 ns. The three early leaves are the inferred gate ``clockgate$_1``, its copy and
   a copy of ``clockgate$_2`` (0.732, 0.742 and 0.763 ns at slow, 0.324 to 0.335 ns at fast), all three driven by
   one ``sg13g2_buf_8``. Without them the spread is 0.014 ns at slow and 0.013 ns at fast, inside 1.1's. They differ

@@ -156,6 +156,9 @@ Open (release 2.0):
   capture register, clocked late behind the SRAM advance buffers of `u_cg_buf`, into a lane register clocked
   0.631 ns earlier, and its launch register drives 0.120 pF unbuffered (runs/signoff_2_0.rst). It meets the
   period; nothing was changed for it.
+- `make ci` took 33 minutes on 8 threads on a clean clone with nothing else running, against about 20 wanted.
+  The check self-test takes 22 of them, because it builds the layout to GDS and simulates the routed netlist
+  over the workload twice (side by side) for the bad inputs of the power check.
 - The kit's density rules were not run, because the block carries no fill. The chip's fill step fills it and
   checks density.
 - The whole sign-off runs leave out the kit's extra DRC rules, as a release over 10,000 cells does; they are run

@@ -160,8 +160,19 @@ bad_layout = env $(CHECK_ENV) BAD_FAULT=$(1) CHECK_INPUT=$(2) BAD_OUTPUT=$(or $(
   $(CHECK_TOOL) -no_splash -exit tests/checks/make_bad.tcl > $(SELFTEST)/make_$(1).log 2>&1 \
   || { tail -5 $(SELFTEST)/make_$(1).log; exit 1; }; grep -E '^bad: ' $(SELFTEST)/make_$(1).log
 
+# The two power simulations take most of the self-test, so they start at once, side by side and each in its
+# own folder, beside the eleven other bad inputs; the self-test fails if any bad input passes or fails for
+# another reason
 check-selftest: $(CLOCKS_INPUT) $(UTIL_FLOORPLAN) $(POWER_NETLIST) $(SCAN_INPUT) $(FOURSTATE_NETLIST)
 	@mkdir -p $(SELFTEST)/rtl && rm -f $(SELFTEST)/*.def $(SELFTEST)/*.v $(SELFTEST)/*.spef $(SELFTEST)/*.out $(SELFTEST)/rtl/*
+	@( $(MAKE) --no-print-directory check-selftest-power ) & power=$$!; \
+	  ( $(MAKE) --no-print-directory check-selftest-layout ) & layout=$$!; \
+	  status=0; wait $$power || status=1; wait $$layout || status=1; \
+	  if [ $$status -ne 0 ]; then echo "FAIL selftest: a bad input was not refused"; exit 1; fi
+	@echo "PASS selftest 13 of 13 bad inputs refused"
+
+check-selftest-layout: $(CLOCKS_INPUT) $(UTIL_FLOORPLAN) $(SCAN_INPUT) $(FOURSTATE_NETLIST)
+	@mkdir -p $(SELFTEST)/rtl
 	@$(call bad_layout,cells,$(CLOCKS_INPUT))
 	@$(call expect_fail,cells,check-cells CELLS_INPUTS=$(SELFTEST)/cells.def,instances outside the approved list)
 	@$(call bad_layout,gating,$(CLOCKS_INPUT))
@@ -185,18 +196,21 @@ check-selftest: $(CLOCKS_INPUT) $(UTIL_FLOORPLAN) $(POWER_NETLIST) $(SCAN_INPUT)
 	@$(PYTHON) tests/checks/make_bad.py fourstate rtl/out_stage.sv $(SELFTEST)/rtl/out_stage.sv
 	@$(call expect_fail,fourstate,check-fourstate FOURSTATE_NETLIST=$(FOURSTATE_NETLIST) \
 	  RTL_FILES="$(subst rtl/out_stage.sv,$(SELFTEST)/rtl/out_stage.sv,$(RTL_FILES))",unknown control output)
+	@echo "PASS selftest 11 of 11 layout and netlist bad inputs refused"
+
+check-selftest-power: $(POWER_NETLIST)
+	@mkdir -p $(SELFTEST)
 	@$(PYTHON) tests/checks/make_bad.py idle_power $(POWER_NETLIST) $(SELFTEST)/idle_power.v
-	@$(PYTHON) tests/checks/make_bad.py fine_gates_open $(POWER_NETLIST) $(SELFTEST)/fine_gates_open.v
-	@$(if $(CHECK_SPEF_TYP),,$(call bad_layout,typ_parasitics,$(POWER_LAYOUT),$(SELFTEST)/typ.spef))
-	@# The two power simulations take most of the self-test, so they run side by side, each in its own folder,
-	@# and the self-test fails if either bad input passes or fails for another reason
 	@( $(call expect_fail,idle_power,check-idle-power POWER_NETLIST=$(SELFTEST)/idle_power.v POWER_LAYOUT=,of full-load power at idle) ) & \
-	  first=$$!; \
-	  ( $(call expect_fail,fine_gates_open,check-idle-power POWER_NETLIST=$(SELFTEST)/fine_gates_open.v POWER_LAYOUT= \
-	  POWER_SPEF=$(or $(CHECK_SPEF_TYP),$(SELFTEST)/typ.spef),full-load power over) ) & \
-	  second=$$!; status=0; wait $$first || status=1; wait $$second || status=1; \
+	  first=$$!; status=0; \
+	  ( $(PYTHON) tests/checks/make_bad.py fine_gates_open $(POWER_NETLIST) $(SELFTEST)/fine_gates_open.v \
+	  $(if $(CHECK_SPEF_TYP),,&& $(call bad_layout,typ_parasitics,$(POWER_LAYOUT),$(SELFTEST)/typ.spef)) \
+	  && $(call expect_fail,fine_gates_open,check-idle-power POWER_NETLIST=$(SELFTEST)/fine_gates_open.v POWER_LAYOUT= \
+	  POWER_SPEF=$(or $(CHECK_SPEF_TYP),$(SELFTEST)/typ.spef),full-load power over) ) || status=1; \
+	  wait $$first || status=1; \
 	  if [ $$status -ne 0 ]; then echo "FAIL selftest: a power check's bad input was not refused"; exit 1; fi
-	@echo "PASS selftest 13 of 13 bad inputs refused"
+	@echo "PASS selftest 2 of 2 power bad inputs refused"
+.PHONY: check-selftest-layout check-selftest-power
 
 # The view check needs a whole sign-off run of the same layout, so its bad input is tried after that run: the
 # fast model read as the slow one

@@ -30,7 +30,7 @@ set steps [list \
   [list layout flow_to_placement [list make ci-flow THREADS=$threads] pass] \
   [list layout equivalence [list make equiv THREADS=$threads] pass] \
   [list layout signoff_early [list make early THREADS=$threads] pass] \
-  [list layout project_checks_selftest [list make check-selftest THREADS=$threads] pass] \
+  [list layout project_checks_selftest [list make check-selftest THREADS=$threads CHECK_THREADS=5] pass] \
   [list function sram_model [list make check-sram-model] pass] \
 ]
 

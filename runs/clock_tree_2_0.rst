@@ -5,8 +5,9 @@ The RTL of release 2.0 (commit 43ff1aa) puts about 1,050 fine clock gates of eig
 tree. The trials below built that netlist to GDS with one tree step after another (``make finish``, 8 threads),
 and each was judged by the project's checks on its routed layout, with the parasitics that the checks extract
 (``make check-holdbuf``, ``check-clocks``, ``check-idle-power``, and a clock-pin slew report at typical). Trial
-e is the layout of commit bcaf7c8. Trial f adds the balance stage after routing (commit 377f5df) and is the
-layout of release 2.0.
+e is the layout of commit bcaf7c8. Trial f adds the balance stage after routing (commit 377f5df) and was the
+layout of release 2.0 at commit a7c05cd. Trial g, the fifth attempt, balances on sign-off's parasitics by a search
+and is the layout of release 2.0 now.
 
 .. table:: Trials (route stage on its own extraction; arrival and spread at the ``clk_core`` port registers)
 
@@ -202,8 +203,90 @@ parasitics:
 The flip-flops behind a coarse gate count those behind its fine gates too. Each fine gate or copy drives its
 flip-flops within 1 ps, so the spread of a branch is the spread among its leaves.
 
-A fifth attempt was not made: closing ``clk_fab`` needs steps finer than one buffer on the three gates, or a
-``clk_fab`` tree without gate copies, and either means a new tree, routing and sign-off, with the release
-figures made again.
+Those closing steps were left for a fifth attempt, which follows as Trial g.
 
-Not run: the power check of trials b and d, and any sign-off run of trials a to d.
+Trial g
+-------
+
+The fifth attempt first asked why the balance stage of trial f read the spread so differently from sign-off
+(0.169 and 0.044 ns on ``clk_core`` in its own report, 0.131 and 0.063 ns on sign-off's parasitics). Its
+extraction differed from sign-off's in four ways, each measured on the routed layout of trial e (the stage's
+input) and on the release layout:
+
+- It ran inside the layout tool, whose extraction gives other coupling capacitance than OpenROAD's from the
+  same rules file. Timed on it, the ``clk_core`` port registers read 2.089 ns mean and 0.300 ns spread at slow and
+  0.849 and 0.126 ns at fast, against 2.105, 0.281, 0.873 and 0.113 ns on OpenROAD's (tool notes, Extraction).
+- The kit's technology LEF gives Via3 no resistance (its line is a comment); sign-off sets 20 ohm, as for the
+  other Via layers.
+- Sign-off scales the nominal capacitance by 1.12 at slow and 0.88 at fast; the stage read nominal capacitance
+  at both corners.
+- The stage took the late arrival at slow and the early one at fast, with the 5% derates of the SDC on them;
+  sign-off and the check take the mean of the early and late arrival at each corner on its own.
+
+OpenROAD's extraction in a process of its own (``flow/extract.tcl``) with Via3 at 20 ohm, copied with the
+capacitance unit set to 1.12 and 0.88 pF, equals sign-off's slow SPEF of the release layout line for line below
+its header, and the mean of early and late arrival per corner (``report_arrival -scene``) gives the figures of
+``runs/port_leaves.py`` on sign-off's SPEF to within 1 ps. The balance stage now reads the clock arrival that way.
+
+On those parasitics the routed layout of trial e reads ``clk_core`` at 0.281 ns spread at slow and 0.113 ns at
+fast. Its early leaves are the delay bus leaves of ``u_out_stage`` behind ``u_cg_lane`` (0.08 to 0.28 ns early at
+slow), all ungated, and the main group (the line trackers' gates and ``table_ctrl``) lies within 0.100 and
+0.037 ns. So the stage was written again as a search over moves, each tried on the extraction and undone, and
+scored on every leaf at once: a leaf's distance below a window as wide as the aim (0.85 of 1.1's spread) under
+the latest leaf, squared and added over all leaves and both corners. The moves are a new size for a leaf buffer
+or a clock buffer up to three levels above a leaf (never one above an SRAM clock pin or a coarse gate), a leaf
+that takes another net of its own gated clock nearby as its input, and a delay buffer ahead of a gate leaf only.
+An ungated leaf is made later by hanging it below a neighbouring leaf of its gated clock, never by a new buffer.
+Rounds of moves are routed and extracted in between; the last round takes only sizes, which its extraction
+times as they will be routed. The runs that decided its form, each on the routed layout of trial e:
+
+.. table:: Balance search trials (``clk_core`` and ``clk_fab`` spread at slow / fast after the stage, ns)
+
+   =====  ====================================================  ===============  ===============  ==========
+   Run    Search                                                ``clk_core``     ``clk_fab``      Moves kept
+   =====  ====================================================  ===============  ===============  ==========
+   g1     score on the spread alone, leaf and parent sizes       0.241 / 0.103    0.051 / 0.026    7
+   g2     window score, leaf and parent sizes                    0.222 / 0.093    0.048 / 0.027    36
+   g3     window score, any buffer above a leaf, three rounds    0.114 / 0.044    0.037 / 0.023    92
+   g4     g3 in four rounds, the last one sizes only             0.092 / 0.044    0.041 / 0.025    88
+   g5     g4's first two rounds, then three rounds with at       0.109 / 0.044    0.029 / 0.017    100
+          most three levels, no leaf taken from a driver that
+          it alone loads, and each step undone unless it helps
+   =====  ====================================================  ===============  ===============  ==========
+
+g1 and g2 stalled: many delay bus leaves sit at the same early arrival, so one leaf brought in leaves the
+spread as it was, and a leaf buffer or its parent at its smallest size moves it by too little. g3 and g4 moved
+whole subtrees of ``u_cg_lane`` by sizing the buffers above the leaves and closed ``clk_core``, but left
+``clk_fab`` wide: a gate that took another input left a clock buffer driving nothing, which the stage took out a
+round later without timing it, and in g4 a new size for the root buffer of ``clk_core`` took hold slack at fast
+below the stage's 0.06 ns, and the hold repair of that round made 410 cells new or resized. In g5 a step whose
+moves, kept together, did not lower the score is undone (a first continuation of g4, stopped, had flipped one
+buffer between two sizes on their trial gains), no buffer is left without loads, and sizes stop three levels
+above a leaf. Its hold repair still made 432 cells new or resized in its third round.
+
+The searches took 23 to 45 minutes each, so the flow now replays the moves of g5 from ``flow/balance_moves.txt``,
+round by round, in about 4 minutes, and ``make balance-search`` finds them again for another routed layout (with
+``BALANCE_FROM``, going on from a list's rounds). The replay checks that its base is the routed DEF's checksum.
+
+The replay of g5's list is the balance stage of the release 2.0 layout (runs/release_2_0.rst); two builds of it
+gave the same final DEF (sha256 b708457e...). Its 100 moves are 72 sizes and 28 new inputs, and no delay buffer:
+the 41 delay buffers of trial f ahead of ungated leaves are gone. ``make check-clocks`` on that final DEF, with
+parasitics extracted as sign-off extracts them (OpenROAD, Via3, scaled capacitance), read::
+
+    clocks: slow: clk_core port registers at mean 2.128 ns against 2.127 (+0.001 of 0.206 allowed), spread 0.109 ns against 0.128, 277 registers against 277
+    clocks: slow: clk_fab port registers at mean 0.777 ns against 0.665 (+0.112 of 0.133 allowed), spread 0.029 ns against 0.024, 116 registers against 116
+    clocks: fast: clk_core port registers at mean 0.920 ns against 0.889 (+0.031 of 0.144 allowed), spread 0.044 ns against 0.044, 277 registers against 277
+    clocks: fast: clk_fab port registers at mean 0.345 ns against 0.291 (+0.054 of 0.115 allowed), spread 0.017 ns against 0.014, 116 registers against 116
+    clocks: least SRAM clock advance 0.495 ns, least room to its window's edge 0.070 ns, worst hold slack at SRAM pins 0.177 ns
+
+``clk_core`` now meets 1.1's spread at both corners (0.109 against 0.128 ns at slow, 0.044 against 0.044 ns at
+fast). ``clk_fab`` is narrower than in trial f (0.029 against 0.051 ns at slow, 0.017 against 0.026 ns at fast)
+but still wider than 1.1's. Its latest leaf is the gate copy ``clockgate$_1_part_1`` (0.790 ns at slow), which
+took an upper net of the ``clk_fab`` tree as its input in round 3, a move that the search timed without the new
+wire; routed, it is the latest ``clk_fab`` leaf, and the sizes of rounds 4 and 5 could not bring it back. Its earliest are
+``clockgate$_2`` and its copy at fast (0.332 and 0.333 ns against 0.349 ns for the latest). Without those three
+gates ``clk_fab`` lies within 0.019 and 0.013 ns. What limits it is the search's timing of a new input without
+its wire; a sixth attempt would time a moved pin with an estimate of its wire, or move a ``clk_fab`` gate's
+registers between the gate and its copy.
+
+Not run: the power check of trials b and d, and any sign-off run of trials a to d or of runs g1 to g4.

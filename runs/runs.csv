@@ -17,3 +17,8 @@ run,stage,source,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,record
 16,signoff,release 2.0 whole run with --record (layout of commit 7bde91b),1.059,0.000,0.064,0,0,1202234,signoff_2_0.rst
 17,signoff,release 2.0: make signoff with --release on a clean checkout of 932591d (SIGNOFF PASS; make equiv without an answer on gate copies),1.059,0.000,0.064,0,0,1202234,release_2_0.rst
 18,signoff,release 2.0: make signoff with --release on a clean checkout of a7c05cd (SIGNOFF PASS; check-util and check-clocks listed misses),1.059,0.000,0.064,0,0,1202234,release_2_0.rst
+19,balance,release 2.0 trial g1: balance search scored on the spread alone (sign-off's parasitics),1.056,0.000,0.074,0,0,1201848,clock_tree_2_0.rst
+20,balance,release 2.0 trial g2: balance search with a window score,1.057,0.000,0.074,0,0,1201851,clock_tree_2_0.rst
+21,balance,release 2.0 trial g3: sizes of any buffer above a leaf in three rounds,1.058,0.000,0.072,0,0,1202055,clock_tree_2_0.rst
+22,balance,release 2.0 trial g4: four rounds (cell area not measured),1.133,0.000,0.115,0,0,-,clock_tree_2_0.rst
+23,balance,release 2.0 trial g5: the list of flow/balance_moves.txt replayed (commit 2fb4fa5),1.096,0.000,0.110,0,0,1204255,clock_tree_2_0.rst

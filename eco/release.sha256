@@ -1,1 +1,1 @@
-b708457ea8171882fb0128aee869c65ef6b70ebbe3e9f802083f3c6fafb4ec57  final.def
+16fe2b1f0b758a7aa5f854995d4424f0f0fe36dfd6ac8d0af76081a31fe11e90  final.def

@@ -6,8 +6,9 @@ tree. The trials below built that netlist to GDS with one tree step after anothe
 and each was judged by the project's checks on its routed layout, with the parasitics that the checks extract
 (``make check-holdbuf``, ``check-clocks``, ``check-idle-power``, and a clock-pin slew report at typical). Trial
 e is the layout of commit bcaf7c8. Trial f adds the balance stage after routing (commit 377f5df) and was the
-layout of release 2.0 at commit a7c05cd. Trial g, the fifth attempt, balances on sign-off's parasitics by a search
-and is the layout of release 2.0 now.
+layout of release 2.0 at commit a7c05cd. Trial g, the fifth attempt, balances on sign-off's parasitics by a search;
+it closed the ``clk_core`` spread but raised the idle power over its target, was taken back out, and release 2.0
+stays trial f.
 
 .. table:: Trials (route stage on its own extraction; arrival and spread at the ``clk_core`` port registers)
 
@@ -223,10 +224,11 @@ input) and on the release layout:
 - The stage took the late arrival at slow and the early one at fast, with the 5% derates of the SDC on them;
   sign-off and the check take the mean of the early and late arrival at each corner on its own.
 
-OpenROAD's extraction in a process of its own (``flow/extract.tcl``) with Via3 at 20 ohm, copied with the
+OpenROAD's extraction in a process of its own (``flow/extract.tcl`` of commit 2fb4fa5) with Via3 at 20 ohm, copied with the
 capacitance unit set to 1.12 and 0.88 pF, equals sign-off's slow SPEF of the release layout line for line below
 its header, and the mean of early and late arrival per corner (``report_arrival -scene``) gives the figures of
-``runs/port_leaves.py`` on sign-off's SPEF to within 1 ps. The balance stage now reads the clock arrival that way.
+``runs/port_leaves.py`` on sign-off's SPEF to within 1 ps. The balance stage of commit 2fb4fa5 read the clock
+arrival that way.
 
 On those parasitics the routed layout of trial e reads ``clk_core`` at 0.281 ns spread at slow and 0.113 ns at
 fast. Its early leaves are the delay bus leaves of ``u_out_stage`` behind ``u_cg_lane`` (0.08 to 0.28 ns early at
@@ -264,14 +266,13 @@ moves, kept together, did not lower the score is undone (a first continuation of
 buffer between two sizes on their trial gains), no buffer is left without loads, and sizes stop three levels
 above a leaf. Its hold repair still made 432 cells new or resized in its third round.
 
-The searches took 23 to 45 minutes each, so the flow now replays the moves of g5 from ``flow/balance_moves.txt``,
-round by round, in about 4 minutes, and ``make balance-search`` finds them again for another routed layout (with
-``BALANCE_FROM``, going on from a list's rounds). The replay checks that its base is the routed DEF's checksum.
-
-The replay of g5's list is the balance stage of the release 2.0 layout (runs/release_2_0.rst); two builds of it
-gave the same final DEF (sha256 b708457e...). Its 100 moves are 72 sizes and 28 new inputs, and no delay buffer:
-the 41 delay buffers of trial f ahead of ungated leaves are gone. ``make check-clocks`` on that final DEF, with
-parasitics extracted as sign-off extracts them (OpenROAD, Via3, scaled capacitance), read::
+The searches took 23 to 45 minutes each, so the flow of commit 2fb4fa5 replayed the moves of g5 from
+``flow/balance_moves.txt``, round by round, in about 4 minutes, and ``make balance-search`` found them again for
+another routed layout (with ``BALANCE_FROM``, going on from a list's rounds). The replay checked that its base was
+the routed DEF's checksum; two builds of the list, and the release run below, gave the same final DEF (sha256
+b708457e...). Its 100 moves are 72 sizes and 28 new inputs, and no delay buffer, so the 41 delay buffers of trial
+f ahead of ungated leaves were gone. ``make check-clocks`` on that final DEF, with parasitics extracted as
+sign-off extracts them, read::
 
     clocks: slow: clk_core port registers at mean 2.128 ns against 2.127 (+0.001 of 0.206 allowed), spread 0.109 ns against 0.128, 277 registers against 277
     clocks: slow: clk_fab port registers at mean 0.777 ns against 0.665 (+0.112 of 0.133 allowed), spread 0.029 ns against 0.024, 116 registers against 116
@@ -279,14 +280,37 @@ parasitics extracted as sign-off extracts them (OpenROAD, Via3, scaled capacitan
     clocks: fast: clk_fab port registers at mean 0.345 ns against 0.291 (+0.054 of 0.115 allowed), spread 0.017 ns against 0.014, 116 registers against 116
     clocks: least SRAM clock advance 0.495 ns, least room to its window's edge 0.070 ns, worst hold slack at SRAM pins 0.177 ns
 
-``clk_core`` now meets 1.1's spread at both corners (0.109 against 0.128 ns at slow, 0.044 against 0.044 ns at
-fast). ``clk_fab`` is narrower than in trial f (0.029 against 0.051 ns at slow, 0.017 against 0.026 ns at fast)
-but still wider than 1.1's. Its latest leaf is the gate copy ``clockgate$_1_part_1`` (0.790 ns at slow), which
-took an upper net of the ``clk_fab`` tree as its input in round 3, a move that the search timed without the new
-wire; routed, it is the latest ``clk_fab`` leaf, and the sizes of rounds 4 and 5 could not bring it back. Its earliest are
-``clockgate$_2`` and its copy at fast (0.332 and 0.333 ns against 0.349 ns for the latest). Without those three
-gates ``clk_fab`` lies within 0.019 and 0.013 ns. What limits it is the search's timing of a new input without
-its wire; a sixth attempt would time a moved pin with an estimate of its wire, or move a ``clk_fab`` gate's
-registers between the gate and its copy.
+``clk_core`` met 1.1's spread at both corners (0.109 against 0.128 ns at slow, 0.044 against 0.044 ns at fast).
+``clk_fab`` was narrower than in trial f (0.029 against 0.051 ns at slow, 0.017 against 0.026 ns at fast) but
+still wider than 1.1's. Its latest leaf is the gate copy ``clockgate$_1_part_1`` (0.790 ns at slow), which took
+an upper net of the ``clk_fab`` tree as its input in round 3, a move that the search timed without the new wire;
+routed, it is the latest ``clk_fab`` leaf, and the sizes of rounds 4 and 5 could not bring it back. Its earliest
+are ``clockgate$_2`` and its copy at fast (0.332 and 0.333 ns against 0.349 ns for the latest). Without those
+three gates ``clk_fab`` lies within 0.019 and 0.013 ns.
 
-Not run: the power check of trials b and d, and any sign-off run of trials a to d or of runs g1 to g4.
+The release run of g5
+~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` on a clean checkout of commit 9950bbd (the search balance, its list, and the views and checksum of
+its layout), with an empty build folder and home folder, 8 threads and ``--release``, took 59 minutes and gave
+``SIGNOFF PASS karst_dly: 30 passed`` with the record compared (21 of 21), setup +1.097 ns at slow and +4.220 ns at
+fast, hold +0.364 ns at slow and +0.116 ns at fast, ``power_mw`` 29.746, clock slew 106.9 ps, IR drop 0.071% and
+0.057%, DRC 0 markers, LVS clean, and both proofs of ``make equiv`` equivalent. Hold buffers took 2.47% of the cell
+area (3,942, against 3,574 in trial f): the balance stage's hold repair made 430 cells new or resized after the
+moves of its third round. It ended with ``FAIL signoff: check-util check-idle-power check-clocks``::
+
+    idle-power: load: standard cells 32.678 mW (registers 12.268, logic 4.643, clock tree 15.767), macros 27.489 mW, 100.0% of pins annotated
+    idle-power: idle: standard cells 1.848 mW (registers 0.840, logic 0.006, clock tree 1.002), macros 0.005 mW, 100.0% of pins annotated
+    FAIL idle-power 1.848mW idle power over 1.83 mW
+    FAIL clocks 0.495ns slow: clk_fab spread at the port registers 0.029 ns, wider than the reference's 0.024; fast: clk_fab spread at the port registers 0.017 ns, wider than the reference's 0.014
+
+The idle power rose from 1.798 mW (trial f) to 1.848 mW, over the 1.83 mW that release 2.0 allows, all of it in
+the clock tree (0.952 to 1.002 mW): the search gave larger sizes to clock buffers of the branches that run at idle
+(the root of ``clk_core`` above the line trackers' gates, and ``clk_fab``) and scored no power. A met power target
+is not traded for the spread, so commit bb2f6c4 took the search balance, its list and the views of its layout back
+out, and release 2.0 stays the layout of trial f (commit a7c05cd). A sixth attempt would start from commit 2fb4fa5
+and score the idle power of each move (no size up on a branch that runs at idle), time a moved pin with an
+estimate of its wire, and bound the hold repair's cells.
+
+Not run: the power check of trials b and d, and any sign-off run of trials a to d or of runs g1 to g4; the kit's
+extra DRC rules on the layout of g5 (started beside its release run and stopped when the layout was taken out).

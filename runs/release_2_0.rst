@@ -25,6 +25,17 @@ against its synthesis, ended without an answer (exit 2) on the 1,036 gate copies
 partner in the synthesized netlist. Commit 0ac7c69 lets the job pair registers through copies of a clock gate
 (tool notes, Equivalence), and the release was run again on a7c05cd.
 
+Release run of the fifth clock tree attempt, not released
+--------------------------------------------------------
+
+``make signoff`` on a clean checkout of commit 9950bbd, whose balance stage replays the moves of a search on
+sign-off's parasitics, gave SIGNOFF PASS (30 passed, record 21 of 21) in 59 minutes and closed the ``clk_core``
+spread at the port registers (0.109 and 0.044 ns against 1.1's 0.128 and 0.044 ns), but ended with
+``FAIL signoff: check-util check-idle-power check-clocks``: idle power 1.848 mW against the 1.83 mW allowed, and
+``clk_fab`` still 0.029 and 0.017 ns against 0.024 and 0.014 ns. Commit bb2f6c4 took that balance stage back out,
+so release 2.0 stays the layout of a7c05cd above. Its figures and the reasons are in ``clock_tree_2_0.rst``,
+Trial g.
+
 Before and after
 ----------------
 

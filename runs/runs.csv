@@ -21,4 +21,5 @@ run,stage,source,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,record
 20,balance,release 2.0 trial g2: balance search with a window score,1.057,0.000,0.074,0,0,1201851,clock_tree_2_0.rst
 21,balance,release 2.0 trial g3: sizes of any buffer above a leaf in three rounds,1.058,0.000,0.072,0,0,1202055,clock_tree_2_0.rst
 22,balance,release 2.0 trial g4: four rounds (cell area not measured),1.133,0.000,0.115,0,0,-,clock_tree_2_0.rst
-23,balance,release 2.0 trial g5: the list of flow/balance_moves.txt replayed (commit 2fb4fa5),1.096,0.000,0.110,0,0,1204255,clock_tree_2_0.rst
+23,balance,release 2.0 trial g5: the list of flow/balance_moves.txt of commit 2fb4fa5 replayed,1.096,0.000,0.110,0,0,1204255,clock_tree_2_0.rst
+24,signoff,release 2.0 trial g5: make signoff with --release on a clean checkout of 9950bbd (SIGNOFF PASS; check-util check-idle-power check-clocks fail; taken out in bb2f6c4),1.097,0.000,0.116,0,0,1204255,clock_tree_2_0.rst

@@ -258,8 +258,11 @@ groups are clocked in every cycle, and the synthesized netlist of 1.1 shows that
        and the balance stage puts delay buffers ahead of the early port register leaves after routing
      - ``make check-clocks`` against 1.1 with sign-off's parasitics, release run: mean met (``clk_core`` 2.154
        ns against 2.127 at slow and 0.894 against 0.889 at fast, ``clk_fab`` 0.775 against 0.665 and 0.344
-       against 0.291). Spread open after four attempts (``clk_core`` 0.131 ns against 0.128 at slow and 0.063
-       against 0.044 at fast, ``clk_fab`` 0.051 against 0.024 and 0.026 against 0.014), a listed miss. Whole
+       against 0.291). Spread open after five attempts (``clk_core`` 0.131 ns against 0.128 at slow and 0.063
+       against 0.044 at fast, ``clk_fab`` 0.051 against 0.024 and 0.026 against 0.014), a listed miss; the
+       fifth, a search on sign-off's parasitics, met ``clk_core`` (0.109 and 0.044 ns) in its release run of
+       9950bbd but missed the idle power (1.848 mW) and was taken out (run record "Release 2.0 clock tree
+       trials", Trial g). Whole
        sign-off run with --record: port budgets met, mean arrival ``clk_core`` 2.127 ns at slow and 0.877 ns at
        fast. ``make check-views``, release run: the slow and fast models of 2.0 within tolerance of sign-off
    * - P2

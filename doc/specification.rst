@@ -1100,8 +1100,11 @@ Open
 ~~~~
 
 - The spread of the clock arrival at the port registers is wider than 1.1's at both corners and on both clocks,
-  and stays a listed miss with the figures above, after four attempts (run record "Release 2.0 clock tree
-  trials"). The mean arrival of each clock is within its tolerance, so the chip's clock tree keeps its insertion,
+  and stays a listed miss with the figures above, after five attempts (run record "Release 2.0 clock tree
+  trials"). The fifth balanced the port register leaves on sign-off's own parasitics by a search over buffer
+  sizes and leaf inputs, with no delay buffer; its release run met the ``clk_core`` spread (0.109 and 0.044 ns)
+  and narrowed ``clk_fab`` (0.029 and 0.017 ns), but its larger clock buffers in the branches that run at idle
+  raised the idle power to 1.848 mW, over the 1.83 mW allowed, so it was taken back out. The mean arrival of each clock is within its tolerance, so the chip's clock tree keeps its insertion,
   but it must allow for the wider spread (Karst-DLY integration notes, Clocks). What limits it: a delay buffer
   moves a leaf by about 0.11 ns at slow and 0.04 ns at fast together, while the leaves differ by other ratios at
   the two corners, so the slow spread cannot close without opening the fast one; and the early leaf of

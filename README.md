@@ -27,7 +27,9 @@ passed, the record compared) and every project check but two, so `make signoff` 
 has the sha256 checksum recorded in eco/release.sha256, the base of a metal revision of 2.0. It is recorded in
 [runs/release_2_0.rst](runs/release_2_0.rst), and the figures of 2.0 below are its own or those of the whole
 sign-off run with --record on the same layout ([runs/signoff_2_0.rst](runs/signoff_2_0.rst)), as each row says.
-The releases that 2.0 revises, 1.1 and 1.0, follow.
+Later commits change records, documents, CI and the check self-test, and a fifth clock tree attempt that was
+taken back out (see Status); `make finish` on commit bb2f6c4 built the same final DEF again. The releases that
+2.0 revises, 1.1 and 1.0, follow.
 
 ## Release 1.1
 
@@ -132,10 +134,14 @@ Open (release 2.0):
 
 - **Spread of the clock arrival at the port registers** is wider than 1.1's at both corners and on both clocks
   (`clk_core` 0.131 ns against 0.128 at slow and 0.063 against 0.044 at fast; `clk_fab` 0.051 against 0.024 and
-  0.026 against 0.014), after four attempts ([runs/clock_tree_2_0.rst](runs/clock_tree_2_0.rst)). The mean
+  0.026 against 0.014), after five attempts ([runs/clock_tree_2_0.rst](runs/clock_tree_2_0.rst)). The mean
   arrival of each clock is within its tolerance. What limits it: a delay buffer moves a leaf by about 0.11 ns at
   slow and 0.04 ns at fast together while the leaves differ by other ratios, and the three early gate leaves of
-  `clk_fab` differ among themselves by more than the spread allowed. `make check-clocks` fails on it.
+  `clk_fab` differ among themselves by more than the spread allowed. The fifth attempt (Trial g, commit 2fb4fa5)
+  balanced on sign-off's own parasitics by a search over buffer sizes and leaf inputs, with no delay buffer: its
+  release run (commit 9950bbd) met the `clk_core` spread (0.109 and 0.044 ns) and narrowed `clk_fab` (0.029 and
+  0.017 ns), but its larger clock buffers raised the idle power to 1.848 mW, over the 1.83 mW allowed, so it was
+  taken back out (commit bb2f6c4). `make check-clocks` fails on the spread.
 - **Utilization at the floorplan** is 51.7% against 54% within 1%. The outline was fixed at RTL freeze at 53.9%,
   and release 2.0 keeps it to drop in for 1.1 with 11.8% less synthesized cell area. `make check-util` fails on
   it.
@@ -143,7 +149,8 @@ Open (release 2.0):
   project check.
 - The balance stage puts 41 delay buffers ahead of leaf buffers of ungated port registers, for the arrival at
   the ports, against the tree rule that no delay buffer goes on an ungated branch (Karst-DLY design review, P2).
-  They cost 0.091 mW at full load and 0.002 mW idle.
+  They cost 0.091 mW at full load and 0.002 mW idle. The fifth clock tree attempt had none, but was taken out for
+  its idle power (above).
 - Two mutants survive the sign-off draw of release 2.0 (28 of 30 caught, 85% needed): 15, the flush
   synchronizer's flip-flop without reset, which differs only for a core reset shorter than a clock period in test
   mode, and 32, a stuck bit in the logic of `u_resid_dec1.entry_previous` that no port can show (Karst-DLY
@@ -156,9 +163,12 @@ Open (release 2.0):
   capture register, clocked late behind the SRAM advance buffers of `u_cg_buf`, into a lane register clocked
   0.631 ns earlier, and its launch register drives 0.120 pF unbuffered (runs/signoff_2_0.rst). It meets the
   period; nothing was changed for it.
-- `make ci` took 33 minutes on 8 threads on a clean clone with nothing else running, against about 20 wanted.
-  The check self-test takes 22 of them, because it builds the layout to GDS and simulates the routed netlist
-  over the workload twice (side by side) for the bad inputs of the power check.
+- `make ci` takes about the 20 minutes wanted, with no room left. It runs its function steps and its layout steps
+  in two lanes side by side, and the check self-test starts its two power simulations at once beside its other
+  bad inputs. On a clean clone of 3afb585 with an empty home folder, 8 threads and nothing else running, it passed
+  12 of 12 in 1,201 s (20.0 minutes); the self-test, which builds the layout to GDS and simulates the netlist over
+  the workload twice, took 979 s of the layout lane's 1,202. The serial steps took 33 minutes on a clean clone of
+  b112634.
 - The kit's density rules were not run, because the block carries no fill. The chip's fill step fills it and
   checks density.
 - The whole sign-off runs leave out the kit's extra DRC rules, as a release over 10,000 cells does; they are run
@@ -187,11 +197,11 @@ The test command is:
 
     make ci
 
-It runs the model's self-test and refill figures, elaboration at `LANES` = 4, 2 and 3 (which must fail), the
-sign-off function checks (lock, design, bench, coverage, mutants), the flow through placement with its floorplan
-and scan checks, the equivalence check of the placed netlist against the RTL, the early sign-off on the placed
-layout, the self-test of the project checks (which builds the layout to GDS) and the test of the corner-buffer
-model.
+It runs, in two lanes side by side, the model's self-test and refill figures, elaboration at `LANES` = 4, 2 and
+3 (which must fail), the sign-off function checks (lock, design, bench, coverage, mutants) and the test of the
+corner-buffer model in one, and the flow through placement with its floorplan and scan checks, the equivalence
+check of the placed netlist against the RTL, the early sign-off on the placed layout and the self-test of the
+project checks (which builds the layout to GDS) in the other.
 
 The committed hand-off views in views/ (the LEF abstract and the timing model of each corner) are those of
 release 2.0, written by `make views`; a whole sign-off run checks that the timing models equal the ones it has

@@ -111,14 +111,28 @@ $(BUILD)/route.def: $(STAMPS)/route
 	@grep "^route:" $(BUILD)/route.log
 route: $(BUILD)/route.def
 
-# Port register leaves and clock slew on the extracted routed layout
+# Port register leaves and clock slew on the extracted routed layout (extracted by OpenROAD in a process of
+# its own, as sign-off extracts). The stage replays the committed moves of BALANCE_MOVES, which
+# make balance-search finds again for a new routed layout and writes there; with BALANCE_FROM naming a list,
+# the search replays that list's rounds and goes on from them.
+EXTRACT_TOOL ?= openroad
+BALANCE_MOVES := flow/balance_moves.txt
+balance_env = INPUT_DEF=$(BUILD)/route.def EXTRACT_TOOL=$(EXTRACT_TOOL) EXTRACT_THREADS=$(THREADS)
 $(STAMPS)/balance: $(BUILD)/route.def FORCE
-	$(call stamp,$< flow/balance.tcl $(VIEWS) $(FUNC_SDC) $(KIT_VIEWS),)
+	$(call stamp,$< flow/balance.tcl flow/extract.tcl $(BALANCE_MOVES) $(VIEWS) $(FUNC_SDC) $(KIT_VIEWS),)
 $(BUILD)/balance.def: $(STAMPS)/balance
-	INPUT_DEF=$(BUILD)/route.def STAGE_DEF=$@ REPORT_DIR=$(REPORTS) \
+	$(balance_env) STAGE_DEF=$@ REPORT_DIR=$(REPORTS) BALANCE_MOVES=$(BALANCE_MOVES) \
 	  $(call layout_run,flow/balance.tcl,$(BUILD)/balance.log)
-	@grep "^balance:" $(BUILD)/balance.log
+	@grep "^balance:" $(BUILD)/balance.log | grep -v " move "
 balance: $(BUILD)/balance.def
+balance-search: $(BUILD)/route.def
+	@rm -rf $(BUILD)/balance_search && mkdir -p $(BUILD)/balance_search
+	$(balance_env) STAGE_DEF=$(BUILD)/balance_search/balance.def REPORT_DIR=$(BUILD)/balance_search \
+	  BALANCE_MOVES=$(BALANCE_FROM) BALANCE_CONTINUE=$(if $(BALANCE_FROM),1) \
+	  $(call layout_run,flow/balance.tcl,$(BUILD)/balance_search/balance.log)
+	@grep "^balance:" $(BUILD)/balance_search/balance.log | grep -v " move "
+	cp $(BUILD)/balance_search/balance_moves.txt $(BALANCE_MOVES)
+.PHONY: balance-search
 
 # Final DEF and netlist, the GDS merged from the kit's cell and SRAM layouts, and a picture
 KIT_GDS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach m,$(SRAMS),$(KIT_REF)/sg13g2_sram/gds/$(m).gds)

@@ -126,12 +126,47 @@ set gate_fanout_limit 4
 # Clock-pin slew aim after routing, at slow, where it reads about 125 ps at typical
 set clock_slew_aim 0.185
 
-# Port register leaves after routing: at most four delay buffers ahead of a leaf, a slow-corner distance
-# counted at a third (1.1's spreads are 0.128 ns at slow and 0.042 ns at fast), at most 0.008 ns past the
-# latest leaf in those terms, and hold repaired to this margin where the later clocks took it below
-set port_balance_most 4
-set port_balance_slow_share 3.0
-set port_balance_past 0.008
+# Extraction after routing, as sign-off's: the kit's technology LEF gives every cut layer a resistance but
+# Via3, whose line is a comment there, so Via3 takes the 20 ohm of the other Via layers; and the nominal
+# capacitance is scaled by 1.12 at the slow corner and 0.88 at the fast one
+set cut_resistances {Via3 20.0}
+set corner_cap_scale {slow 1.12 fast 0.88}
+
+# Port register leaves after routing. Release 1.1's mean clock arrival and spread at the port registers on
+# sign-off's parasitics (checks/clock_reference.txt), each clock at slow and fast; the spread is aimed at this
+# share of 1.1's, and the mean kept within this share of its tolerance (0.1 ns plus 5%)
+set port_arrival_1_1 {
+  clk_core {slow {2.127 0.128} fast {0.889 0.044}}
+  clk_fab  {slow {0.665 0.024} fast {0.291 0.014}}
+}
+set port_spread_share 0.85
+set port_mean_share 0.9
+# The search: at most this many moves in a round and this many rounds, each round routed and extracted again
+# and the last one taking only new sizes; the leaves nearest each end that a move is tried on, the moves on
+# leaves apart that one step keeps, and the least gain of score that a move must bring; the levels of clock
+# buffers above a leaf that may be resized, except in the first rounds (port_balance_wide_rounds), where any
+# clock buffer above a leaf short of its gate may be; the sizes that a clock buffer may take; the distance
+# from a leaf's driver within which it may take another net of its gated clock as its input, the distance to
+# that net's nearest cell within which it may (a moved pin is timed without its new wire), and the nearest
+# such nets tried; the delay buffers that may go ahead of a gate leaf
+set port_balance_moves 80
+set port_balance_rounds 9
+set port_balance_ends 5
+set port_balance_per_step 4
+set port_balance_least_gain 0.001
+set port_balance_levels 3
+set port_balance_wide_rounds 9
+set port_balance_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set port_balance_reach 150.0
+set port_balance_pin_reach 40.0
+set port_balance_inputs 8
+set port_balance_delay_cells {sg13g2_buf_1 sg13g2_buf_2}
+# Clock buffer area that the search may add, in all, in the branches that run at idle (above every clock gate,
+# since the coarse gates are closed at idle). The idle power target of release 2.0 leaves 0.034 mW over the
+# routed layout before this stage (1.796 mW against 1.83), and a first search of this kind added 0.017 mW for
+# 90.7 um2 (make check-idle-power), about 0.19 uW for each um2; 150 um2 is about 0.028 mW.
+set port_balance_idle_area 150.0
+# Hold repaired to this margin where the later clocks took it below
 set balance_hold_margin 0.06
 
 # Timing repair, with the SRAM clock pins held to a wider hold margin

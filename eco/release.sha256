@@ -1,1 +1,1 @@
-16fe2b1f0b758a7aa5f854995d4424f0f0fe36dfd6ac8d0af76081a31fe11e90  final.def
+ff24ce35a8b107abf86f5b7e66d70b8dace287d86e88147c9b05aef09ed615f1  final.def

@@ -442,22 +442,25 @@ leaf level first and the tree above it afterwards:
   advance of at least 0.75 ns in the tree step's own estimate. The branch of ``u_cg_buf`` takes two, which keep
   each corner-buffer advance inside its window at the fast corner.
 
-The leaf level aims at about 125 ps of clock-pin slew at typical. After routing, the balance stage reads its
-own extraction of the routed wires back and makes one round of edits on the routed layout:
+The leaf level aims at about 125 ps of clock-pin slew at typical. After routing, the balance stage extracts the
+routed wires as sign-off does and edits the routed layout in rounds, each routed and extracted again:
 
 * it sizes up each clock buffer whose register clock pins read over 185 ps at slow (about 125 ps at typical);
   sign-off allows 150 ps;
-* it puts delay buffers (``sg13g2_buf_2``) ahead of the leaves of the ``clk_core`` port registers that arrive
-  early, one at a time, while each brings its leaf nearer the latest leaf at both corners and none takes it past
-  the latest, so that the spread of the arrival at the ports comes near that of 1.1 (see Release 2.0, Open);
+* it replays a committed list of moves that bring the leaves of the port registers of each clock together at
+  both corners: a new size for a leaf buffer or a clock buffer above it (none above an SRAM clock pin or a
+  coarse gate), a leaf that takes another net of its own gated clock as its input, and one new buffer that
+  drives the two early gates of ``clk_fab`` from the net above their shared buffer. The moves add at most 150
+  um2 of clock buffer area in the branches that run at idle (above every clock gate), and no delay buffer goes
+  ahead of an ungated leaf. A search (``make balance-search``) writes the list for a routed layout, whose
+  checksum the list carries;
 * it routes the changed nets again on the routed layout and repairs hold if any path fell below 0.06 ns.
 
-These delay buffers sit ahead of leaf buffers of ungated registers, so they are the one place where a delay
-buffer is added to an ungated branch. They are there for the arrival at the ports, not to match the gates, and cost
-0.091 mW at full load and 0.002 mW idle (run record "Release 2.0 power by unit, clock gate and clock-tree
-level").
+The list of release 2.0 holds 76 moves: 52 sizes, 23 new inputs and the one buffer, which adds 136.1 um2 at idle
+(run record "Release 2.0 clock tree trials", Trial h).
 
-.. table:: Clock tree of release 2.0 (build of commit 7bde91b, flow on its own extraction)
+.. table:: Clock tree of release 2.0 (tree step of commit 7bde91b, which later commits keep, on its own
+   extraction; balance stage of commit 12b720d on sign-off's)
 
    ===============================================  ====================================
    Item                                             Value
@@ -468,9 +471,11 @@ level").
    leaf buffers                                     697, for 2,446 register clock pins
    trunk buffers on ``clk_core``                    1
    advance buffers on the ``u_cg_buf`` branch       2
-   clock buffers sized up after routing             0 (worst 158 ps at slow)
-   delay buffers ahead of port register leaves      41, on 58 nets routed again
-   clock-pin slew at typical, routed extraction     at most 112 ps (gates), 110 ps (leaf
+   clock buffers sized up after routing             0 (worst 164 ps at slow)
+   balance moves after routing                      76: 52 sizes, 23 new inputs, 1 new buffer;
+                                                    117 nets routed again
+   delay buffers ahead of ungated leaves            0
+   clock-pin slew at typical, tree step             at most 112 ps (gates), 110 ps (leaf
                                                     buffers)
    ===============================================  ====================================
 
@@ -650,9 +655,9 @@ the fast corner in the far buffer of lane tile 3, and hold at the SRAM pins is m
    lane tiles 2, 3     1.32-1.40    0.93-0.97 to 4.84    0.51-0.55    0.40-0.42 to 1.73
    ==================  ===========  ===================  ===========  ===================
 
-In release 2.0 (build of commit 7bde91b) the least room is 0.097 ns with the project check's own extraction and
-0.070 ns with the parasitics of the whole sign-off run, again at the fast corner in lane tile 3, and hold at the
-SRAM pins is met by 0.170 ns or more.
+In release 2.0 (build of commit 0fcffbb) the least room is 0.070 ns with the parasitics of its sign-off run,
+again at the fast corner in lane tile 3, and hold at the SRAM pins is met by 0.169 ns or more; the layout of
+commit 7bde91b read 0.097 ns with the project check's own extraction and 0.070 ns with sign-off's.
 
 The chain has one buffer for each 1.6 mm of distance from the gate. With one every 0.8 mm the buffer stages, not
 the wires, made most of the feed's delay, and the far buffer of the top lane tile was 0.83 ns ahead at slow and
@@ -940,10 +945,15 @@ The sources of 2.0 started equal to those of 1.1 (see Release 1.1, Sources). The
      - The timing models of the balanced layout in views/.
    * - 7bde91b
      - The proof of the 2.0 RTL against the 1.1 RTL (``make equiv-release``); no change to the design.
+   * - 12b720d
+     - The balance stage extracts as sign-off does and replays a list of moves that a search found, bounded in
+       the clock buffer area that runs at idle; the delay buffers of 377f5df are gone (see Clock tree).
+   * - 0fcffbb
+     - The timing models and the routed DEF's checksum of that layout.
 
-The release is the build of commit a7c05cd, which adds to 7bde91b only records, the checksum of the routed
-DEF, the proof's acceptance of gate copies and a faster check self-test. The abstract of 1.1 is kept in
-views/1.1/, and views/ holds the abstract and timing models of 2.0.
+The release is the build of commit 0fcffbb. The abstract of 1.1 is kept in views/1.1/, and views/ holds the
+abstract and timing models of 2.0. The layout of commit a7c05cd, with the delay buffers of 377f5df, was the
+release before it and is kept as a build of that commit (see Release 2.0, Open).
 
 Clock tree of 2.0
 ~~~~~~~~~~~~~~~~~
@@ -956,11 +966,9 @@ tree are recorded in the run record "Release 2.0 clock tree trials".
 Results
 ~~~~~~~
 
-The layout is the build of commit a7c05cd from a clean checkout, whose final DEF is the one recorded in
-eco/release.sha256 and equals that of the whole sign-off run with --record on commit 7bde91b. The figures of the
-sign-off command are from that run (run record "Release 2.0 whole sign-off with --record"), and the release run
-gave them again within the record's tolerance (run record "Release 2.0"). The project checks' figures are from the
-release run, which runs each of them after the sign-off command.
+The layout is the build of commit 0fcffbb from a clean checkout, whose final DEF is the one recorded in
+eco/release.sha256. Every figure is from its release run (run record "Release 2.0"), which ran the sign-off
+command with --release, the record compared within its tolerance, and then each project check.
 
 .. list-table:: Results of release 2.0
    :header-rows: 1
@@ -973,44 +981,44 @@ release run, which runs each of them after the sign-off command.
    * - sign-off verdict
      - SIGNOFF PASS, 30 checks passed
      - SIGNOFF PASS
-     - whole sign-off run with --record; release run with --release
+     - release run with --release
    * - setup, func
-     - +1.059 ns at slow, +4.381 ns at fast
+     - +1.089 ns at slow, +4.387 ns at fast
      - +2.163 ns, +4.404 ns
-     - whole sign-off run
+     - release run
    * - setup, shift
-     - +22.589 ns at slow
+     - +22.591 ns at slow
      - +20.721 ns
-     - whole sign-off run
+     - release run
    * - hold, func and shift
-     - +0.266 ns at slow, +0.064 ns at fast
+     - +0.299 ns at slow, +0.077 ns at fast
      - +0.288 ns, +0.045 ns
-     - whole sign-off run
+     - release run
    * - setup and hold, flow
-     - +1.074 ns and +0.253 ns at slow, +4.378 ns and +0.068 ns at fast
+     - +1.089 ns and +0.277 ns at slow, +4.423 ns and +0.075 ns at fast
      - -
-     - balance stage, on its own extraction
+     - balance stage, on sign-off's extraction
    * - router violations
      - 0, and 0 after the balance stage's edits
      - -
      - flow
    * - DRC main rules, LVS
-     - 0 markers, clean (the extra rules not run)
+     - 0 markers, clean (the extra rules in a separate run)
      - 0 markers, clean
-     - whole sign-off run
+     - release run
    * - static IR drop
-     - 0.071% on ``VDD`` (0.86 mV), 0.057% on ``VSS``
+     - 0.073% on ``VDD`` (0.88 mV), 0.057% on ``VSS``
      - 0.066%, 0.061%
-     - whole sign-off run
+     - release run
    * - function
      - the locked testbench passes on the RTL and on the routed netlist, ``focal_cycles`` 80, ``latency_cycles``
        9
      - the same
-     - whole sign-off run
+     - release run
    * - coverage, mutants
      - 99.6% of lines, 99.0% of branches, 28 of 30 mutants and 20 of 20 control mutants (survivors 15 and 32)
      - 99.6%, 99.0%, 29 of 30 and 20 of 20
-     - whole sign-off run
+     - release run
    * - RTL against the RTL of 1.1
      - equal, 33,519 of 33,519 compare points, every register matched by name
      - -
@@ -1028,41 +1036,41 @@ release run, which runs each of them after the sign-off command.
      - 0
      - ``make check-cells``
    * - standard-cell power at typical: full load, idle, ratio
-     - 32.745 mW, 1.798 mW, 5.5%
+     - 32.679 mW, 1.824 mW, 5.6%
      - 57.020 mW, 1.740 mW, 3.1%
      - ``make check-idle-power``
    * - sign-off power (``power_mw``)
-     - 29.761 mW
+     - 29.736 mW
      - 52.8 mW
-     - whole sign-off run
+     - release run
    * - ``clk_core`` mean arrival at the port registers
-     - 2.154 ns at slow, 0.894 ns at fast
+     - 2.126 ns at slow, 0.903 ns at fast
      - 2.127 ns, 0.889 ns
      - ``make check-clocks``, sign-off's parasitics
    * - ``clk_fab`` mean arrival at the port registers
-     - 0.775 ns at slow, 0.344 ns at fast
+     - 0.783 ns at slow, 0.348 ns at fast
      - 0.665 ns, 0.291 ns
      - ``make check-clocks``, sign-off's parasitics
    * - ``clk_core`` spread at the port registers
-     - 0.131 ns at slow, 0.063 ns at fast
+     - 0.102 ns at slow, 0.046 ns at fast
      - 0.128 ns, 0.044 ns
      - ``make check-clocks``, sign-off's parasitics
    * - ``clk_fab`` spread at the port registers
-     - 0.051 ns at slow, 0.026 ns at fast
+     - 0.026 ns at slow, 0.010 ns at fast
      - 0.024 ns, 0.014 ns
      - ``make check-clocks``, sign-off's parasitics
    * - gated against ungated registers on each branch
-     - within 0.050 ns at slow and 0.014 ns at fast (bounds 0.108 and 0.045 ns)
+     - within 0.050 ns at slow and 0.013 ns at fast (bounds 0.108 and 0.045 ns)
      - -
      - ``make check-clocks``, sign-off's parasitics
    * - SRAM clock advance
-     - least advance 0.495 ns, least room 0.070 ns, hold at the SRAM pins 0.170 ns or more
+     - least advance 0.495 ns, least room 0.070 ns, hold at the SRAM pins 0.169 ns or more
      - least room 0.05 ns, hold 0.18 ns or more
      - ``make check-clocks``, sign-off's parasitics
    * - clock-pin slew at typical
      - 106.9 ps, 0 of 10,410 pins over 150 ps
      - -
-     - whole sign-off run
+     - release run
    * - abstract
      - equal to 1.1's in every pin and shape, antenna figures aside
      - equal to 1.0's
@@ -1090,29 +1098,25 @@ release run, which runs each of them after the sign-off command.
 
 The arrivals and spreads of both releases in this table are from ``make check-clocks`` on each release's layout
 with the parasitics of its sign-off run; the tolerance of the mean is 0.206 ns on ``clk_core`` and 0.133 ns on
-``clk_fab`` at slow, 0.144 and 0.115 ns at fast. With the parasitics that the check extracts itself, ``clk_core``
-reads 2.071 ns mean and 0.160 ns spread at slow against 1.1's 2.039 and 0.128 ns, and 0.890 and 0.049 ns at fast
-against 0.875 and 0.042 ns; ``clk_fab`` 0.742 and 0.052 ns against 0.633 and 0.027 ns at slow, 0.333 and 0.023
-ns against 0.281 and 0.012 ns at fast (run record "Release 2.0 clock tree trials", trial f). The other figures of
-1.1 are from its release run and its power measurement.
+``clk_fab`` at slow, 0.144 and 0.115 ns at fast. The layout released before this one (commit a7c05cd) read
+``clk_core`` 2.154 and 0.894 ns mean, 0.131 and 0.063 ns spread, and ``clk_fab`` 0.775 and 0.344 ns mean, 0.051
+and 0.026 ns spread, at slow and fast (run record "Release 2.0"). The other figures of 1.1 are from its release
+run and its power measurement.
 
 Open
 ~~~~
 
-- The spread of the clock arrival at the port registers is wider than 1.1's at both corners and on both clocks,
-  and stays a listed miss with the figures above, after five attempts (run record "Release 2.0 clock tree
-  trials"). The fifth balanced the port register leaves on sign-off's own parasitics by a search over buffer
-  sizes and leaf inputs, with no delay buffer; its release run met the ``clk_core`` spread (0.109 and 0.044 ns)
-  and narrowed ``clk_fab`` (0.029 and 0.017 ns), but its larger clock buffers in the branches that run at idle
-  raised the idle power to 1.848 mW, over the 1.83 mW allowed, so it was taken back out. The mean arrival of each clock is within its tolerance, so the chip's clock tree keeps its insertion,
-  but it must allow for the wider spread (Karst-DLY integration notes, Clocks). What limits it: a delay buffer
-  moves a leaf by about 0.11 ns at slow and 0.04 ns at fast together, while the leaves differ by other ratios at
-  the two corners, so the slow spread cannot close without opening the fast one; and the early leaf of
-  ``clk_fab`` is a gate of four pins nearer the latest leaf than one buffer.
-- The 41 delay buffers of the balance stage sit ahead of leaf buffers of ungated port registers, against the
-  rule that no delay buffer is added to an ungated branch (Karst-DLY design review, P2). They serve the arrival
-  at the ports and cost 0.091 mW at full load and 0.002 mW idle; every hold and idle target of P2 is met with
-  them.
+- The spread of the clock arrival at the port registers is 0.002 ns wider than 1.1's in two of its four figures,
+  ``clk_core`` at fast (0.046 against 0.044 ns) and ``clk_fab`` at slow (0.026 against 0.024 ns), and stays a
+  listed miss after six attempts (run record "Release 2.0 clock tree trials"); the other two are met. The sixth,
+  the layout of this release, balances the port register leaves on sign-off's own parasitics by a search over
+  clock buffer sizes and leaf inputs, bounded in the clock buffer area that runs at idle, with one new buffer
+  for the two early gates of ``clk_fab`` and no delay buffer ahead of an ungated leaf. The fifth, the same search
+  without that bound, met ``clk_core`` but raised the idle power to 1.848 mW and was taken back out. The mean
+  arrival of each clock is within its tolerance, so the chip's clock tree keeps its insertion, but it must allow
+  for the spread (Karst-DLY integration notes, Clocks). What limits it: the moves left are coarse against 0.002
+  ns (a leaf one size down or up moves by more, or through its parent's load the other way; a leaf hung below
+  another moves by a whole stage), and the mean of ``clk_fab`` at slow has used 0.118 of its 0.133 ns.
 - The utilization at the floorplan stays a listed miss (see Area and outline).
 - ``make signoff`` therefore ends with ``FAIL`` on ``check-util`` and ``check-clocks``, after SIGNOFF PASS and
   every other project check (run record "Release 2.0").

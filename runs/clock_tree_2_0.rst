@@ -7,8 +7,9 @@ and each was judged by the project's checks on its routed layout, with the paras
 (``make check-holdbuf``, ``check-clocks``, ``check-idle-power``, and a clock-pin slew report at typical). Trial
 e is the layout of commit bcaf7c8. Trial f adds the balance stage after routing (commit 377f5df) and was the
 layout of release 2.0 at commit a7c05cd. Trial g, the fifth attempt, balances on sign-off's parasitics by a search;
-it closed the ``clk_core`` spread but raised the idle power over its target, was taken back out, and release 2.0
-stays trial f.
+it closed the ``clk_core`` spread but raised the idle power over its target and was taken back out. Trial h, the
+sixth, bounds that search's clock buffer area at idle; it is the layout of release 2.0 at commit 0fcffbb, with two
+spreads 0.002 ns wider than 1.1's.
 
 .. table:: Trials (route stage on its own extraction; arrival and spread at the ``clk_core`` port registers)
 
@@ -314,3 +315,101 @@ estimate of its wire, and bound the hold repair's cells.
 
 Not run: the power check of trials b and d, and any sign-off run of trials a to d or of runs g1 to g4; the kit's
 extra DRC rules on the layout of g5 (started beside its release run and stopped when the layout was taken out).
+
+Trial h
+-------
+
+The sixth attempt starts again from the search of trial g (commit 2fb4fa5) and bounds what it may cost at idle.
+The coarse gates are closed in the idle window (``power_1_1.rst``), so the clock buffers that run there are
+those above every clock gate: the root branches of ``clk_core`` and ``clk_fab`` up to their leaves and fine
+gates. The search now adds, over all its moves, at most a set clock buffer area in those branches
+(``port_balance_idle_area``): a size up there counts the area that it adds, a size down the area that it frees,
+and a delay buffer ahead of a gate on such a branch its own area. The list of trial g had added 239.5 um2 there
+(counted by replaying it with the new stage), for the 0.050 mW of idle power that took it over its target.
+Two more changes came from the causes found in trial g: a leaf takes another net as its input only where that
+net already has a cell within 40 um of it (``port_balance_pin_reach``), since the search times a moved pin
+without its new wire; and a clock and corner whose step fails is passed over for the rest of the round, where
+the search of trial g ended the round and left the other clocks and corners untried. Every run below starts
+from the routed layout of trial e (sha256 436186...) and reads sign-off's parasitics, as in trial g.
+
+.. table:: Balance search trials of the sixth attempt (spread at the port registers, slow / fast, ns, after the
+   stage's last round; area added at idle in um2)
+
+   =====  ========================================================  ===============  ===============  ======
+   Run    Search                                                    ``clk_core``     ``clk_fab``      Area
+   =====  ========================================================  ===============  ===============  ======
+   h1     no area at idle, three levels, five rounds                 0.150 / 0.062    0.051 / 0.026    -3.6
+   h2     100 um2, three levels (stopped after round 2)              0.148 / 0.062    0.037 / 0.016    87.1
+   h3     60 um2, any level in rounds 1 and 2                        0.121 / 0.052    0.047 / 0.022    59.9
+   h4     100 um2, any level in rounds 1 and 2                       0.105 / 0.060    0.037 / 0.020    90.7
+   h5     h4 and two rounds more, 130 um2, any level                 0.102 / 0.046    0.039 / 0.018    128.8
+   h6     h5 and two rounds more, 150 um2, new inputs within 80 um   no move found
+   h7     h5 and a round by hand: both early ``clk_fab`` gates on    0.102 / 0.051    0.027 / 0.009    134.3
+          one new buffer from the net above their own (``buf_1``),
+          and ``clkleaf_15`` one size down
+   h8     h5 and a round by hand: each early gate on a buffer of    0.102 / 0.046    0.062 / 0.030    150.6
+          its own from the net above
+   h9     h7's buffer, then two rounds of search, 150 um2, any      0.102 / 0.046    0.026 / 0.010    136.1
+          level, failed clocks and corners passed over
+   =====  ========================================================  ===============  ===============  ======
+
+Figures of h2 are the stage's own at the end of its second round, before routing; the others are after the
+stage's last routed round, on the extraction that sign-off makes. h1 stalled: with no area at idle, the
+early branches of the root of ``clk_core`` (the line trackers' gates) could not be made sooner or the late ones
+later. Any level in the first rounds (h3, h4) let the search resize the upper buffers of ``u_cg_lane``, which is
+closed at idle and costs nothing there, and h4 closed ``clk_core`` at slow. The search then spent the area at
+idle on three ``clk_fab`` buffers (``sg13g2_buf_8`` to ``sg13g2_buf_16``, 92.5 um2 in round 1) and left the two
+early gates of ``clk_fab``, ``clockgate$_1`` and its copy, 0.02 to 0.03 ns early at slow: they share their
+driver, an ``sg13g2_buf_8``, with a third gate and a buffer of four leaves, so no size of that driver moves them
+alone. The round by hand of h7 gives the two gates a ``sg13g2_buf_1`` of their own from the net above that
+driver, which brings them to 0.790 and 0.802 ns at slow, inside 0.004 ns of the latest leaf; a larger buffer
+(``sg13g2_buf_2``, ``sg13g2_buf_4``) left them early (0.763 and 0.771 ns), and a buffer for each gate left the
+first gate earlier still (0.740 ns), since a lone gate loads its buffer less. ``clkleaf_15``, the earliest
+``clk_core`` leaf at fast (0.874 ns against 0.880 for the next), came 0.005 ns earlier at a size down (its
+smaller input loaded its parent less) and took a whole stage (0.13 ns at slow) below a neighbouring leaf, so
+neither was kept.
+
+The replay of h4 was measured on its routed layout: ``make check-idle-power`` gave 1.813 mW idle and 32.684 mW at
+full load (trial e: 1.796 and 32.654), 0.19 uW for each um2 of the 90.7 um2 added, and ``make check-clocks`` on
+parasitics extracted as sign-off extracts them read the same spreads as the stage (0.105 / 0.062 ns and 0.039 /
+0.021 ns after its replay). Run h9 is the layout of this attempt: its list is ``flow/balance_moves.txt``, which
+the balance stage replays from the routed layout of trial e.
+
+The release run of h9
+~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` on a clean checkout of commit 0fcffbb (the balance stage and list of this attempt, and the views
+and checksum of its layout), with an empty build folder and home folder, 8 threads and ``--release``, took 53
+minutes. The balance stage gave the same final DEF as the build in the working checkout (sha256 ff24ce35...), and
+sign-off gave ``SIGNOFF PASS karst_dly: 30 passed`` with the record compared (21 of 21): setup +1.089 ns at slow
+and +4.387 ns at fast, hold +0.299 ns at slow and +0.077 ns at fast, ``power_mw`` 29.736, clock slew 106.9 ps, IR
+drop 0.073% and 0.057%, DRC 0 markers, LVS clean, both proofs of ``make equiv`` equivalent. The balance stage made
+no hold repair (hold at fast stayed at 0.075 ns on its own extraction), so the hold buffers are those of trial f:
+3,574, 2.25% of cell area. It ended with ``FAIL signoff: check-util check-clocks``::
+
+    idle-power: load: standard cells 32.679 mW (registers 12.268, logic 4.640, clock tree 15.771), macros 27.489 mW, 100.0% of pins annotated
+    idle-power: idle: standard cells 1.824 mW (registers 0.840, logic 0.006, clock tree 0.978), macros 0.005 mW, 100.0% of pins annotated
+    PASS idle-power 5.6% of 32.679 mW at full load, 1.824 mW idle
+    clocks: slow: clk_core port registers at mean 2.126 ns against 2.127 (-0.001 of 0.206 allowed), spread 0.102 ns against 0.128, 277 registers against 277
+    clocks: slow: clk_fab port registers at mean 0.783 ns against 0.665 (+0.118 of 0.133 allowed), spread 0.026 ns against 0.024, 116 registers against 116
+    clocks: fast: clk_core port registers at mean 0.903 ns against 0.889 (+0.014 of 0.144 allowed), spread 0.046 ns against 0.044, 277 registers against 277
+    clocks: fast: clk_fab port registers at mean 0.348 ns against 0.291 (+0.057 of 0.115 allowed), spread 0.010 ns against 0.014, 116 registers against 116
+    clocks: least SRAM clock advance 0.495 ns, least room to its window's edge 0.070 ns, worst hold slack at SRAM pins 0.169 ns
+
+The idle power rose by 0.026 mW over trial f's 1.798 mW (0.028 mW over trial e's 1.796 mW for the 136.1 um2
+added at idle, as the settings foresaw) and stays inside 1.83 mW. Two spreads of the four are met (``clk_core`` at
+slow, 0.102 against 0.128 ns; ``clk_fab`` at fast, 0.010 against 0.014 ns) and two are 0.002 ns wider than 1.1's:
+``clk_core`` at fast (0.046 ns: ``clkleaf_15``, 0.874 ns, against the latest leaves at 0.920 ns) and ``clk_fab``
+at slow (0.026 ns: the copy of ``clockgate$_1`` on the new buffer, 0.802 ns, against the earliest leaves at 0.776
+ns). The mean of ``clk_fab`` at slow has used 0.118 of its 0.133 ns. Release 2.0 is this layout: it meets every
+target that trial f met, removes the 41 delay buffers ahead of ungated leaves that trial f listed against P2, and
+narrows all four spreads.
+
+What limits the last 0.002 ns, from the runs above: the moves left are coarse against it. A leaf one size down or
+up moves by more or, through its parent's load, the other way (``clkleaf_15``); a leaf taken below a neighbouring
+leaf moves by a whole stage; and the buffer of the two early ``clk_fab`` gates moved them by 0.008 to 0.027 ns from
+one size to another, not in the order of the sizes, with the router deciding the rest. A seventh attempt would need finer steps: a leaf moved
+along its parent's wire, or a search that places the new buffer.
+
+Not run in this attempt: the power check of runs h1 to h3 and h5 to h8, and a sign-off run of any run but h9.
+

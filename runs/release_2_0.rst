@@ -1,29 +1,42 @@
 Release 2.0
 ===========
 
-Release 2.0 is the all-layer revision of release 1.1 built from commit a7c05cd ("Check self-test: the two power
-simulations run side by side"). ``make signoff`` ran on a clean checkout of that commit with an empty build
-folder and an empty home folder, 8 threads, and ``signoff run --release`` as the sign-off step. It built the
-layout from the RTL to GDS, wrote the views, and then ran:
+Release 2.0 is the all-layer revision of release 1.1 built from commit 0fcffbb ("Views and release checksum of
+the 2.0 layout with the sixth clock tree attempt"). ``make signoff`` ran on a clean checkout of that commit with an
+empty build folder and an empty home folder, 8 threads, and ``signoff run --release`` as the sign-off step. It
+built the layout from the RTL to GDS, wrote the views, and then ran:
 
 - signoff/karst_dly.toml: ``SIGNOFF PASS karst_dly: 30 passed; not applicable: lock, frozen, levels, faults``,
   with the record compared (21 of 21 figures within the tolerance of runs/signoff.csv);
 - every project check, the view and abstract checks with their bad inputs, and both equivalence proofs of
   ``make equiv``.
 
-It ended with ``FAIL signoff: check-util check-clocks`` after 60 minutes: every other check passed, and
-these two fail on the listed misses of release 2.0 (below). Lock was not applicable because a clean checkout has
-no locked files beside it; the locked limits are the project's copy in signoff/. The sign-off report's lines are
-in ``release_2_0.txt`` and the project checks' lines in ``release_2_0_checks.txt``, beside this file. The final
-DEF has the sha256 checksum 16fe2b1f0b758a7aa5f854995d4424f0f0fe36dfd6ac8d0af76081a31fe11e90, recorded in
-eco/release.sha256, the same as in the whole sign-off run with --record (``signoff_2_0.rst``), so the figures of
-that run are the release's.
+It ended with ``FAIL signoff: check-util check-clocks`` after 53 minutes: every other check passed, and these two
+fail on the listed misses of release 2.0 (below). Lock was not applicable because a clean checkout has no locked
+files beside it; the locked limits are the project's copy in signoff/. The sign-off report's lines are in
+``release_2_0.txt`` and the project checks' lines in ``release_2_0_checks.txt``, beside this file. The final DEF
+has the sha256 checksum ff24ce35a8b107abf86f5b7e66d70b8dace287d86e88147c9b05aef09ed615f1, recorded in
+eco/release.sha256 and equal to that of the build in the working checkout from which the views were committed.
+The worst port slack of each interface (README) is from this run's timing (``python3 runs/port_slack.py`` on its
+sign-off folder).
 
-A first release run, of commit 932591d, gave the same sign-off verdict and the same project check figures, and
-ended with ``FAIL signoff: check-util check-clocks equiv``: the second job of ``make equiv``, the routed netlist
-against its synthesis, ended without an answer (exit 2) on the 1,036 gate copies of the tree step, which have no
-partner in the synthesized netlist. Commit 0ac7c69 lets the job pair registers through copies of a clock gate
-(tool notes, Equivalence), and the release was run again on a7c05cd.
+The layout differs from the one released before it (commit a7c05cd, below) only in the balance stage after
+routing: the search of the sixth clock tree attempt on sign-off's parasitics, replayed from
+flow/balance_moves.txt, in place of 41 delay buffers ahead of ungated port register leaves (``clock_tree_2_0.rst``,
+Trial h). The tree step, the routed layout before the stage (sha256 436186...), the synthesized netlist and the
+spare cells are the same.
+
+Release run of commit a7c05cd, the layout released before
+--------------------------------------------------------
+
+``make signoff`` on a clean checkout of commit a7c05cd gave SIGNOFF PASS (30 passed, record 21 of 21) and ended
+with ``FAIL signoff: check-util check-clocks`` after 60 minutes, on the same two misses: the spread at the port
+registers was 0.131 and 0.063 ns on ``clk_core`` and 0.051 and 0.026 ns on ``clk_fab``, and the balance stage put
+41 delay buffers ahead of ungated port register leaves. Its final DEF has the checksum 16fe2b1f...e90; its
+figures are in the column "a7c05cd" below. A first release run, of commit 932591d, gave the same sign-off verdict
+and ended with ``FAIL signoff: check-util check-clocks equiv``: the second job of ``make equiv`` ended without an
+answer on the 1,036 gate copies of the tree step, which have no partner in the synthesized netlist, until commit
+0ac7c69 let the job pair registers through copies of a clock gate (tool notes, Equivalence).
 
 Release run of the fifth clock tree attempt, not released
 --------------------------------------------------------
@@ -32,85 +45,103 @@ Release run of the fifth clock tree attempt, not released
 sign-off's parasitics, gave SIGNOFF PASS (30 passed, record 21 of 21) in 59 minutes and closed the ``clk_core``
 spread at the port registers (0.109 and 0.044 ns against 1.1's 0.128 and 0.044 ns), but ended with
 ``FAIL signoff: check-util check-idle-power check-clocks``: idle power 1.848 mW against the 1.83 mW allowed, and
-``clk_fab`` still 0.029 and 0.017 ns against 0.024 and 0.014 ns. Commit bb2f6c4 took that balance stage back out,
-so release 2.0 stays the layout of a7c05cd above. Its figures and the reasons are in ``clock_tree_2_0.rst``,
-Trial g.
+``clk_fab`` still 0.029 and 0.017 ns against 0.024 and 0.014 ns. Commit bb2f6c4 took that balance stage back out
+(``clock_tree_2_0.rst``, Trial g). The sixth attempt, which bounds the clock buffer area at idle, is the layout of
+this release.
 
 Before and after
 ----------------
 
+The column "2.0" is this release run (commit 0fcffbb); "a7c05cd" is the layout released before it, where it
+differs.
+
 .. table:: Standard-cell power at typical, routed netlist with extracted wires, in mW (``make check-idle-power``
    and ``make power-groups``)
 
-   ================================================  ======  ======  =======
-   Figure                                            1.1     2.0     Change
-   ================================================  ======  ======  =======
-   Standard cells, full load                         57.020  32.745  -24.275
-   Registers                                         35.160  12.268  -22.892
-   Clock tree                                        17.037  15.837  -1.200
-   Logic                                             4.823   4.640   -0.183
-   Standard cells, idle                              1.740   1.798   +0.058
-   Idle against full load                            3.1%    5.5%    -
-   Column heads, registers and leaf                  18.420  1.615   -16.805
-   Staging-queue entries, registers and leaf         10.903  2.186   -8.717
-   Window rings, registers and leaf                  2.140   0.276   -1.864
-   Sign-off power over the workload                  52.8    29.761  -23.0
-   ================================================  ======  ======  =======
+   ================================================  ======  =======  ======  =======
+   Figure                                            1.1     a7c05cd  2.0     Change
+   ================================================  ======  =======  ======  =======
+   Standard cells, full load                         57.020  32.745   32.679  -24.341
+   Registers                                         35.160  12.268   12.268  -22.892
+   Clock tree                                        17.037  15.837   15.771  -1.266
+   Logic                                             4.823   4.640    4.640   -0.183
+   Standard cells, idle                              1.740   1.798    1.824   +0.084
+   Idle against full load                            3.1%    5.5%     5.6%    -
+   Column heads, registers and leaf                  18.420  1.615    -       -
+   Staging-queue entries, registers and leaf         10.903  2.186    -       -
+   Window rings, registers and leaf                  2.140   0.276    -       -
+   Sign-off power over the workload                  52.8    29.761   29.736  -23.1
+   ================================================  ======  =======  ======  =======
+
+The rows of the named groups were measured on the layout of a7c05cd only (``power_2_0.rst``); this run's
+``make power-groups`` gives for them the clock pins and leaf tree alone: column heads 0.109 and 1.464 mW,
+staging-queue entries 0.365 and 1.148 mW, window rings 0.020 and 0.197 mW.
 
 .. table:: Clock tree by role, full-load window (``make power-groups``)
 
-   ========================  =========  =============  =========  =============
-   Role                      1.1 cells  1.1 power      2.0 cells  2.0 power
-                                        (mW)                      (mW)
-   ========================  =========  =============  =========  =============
-   clock gates               127        0.324          2,090      3.406
-   leaf repeaters            1,468      10.790         734        3.024
-   repeaters ahead of gates  25         0.319          342        4.781
-   other repeaters           432        5.604          401        4.626
-   total                     2,052      17.037         3,567      15.837
-   ========================  =========  =============  =========  =============
+   ========================  =========  =============  =========  =============  =========  =============
+   Role                      1.1 cells  1.1 power      a7c05cd    a7c05cd        2.0 cells  2.0 power
+                                        (mW)           cells      power (mW)                (mW)
+   ========================  =========  =============  =========  =============  =========  =============
+   clock gates               127        0.324          2,090      3.406          2,090      3.406
+   leaf repeaters            1,468      10.790         734        3.024          734        3.018
+   repeaters ahead of gates  25         0.319          342        4.781          342        4.783
+   other repeaters           432        5.604          401        4.626          361        4.563
+   total                     2,052      17.037         3,567      15.837         3,527      15.771
+   ========================  =========  =============  =========  =============  =========  =============
+
+Idle, by role in this run: gates 0.112 mW, leaf repeaters 0.251 mW, repeaters ahead of gates 0.182 mW, other
+repeaters 0.434 mW.
 
 .. table:: Cells and area
 
-   =====================================  ==============  ==============
-   Figure                                 1.1             2.0
-   =====================================  ==============  ==============
-   Synthesized cells (sign-off)           54,661          46,922
-   Synthesized standard-cell area (um2)   1,012,533       892,763
-   Routed cell area (um2)                 1,273,565       1,202,234
-   Clock gates in the layout              127             2,090
-   Hold buffers (share of cell area)      1.45%           2.25%
-   Utilization, floorplan / routed        53.9% / 56.0%   51.7% / 54.7%
-   Spare groups                           50, 0.46%       49, 0.52%
-   Wire length (um)                       3,766,140       3,544,230
-   =====================================  ==============  ==============
+   =====================================  ==============  ==============  ==============
+   Figure                                 1.1             a7c05cd         2.0
+   =====================================  ==============  ==============  ==============
+   Synthesized cells (sign-off)           54,661          46,922          46,922
+   Synthesized standard-cell area (um2)   1,012,533       892,763         892,763
+   Routed cell area (um2)                 1,273,565       1,202,234       1,202,009
+   Clock gates in the layout              127             2,090           2,090
+   Hold buffers (share of cell area)      1.45%           2.25%           2.25% (3,574)
+   Utilization, floorplan / routed        53.9% / 56.0%   51.7% / 54.7%   51.7% / 54.7%
+   Spare groups                           50, 0.46%       49, 0.52%       49, 0.52%
+   Wire length (um)                       3,766,140       3,544,230       3,544,205
+   =====================================  ==============  ==============  ==============
 
 .. table:: Timing and hold (sign-off)
 
-   =====================================  =================  =================
-   Figure                                 1.1                2.0
-   =====================================  =================  =================
-   Setup, func, slow / fast (ns)          +2.163 / +4.404    +1.059 / +4.381
-   Setup, shift, slow (ns)                +20.721            +22.589
-   Hold, slow / fast (ns)                 +0.288 / +0.045    +0.266 / +0.064
-   Clock slew at typical (ps)             passed             106.9
-   Static drop, VDD / VSS                 0.066% / 0.061%    0.071% / 0.057%
-   =====================================  =================  =================
+   =====================================  =================  =================  =================
+   Figure                                 1.1                a7c05cd            2.0
+   =====================================  =================  =================  =================
+   Setup, func, slow / fast (ns)          +2.163 / +4.404    +1.059 / +4.381    +1.089 / +4.387
+   Setup, shift, slow (ns)                +20.721            +22.589            +22.591
+   Hold, slow / fast (ns)                 +0.288 / +0.045    +0.266 / +0.064    +0.299 / +0.077
+   Clock slew at typical (ps)             passed             106.9              106.9
+   Static drop, VDD / VSS                 0.066% / 0.061%    0.071% / 0.057%    0.073% / 0.057%
+   =====================================  =================  =================  =================
+
+The worst hold path at fast is the scan hop from ``u_line_seq.g_line[1].u_track.walk_position[11]`` into
+``u_line_seq.g_line[0].u_track.start_position[11]``, +0.077 ns; the worst setup path at slow runs from the
+corner-buffer capture register ``u_corner_buf.g_capture[1].near_capture[33]`` into
+``g_lane[1].u_interp_lane.near_high[15]``, +1.089 ns, the kind of path described for a7c05cd in
+``signoff_2_0.rst``.
 
 .. table:: Clock arrival at the port registers in ns (``make check-clocks`` with sign-off's parasitics)
 
-   ============  ======  =========  ===========  ============  ============  ===========
-   Clock         Corner  Mean, 1.1  Mean, 2.0    Allowed move  Spread, 1.1   Spread, 2.0
-   ============  ======  =========  ===========  ============  ============  ===========
-   ``clk_core``  slow    2.127      2.154        0.206         0.128         0.131
-   ``clk_core``  fast    0.889      0.894        0.144         0.044         0.063
-   ``clk_fab``   slow    0.665      0.775        0.133         0.024         0.051
-   ``clk_fab``   fast    0.291      0.344        0.115         0.014         0.026
-   ============  ======  =========  ===========  ============  ============  ===========
+   ============  ======  =========  =========  =========  ============  ===========  ===========  ===========
+   Clock         Corner  Mean, 1.1  Mean,      Mean, 2.0  Allowed move  Spread, 1.1  Spread,      Spread, 2.0
+                                    a7c05cd                                          a7c05cd
+   ============  ======  =========  =========  =========  ============  ===========  ===========  ===========
+   ``clk_core``  slow    2.127      2.154      2.126      0.206         0.128        0.131        0.102
+   ``clk_core``  fast    0.889      0.894      0.903      0.144         0.044        0.063        0.046
+   ``clk_fab``   slow    0.665      0.775      0.783      0.133         0.024        0.051        0.026
+   ``clk_fab``   fast    0.291      0.344      0.348      0.115         0.014        0.026        0.010
+   ============  ======  =========  =========  =========  ============  ===========  ===========  ===========
 
-Gated and ungated registers lie within 0.050 ns at slow and 0.014 ns at fast on every branch. The least SRAM
-clock advance is 0.495 ns, with 0.070 ns of room to its window's edge (1.1: 0.05 ns), and hold at the SRAM pins is
-met by 0.170 ns or more.
+Two spreads of 2.0 are wider than 1.1's: ``clk_core`` at fast by 0.002 ns and ``clk_fab`` at slow by 0.002 ns;
+the other two are narrower. Gated and ungated registers lie within 0.050 ns at slow and 0.013 ns at fast on every
+branch. The least SRAM clock advance is 0.495 ns, with 0.070 ns of room to its window's edge (1.1: 0.05 ns), and
+hold at the SRAM pins is met by 0.169 ns or more.
 
 Project checks
 --------------
@@ -124,10 +155,10 @@ Project checks
    ``check-gating``                   PASS      97.2%
    ``check-holdbuf``                  PASS      2.25%
    ``check-util``                     FAIL      51.7% at floorplan (54% within 1% wanted); 54.7% routed
-   ``check-idle-power``               PASS      32.745 mW full load, 1.798 mW idle, 5.5%
+   ``check-idle-power``               PASS      32.679 mW full load, 1.824 mW idle, 5.6%
    ``check-fourstate``                PASS      0 unknown control outputs, RTL and netlist
    ``check-scan``                     PASS      8 chains, 10,410 flip-flops
-   ``check-clocks``                   FAIL      the four spreads above
+   ``check-clocks``                   FAIL      ``clk_core`` spread at fast and ``clk_fab`` at slow
    ``check-sram-model``               PASS      968 reads matched after 514 writes, 4 of 4 faults refused
    ``check-views``                    PASS      slow and fast models within tolerance of sign-off
    ``check-views-selftest``           PASS      the fast model read as the slow one refused
@@ -140,20 +171,23 @@ Extra DRC rules
 ---------------
 
 The whole runs leave out the kit's extra DRC rules, as a release over 10,000 cells does. They were run on the GDS of
-release 2.0 built in the working checkout from commit 7bde91b (identical final DEF, and ``make check-gds-compare``
-found 0 of 34 layers and datatypes changed against the GDS of both release runs), with a copy of the
-configuration that differs only in ``extra_rules = true`` and its name line (``--only drc``, 4 threads, 87
-minutes)::
+the layout of a7c05cd built in the working checkout from commit 7bde91b (identical final DEF, and ``make
+check-gds-compare`` found 0 of 34 layers and datatypes changed against the GDS of both of its release runs), with a
+copy of the configuration that differs only in ``extra_rules = true`` and its first line (``--only drc``, 4
+threads, 87 minutes)::
 
     PASS  drc          3 of 3 items passed, 5244 s
             note: density was not checked
 
+On the GDS of this release run the same copy was started in the run's own checkout (``--only drc``, 6 threads);
+its result is not yet recorded here.
+
 Open
 ----
 
-- The spread of the clock arrival at the port registers, after four attempts (``clock_tree_2_0.rst``).
+- The spread of the clock arrival at the port registers: ``clk_core`` 0.046 ns against 0.044 at fast and
+  ``clk_fab`` 0.026 ns against 0.024 at slow, after six attempts (``clock_tree_2_0.rst``).
 - The utilization at the floorplan, 51.7% in the outline of 1.1, fixed at RTL freeze.
-- The 41 delay buffers of the balance stage ahead of ungated port register leaves (Karst-DLY design review, P2).
 
 Not run
 -------

@@ -23,3 +23,13 @@ run,stage,source,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,record
 22,balance,release 2.0 trial g4: four rounds (cell area not measured),1.133,0.000,0.115,0,0,-,clock_tree_2_0.rst
 23,balance,release 2.0 trial g5: the list of flow/balance_moves.txt of commit 2fb4fa5 replayed,1.096,0.000,0.110,0,0,1204255,clock_tree_2_0.rst
 24,signoff,release 2.0 trial g5: make signoff with --release on a clean checkout of 9950bbd (SIGNOFF PASS; check-util check-idle-power check-clocks fail; taken out in bb2f6c4),1.097,0.000,0.116,0,0,1204255,clock_tree_2_0.rst
+25,balance,release 2.0 trial h1: search with no clock buffer area added at idle (cell area not measured),1.094,0.000,0.074,0,0,-,clock_tree_2_0.rst
+26,balance,release 2.0 trial h2: 100 um2 at idle and three levels (stopped after round 2; not routed to its end),-,-,-,-,-,-,clock_tree_2_0.rst
+27,balance,release 2.0 trial h3: 60 um2 at idle and any level in rounds 1 and 2 (cell area not measured),1.070,0.000,0.074,0,0,-,clock_tree_2_0.rst
+28,balance,release 2.0 trial h4: 100 um2 at idle and any level in rounds 1 and 2 (replayed: idle 1.813 mW; cell area not measured),1.058,0.000,0.074,0,0,-,clock_tree_2_0.rst
+29,balance,release 2.0 trial h5: h4 and two rounds at 130 um2 and any level (cell area not measured),1.089,0.000,0.075,0,0,-,clock_tree_2_0.rst
+30,balance,release 2.0 trial h6: h5 and two rounds at 150 um2 with new inputs within 80 um (no move found),1.089,0.000,0.075,0,0,-,clock_tree_2_0.rst
+31,balance,release 2.0 trial h7: h5 and a round by hand (early clk_fab gates on one new buffer; clkleaf_15 one size down),1.089,0.000,0.075,0,0,-,clock_tree_2_0.rst
+32,balance,release 2.0 trial h8: h5 and a round by hand (a new buffer for each early clk_fab gate),1.089,0.000,0.075,0,0,-,clock_tree_2_0.rst
+33,balance,release 2.0 trial h9: h7's buffer and two rounds of search; the list of flow/balance_moves.txt,1.089,0.000,0.075,0,0,-,clock_tree_2_0.rst
+34,signoff,release 2.0: make signoff with --release on a clean checkout of 0fcffbb (SIGNOFF PASS; check-util and check-clocks fail on listed misses),1.089,0.000,0.077,0,0,1202009,release_2_0.rst

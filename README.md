@@ -15,21 +15,22 @@ strip.
 
 Release 2.0 is the first all-layer revision of release 1.1. It keeps the function, ports, pin positions, outline
 and abstract of 1.1 and the mean clock arrival at the port registers, so that it drops into the chip in place of
-1.1, and it draws 42.6% less standard-cell power at full load (32.7 mW against 57.0 mW), by clock gates on the
+1.1, and it draws 42.7% less standard-cell power at full load (32.7 mW against 57.0 mW), by clock gates on the
 rarely written register groups: the decoders' column heads and window rings and the staging-queue entries of
 `corner_wr` (Karst-DLY specification, Clock gating and Release 2.0).
 
-Release 2.0 is the layout built from commit a7c05cd ("Check self-test: the two power simulations run side by
-side"). To rebuild it, check out that commit and run `make signoff`. That run, on a clean checkout with an empty
-build folder and an empty home folder, 8 threads and `signoff run --release`, gave SIGNOFF PASS (30 checks
-passed, the record compared) and every project check but two, so `make signoff` ends with
-`FAIL signoff: check-util check-clocks` after 60 minutes. Both are listed misses (see Status). Its routed DEF
-has the sha256 checksum recorded in eco/release.sha256, the base of a metal revision of 2.0. It is recorded in
-[runs/release_2_0.rst](runs/release_2_0.rst), and the figures of 2.0 below are its own or those of the whole
-sign-off run with --record on the same layout ([runs/signoff_2_0.rst](runs/signoff_2_0.rst)), as each row says.
-Later commits change records, documents, CI and the check self-test, and a fifth clock tree attempt that was
-taken back out (see Status); `make finish` on commit bb2f6c4 built the same final DEF again. The releases that
-2.0 revises, 1.1 and 1.0, follow.
+Release 2.0 is the layout built from commit 0fcffbb ("Views and release checksum of the 2.0 layout with the sixth
+clock tree attempt"). To rebuild it, check out that commit and run `make signoff`. That run, on a clean checkout
+with an empty build folder and an empty home folder, 8 threads and `signoff run --release`, gave SIGNOFF PASS (30
+checks passed, the record compared) and every project check but two, so `make signoff` ends with
+`FAIL signoff: check-util check-clocks` after 53 minutes. Both are listed misses (see Status), and release 2.0 is
+therefore not signed off on them. Its routed DEF has the sha256 checksum recorded in eco/release.sha256, the base
+of a metal revision of 2.0. It is recorded in [runs/release_2_0.rst](runs/release_2_0.rst), and the figures of
+2.0 below are its own. Later commits change records and documents only.
+
+The layout released before it, built from commit a7c05cd, differs only in the balance stage after routing (41
+delay buffers ahead of ungated port register leaves in place of the sixth clock tree attempt's moves); check out
+that commit and run `make signoff` to rebuild it. The releases that 2.0 revises, 1.1 and 1.0, follow.
 
 ## Release 1.1
 
@@ -58,34 +59,32 @@ minimum RC, 5% OCV.
 
 ## Targets and results
 
-The figures of release 2.0 are from its release run of commit a7c05cd ([runs/release_2_0.rst](runs/release_2_0.rst))
-where the row names a project check, and from the whole sign-off run with --record on the same layout
-([runs/signoff_2_0.rst](runs/signoff_2_0.rst)) where it names sign-off; the release run's sign-off figures lie
-within the record's tolerance of them. The figures of 1.1 are from its release run and its power measurement
-([runs/power_1_1.rst](runs/power_1_1.rst)); those of 1.0 are in [runs/release_1_0.rst](runs/release_1_0.rst).
-Rows marked **miss** are listed misses, open in Status.
+The figures of release 2.0 are from its release run of commit 0fcffbb ([runs/release_2_0.rst](runs/release_2_0.rst)),
+both the sign-off rows and the project checks. The figures of 1.1 are from its release run and its power
+measurement ([runs/power_1_1.rst](runs/power_1_1.rst)); those of 1.0 are in
+[runs/release_1_0.rst](runs/release_1_0.rst). Rows marked **miss** are listed misses, open in Status.
 
 | Target | Limit | Release 2.0 | Release 1.1 | Run |
 |---|---|---|---|---|
-| Setup, func | slack >= 0 at 11.111 ns (core), 25 ns (fabric) | +1.059 ns at slow, +4.381 ns at fast | +2.163 ns, +4.404 ns | sign-off slack |
-| Setup, shift | slack >= 0 at 50 ns | +22.589 ns at slow | +20.721 ns | sign-off slack |
-| Hold, func and shift | slack >= 0; 2.0: at least +0.045 ns at fast | +0.064 ns at fast, +0.266 ns at slow | +0.045 ns, +0.288 ns | sign-off slack |
+| Setup, func | slack >= 0 at 11.111 ns (core), 25 ns (fabric) | +1.089 ns at slow, +4.387 ns at fast | +2.163 ns, +4.404 ns | sign-off slack |
+| Setup, shift | slack >= 0 at 50 ns | +22.591 ns at slow | +20.721 ns | sign-off slack |
+| Hold, func and shift | slack >= 0; 2.0: at least +0.045 ns at fast | +0.077 ns at fast, +0.299 ns at slow | +0.045 ns, +0.288 ns | sign-off slack |
 | Port budgets | as specified, from the mean clock arrival | worst port slack of each interface in the next table | see runs/release_1_1.rst | sign-off slack and sdc |
 | Die area | at most 5,464,000 um2 (goal) | 5,463,935 um2 (2,758.56 x 1,980.72 um) | the same | sign-off goals |
 | Outline | rectangle 1.4:1, 54% starting utilization, fixed at RTL freeze; 2.0: the outline of 1.1 | the outline of 1.1 (2,738.40 x 1,958.04 um core); **miss**: 51.7% at floorplan, 54.7% routed | 53.9% at floorplan, 56.0% routed | `make check-util` |
 | Pin edges, layers | west AHB and sequencer, east delay bus, south clocks and scan; signals Metal1 to Metal5 | every signal pin placed from the 1.1 abstract: 22 on Metal2 (south), 262 on Metal3 (west, east); supplies on TopMetal1 | the same | `make check`, views |
 | Abstract | 2.0: equal to 1.1's | equal in all 286 pins and 361 shapes; antenna figures of the pins differ | equal to 1.0's | `make check-abstract` |
-| Static IR drop | 3% per rail | 0.071% `VDD`, 0.057% `VSS` | 0.066%, 0.061% | sign-off ir |
-| Power, workload | none, recorded | 29.8 mW at typical | 52.8 mW | sign-off power |
-| Standard-cell power, full-load window | 2.0: at most 45.6 mW (80% of 1.1's) | 32.745 mW (57.4% of 1.1's) | 57.020 mW | `make check-idle-power` |
-| Standard-cell power, idle window | at most 15% of full load; 2.0: at most 1.83 mW | 1.798 mW, 5.5% | 1.740 mW, 3.1% | `make check-idle-power` |
+| Static IR drop | 3% per rail | 0.073% `VDD`, 0.057% `VSS` | 0.066%, 0.061% | sign-off ir |
+| Power, workload | none, recorded | 29.7 mW at typical | 52.8 mW | sign-off power |
+| Standard-cell power, full-load window | 2.0: at most 45.6 mW (80% of 1.1's) | 32.679 mW (57.3% of 1.1's) | 57.020 mW | `make check-idle-power` |
+| Standard-cell power, idle window | at most 15% of full load; 2.0: at most 1.83 mW | 1.824 mW, 5.6% | 1.740 mW, 3.1% | `make check-idle-power` |
 | Flip-flops behind clock gates | at least 90% | 97.2% (10,118 of 10,410; 49 spare flip-flops left out) | 97.2% | `make check-gating` |
 | Hold buffers | under 8% of cell area; 2.0: at most 3% | 2.25% (3,574 buffers) | 1.45% | `make check-holdbuf` |
 | Approved list | zero instances outside | 0 in the synthesized netlist, 0 in the routed layout with its clock tree | the same | `make check-cells` |
-| Clock arrival at the port registers, mean | 2.0: within 0.1 ns plus 5% of 1.1's, each clock and corner | `clk_core` +0.027 ns at slow, +0.005 ns at fast; `clk_fab` +0.110 ns of 0.133, +0.053 ns of 0.115 | 2.127, 0.889, 0.665, 0.291 ns | `make check-clocks`, sign-off's parasitics |
-| Clock arrival at the port registers, spread | 2.0: no wider than 1.1's | **miss**: `clk_core` 0.131 ns at slow, 0.063 ns at fast; `clk_fab` 0.051 ns, 0.026 ns | 0.128, 0.044, 0.024, 0.014 ns | `make check-clocks`, sign-off's parasitics |
-| Gated against ungated registers | 2.0: same depth on each branch | within 0.050 ns at slow and 0.014 ns at fast (bounds 0.108, 0.045) | - | `make check-clocks` |
-| SRAM clock advance | inside each SRAM's window; 2.0: room at least 1.1's 0.05 ns | least advance 0.495 ns, least room 0.070 ns, hold at SRAM pins 0.170 ns or more | least room 0.05 ns | `make check-clocks`, sign-off's parasitics |
+| Clock arrival at the port registers, mean | 2.0: within 0.1 ns plus 5% of 1.1's, each clock and corner | `clk_core` -0.001 ns at slow, +0.014 ns at fast; `clk_fab` +0.118 ns of 0.133, +0.057 ns of 0.115 | 2.127, 0.889, 0.665, 0.291 ns | `make check-clocks`, sign-off's parasitics |
+| Clock arrival at the port registers, spread | 2.0: no wider than 1.1's | **miss**: `clk_core` 0.102 ns at slow (met), 0.046 ns at fast; `clk_fab` 0.026 ns at slow, 0.010 ns at fast (met) | 0.128, 0.044, 0.024, 0.014 ns | `make check-clocks`, sign-off's parasitics |
+| Gated against ungated registers | 2.0: same depth on each branch | within 0.050 ns at slow and 0.013 ns at fast (bounds 0.108, 0.045) | - | `make check-clocks` |
+| SRAM clock advance | inside each SRAM's window; 2.0: room at least 1.1's 0.05 ns | least advance 0.495 ns, least room 0.070 ns, hold at SRAM pins 0.169 ns or more | least room 0.05 ns | `make check-clocks`, sign-off's parasitics |
 | Clock slew | at most 150 ps; 2.0: leaves for about 125 ps at typical | 106.9 ps at typical, 0 of 10,410 pins over | passed | sign-off clocks |
 | Scan chains | every chain shifts | 7 on `clk_core` (1,463 to 1,466), 1 of 160 on `clk_fab` | chain 3 of 1,464 | `make check-scan` |
 | Reset | no control output unknown after reset | 0 on the RTL and the routed netlist | 0 | `make check-fourstate` |
@@ -97,26 +96,26 @@ Rows marked **miss** are listed misses, open in Status.
 | Equivalence, routed netlist | routed netlist equal to the RTL | proved: RTL against its synthesis (with hints), that synthesis against the routed netlist register by register, gate copies allowed | proved the same way | `make equiv`, sign-off equiv |
 | Equivalence, 2.0 RTL to 1.1 RTL | 2.0: registers by name, each gate as its register's enable | equal, 33,519 of 33,519 compare points | - | `make equiv-release` |
 | DRC, main rules | no marker, no waiver | 0 markers | 0 markers | sign-off drc |
-| DRC, extra rules | no marker | 0 markers, in a separate run on the same GDS | 0 markers, in a separate run | separate run (runs/release_2_0.rst) |
+| DRC, extra rules | no marker | not yet run on this GDS (the GDS of a7c05cd: 0 markers) | 0 markers, in a separate run | separate run (runs/release_2_0.rst) |
 | DRC, density | after fill | not run: the block carries no fill, which the chip's fill step adds | not run | - |
 | LVS | clean | clean | clean | sign-off lvs |
 | Hand-off views | models agree with the block's sign-off | slow and fast within tolerance; committed models equal the rebuilt ones | the same | `make check-views`, sign-off rebuilt |
 
-Worst port slack of each interface in release 2.0 (ns), from the timing of the whole sign-off run with --record
-(`python3 runs/port_slack.py`, the worst over the endpoints whose worst path starts or ends at the interface's
-ports). Those of 1.1 are in runs/release_1_1.rst.
+Worst port slack of each interface in release 2.0 (ns), from the timing of its release run
+(`python3 runs/port_slack.py` on its sign-off folder, the worst over the endpoints whose worst path starts or ends
+at the interface's ports). Those of 1.1 are in runs/release_1_1.rst.
 
 | Interface | Mode | Slow setup | Slow hold | Fast setup | Fast hold |
 |---|---|---|---|---|---|
-| `seq_*` in | func | +2.128 | +0.419 | +4.381 | +0.136 |
-| `seq_desc_ready` out | func | +4.729 | +0.821 | +5.386 | +0.274 |
-| `dly_*` out | func | +4.092 | +0.450 | +4.747 | +0.174 |
-| `ahb_*` in | func | +8.339 | +0.438 | +12.096 | +0.143 |
-| `ahb_*` out | func | +12.328 | +0.554 | +12.898 | +0.185 |
-| `scan_in*` in | func | +3.843 | +0.625 | +5.012 | +0.250 |
-| `scan_out*` out | func | +3.734 | +0.869 | +5.037 | +0.282 |
-| every input | shift | +22.589 | +0.419 | +26.346 | +0.136 |
-| every output | shift | +26.457 | +0.451 | +27.760 | +0.174 |
+| `seq_*` in | func | +2.094 | +0.474 | +4.387 | +0.123 |
+| `seq_desc_ready` out | func | +4.762 | +0.785 | +5.378 | +0.281 |
+| `dly_*` out | func | +4.105 | +0.455 | +4.755 | +0.201 |
+| `ahb_*` in | func | +8.341 | +0.416 | +12.098 | +0.135 |
+| `ahb_*` out | func | +12.320 | +0.553 | +12.894 | +0.190 |
+| `scan_in*` in | func | +3.843 | +0.632 | +5.009 | +0.252 |
+| `scan_out*` out | func | +3.736 | +0.866 | +5.041 | +0.280 |
+| every input | shift | +22.591 | +0.416 | +26.348 | +0.123 |
+| every output | shift | +26.459 | +0.455 | +27.764 | +0.190 |
 
 ## Status
 
@@ -124,33 +123,33 @@ Closed: the full RTL at `LANES` = 4, the reference model and the self-checking t
 constraints of `func` and `shift`, the flow from synthesis to GDS with spare cells, the hand-off views and their
 check, release 1.0 and release 1.1 (both SIGNOFF PASS with every project check), and of release 2.0: the power
 measurement of 1.1, the fine clock gates in the RTL and their proof against the 1.1 RTL, the clock tree with
-gates at the leaves, the balance stage after routing, SIGNOFF PASS with `--release` in both modes at every
-corner, the power targets (32.745 mW at full load against 45.6 mW allowed, 1.798 mW idle against 1.83 mW), the
-hold targets (+0.064 ns at fast, 2.25% hold buffers), the mean clock arrival, the SRAM clock advance, the abstract
-equal to 1.1's and the hand-off views. The rtl check of sign-off notes that 449 of 34,172 compare points of the
-lane multipliers rest on random cycles; `make equiv` proves them in each release.
+gates at the leaves and no delay buffer on an ungated branch, the balance stage after routing on sign-off's
+parasitics, SIGNOFF PASS with `--release` in both modes at every corner, the power targets (32.679 mW at full
+load against 45.6 mW allowed, 1.824 mW idle against 1.83 mW), the hold targets (+0.077 ns at fast, 2.25% hold
+buffers), the mean clock arrival, two of the four spreads at the port registers, the SRAM clock advance, the
+abstract equal to 1.1's and the hand-off views. The rtl check of sign-off notes that 449 of 34,172 compare points
+of the lane multipliers rest on random cycles; `make equiv` proves them in each release.
 
 Open (release 2.0):
 
-- **Spread of the clock arrival at the port registers** is wider than 1.1's at both corners and on both clocks
-  (`clk_core` 0.131 ns against 0.128 at slow and 0.063 against 0.044 at fast; `clk_fab` 0.051 against 0.024 and
-  0.026 against 0.014), after five attempts ([runs/clock_tree_2_0.rst](runs/clock_tree_2_0.rst)). The mean
-  arrival of each clock is within its tolerance. What limits it: a delay buffer moves a leaf by about 0.11 ns at
-  slow and 0.04 ns at fast together while the leaves differ by other ratios, and the three early gate leaves of
-  `clk_fab` differ among themselves by more than the spread allowed. The fifth attempt (Trial g, commit 2fb4fa5)
-  balanced on sign-off's own parasitics by a search over buffer sizes and leaf inputs, with no delay buffer: its
-  release run (commit 9950bbd) met the `clk_core` spread (0.109 and 0.044 ns) and narrowed `clk_fab` (0.029 and
-  0.017 ns), but its larger clock buffers raised the idle power to 1.848 mW, over the 1.83 mW allowed, so it was
-  taken back out (commit bb2f6c4). `make check-clocks` fails on the spread.
+- **Spread of the clock arrival at the port registers** is 0.002 ns wider than 1.1's in two of four figures:
+  `clk_core` at fast (0.046 ns against 0.044) and `clk_fab` at slow (0.026 ns against 0.024); `clk_core` at slow
+  (0.102 against 0.128 ns) and `clk_fab` at fast (0.010 against 0.014 ns) are met. This is after six attempts
+  ([runs/clock_tree_2_0.rst](runs/clock_tree_2_0.rst)). The sixth (Trial h) is the layout of release 2.0: a
+  search over clock buffer sizes and leaf inputs on sign-off's parasitics, bounded to 150 um2 of clock buffer area
+  in the branches that run at idle (136.1 used, idle 1.824 mW against 1.83), with one buffer for the two early
+  gates of `clk_fab`. What limits the last 0.002 ns: the moves left are coarse against it (one size of a leaf
+  moves it by more, or through its parent the other way; a leaf hung below another moves by a whole stage; the
+  new buffer's sizes moved its gates by 0.008 to 0.027 ns), and the mean of `clk_fab` at slow has used 0.118 of
+  its 0.133 ns. The fifth attempt (commit 2fb4fa5, release run of 9950bbd) met `clk_core` but raised the idle
+  power to 1.848 mW and was taken out. `make check-clocks` fails on the two spreads.
 - **Utilization at the floorplan** is 51.7% against 54% within 1%. The outline was fixed at RTL freeze at 53.9%,
   and release 2.0 keeps it to drop in for 1.1 with 11.8% less synthesized cell area. `make check-util` fails on
   it.
 - `make signoff` therefore ends with `FAIL signoff: check-util check-clocks`, after SIGNOFF PASS and every other
-  project check.
-- The balance stage puts 41 delay buffers ahead of leaf buffers of ungated port registers, for the arrival at
-  the ports, against the tree rule that no delay buffer goes on an ungated branch (Karst-DLY design review, P2).
-  They cost 0.091 mW at full load and 0.002 mW idle. The fifth clock tree attempt had none, but was taken out for
-  its idle power (above).
+  project check, and release 2.0 is not signed off on these two items.
+- The balance list holds one round written by hand (the buffer of the two early `clk_fab` gates), among rounds
+  that the search found; the list says which, and the stage replays it like the others.
 - Two mutants survive the sign-off draw of release 2.0 (28 of 30 caught, 85% needed): 15, the flush
   synchronizer's flip-flop without reset, which differs only for a core reset shorter than a clock period in test
   mode, and 32, a stuck bit in the logic of `u_resid_dec1.entry_previous` that no port can show (Karst-DLY
@@ -159,16 +158,14 @@ Open (release 2.0):
   answer (exit 2) rather than a counterexample. The target accepts that only with points that differ and the
   spoiled gate named in the report (tool notes, Equivalence). `make equiv-release` is not part of `make signoff`
   or CI.
-- The worst setup path at slow has 1.059 ns of slack against 2.163 ns in 1.1. It runs from a corner-buffer
+- The worst setup path at slow has 1.089 ns of slack against 2.163 ns in 1.1. It runs from a corner-buffer
   capture register, clocked late behind the SRAM advance buffers of `u_cg_buf`, into a lane register clocked
-  0.631 ns earlier, and its launch register drives 0.120 pF unbuffered (runs/signoff_2_0.rst). It meets the
-  period; nothing was changed for it.
+  earlier, and its launch register drives its load unbuffered (runs/signoff_2_0.rst, on the layout of a7c05cd).
+  It meets the period; nothing was changed for it.
 - `make ci` takes about the 20 minutes wanted, with no room left. It runs its function steps and its layout steps
   in two lanes side by side, and the check self-test starts its two power simulations at once beside its other
   bad inputs. On a clean clone of 3afb585 with an empty home folder, 8 threads and nothing else running, it passed
-  12 of 12 in 1,201 s (20.0 minutes); the self-test, which builds the layout to GDS and simulates the netlist over
-  the workload twice, took 979 s of the layout lane's 1,202. The serial steps took 33 minutes on a clean clone of
-  b112634.
+  12 of 12 in 1,201 s (20.0 minutes).
 - The kit's density rules were not run, because the block carries no fill. The chip's fill step fills it and
   checks density.
 - The whole sign-off runs leave out the kit's extra DRC rules, as a release over 10,000 cells does; they are run
@@ -184,7 +181,8 @@ Every result is rebuilt from the committed files by make, into `build/`:
 |---|---|
 | `make ci` | the CI steps (tests/ci.tcl), also the test command of this repository |
 | `make place` | synthesis, floorplan, power grid, placement with scan chains and spare cells |
-| `make finish` | clock tree, routing, the balance stage (`make balance`: clock slew and port register leaves on the routed extraction), final DEF, netlist and GDS |
+| `make finish` | clock tree, routing, the balance stage (`make balance`: clock slew and the port register leaves, replaying flow/balance_moves.txt on sign-off's extraction), final DEF, netlist and GDS |
+| `make balance-search` | the search that writes flow/balance_moves.txt for a new routed layout (`BALANCE_FROM`: go on from a list's rounds) |
 | `make views` | hand-off views: GDS, LEF abstract, timing model and SPEF of each corner, netlist, SDC |
 | `make eco ECO_PATCH=...` | a metal patch script on the routed database of the release, checked against the checksum in eco/release.sha256; `eco-finish`, `eco-views` and `eco-leaf` build the revised layout, its views and its clock-leaf report |
 | `make signoff` | the views, the sign-off command (`--release` unless `SIGNOFF_FLAGS` says otherwise), then every project check, the view and abstract checks with their bad inputs and the equivalence proofs of the routed netlist; fails if any fails |

@@ -1,1 +1,1 @@
-ff24ce35a8b107abf86f5b7e66d70b8dace287d86e88147c9b05aef09ed615f1  final.def
+c818b31a4364ae516db4eb91bf6e7a990418eef36c08b3765ce5146935942b38  final.def

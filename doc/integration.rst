@@ -79,17 +79,17 @@ that ``make check-idle-power`` extracts:
    Figure                                    Release 1.1     Release 2.0
    ========================================  ==============  ==============
    full load, registers                      35.160          12.268
-   full load, clock tree                     17.037          15.771
+   full load, clock tree                     17.037          15.773
    full load, logic                          4.823           4.640
-   full load, standard cells                 57.020          32.679
-   idle, standard cells                      1.740           1.824
+   full load, standard cells                 57.020          32.681
+   idle, standard cells                      1.740           1.826
    idle against full load                    3.1%            5.6%
    macros, full load and idle                27.489, 0.005   27.489, 0.005
    ========================================  ==============  ==============
 
 The figures of 1.1 are from its power measurement on its release layout, and those of 2.0 from
-``make check-idle-power`` in the release run of 2.0. Full load is 57.3% of 1.1's. Idle rose by 0.084 mW, in
-the clock tree (0.978 mW against 0.892), and stays within the 1.83 mW that release 2.0 allows.
+``make check-idle-power`` in the release run of 2.0. Full load is 57.3% of 1.1's. Idle rose by 0.086 mW, in
+the clock tree (0.980 mW against 0.892), and stays within the 1.83 mW that release 2.0 allows.
 
 Clocks
 ------
@@ -117,7 +117,7 @@ every port budget was met, and in which the view check timed the slow and fast m
 sign-off and found them within tolerance.
 
 Release 2.0 holds the mean arrival at the registers by the ports of each clock to that of 1.1, within 0.1 ns
-plus 5% of 1.1's mean, so that the chip's clock tree needs no change. Two of the four spreads of these arrivals are
+plus 5% of 1.1's mean, so that the chip's clock tree needs no change. One of the four spreads of these arrivals is
 wider than in 1.1:
 
 .. table:: Clock arrival at the port registers in ns (``make check-clocks`` with sign-off's parasitics, release run)
@@ -126,19 +126,19 @@ wider than in 1.1:
    Clock         Corner  Registers  Mean, 1.1     Mean, 2.0    Spread, 1.1   Spread, 2.0
    ============  ======  =========  ============  ===========  ============  ===========
    ``clk_core``  slow    277        2.127         2.126        0.128         0.102
-   ``clk_core``  fast    277        0.889         0.903        0.044         0.046
+   ``clk_core``  fast    277        0.889         0.903        0.044         0.040
    ``clk_fab``   slow    116        0.665         0.783        0.024         0.026
    ``clk_fab``   fast    116        0.291         0.348        0.014         0.010
    ============  ======  =========  ============  ===========  ============  ===========
 
 The mean moved by at most 0.118 ns, against 0.206 ns allowed on ``clk_core`` and 0.133 ns on ``clk_fab`` at
-slow, and 0.144 and 0.115 ns at fast. The chip can therefore deliver each clock as early as for release 1.1. Two
-spreads are 0.002 ns wider than in 1.1 (``clk_core`` at fast, ``clk_fab`` at slow) and two are narrower. The spread
+slow, and 0.144 and 0.115 ns at fast. The chip can therefore deliver each clock as early as for release 1.1. One
+spread is 0.002 ns wider than in 1.1 (``clk_fab`` at slow) and three are narrower. The spread
 comes from the block's own tree: the registers at the ports sit at opposite edges of the die, the sequencer inputs
 on the west and the delay bus on the east, and before the balance stage the delay bus registers were clocked about
 0.12 to 0.2 ns earlier than the sequencer's. The balance stage brings them together on sign-off's parasitics. The
 timing models of 2.0 carry this spread in their clock-to-output and setup arcs, so time the chip with the models
-of 2.0 and not with those of 1.1. The two wider spreads are a listed miss of release 2.0 (Karst-DLY
+of 2.0 and not with those of 1.1. The wider spread is a listed miss of release 2.0 (Karst-DLY
 specification, Release 2.0).
 
 Resets

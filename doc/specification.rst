@@ -456,7 +456,7 @@ routed wires as sign-off does and edits the routed layout in rounds, each routed
   checksum the list carries;
 * it routes the changed nets again on the routed layout and repairs hold if any path fell below 0.06 ns.
 
-The list of release 2.0 holds 76 moves: 52 sizes, 23 new inputs and the one buffer, which adds 136.1 um2 at idle
+The list of release 2.0 holds 77 moves: 53 sizes, 23 new inputs and the one buffer, which adds 141.5 um2 at idle
 (run record "Release 2.0 clock tree trials", Trial h).
 
 .. table:: Clock tree of release 2.0 (tree step of commit 7bde91b, which later commits keep, on its own
@@ -472,8 +472,7 @@ The list of release 2.0 holds 76 moves: 52 sizes, 23 new inputs and the one buff
    trunk buffers on ``clk_core``                    1
    advance buffers on the ``u_cg_buf`` branch       2
    clock buffers sized up after routing             0 (worst 164 ps at slow)
-   balance moves after routing                      76: 52 sizes, 23 new inputs, 1 new buffer;
-                                                    117 nets routed again
+   balance moves after routing                      77: 53 sizes, 23 new inputs, 1 new buffer
    delay buffers ahead of ungated leaves            0
    clock-pin slew at typical, tree step             at most 112 ps (gates), 110 ps (leaf
                                                     buffers)
@@ -655,7 +654,7 @@ the fast corner in the far buffer of lane tile 3, and hold at the SRAM pins is m
    lane tiles 2, 3     1.32-1.40    0.93-0.97 to 4.84    0.51-0.55    0.40-0.42 to 1.73
    ==================  ===========  ===================  ===========  ===================
 
-In release 2.0 (build of commit 0fcffbb) the least room is 0.070 ns with the parasitics of its sign-off run,
+In release 2.0 (build of commit 399abc1) the least room is 0.070 ns with the parasitics of its sign-off run,
 again at the fast corner in lane tile 3, and hold at the SRAM pins is met by 0.169 ns or more; the layout of
 commit 7bde91b read 0.097 ns with the project check's own extraction and 0.070 ns with sign-off's.
 
@@ -950,8 +949,12 @@ The sources of 2.0 started equal to those of 1.1 (see Release 1.1, Sources). The
        the clock buffer area that runs at idle; the delay buffers of 377f5df are gone (see Clock tree).
    * - 0fcffbb
      - The timing models and the routed DEF's checksum of that layout.
+   * - 7aa4cf7
+     - A last round of the balance list: ``clkleaf_15`` one size up, which closes the ``clk_core`` spread at fast.
+   * - 399abc1
+     - The timing models and the routed DEF's checksum of that layout.
 
-The release is the build of commit 0fcffbb. The abstract of 1.1 is kept in views/1.1/, and views/ holds the
+The release is the build of commit 399abc1. The abstract of 1.1 is kept in views/1.1/, and views/ holds the
 abstract and timing models of 2.0. The layout of commit a7c05cd, with the delay buffers of 377f5df, was the
 release before it and is kept as a build of that commit (see Release 2.0, Open).
 
@@ -966,7 +969,7 @@ tree are recorded in the run record "Release 2.0 clock tree trials".
 Results
 ~~~~~~~
 
-The layout is the build of commit 0fcffbb from a clean checkout, whose final DEF is the one recorded in
+The layout is the build of commit 399abc1 from a clean checkout, whose final DEF is the one recorded in
 eco/release.sha256. Every figure is from its release run (run record "Release 2.0"), which ran the sign-off
 command with --release, the record compared within its tolerance, and then each project check.
 
@@ -1036,11 +1039,11 @@ command with --release, the record compared within its tolerance, and then each 
      - 0
      - ``make check-cells``
    * - standard-cell power at typical: full load, idle, ratio
-     - 32.679 mW, 1.824 mW, 5.6%
+     - 32.681 mW, 1.826 mW, 5.6%
      - 57.020 mW, 1.740 mW, 3.1%
      - ``make check-idle-power``
    * - sign-off power (``power_mw``)
-     - 29.736 mW
+     - 29.738 mW
      - 52.8 mW
      - release run
    * - ``clk_core`` mean arrival at the port registers
@@ -1052,7 +1055,7 @@ command with --release, the record compared within its tolerance, and then each 
      - 0.665 ns, 0.291 ns
      - ``make check-clocks``, sign-off's parasitics
    * - ``clk_core`` spread at the port registers
-     - 0.102 ns at slow, 0.046 ns at fast
+     - 0.102 ns at slow, 0.040 ns at fast
      - 0.128 ns, 0.044 ns
      - ``make check-clocks``, sign-off's parasitics
    * - ``clk_fab`` spread at the port registers
@@ -1106,17 +1109,17 @@ run and its power measurement.
 Open
 ~~~~
 
-- The spread of the clock arrival at the port registers is 0.002 ns wider than 1.1's in two of its four figures,
-  ``clk_core`` at fast (0.046 against 0.044 ns) and ``clk_fab`` at slow (0.026 against 0.024 ns), and stays a
-  listed miss after six attempts (run record "Release 2.0 clock tree trials"); the other two are met. The sixth,
+- The spread of the clock arrival at the port registers is 0.002 ns wider than 1.1's in one of its four figures,
+  ``clk_fab`` at slow (0.026 against 0.024 ns), and stays a listed miss after six attempts (run record "Release
+  2.0 clock tree trials"); the other three are met. The sixth,
   the layout of this release, balances the port register leaves on sign-off's own parasitics by a search over
   clock buffer sizes and leaf inputs, bounded in the clock buffer area that runs at idle, with one new buffer
-  for the two early gates of ``clk_fab`` and no delay buffer ahead of an ungated leaf. The fifth, the same search
+  for the two early gates of ``clk_fab``, one leaf a size up by hand, and no delay buffer ahead of an ungated leaf. The fifth, the same search
   without that bound, met ``clk_core`` but raised the idle power to 1.848 mW and was taken back out. The mean
   arrival of each clock is within its tolerance, so the chip's clock tree keeps its insertion, but it must allow
   for the spread (Karst-DLY integration notes, Clocks). What limits it: the moves left are coarse against 0.002
-  ns (a leaf one size down or up moves by more, or through its parent's load the other way; a leaf hung below
-  another moves by a whole stage), and the mean of ``clk_fab`` at slow has used 0.118 of its 0.133 ns.
+  ns (a leaf's size moves it by 0.01 to 0.03 ns, in a direction set by its own load against its parent's; a
+  parent's size by 0.03 to 0.05 ns), and the mean of ``clk_fab`` at slow has used 0.118 of its 0.133 ns.
 - The utilization at the floorplan stays a listed miss (see Area and outline).
 - ``make signoff`` therefore ends with ``FAIL`` on ``check-util`` and ``check-clocks``, after SIGNOFF PASS and
   every other project check (run record "Release 2.0").

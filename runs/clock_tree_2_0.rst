@@ -8,8 +8,8 @@ and each was judged by the project's checks on its routed layout, with the paras
 e is the layout of commit bcaf7c8. Trial f adds the balance stage after routing (commit 377f5df) and was the
 layout of release 2.0 at commit a7c05cd. Trial g, the fifth attempt, balances on sign-off's parasitics by a search;
 it closed the ``clk_core`` spread but raised the idle power over its target and was taken back out. Trial h, the
-sixth, bounds that search's clock buffer area at idle; it is the layout of release 2.0 at commit 0fcffbb, with two
-spreads 0.002 ns wider than 1.1's.
+sixth, bounds that search's clock buffer area at idle; with a last round written by hand it is the layout of
+release 2.0 at commit 399abc1, with one spread of four 0.002 ns wider than 1.1's.
 
 .. table:: Trials (route stage on its own extraction; arrival and spread at the ``clk_core`` port registers)
 
@@ -401,15 +401,80 @@ added at idle, as the settings foresaw) and stays inside 1.83 mW. Two spreads of
 slow, 0.102 against 0.128 ns; ``clk_fab`` at fast, 0.010 against 0.014 ns) and two are 0.002 ns wider than 1.1's:
 ``clk_core`` at fast (0.046 ns: ``clkleaf_15``, 0.874 ns, against the latest leaves at 0.920 ns) and ``clk_fab``
 at slow (0.026 ns: the copy of ``clockgate$_1`` on the new buffer, 0.802 ns, against the earliest leaves at 0.776
-ns). The mean of ``clk_fab`` at slow has used 0.118 of its 0.133 ns. Release 2.0 is this layout: it meets every
-target that trial f met, removes the 41 delay buffers ahead of ungated leaves that trial f listed against P2, and
-narrows all four spreads.
+ns). The mean of ``clk_fab`` at slow has used 0.118 of its 0.133 ns. This layout was released at commit 0fcffbb:
+it meets every target that trial f met, removes the 41 delay buffers ahead of ungated leaves that trial f listed
+against P2, and narrows all four spreads. Round 9, below, closed one of the two that stayed open.
 
-What limits the last 0.002 ns, from the runs above: the moves left are coarse against it. A leaf one size down or
-up moves by more or, through its parent's load, the other way (``clkleaf_15``); a leaf taken below a neighbouring
-leaf moves by a whole stage; and the buffer of the two early ``clk_fab`` gates moved them by 0.008 to 0.027 ns from
-one size to another, not in the order of the sizes, with the router deciding the rest. A seventh attempt would need finer steps: a leaf moved
-along its parent's wire, or a search that places the new buffer.
+Round 9 by hand
+~~~~~~~~~~~~~~~
 
-Not run in this attempt: the power check of runs h1 to h3 and h5 to h8, and a sign-off run of any run but h9.
+The two spreads that the release run of h9 left 0.002 ns wide were then read leaf by leaf on the routed layout
+of h9, and single moves were replayed after its list as a round 9, each routed and extracted like the others
+(spread at the port registers, slow / fast, ns):
+
+.. table:: Round 9 trials on the layout of h9
+
+   =====  ============================================================  ===============  ===============
+   Run    Round 9                                                       ``clk_core``     ``clk_fab``
+   =====  ============================================================  ===============  ===============
+   h10    ``clkleaf_15`` hung below its neighbour ``clkleaf_13``         0.160 / 0.045    0.026 / 0.010
+   h11    ``clkleaf_15`` hung below ``clkleaf_11``                       0.161 / 0.045    0.026 / 0.010
+   h12    h9's round 7 with the new buffer at the copy's place           0.160 / 0.045    0.038 / 0.014
+          instead of ``clockgate$_1``'s, and h10
+   h13    the parent of ``clkleaf_15`` and the parents of the early      0.183 / 0.050    0.054 / 0.024
+          ``clk_fab`` leaves one size down
+   h14    ``clkleaf_15`` one size up, the ``clk_fab`` parents of h13     0.102 / 0.040    0.054 / 0.024
+          one size down
+   h15    the parent of ``clkleaf_15`` and two ``clk_fab`` parents       0.183 / 0.050    0.054 / 0.024
+          one size down
+   h16    ``clkleaf_15`` up, eight early ``clk_fab`` leaves one size     0.102 / 0.040    0.038 / 0.013
+          down
+   h17    ``clkleaf_15`` up, six early ``clk_fab`` leaves down           0.102 / 0.040    0.037 / 0.012
+   h18    ``clkleaf_15`` up, the eleven leaves of the three early        0.102 / 0.040    0.038 / 0.013
+          parents down
+   h19    ``clkleaf_15`` up, one early leaf of each of the three         0.102 / 0.040    0.057 / 0.022
+          parents one size up (``sg13g2_buf_8``)
+   h20    h19 with all six early leaves up                               0.102 / 0.040    0.057 / 0.021
+   h21    h19, and two late leaves one size down                         0.102 / 0.040    0.057 / 0.022
+   h22    ``clkleaf_15`` one size up alone                               0.102 / 0.040    0.026 / 0.010
+   =====  ============================================================  ===============  ===============
+
+A leaf one size up loads its parent more: ``clkleaf_15`` (one pin) came 0.015 ns later at fast and 0.038 ns later
+at slow (0.889 and 2.128 ns), where one size down had brought it 0.005 ns earlier, and that closed ``clk_core`` at
+fast (h14, h16 to h22). The early ``clk_fab``
+leaves, which drive three and four pins, answer the other way round: one size down made them 0.011 ns earlier,
+and one size up 0.031 ns earlier while their siblings came later, so neither direction brings them into the
+window; their parents one size down move whole subtrees by 0.03 to 0.05 ns and took the ``clk_fab`` mean to
+0.801 ns, over its 0.798 ns. The list of flow/balance_moves.txt is h9's with the round 9 of h22.
+
+What limits the last 0.002 ns of ``clk_fab`` at slow: the moves left are coarse against it. The spread runs from
+the copy of ``clockgate$_1`` on its new buffer (0.802 ns) to eight leaves of three parents at 0.776 to 0.779 ns;
+a leaf's size moves it by 0.01 to 0.03 ns, in a direction set by its own load against its parent's, a parent's
+size by 0.03 to 0.05 ns, and the new buffer's sizes moved its gates by 0.008 to 0.027 ns, not in the order of the
+sizes, with the router deciding the rest. The search of this attempt tried a leaf one size down to make it later
+and one size up to make it sooner, which the runs above show is not always the way a leaf moves. A seventh
+attempt would try both sizes of every leaf, place the new buffer by search, and allow the ``clk_fab`` mean its
+whole tolerance (the search keeps it within 0.9 of it, 0.785 ns at slow, where it stands at 0.783 ns).
+
+The release run of h22
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` on a clean checkout of commit 399abc1 (the list with round 9, and the views and checksum of its
+layout), with an empty build folder and home folder, 8 threads and ``--release``, took 52 minutes. Its final DEF
+was that of the working build (sha256 c818b31a...), and sign-off gave ``SIGNOFF PASS karst_dly: 30 passed`` with
+the record compared (21 of 21), with the figures of the run of h9 (setup +1.089 / +4.387 ns, hold +0.299 /
++0.077 ns, ``power_mw`` 29.738, hold buffers 2.25%). It ended with ``FAIL signoff: check-util check-clocks``::
+
+    idle-power: load: standard cells 32.681 mW (registers 12.268, logic 4.640, clock tree 15.773), macros 27.489 mW, 100.0% of pins annotated
+    idle-power: idle: standard cells 1.826 mW (registers 0.840, logic 0.006, clock tree 0.980), macros 0.005 mW, 100.0% of pins annotated
+    clocks: slow: clk_core port registers at mean 2.126 ns against 2.127 (-0.001 of 0.206 allowed), spread 0.102 ns against 0.128, 277 registers against 277
+    clocks: slow: clk_fab port registers at mean 0.783 ns against 0.665 (+0.118 of 0.133 allowed), spread 0.026 ns against 0.024, 116 registers against 116
+    clocks: fast: clk_core port registers at mean 0.903 ns against 0.889 (+0.014 of 0.144 allowed), spread 0.040 ns against 0.044, 277 registers against 277
+    clocks: fast: clk_fab port registers at mean 0.348 ns against 0.291 (+0.057 of 0.115 allowed), spread 0.010 ns against 0.014, 116 registers against 116
+    FAIL clocks 0.495ns slow: clk_fab spread at the port registers 0.026 ns, wider than the reference's 0.024
+
+Three of the four spreads are met; ``clk_fab`` at slow stays 0.002 ns wide. Release 2.0 is this layout.
+
+Not run in this attempt: the power check of runs h1 to h3, h5 to h8 and h10 to h21, and a sign-off run of any run
+but h9 and h22.
 

@@ -1,8 +1,8 @@
 Release 2.0
 ===========
 
-Release 2.0 is the all-layer revision of release 1.1 built from commit 0fcffbb ("Views and release checksum of
-the 2.0 layout with the sixth clock tree attempt"). ``make signoff`` ran on a clean checkout of that commit with an
+Release 2.0 is the all-layer revision of release 1.1 built from commit 399abc1 ("Views and release checksum of
+the 2.0 layout with round 9 of the balance list"). ``make signoff`` ran on a clean checkout of that commit with an
 empty build folder and an empty home folder, 8 threads, and ``signoff run --release`` as the sign-off step. It
 built the layout from the RTL to GDS, wrote the views, and then ran:
 
@@ -11,11 +11,11 @@ built the layout from the RTL to GDS, wrote the views, and then ran:
 - every project check, the view and abstract checks with their bad inputs, and both equivalence proofs of
   ``make equiv``.
 
-It ended with ``FAIL signoff: check-util check-clocks`` after 53 minutes: every other check passed, and these two
+It ended with ``FAIL signoff: check-util check-clocks`` after 52 minutes: every other check passed, and these two
 fail on the listed misses of release 2.0 (below). Lock was not applicable because a clean checkout has no locked
 files beside it; the locked limits are the project's copy in signoff/. The sign-off report's lines are in
 ``release_2_0.txt`` and the project checks' lines in ``release_2_0_checks.txt``, beside this file. The final DEF
-has the sha256 checksum ff24ce35a8b107abf86f5b7e66d70b8dace287d86e88147c9b05aef09ed615f1, recorded in
+has the sha256 checksum c818b31a4364ae516db4eb91bf6e7a990418eef36c08b3765ce5146935942b38, recorded in
 eco/release.sha256 and equal to that of the build in the working checkout from which the views were committed.
 The worst port slack of each interface (README) is from this run's timing (``python3 runs/port_slack.py`` on its
 sign-off folder).
@@ -26,8 +26,16 @@ flow/balance_moves.txt, in place of 41 delay buffers ahead of ungated port regis
 Trial h). The tree step, the routed layout before the stage (sha256 436186...), the synthesized netlist and the
 spare cells are the same.
 
-Release run of commit a7c05cd, the layout released before
---------------------------------------------------------
+Release run of commit 0fcffbb, released before it
+------------------------------------------------
+
+``make signoff`` on a clean checkout of commit 0fcffbb, whose balance list lacked its last round (``clkleaf_15``
+one size up), gave SIGNOFF PASS (30 passed, record 21 of 21) and ended with ``FAIL signoff: check-util
+check-clocks`` after 53 minutes: the same figures as below within 0.002 mW and 0.001 ns, but the ``clk_core``
+spread at fast was 0.046 ns against 1.1's 0.044 (final DEF ff24ce35...; ``clock_tree_2_0.rst``, Trial h).
+
+Release run of commit a7c05cd, the layout released before those
+--------------------------------------------------------------
 
 ``make signoff`` on a clean checkout of commit a7c05cd gave SIGNOFF PASS (30 passed, record 21 of 21) and ended
 with ``FAIL signoff: check-util check-clocks`` after 60 minutes, on the same two misses: the spread at the port
@@ -52,7 +60,7 @@ this release.
 Before and after
 ----------------
 
-The column "2.0" is this release run (commit 0fcffbb); "a7c05cd" is the layout released before it, where it
+The column "2.0" is this release run (commit 399abc1); "a7c05cd" is the layout released before it, where it
 differs.
 
 .. table:: Standard-cell power at typical, routed netlist with extracted wires, in mW (``make check-idle-power``
@@ -61,16 +69,16 @@ differs.
    ================================================  ======  =======  ======  =======
    Figure                                            1.1     a7c05cd  2.0     Change
    ================================================  ======  =======  ======  =======
-   Standard cells, full load                         57.020  32.745   32.679  -24.341
+   Standard cells, full load                         57.020  32.745   32.681  -24.339
    Registers                                         35.160  12.268   12.268  -22.892
-   Clock tree                                        17.037  15.837   15.771  -1.266
+   Clock tree                                        17.037  15.837   15.773  -1.264
    Logic                                             4.823   4.640    4.640   -0.183
-   Standard cells, idle                              1.740   1.798    1.824   +0.084
+   Standard cells, idle                              1.740   1.798    1.826   +0.086
    Idle against full load                            3.1%    5.5%     5.6%    -
    Column heads, registers and leaf                  18.420  1.615    -       -
    Staging-queue entries, registers and leaf         10.903  2.186    -       -
    Window rings, registers and leaf                  2.140   0.276    -       -
-   Sign-off power over the workload                  52.8    29.761   29.736  -23.1
+   Sign-off power over the workload                  52.8    29.761   29.738  -23.1
    ================================================  ======  =======  ======  =======
 
 The rows of the named groups were measured on the layout of a7c05cd only (``power_2_0.rst``); this run's
@@ -84,13 +92,13 @@ staging-queue entries 0.365 and 1.148 mW, window rings 0.020 and 0.197 mW.
                                         (mW)           cells      power (mW)                (mW)
    ========================  =========  =============  =========  =============  =========  =============
    clock gates               127        0.324          2,090      3.406          2,090      3.406
-   leaf repeaters            1,468      10.790         734        3.024          734        3.018
+   leaf repeaters            1,468      10.790         734        3.024          734        3.020
    repeaters ahead of gates  25         0.319          342        4.781          342        4.783
-   other repeaters           432        5.604          401        4.626          361        4.563
-   total                     2,052      17.037         3,567      15.837         3,527      15.771
+   other repeaters           432        5.604          401        4.626          361        4.564
+   total                     2,052      17.037         3,567      15.837         3,527      15.773
    ========================  =========  =============  =========  =============  =========  =============
 
-Idle, by role in this run: gates 0.112 mW, leaf repeaters 0.251 mW, repeaters ahead of gates 0.182 mW, other
+Idle, by role in this run: gates 0.112 mW, leaf repeaters 0.252 mW, repeaters ahead of gates 0.182 mW, other
 repeaters 0.434 mW.
 
 .. table:: Cells and area
@@ -100,12 +108,12 @@ repeaters 0.434 mW.
    =====================================  ==============  ==============  ==============
    Synthesized cells (sign-off)           54,661          46,922          46,922
    Synthesized standard-cell area (um2)   1,012,533       892,763         892,763
-   Routed cell area (um2)                 1,273,565       1,202,234       1,202,009
+   Routed cell area (um2)                 1,273,565       1,202,234       1,202,015
    Clock gates in the layout              127             2,090           2,090
    Hold buffers (share of cell area)      1.45%           2.25%           2.25% (3,574)
    Utilization, floorplan / routed        53.9% / 56.0%   51.7% / 54.7%   51.7% / 54.7%
    Spare groups                           50, 0.46%       49, 0.52%       49, 0.52%
-   Wire length (um)                       3,766,140       3,544,230       3,544,205
+   Wire length (um)                       3,766,140       3,544,230       3,544,206
    =====================================  ==============  ==============  ==============
 
 .. table:: Timing and hold (sign-off)
@@ -133,13 +141,12 @@ corner-buffer capture register ``u_corner_buf.g_capture[1].near_capture[33]`` in
                                     a7c05cd                                          a7c05cd
    ============  ======  =========  =========  =========  ============  ===========  ===========  ===========
    ``clk_core``  slow    2.127      2.154      2.126      0.206         0.128        0.131        0.102
-   ``clk_core``  fast    0.889      0.894      0.903      0.144         0.044        0.063        0.046
+   ``clk_core``  fast    0.889      0.894      0.903      0.144         0.044        0.063        0.040
    ``clk_fab``   slow    0.665      0.775      0.783      0.133         0.024        0.051        0.026
    ``clk_fab``   fast    0.291      0.344      0.348      0.115         0.014        0.026        0.010
    ============  ======  =========  =========  =========  ============  ===========  ===========  ===========
 
-Two spreads of 2.0 are wider than 1.1's: ``clk_core`` at fast by 0.002 ns and ``clk_fab`` at slow by 0.002 ns;
-the other two are narrower. Gated and ungated registers lie within 0.050 ns at slow and 0.013 ns at fast on every
+One spread of 2.0 is wider than 1.1's: ``clk_fab`` at slow, by 0.002 ns; the other three are narrower. Gated and ungated registers lie within 0.050 ns at slow and 0.013 ns at fast on every
 branch. The least SRAM clock advance is 0.495 ns, with 0.070 ns of room to its window's edge (1.1: 0.05 ns), and
 hold at the SRAM pins is met by 0.169 ns or more.
 
@@ -155,10 +162,10 @@ Project checks
    ``check-gating``                   PASS      97.2%
    ``check-holdbuf``                  PASS      2.25%
    ``check-util``                     FAIL      51.7% at floorplan (54% within 1% wanted); 54.7% routed
-   ``check-idle-power``               PASS      32.679 mW full load, 1.824 mW idle, 5.6%
+   ``check-idle-power``               PASS      32.681 mW full load, 1.826 mW idle, 5.6%
    ``check-fourstate``                PASS      0 unknown control outputs, RTL and netlist
    ``check-scan``                     PASS      8 chains, 10,410 flip-flops
-   ``check-clocks``                   FAIL      ``clk_core`` spread at fast and ``clk_fab`` at slow
+   ``check-clocks``                   FAIL      ``clk_fab`` spread at slow
    ``check-sram-model``               PASS      968 reads matched after 514 writes, 4 of 4 faults refused
    ``check-views``                    PASS      slow and fast models within tolerance of sign-off
    ``check-views-selftest``           PASS      the fast model read as the slow one refused
@@ -180,13 +187,13 @@ threads, 87 minutes)::
             note: density was not checked
 
 On the GDS of this release run the same copy was started in the run's own checkout (``--only drc``, 6 threads);
-its result is not yet recorded here.
+it had not ended when this record was written, so the extra rules are not run to their end on the released GDS.
 
 Open
 ----
 
-- The spread of the clock arrival at the port registers: ``clk_core`` 0.046 ns against 0.044 at fast and
-  ``clk_fab`` 0.026 ns against 0.024 at slow, after six attempts (``clock_tree_2_0.rst``).
+- The spread of the clock arrival at the port registers: ``clk_fab`` 0.026 ns against 0.024 at slow, after six
+  attempts (``clock_tree_2_0.rst``).
 - The utilization at the floorplan, 51.7% in the outline of 1.1, fixed at RTL freeze.
 
 Not run

@@ -33,3 +33,17 @@ run,stage,source,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,record
 32,balance,release 2.0 trial h8: h5 and a round by hand (a new buffer for each early clk_fab gate),1.089,0.000,0.075,0,0,-,clock_tree_2_0.rst
 33,balance,release 2.0 trial h9: h7's buffer and two rounds of search; the list of flow/balance_moves.txt,1.089,0.000,0.075,0,0,-,clock_tree_2_0.rst
 34,signoff,release 2.0: make signoff with --release on a clean checkout of 0fcffbb (SIGNOFF PASS; check-util and check-clocks fail on listed misses),1.089,0.000,0.077,0,0,1202009,release_2_0.rst
+35,balance,release 2.0 trial h10: h9 and clkleaf_15 below clkleaf_13 (cell area not measured),1.089,0.000,0.075,0,0,-,clock_tree_2_0.rst
+36,balance,release 2.0 trial h11: h9 and clkleaf_15 below clkleaf_11 (cell area not measured),1.089,0.000,0.075,0,0,-,clock_tree_2_0.rst
+37,balance,release 2.0 trial h12: h10 with the new clk_fab buffer at the gate copy's place (cell area not measured),1.089,0.000,0.075,0,0,-,clock_tree_2_0.rst
+38,balance,release 2.0 trial h13: h9 and the parents of clkleaf_15 and of the early clk_fab leaves one size down (cell area not measured),1.089,0.000,0.094,0,0,-,clock_tree_2_0.rst
+39,balance,release 2.0 trial h14: h9 and clkleaf_15 up and the early clk_fab parents down (cell area not measured),1.089,0.000,0.075,0,0,-,clock_tree_2_0.rst
+40,balance,release 2.0 trial h15: h9 and the parent of clkleaf_15 and two clk_fab parents down (cell area not measured),1.089,0.000,0.094,0,0,-,clock_tree_2_0.rst
+41,balance,release 2.0 trial h16: h9 and clkleaf_15 up and eight early clk_fab leaves down (cell area not measured),1.089,0.000,0.075,0,0,-,clock_tree_2_0.rst
+42,balance,release 2.0 trial h17: h9 and clkleaf_15 up and six early clk_fab leaves down (cell area not measured),1.089,0.000,0.075,0,0,-,clock_tree_2_0.rst
+43,balance,release 2.0 trial h18: h9 and clkleaf_15 up and eleven clk_fab leaves down (cell area not measured),1.089,0.000,0.075,0,0,-,clock_tree_2_0.rst
+44,balance,release 2.0 trial h19: h9 and clkleaf_15 up and three early clk_fab leaves up (cell area not measured),1.089,0.000,0.075,0,0,-,clock_tree_2_0.rst
+45,balance,release 2.0 trial h20: h9 and clkleaf_15 up and six early clk_fab leaves up (cell area not measured),1.089,0.000,0.075,0,0,-,clock_tree_2_0.rst
+46,balance,release 2.0 trial h21: h19 and two late clk_fab leaves down (cell area not measured),1.089,0.000,0.075,0,0,-,clock_tree_2_0.rst
+47,balance,release 2.0 trial h22: h9 and clkleaf_15 one size up; the list of flow/balance_moves.txt,1.089,0.000,0.075,0,0,-,clock_tree_2_0.rst
+48,signoff,release 2.0: make signoff with --release on a clean checkout of 399abc1 (SIGNOFF PASS; check-util and check-clocks fail on listed misses),1.089,0.000,0.077,0,0,1202015,release_2_0.rst

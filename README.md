@@ -19,18 +19,19 @@ and abstract of 1.1 and the mean clock arrival at the port registers, so that it
 rarely written register groups: the decoders' column heads and window rings and the staging-queue entries of
 `corner_wr` (Karst-DLY specification, Clock gating and Release 2.0).
 
-Release 2.0 is the layout built from commit 0fcffbb ("Views and release checksum of the 2.0 layout with the sixth
-clock tree attempt"). To rebuild it, check out that commit and run `make signoff`. That run, on a clean checkout
+Release 2.0 is the layout built from commit 399abc1 ("Views and release checksum of the 2.0 layout with round 9 of
+the balance list"). To rebuild it, check out that commit and run `make signoff`. That run, on a clean checkout
 with an empty build folder and an empty home folder, 8 threads and `signoff run --release`, gave SIGNOFF PASS (30
 checks passed, the record compared) and every project check but two, so `make signoff` ends with
-`FAIL signoff: check-util check-clocks` after 53 minutes. Both are listed misses (see Status), and release 2.0 is
+`FAIL signoff: check-util check-clocks` after 52 minutes. Both are listed misses (see Status), and release 2.0 is
 therefore not signed off on them. Its routed DEF has the sha256 checksum recorded in eco/release.sha256, the base
 of a metal revision of 2.0. It is recorded in [runs/release_2_0.rst](runs/release_2_0.rst), and the figures of
 2.0 below are its own. Later commits change records and documents only.
 
-The layout released before it, built from commit a7c05cd, differs only in the balance stage after routing (41
-delay buffers ahead of ungated port register leaves in place of the sixth clock tree attempt's moves); check out
-that commit and run `make signoff` to rebuild it. The releases that 2.0 revises, 1.1 and 1.0, follow.
+The layouts released before it differ only in the balance stage after routing: commit 0fcffbb lacked the last
+round of the balance list (`clk_core` spread at fast 0.046 ns), and commit a7c05cd had 41 delay buffers ahead of
+ungated port register leaves in place of the sixth clock tree attempt's moves; check out either commit and run
+`make signoff` to rebuild it. The releases that 2.0 revises, 1.1 and 1.0, follow.
 
 ## Release 1.1
 
@@ -59,7 +60,7 @@ minimum RC, 5% OCV.
 
 ## Targets and results
 
-The figures of release 2.0 are from its release run of commit 0fcffbb ([runs/release_2_0.rst](runs/release_2_0.rst)),
+The figures of release 2.0 are from its release run of commit 399abc1 ([runs/release_2_0.rst](runs/release_2_0.rst)),
 both the sign-off rows and the project checks. The figures of 1.1 are from its release run and its power
 measurement ([runs/power_1_1.rst](runs/power_1_1.rst)); those of 1.0 are in
 [runs/release_1_0.rst](runs/release_1_0.rst). Rows marked **miss** are listed misses, open in Status.
@@ -76,13 +77,13 @@ measurement ([runs/power_1_1.rst](runs/power_1_1.rst)); those of 1.0 are in
 | Abstract | 2.0: equal to 1.1's | equal in all 286 pins and 361 shapes; antenna figures of the pins differ | equal to 1.0's | `make check-abstract` |
 | Static IR drop | 3% per rail | 0.073% `VDD`, 0.057% `VSS` | 0.066%, 0.061% | sign-off ir |
 | Power, workload | none, recorded | 29.7 mW at typical | 52.8 mW | sign-off power |
-| Standard-cell power, full-load window | 2.0: at most 45.6 mW (80% of 1.1's) | 32.679 mW (57.3% of 1.1's) | 57.020 mW | `make check-idle-power` |
-| Standard-cell power, idle window | at most 15% of full load; 2.0: at most 1.83 mW | 1.824 mW, 5.6% | 1.740 mW, 3.1% | `make check-idle-power` |
+| Standard-cell power, full-load window | 2.0: at most 45.6 mW (80% of 1.1's) | 32.681 mW (57.3% of 1.1's) | 57.020 mW | `make check-idle-power` |
+| Standard-cell power, idle window | at most 15% of full load; 2.0: at most 1.83 mW | 1.826 mW, 5.6% | 1.740 mW, 3.1% | `make check-idle-power` |
 | Flip-flops behind clock gates | at least 90% | 97.2% (10,118 of 10,410; 49 spare flip-flops left out) | 97.2% | `make check-gating` |
 | Hold buffers | under 8% of cell area; 2.0: at most 3% | 2.25% (3,574 buffers) | 1.45% | `make check-holdbuf` |
 | Approved list | zero instances outside | 0 in the synthesized netlist, 0 in the routed layout with its clock tree | the same | `make check-cells` |
 | Clock arrival at the port registers, mean | 2.0: within 0.1 ns plus 5% of 1.1's, each clock and corner | `clk_core` -0.001 ns at slow, +0.014 ns at fast; `clk_fab` +0.118 ns of 0.133, +0.057 ns of 0.115 | 2.127, 0.889, 0.665, 0.291 ns | `make check-clocks`, sign-off's parasitics |
-| Clock arrival at the port registers, spread | 2.0: no wider than 1.1's | **miss**: `clk_core` 0.102 ns at slow (met), 0.046 ns at fast; `clk_fab` 0.026 ns at slow, 0.010 ns at fast (met) | 0.128, 0.044, 0.024, 0.014 ns | `make check-clocks`, sign-off's parasitics |
+| Clock arrival at the port registers, spread | 2.0: no wider than 1.1's | **miss**: `clk_fab` 0.026 ns at slow; met: `clk_core` 0.102 ns at slow, 0.040 ns at fast, `clk_fab` 0.010 ns at fast | 0.128, 0.044, 0.024, 0.014 ns | `make check-clocks`, sign-off's parasitics |
 | Gated against ungated registers | 2.0: same depth on each branch | within 0.050 ns at slow and 0.013 ns at fast (bounds 0.108, 0.045) | - | `make check-clocks` |
 | SRAM clock advance | inside each SRAM's window; 2.0: room at least 1.1's 0.05 ns | least advance 0.495 ns, least room 0.070 ns, hold at SRAM pins 0.169 ns or more | least room 0.05 ns | `make check-clocks`, sign-off's parasitics |
 | Clock slew | at most 150 ps; 2.0: leaves for about 125 ps at typical | 106.9 ps at typical, 0 of 10,410 pins over | passed | sign-off clocks |
@@ -96,7 +97,7 @@ measurement ([runs/power_1_1.rst](runs/power_1_1.rst)); those of 1.0 are in
 | Equivalence, routed netlist | routed netlist equal to the RTL | proved: RTL against its synthesis (with hints), that synthesis against the routed netlist register by register, gate copies allowed | proved the same way | `make equiv`, sign-off equiv |
 | Equivalence, 2.0 RTL to 1.1 RTL | 2.0: registers by name, each gate as its register's enable | equal, 33,519 of 33,519 compare points | - | `make equiv-release` |
 | DRC, main rules | no marker, no waiver | 0 markers | 0 markers | sign-off drc |
-| DRC, extra rules | no marker | not yet run on this GDS (the GDS of a7c05cd: 0 markers) | 0 markers, in a separate run | separate run (runs/release_2_0.rst) |
+| DRC, extra rules | no marker | started on this GDS in a run of its own, not finished when this was written (the GDS of a7c05cd: 0 markers) | 0 markers, in a separate run | separate run (runs/release_2_0.rst) |
 | DRC, density | after fill | not run: the block carries no fill, which the chip's fill step adds | not run | - |
 | LVS | clean | clean | clean | sign-off lvs |
 | Hand-off views | models agree with the block's sign-off | slow and fast within tolerance; committed models equal the rebuilt ones | the same | `make check-views`, sign-off rebuilt |
@@ -107,15 +108,15 @@ at the interface's ports). Those of 1.1 are in runs/release_1_1.rst.
 
 | Interface | Mode | Slow setup | Slow hold | Fast setup | Fast hold |
 |---|---|---|---|---|---|
-| `seq_*` in | func | +2.094 | +0.474 | +4.387 | +0.123 |
-| `seq_desc_ready` out | func | +4.762 | +0.785 | +5.378 | +0.281 |
-| `dly_*` out | func | +4.105 | +0.455 | +4.755 | +0.201 |
+| `seq_*` in | func | +2.096 | +0.476 | +4.387 | +0.123 |
+| `seq_desc_ready` out | func | +4.748 | +0.793 | +5.374 | +0.284 |
+| `dly_*` out | func | +4.103 | +0.453 | +4.755 | +0.201 |
 | `ahb_*` in | func | +8.341 | +0.416 | +12.098 | +0.135 |
 | `ahb_*` out | func | +12.320 | +0.553 | +12.894 | +0.190 |
-| `scan_in*` in | func | +3.843 | +0.632 | +5.009 | +0.252 |
-| `scan_out*` out | func | +3.736 | +0.866 | +5.041 | +0.280 |
+| `scan_in*` in | func | +3.845 | +0.632 | +5.009 | +0.252 |
+| `scan_out*` out | func | +3.734 | +0.864 | +5.041 | +0.280 |
 | every input | shift | +22.591 | +0.416 | +26.348 | +0.123 |
-| every output | shift | +26.459 | +0.455 | +27.764 | +0.190 |
+| every output | shift | +26.457 | +0.453 | +27.764 | +0.190 |
 
 ## Status
 
@@ -124,32 +125,32 @@ constraints of `func` and `shift`, the flow from synthesis to GDS with spare cel
 check, release 1.0 and release 1.1 (both SIGNOFF PASS with every project check), and of release 2.0: the power
 measurement of 1.1, the fine clock gates in the RTL and their proof against the 1.1 RTL, the clock tree with
 gates at the leaves and no delay buffer on an ungated branch, the balance stage after routing on sign-off's
-parasitics, SIGNOFF PASS with `--release` in both modes at every corner, the power targets (32.679 mW at full
-load against 45.6 mW allowed, 1.824 mW idle against 1.83 mW), the hold targets (+0.077 ns at fast, 2.25% hold
-buffers), the mean clock arrival, two of the four spreads at the port registers, the SRAM clock advance, the
+parasitics, SIGNOFF PASS with `--release` in both modes at every corner, the power targets (32.681 mW at full
+load against 45.6 mW allowed, 1.826 mW idle against 1.83 mW), the hold targets (+0.077 ns at fast, 2.25% hold
+buffers), the mean clock arrival, three of the four spreads at the port registers, the SRAM clock advance, the
 abstract equal to 1.1's and the hand-off views. The rtl check of sign-off notes that 449 of 34,172 compare points
 of the lane multipliers rest on random cycles; `make equiv` proves them in each release.
 
 Open (release 2.0):
 
-- **Spread of the clock arrival at the port registers** is 0.002 ns wider than 1.1's in two of four figures:
-  `clk_core` at fast (0.046 ns against 0.044) and `clk_fab` at slow (0.026 ns against 0.024); `clk_core` at slow
-  (0.102 against 0.128 ns) and `clk_fab` at fast (0.010 against 0.014 ns) are met. This is after six attempts
+- **Spread of the clock arrival at the port registers** is 0.002 ns wider than 1.1's in one of four figures:
+  `clk_fab` at slow (0.026 ns against 0.024); `clk_core` (0.102 against 0.128 ns at slow, 0.040 against 0.044 at
+  fast) and `clk_fab` at fast (0.010 against 0.014 ns) are met. This is after six attempts
   ([runs/clock_tree_2_0.rst](runs/clock_tree_2_0.rst)). The sixth (Trial h) is the layout of release 2.0: a
   search over clock buffer sizes and leaf inputs on sign-off's parasitics, bounded to 150 um2 of clock buffer area
-  in the branches that run at idle (136.1 used, idle 1.824 mW against 1.83), with one buffer for the two early
-  gates of `clk_fab`. What limits the last 0.002 ns: the moves left are coarse against it (one size of a leaf
-  moves it by more, or through its parent the other way; a leaf hung below another moves by a whole stage; the
-  new buffer's sizes moved its gates by 0.008 to 0.027 ns), and the mean of `clk_fab` at slow has used 0.118 of
-  its 0.133 ns. The fifth attempt (commit 2fb4fa5, release run of 9950bbd) met `clk_core` but raised the idle
-  power to 1.848 mW and was taken out. `make check-clocks` fails on the two spreads.
+  in the branches that run at idle (141.5 used, idle 1.826 mW against 1.83), with one buffer for the two early
+  gates of `clk_fab` and one leaf a size up, written by hand. What limits the last 0.002 ns: the moves left are coarse against it (a leaf's size moves it by
+  0.01 to 0.03 ns, a parent's by 0.03 to 0.05 ns, the new buffer's sizes moved its gates by 0.008 to 0.027 ns),
+  and the mean of `clk_fab` at slow has used 0.118 of its 0.133 ns. The fifth attempt (commit 2fb4fa5, release run of 9950bbd) met `clk_core` but raised the idle
+  power to 1.848 mW and was taken out. `make check-clocks` fails on the one spread.
 - **Utilization at the floorplan** is 51.7% against 54% within 1%. The outline was fixed at RTL freeze at 53.9%,
   and release 2.0 keeps it to drop in for 1.1 with 11.8% less synthesized cell area. `make check-util` fails on
   it.
 - `make signoff` therefore ends with `FAIL signoff: check-util check-clocks`, after SIGNOFF PASS and every other
   project check, and release 2.0 is not signed off on these two items.
-- The balance list holds one round written by hand (the buffer of the two early `clk_fab` gates), among rounds
-  that the search found; the list says which, and the stage replays it like the others.
+- The balance list holds two rounds written by hand (the buffer of the two early `clk_fab` gates, and `clkleaf_15`
+  one size up), among rounds that the search found; the list says which, and the stage replays them like the
+  others.
 - Two mutants survive the sign-off draw of release 2.0 (28 of 30 caught, 85% needed): 15, the flush
   synchronizer's flip-flop without reset, which differs only for a core reset shorter than a clock period in test
   mode, and 32, a stuck bit in the logic of `u_resid_dec1.entry_previous` that no port can show (Karst-DLY
@@ -165,7 +166,8 @@ Open (release 2.0):
 - `make ci` takes about the 20 minutes wanted, with no room left. It runs its function steps and its layout steps
   in two lanes side by side, and the check self-test starts its two power simulations at once beside its other
   bad inputs. On a clean clone of 3afb585 with an empty home folder, 8 threads and nothing else running, it passed
-  12 of 12 in 1,201 s (20.0 minutes).
+  12 of 12 in 1,201 s (20.0 minutes); on a clean clone of 399abc1 with 6 threads beside a release run, 12 of 12 in
+  1,422 s.
 - The kit's density rules were not run, because the block carries no fill. The chip's fill step fills it and
   checks density.
 - The whole sign-off runs leave out the kit's extra DRC rules, as a release over 10,000 cells does; they are run

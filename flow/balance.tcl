@@ -55,6 +55,8 @@ proc eco_begin {} {
   global_route -start_incremental
   set ::eco_masters {}
   set ::eco_nets {}
+  set ::eco_moved {}
+  set ::eco_mirrored {}
   foreach inst [$::block getInsts] { dict set ::eco_masters [$inst getName] [[$inst getMaster] getName] }
 }
 
@@ -66,7 +68,8 @@ proc eco_end {} {
   set locked {}
   foreach inst [$::block getInsts] {
     set name [$inst getName]
-    if {[dict exists $::eco_masters $name] && [dict get $::eco_masters $name] eq [[$inst getMaster] getName]} {
+    if {[dict exists $::eco_masters $name] && [dict get $::eco_masters $name] eq [[$inst getMaster] getName]
+        && ![dict exists $::eco_moved $name]} {
       if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
@@ -81,6 +84,14 @@ proc eco_end {} {
   }
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
+  # A moved cell listed as mirrored is turned about its vertical axis after legalizing, in its own footprint,
+  # which brings its pins on the other side nearer the cells that they reach
+  foreach name [dict keys $::eco_mirrored] {
+    set inst [$::block findInst $name]
+    lassign [$inst getLocation] x y
+    $inst setOrient [dict get {R0 MY MX R180 MY R0 R180 MX} [$inst getOrient]]
+    $inst setLocation $x $y
+  }
   set routed 0
   foreach name [dict keys $nets] {
     set net [$::block findNet $name]
@@ -253,7 +264,10 @@ puts [format "balance: %d clock buffers with pin slew over %.3f ns at slow, wors
 #          within the slew aim;
 #  delay   a delay buffer ahead of a gate leaf (a gated branch: no delay buffer goes on an ungated one);
 #  input   a leaf, gate or buffer, that takes another net of its own gated clock nearby as its input, within
-#          the fanout limit, so that it starts later or earlier than on its own net
+#          the fanout limit, so that it starts later or earlier than on its own net;
+#  place   a clock cell or a register set at a new place, x and y in um and "mirrored" if it is to be turned
+#          about its vertical axis, which the legalizer then fits to the rows, and its nets are routed again
+#          (written by hand only: the search does not time wires that are not routed)
 # A resized cell keeps its pins, so the extraction still holds for it; a new or moved pin has no wire yet,
 # and the round's routing and extraction show what it really does.
 proc master_area {master_name} {
@@ -320,6 +334,15 @@ proc move_apply {move} {
       $buffered setSigType CLOCK
       if {[idle_running $buffer]} { set ::idle_growth [expr {$::idle_growth + [master_area $arg]}] }
       return [list undelay $name [$buffer getName] [$parent getName]]
+    }
+    place {
+      lassign [$inst getLocation] was_x was_y
+      lassign $arg x y mirrored
+      $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+      $inst setPlacementStatus PLACED
+      dict set ::eco_moved $name 1
+      if {$mirrored eq "mirrored"} { dict set ::eco_mirrored $name 1 }
+      return [list place $name [list [expr {double($was_x) / $::dbu}] [expr {double($was_y) / $::dbu}]]]
     }
     input {
       set input [clock_input $inst]
@@ -809,8 +832,8 @@ close $leaf_report
 
 # The list of moves, which make balance-search commits as flow/balance_moves.txt
 set list_out [open $report_dir/balance_moves.txt w]
-puts $list_out "# Karst-DLY balance moves, one per line: round, kind (size, input, delay), cell, and its new size, input"
-puts $list_out "# net or delay buffer. Written by the balance stage's search (make balance-search, flow/balance.tcl) for"
+puts $list_out "# Karst-DLY balance moves, one per line: round, kind (size, input, delay, place), cell, and its new size, input"
+puts $list_out "# net, delay buffer or place. Written by the balance stage's search (make balance-search, flow/balance.tcl) for"
 puts $list_out "# the routed layout whose sha256 is the base; the balance stage replays them round by round."
 puts $list_out "base $base"
 puts $list_out "rounds $rounds_run"

@@ -1,1 +1,1 @@
-c818b31a4364ae516db4eb91bf6e7a990418eef36c08b3765ce5146935942b38  final.def
+d33bca5815d01874a07a4167d9931f285e02ebf081a2358d1d0b73c0955faaca  final.def

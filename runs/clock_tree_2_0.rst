@@ -8,8 +8,9 @@ and each was judged by the project's checks on its routed layout, with the paras
 e is the layout of commit bcaf7c8. Trial f adds the balance stage after routing (commit 377f5df) and was the
 layout of release 2.0 at commit a7c05cd. Trial g, the fifth attempt, balances on sign-off's parasitics by a search;
 it closed the ``clk_core`` spread but raised the idle power over its target and was taken back out. Trial h, the
-sixth, bounds that search's clock buffer area at idle; with a last round written by hand it is the layout of
-release 2.0 at commit 399abc1, with one spread of four 0.002 ns wider than 1.1's.
+sixth, bounds that search's clock buffer area at idle; with a last round written by hand it was the layout of
+release 2.0 at commit 399abc1, with one spread of four 0.002 ns wider than 1.1's. Trial i, the seventh, moves
+cells by hand on the routed wires of h22 and closes that spread.
 
 .. table:: Trials (route stage on its own extraction; arrival and spread at the ``clk_core`` port registers)
 
@@ -478,3 +479,63 @@ Three of the four spreads are met; ``clk_fab`` at slow stays 0.002 ns wide. Rele
 Not run in this attempt: the power check of runs h1 to h3, h5 to h8 and h10 to h21, and a sign-off run of any run
 but h9 and h22.
 
+Trial i
+-------
+
+The seventh attempt reads the routed wires of h22 where the sixth read sizes and inputs. On sign-off's
+parasitics of the release run of 399abc1 (``runs/port_leaves.tcl`` at slow) the ``clk_fab`` spread runs from
+six leaves of three parents at 0.7756 to 0.7767 ns to the copy of ``clockgate$_1`` at 0.8016 ns, with
+``clockgate$_2`` at 0.7962 and every other leaf at 0.789 ns or earlier. The copy and ``clockgate$_1`` hang on the
+same ``port_balance_1`` (``sg13g2_buf_1``) and reach their clock pins within 1 ps of each other; they differ in
+their own delay, 0.240 against 0.228 ns, because the copy's output net carries 17.3 fF against 15.1 fF. The
+``sg13g2_slgcp_1`` gate comes in one size and, at slow, moves by about 5 ps for each fF on its output. The
+copy's output is routed from its pin on the gate's east edge north to the furthest of its four registers, at
+the top of a column 26 um tall, and back down the column, about 42 um of wire.
+
+A new move of the balance stage, ``place``, sets a cell at a new place (and turns it about its vertical axis
+if listed), has the legalizer fit it to the rows and routes its nets again, as the other moves do. It is written
+by hand only, since the search times a move on the extraction before routing and cannot see a wire that is not
+yet drawn. Each run below replays h22's list and one round 10 on the routed layout of trial e (4 threads), and
+is read by ``make check-clocks`` on parasitics extracted as sign-off extracts them (arrival of the two gates'
+registers at slow from ``runs/port_leaves.tcl`` on the same parasitics):
+
+.. table:: Round 10 trials on the routed wires of h22 (``clk_fab`` at slow, ns)
+
+   =====  ==============================================================  ========  ========  ======
+   Run    Round 10                                                        Gate      Copy      Spread
+   =====  ==============================================================  ========  ========  ======
+   h22    none (the release of 399abc1)                                   0.790     0.802     0.026
+   i1     the copy's lowest register onto ``clockgate$_1``                0.806     0.783     0.031
+   i2     the copy moved 7.7 um west, into the next row                   0.804     0.809     0.033
+   i3     five early leaves moved 8 um from their registers               0.790     0.801     0.026
+   i4     the copy listed 11 um south, turned                             0.800     0.811     0.035
+   i5     ``port_balance_1`` moved 11 um north, between the two gates     0.790     0.802     0.026
+   i6     ``port_balance_1`` moved 19 um north                            0.796     0.807     0.032
+   i7     the copy turned about its vertical axis in its place            0.798     0.802     0.026
+   i8     i7, and the copy's furthest register one row nearer             0.797     0.798     0.022
+   =====  ==============================================================  ========  ========  ======
+
+What the runs show: the gates' shared input net takes both of them 1 to 1.5 ps later for each um of wire
+added (i2, i4, i6), and the router and the legalizer decide how much of a listed move becomes wire: the place
+that i4 listed was not free, and the legalizer put the copy back in its own row 2.9 um west of where it stood,
+where its turned output came out no shorter. A register moved from one gate to the other shifts each by 16 to
+19 ps (i1), more than the window leaves for both. A leaf buffer moved 8 um away from its registers came 1 to 2
+ps later, and two leaves of the parent whose two leaves moved came earlier (i3). Turning the copy in its place
+(i7) put its input pin 3.3 um further from the shared net, which took both gates about 8 ps later, and took
+about as much off its own delay; with the top register one row nearer as well (i8), the copy came 4 ps earlier
+than in h22 and ``clockgate$_1`` 7 ps later, and the two met at 0.797 and 0.798 ns. Run i8 moved two cells and
+routed 8 nets again with no router violation; setup stayed at +1.089 ns at slow and hold at +0.075 ns at fast
+on the stage's own extraction, and every run kept 141.5 um2 of clock buffer area at idle (no cell was added).
+
+``make check-clocks`` on i8::
+
+    clocks: slow: clk_core port registers at mean 2.126 ns against 2.127 (-0.001 of 0.206 allowed), spread 0.102 ns against 0.128, 277 registers against 277
+    clocks: slow: clk_fab port registers at mean 0.783 ns against 0.665 (+0.118 of 0.133 allowed), spread 0.022 ns against 0.024, 116 registers against 116
+    clocks: fast: clk_core port registers at mean 0.903 ns against 0.889 (+0.014 of 0.144 allowed), spread 0.040 ns against 0.044, 277 registers against 277
+    clocks: fast: clk_fab port registers at mean 0.348 ns against 0.291 (+0.057 of 0.115 allowed), spread 0.010 ns against 0.014, 116 registers against 116
+    clocks: least SRAM clock advance 0.495 ns, least room to its window's edge 0.070 ns, worst hold slack at SRAM pins 0.169 ns
+    PASS clocks 0.495ns
+
+The round 10 of i8 is in flow/balance_moves.txt. Not run in this attempt: the power check of any run (no cell
+was added or resized), and the checks of one more run, the copy listed 7.6 um south and turned, which the
+legalizer put one row north of its own place and 2.9 um west; it was routed and not extracted.

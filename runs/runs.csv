@@ -47,3 +47,11 @@ run,stage,source,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,record
 46,balance,release 2.0 trial h21: h19 and two late clk_fab leaves down (cell area not measured),1.089,0.000,0.075,0,0,-,clock_tree_2_0.rst
 47,balance,release 2.0 trial h22: h9 and clkleaf_15 one size up; the list of flow/balance_moves.txt,1.089,0.000,0.075,0,0,-,clock_tree_2_0.rst
 48,signoff,release 2.0: make signoff with --release on a clean checkout of 399abc1 (SIGNOFF PASS; check-util and check-clocks fail on listed misses),1.089,0.000,0.077,0,0,1202015,release_2_0.rst
+49,balance,release 2.0 trial i1: h22 and the lowest register of the clockgate$_1 copy onto clockgate$_1 (cell area not measured),1.089,0.000,0.075,0,0,-,clock_tree_2_0.rst
+50,balance,release 2.0 trial i2: h22 and the clockgate$_1 copy moved 7.7 um west (cell area not measured),1.089,0.000,0.075,0,0,-,clock_tree_2_0.rst
+51,balance,release 2.0 trial i3: h22 and five early clk_fab leaves moved 8 um from their registers (cell area not measured),1.089,0.000,0.075,0,0,-,clock_tree_2_0.rst
+52,balance,release 2.0 trial i4: h22 and the clockgate$_1 copy listed 11 um south and turned (cell area not measured),1.089,0.000,0.075,0,0,-,clock_tree_2_0.rst
+53,balance,release 2.0 trial i5: h22 and port_balance_1 moved 11 um north (cell area not measured),1.089,0.000,0.075,0,0,-,clock_tree_2_0.rst
+54,balance,release 2.0 trial i6: h22 and port_balance_1 moved 19 um north (cell area not measured),1.089,0.000,0.075,0,0,-,clock_tree_2_0.rst
+55,balance,release 2.0 trial i7: h22 and the clockgate$_1 copy turned in its place (cell area not measured),1.089,0.000,0.075,0,0,-,clock_tree_2_0.rst
+56,balance,release 2.0 trial i8: i7 and the copy's furthest register one row nearer; the list of flow/balance_moves.txt (cell area not measured),1.089,0.000,0.075,0,0,-,clock_tree_2_0.rst

@@ -539,3 +539,13 @@ on the stage's own extraction, and every run kept 141.5 um2 of clock buffer area
 The round 10 of i8 is in flow/balance_moves.txt. Not run in this attempt: the power check of any run (no cell
 was added or resized), and the checks of one more run, the copy listed 7.6 um south and turned, which the
 legalizer put one row north of its own place and 2.9 um west; it was routed and not extracted.
+
+Release run of i8
+~~~~~~~~~~~~~~~~~
+
+``make signoff`` on a clean checkout of commit eb57bb0, whose balance list ends with the round 10 of i8, built
+the same final DEF as i8 (sha256 d33bca58..., recorded in eco/release.sha256), gave SIGNOFF PASS (30 passed,
+record 21 of 21) and every project check but ``check-util``, in 52 minutes (``release_2_0.rst``). Its
+``make check-clocks`` gave the four lines of i8 above to the last digit and ``PASS clocks 0.495ns``: every mean
+and every spread at the port registers is met. Setup +1.089 ns at slow and hold +0.077 ns at fast (sign-off), and
+32.681 mW at full load and 1.826 mW idle (``make check-idle-power``), are those of the release run of 399abc1.

@@ -257,12 +257,11 @@ groups are clocked in every cycle, and the synthesized netlist of 1.1 shows that
        it, at slow and fast, with a spread no wider. A trunk buffer on ``clk_core`` brings the mean to 1.1's,
        and the balance stage after routing brings the port register leaves together on sign-off's parasitics, by
        a search over clock buffer sizes and leaf inputs bounded in the clock buffer area that runs at idle
-     - ``make check-clocks`` against 1.1 with sign-off's parasitics, release run of 399abc1: mean met
+     - ``make check-clocks`` against 1.1 with sign-off's parasitics, release run of eb57bb0: mean met
        (``clk_core`` 2.126 ns against 2.127 at slow and 0.903 against 0.889 at fast, ``clk_fab`` 0.783 against
-       0.665 and 0.348 against 0.291). Spread: ``clk_core`` 0.102 ns against 0.128 at slow and 0.040 against
-       0.044 at fast (met), ``clk_fab`` 0.026 against 0.024 at slow and 0.010 against 0.014 at fast (met); the
-       one miss of 0.002 ns stays listed after six attempts (run record "Release 2.0 clock tree trials", Trials
-       g and h). Sign-off's port budgets met in the same run. ``make check-views``, release run: the slow and
+       0.665 and 0.348 against 0.291). Spread met: ``clk_core`` 0.102 ns against 0.128 at slow and 0.040 against
+       0.044 at fast, ``clk_fab`` 0.022 against 0.024 at slow and 0.010 against 0.014 at fast, at the seventh
+       attempt (run record "Release 2.0 clock tree trials", Trials g to i). Sign-off's port budgets met in the same run. ``make check-views``, release run: the slow and
        fast models of 2.0 within tolerance of sign-off
    * - P2
      - A leaf gate's own delay is paid in hold buffers or idle power. Left unbalanced, gated groups clock 0.10
@@ -274,8 +273,8 @@ groups are clocked in every cycle, and the synthesized netlist of 1.1 shows that
        copies of the tree step), so gated and ungated registers keep the same depth, and no delay buffer goes on
        an ungated branch. Hold targets: at least +0.045 ns at fast, hold buffers at most 3% of cell area, idle at
        most 1.83 mW. The risk note is corrected (below). The layout released at a7c05cd had 41 delay buffers
-       ahead of ungated port register leaves for P1; the balance stage of 399abc1 has none
-     - ``make check-clocks`` with sign-off's parasitics, release run of 399abc1: gated and ungated registers
+       ahead of ungated port register leaves for P1; the balance stage of eb57bb0 has none
+     - ``make check-clocks`` with sign-off's parasitics, release run of eb57bb0: gated and ungated registers
        within 0.050 ns at slow and 0.013 ns at fast on every branch (bounds 0.108 and 0.045 ns).
        ``make check-holdbuf``: 2.25%. ``make check-idle-power``: idle 1.826 mW, 5.6% of 32.681 mW. Sign-off in
        the same run: hold +0.077 ns at fast in both modes
@@ -287,7 +286,7 @@ groups are clocked in every cycle, and the synthesized netlist of 1.1 shows that
      - dropped: the SRAM clock feeds and their hops stay as in 1.1. Because the leaf-level tree is shallower,
        two buffers ahead of the register tree of ``u_cg_buf`` keep each corner-buffer advance inside its window
        at fast
-     - ``make check-clocks`` with sign-off's parasitics, release run of 399abc1: least advance 0.495 ns, least
+     - ``make check-clocks`` with sign-off's parasitics, release run of eb57bb0: least advance 0.495 ns, least
        room 0.070 ns (1.1: 0.05 ns), hold at the SRAM pins 0.169 ns or more. Sign-off in the same run: hold
        +0.077 ns at fast
    * - P4
@@ -298,7 +297,7 @@ groups are clocked in every cycle, and the synthesized netlist of 1.1 shows that
        each clock buffer whose register clock pins read over 185 ps at slow (about 125 ps at typical) on the
        extraction that it reads back, then routes its nets again
      - slew report on the routed extraction of trial e: at most 0.112 ns at typical (gates) and 0.110 ns (leaf
-       buffers). Balance stage of 399abc1: no buffer over the aim, worst 164 ps at slow on sign-off's
+       buffers). Balance stage of eb57bb0: no buffer over the aim, worst 164 ps at slow on sign-off's
        extraction, so none was sized. Sign-off in its release run: clocks pass, clock slew 106.9 ps at typical,
        0 of 10,410 pins over 150 ps
 

@@ -108,17 +108,17 @@ their clock-to-output and setup arcs.
    ============  ======  =============  =============  ==============================
    ``clk_core``  slow    2.210          2.210          2.125
    ``clk_core``  fast    0.907          0.907          0.877
-   ``clk_fab``   slow    0.664          0.664          0.782
-   ``clk_fab``   fast    0.291          0.291          0.348
+   ``clk_fab``   slow    0.664          0.664          0.781
+   ``clk_fab``   fast    0.291          0.291          0.347
    ============  ======  =============  =============  ==============================
 
-The figures of 2.0 are sign-off's mean clock arrivals at its port registers in the release run of 2.0, in which
+The figures of 2.0 are sign-off's mean clock arrivals at its port registers in the release run of 2.0 (commit eb57bb0), in which
 every port budget was met, and in which the view check timed the slow and fast models of 2.0 against that
 sign-off and found them within tolerance.
 
 Release 2.0 holds the mean arrival at the registers by the ports of each clock to that of 1.1, within 0.1 ns
-plus 5% of 1.1's mean, so that the chip's clock tree needs no change. One of the four spreads of these arrivals is
-wider than in 1.1:
+plus 5% of 1.1's mean, so that the chip's clock tree needs no change, and the spread of these arrivals no wider
+than in 1.1:
 
 .. table:: Clock arrival at the port registers in ns (``make check-clocks`` with sign-off's parasitics, release run)
 
@@ -127,19 +127,17 @@ wider than in 1.1:
    ============  ======  =========  ============  ===========  ============  ===========
    ``clk_core``  slow    277        2.127         2.126        0.128         0.102
    ``clk_core``  fast    277        0.889         0.903        0.044         0.040
-   ``clk_fab``   slow    116        0.665         0.783        0.024         0.026
+   ``clk_fab``   slow    116        0.665         0.783        0.024         0.022
    ``clk_fab``   fast    116        0.291         0.348        0.014         0.010
    ============  ======  =========  ============  ===========  ============  ===========
 
 The mean moved by at most 0.118 ns, against 0.206 ns allowed on ``clk_core`` and 0.133 ns on ``clk_fab`` at
-slow, and 0.144 and 0.115 ns at fast. The chip can therefore deliver each clock as early as for release 1.1. One
-spread is 0.002 ns wider than in 1.1 (``clk_fab`` at slow) and three are narrower. The spread
-comes from the block's own tree: the registers at the ports sit at opposite edges of the die, the sequencer inputs
+slow, and 0.144 and 0.115 ns at fast. The chip can therefore deliver each clock as early as for release 1.1. All four
+spreads are narrower than in 1.1. The spread comes from the block's own tree: the registers at the ports sit at opposite edges of the die, the sequencer inputs
 on the west and the delay bus on the east, and before the balance stage the delay bus registers were clocked about
 0.12 to 0.2 ns earlier than the sequencer's. The balance stage brings them together on sign-off's parasitics. The
 timing models of 2.0 carry this spread in their clock-to-output and setup arcs, so time the chip with the models
-of 2.0 and not with those of 1.1. The wider spread is a listed miss of release 2.0 (Karst-DLY
-specification, Release 2.0).
+of 2.0 and not with those of 1.1.
 
 Resets
 ------

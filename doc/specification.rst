@@ -449,15 +449,18 @@ routed wires as sign-off does and edits the routed layout in rounds, each routed
   sign-off allows 150 ps;
 * it replays a committed list of moves that bring the leaves of the port registers of each clock together at
   both corners: a new size for a leaf buffer or a clock buffer above it (none above an SRAM clock pin or a
-  coarse gate), a leaf that takes another net of its own gated clock as its input, and one new buffer that
-  drives the two early gates of ``clk_fab`` from the net above their shared buffer. The moves add at most 150
+  coarse gate), a leaf that takes another net of its own gated clock as its input, one new buffer that
+  drives the two early gates of ``clk_fab`` from the net above their shared buffer, and a new place for a
+  clock gate or a register, turned about its vertical axis if listed, which the legalizer fits to the rows.
+  The search finds every kind but the last, which is written by hand from the routed wires. The moves add at most 150
   um2 of clock buffer area in the branches that run at idle (above every clock gate), and no delay buffer goes
   ahead of an ungated leaf. A search (``make balance-search``) writes the list for a routed layout, whose
   checksum the list carries;
 * it routes the changed nets again on the routed layout and repairs hold if any path fell below 0.06 ns.
 
-The list of release 2.0 holds 77 moves: 53 sizes, 23 new inputs and the one buffer, which adds 141.5 um2 at idle
-(run record "Release 2.0 clock tree trials", Trial h).
+The list of release 2.0 holds 79 moves: 53 sizes, 23 new inputs, the one buffer, which adds 141.5 um2 at idle,
+and two places: the copy of ``clockgate$_1`` turned in its place and the furthest of its registers one row nearer
+(run record "Release 2.0 clock tree trials", Trials h and i).
 
 .. table:: Clock tree of release 2.0 (tree step of commit 7bde91b, which later commits keep, on its own
    extraction; balance stage of commit 12b720d on sign-off's)
@@ -654,7 +657,7 @@ the fast corner in the far buffer of lane tile 3, and hold at the SRAM pins is m
    lane tiles 2, 3     1.32-1.40    0.93-0.97 to 4.84    0.51-0.55    0.40-0.42 to 1.73
    ==================  ===========  ===================  ===========  ===================
 
-In release 2.0 (build of commit 399abc1) the least room is 0.070 ns with the parasitics of its sign-off run,
+In release 2.0 (build of commit eb57bb0) the least room is 0.070 ns with the parasitics of its sign-off run,
 again at the fast corner in lane tile 3, and hold at the SRAM pins is met by 0.169 ns or more; the layout of
 commit 7bde91b read 0.097 ns with the project check's own extraction and 0.070 ns with sign-off's.
 
@@ -953,10 +956,16 @@ The sources of 2.0 started equal to those of 1.1 (see Release 1.1, Sources). The
      - A last round of the balance list: ``clkleaf_15`` one size up, which closes the ``clk_core`` spread at fast.
    * - 399abc1
      - The timing models and the routed DEF's checksum of that layout.
+   * - 41fbaca
+     - A place move in the balance stage, and a last round of the balance list: the copy of ``clockgate$_1``
+       turned in its place and one of its registers one row nearer, which closes the ``clk_fab`` spread at slow.
+   * - eb57bb0
+     - The timing models and the routed DEF's checksum of that layout.
 
-The release is the build of commit 399abc1. The abstract of 1.1 is kept in views/1.1/, and views/ holds the
-abstract and timing models of 2.0. The layout of commit a7c05cd, with the delay buffers of 377f5df, was the
-release before it and is kept as a build of that commit (see Release 2.0, Open).
+The release is the build of commit eb57bb0. The abstract of 1.1 is kept in views/1.1/, and views/ holds the
+abstract and timing models of 2.0. The layouts of commit 399abc1, without the last round of the balance list,
+and of commit a7c05cd, with the delay buffers of 377f5df, were releases before it and are kept as builds of those
+commits.
 
 Clock tree of 2.0
 ~~~~~~~~~~~~~~~~~
@@ -969,7 +978,7 @@ tree are recorded in the run record "Release 2.0 clock tree trials".
 Results
 ~~~~~~~
 
-The layout is the build of commit 399abc1 from a clean checkout, whose final DEF is the one recorded in
+The layout is the build of commit eb57bb0 from a clean checkout, whose final DEF is the one recorded in
 eco/release.sha256. Every figure is from its release run (run record "Release 2.0"), which ran the sign-off
 command with --release, the record compared within its tolerance, and then each project check.
 
@@ -990,7 +999,7 @@ command with --release, the record compared within its tolerance, and then each 
      - +2.163 ns, +4.404 ns
      - release run
    * - setup, shift
-     - +22.591 ns at slow
+     - +22.592 ns at slow
      - +20.721 ns
      - release run
    * - hold, func and shift
@@ -1059,7 +1068,7 @@ command with --release, the record compared within its tolerance, and then each 
      - 0.128 ns, 0.044 ns
      - ``make check-clocks``, sign-off's parasitics
    * - ``clk_fab`` spread at the port registers
-     - 0.026 ns at slow, 0.010 ns at fast
+     - 0.022 ns at slow, 0.010 ns at fast
      - 0.024 ns, 0.014 ns
      - ``make check-clocks``, sign-off's parasitics
    * - gated against ungated registers on each branch
@@ -1101,25 +1110,19 @@ command with --release, the record compared within its tolerance, and then each 
 
 The arrivals and spreads of both releases in this table are from ``make check-clocks`` on each release's layout
 with the parasitics of its sign-off run; the tolerance of the mean is 0.206 ns on ``clk_core`` and 0.133 ns on
-``clk_fab`` at slow, 0.144 and 0.115 ns at fast. The layout released before this one (commit a7c05cd) read
+``clk_fab`` at slow, 0.144 and 0.115 ns at fast. The layout of commit a7c05cd, released earlier, read
 ``clk_core`` 2.154 and 0.894 ns mean, 0.131 and 0.063 ns spread, and ``clk_fab`` 0.775 and 0.344 ns mean, 0.051
-and 0.026 ns spread, at slow and fast (run record "Release 2.0"). The other figures of 1.1 are from its release
+and 0.026 ns spread, at slow and fast, and that of commit 399abc1 the same as this one but for a ``clk_fab``
+spread of 0.026 ns at slow (run record "Release 2.0"). The other figures of 1.1 are from its release
 run and its power measurement.
 
 Open
 ~~~~
 
-- The spread of the clock arrival at the port registers is 0.002 ns wider than 1.1's in one of its four figures,
-  ``clk_fab`` at slow (0.026 against 0.024 ns), and stays a listed miss after six attempts (run record "Release
-  2.0 clock tree trials"); the other three are met. The sixth,
-  the layout of this release, balances the port register leaves on sign-off's own parasitics by a search over
-  clock buffer sizes and leaf inputs, bounded in the clock buffer area that runs at idle, with one new buffer
-  for the two early gates of ``clk_fab``, one leaf a size up by hand, and no delay buffer ahead of an ungated leaf. The fifth, the same search
-  without that bound, met ``clk_core`` but raised the idle power to 1.848 mW and was taken back out. The mean
-  arrival of each clock is within its tolerance, so the chip's clock tree keeps its insertion, but it must allow
-  for the spread (Karst-DLY integration notes, Clocks). What limits it: the moves left are coarse against 0.002
-  ns (a leaf's size moves it by 0.01 to 0.03 ns, in a direction set by its own load against its parent's; a
-  parent's size by 0.03 to 0.05 ns), and the mean of ``clk_fab`` at slow has used 0.118 of its 0.133 ns.
 - The utilization at the floorplan stays a listed miss (see Area and outline).
-- ``make signoff`` therefore ends with ``FAIL`` on ``check-util`` and ``check-clocks``, after SIGNOFF PASS and
-  every other project check (run record "Release 2.0").
+- ``make signoff`` therefore ends with ``FAIL`` on ``check-util``, after SIGNOFF PASS and every other project
+  check (run record "Release 2.0").
+
+The spread of the clock arrival at the port registers was met at the seventh attempt (run record "Release 2.0
+clock tree trials", Trial i). The mean arrival of each clock is within its tolerance, so the chip's clock tree
+keeps its insertion (Karst-DLY integration notes, Clocks).

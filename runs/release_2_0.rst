@@ -1,8 +1,8 @@
 Release 2.0
 ===========
 
-Release 2.0 is the all-layer revision of release 1.1 built from commit 399abc1 ("Views and release checksum of
-the 2.0 layout with round 9 of the balance list"). ``make signoff`` ran on a clean checkout of that commit with an
+Release 2.0 is the all-layer revision of release 1.1 built from commit eb57bb0 ("Views and release checksum of
+the 2.0 layout with round 10 of the balance list"). ``make signoff`` ran on a clean checkout of that commit with an
 empty build folder and an empty home folder, 8 threads, and ``signoff run --release`` as the sign-off step. It
 built the layout from the RTL to GDS, wrote the views, and then ran:
 
@@ -11,20 +11,30 @@ built the layout from the RTL to GDS, wrote the views, and then ran:
 - every project check, the view and abstract checks with their bad inputs, and both equivalence proofs of
   ``make equiv``.
 
-It ended with ``FAIL signoff: check-util check-clocks`` after 52 minutes: every other check passed, and these two
-fail on the listed misses of release 2.0 (below). Lock was not applicable because a clean checkout has no locked
+It ended with ``FAIL signoff: check-util`` after 52 minutes (3,145 s): every other check passed, and this one
+fails on the listed miss of release 2.0 (below). Lock was not applicable because a clean checkout has no locked
 files beside it; the locked limits are the project's copy in signoff/. The sign-off report's lines are in
 ``release_2_0.txt`` and the project checks' lines in ``release_2_0_checks.txt``, beside this file. The final DEF
-has the sha256 checksum c818b31a4364ae516db4eb91bf6e7a990418eef36c08b3765ce5146935942b38, recorded in
+has the sha256 checksum d33bca5815d01874a07a4167d9931f285e02ebf081a2358d1d0b73c0955faaca, recorded in
 eco/release.sha256 and equal to that of the build in the working checkout from which the views were committed.
 The worst port slack of each interface (README) is from this run's timing (``python3 runs/port_slack.py`` on its
-sign-off folder).
+sign-off folder), and the power by group and role below from ``make power-groups`` on its build.
 
-The layout differs from the one released before it (commit a7c05cd, below) only in the balance stage after
-routing: the search of the sixth clock tree attempt on sign-off's parasitics, replayed from
-flow/balance_moves.txt, in place of 41 delay buffers ahead of ungated port register leaves (``clock_tree_2_0.rst``,
-Trial h). The tree step, the routed layout before the stage (sha256 436186...), the synthesized netlist and the
+The layout differs from the one released before it (commit 399abc1, below) only in the last round of the balance
+stage after routing: the copy of ``clockgate$_1`` turned about its vertical axis in its place, and the furthest
+of its four registers moved one row nearer (``clock_tree_2_0.rst``, Trial i). No cell was added or resized, and
+8 nets were routed again. The tree step, the routed layout before the stage, the synthesized netlist and the
 spare cells are the same.
+
+Release run of commit 399abc1, released before it
+-------------------------------------------------
+
+``make signoff`` on a clean checkout of commit 399abc1, whose balance list lacked the last round, gave SIGNOFF
+PASS (30 passed, record 21 of 21) and ended with ``FAIL signoff: check-util check-clocks`` after 52 minutes. Its
+figures equal those below, but for setup in shift mode at slow (+22.591 ns) and the ``clk_fab`` spread at the port
+registers at slow, 0.026 ns against 1.1's 0.024 (final DEF c818b31a...). It replayed, in place of 41 delay
+buffers ahead of ungated port register leaves, the search of the sixth clock tree attempt on sign-off's
+parasitics (``clock_tree_2_0.rst``, Trial h).
 
 Release run of commit 0fcffbb, released before it
 ------------------------------------------------
@@ -54,13 +64,13 @@ sign-off's parasitics, gave SIGNOFF PASS (30 passed, record 21 of 21) in 59 minu
 spread at the port registers (0.109 and 0.044 ns against 1.1's 0.128 and 0.044 ns), but ended with
 ``FAIL signoff: check-util check-idle-power check-clocks``: idle power 1.848 mW against the 1.83 mW allowed, and
 ``clk_fab`` still 0.029 and 0.017 ns against 0.024 and 0.014 ns. Commit bb2f6c4 took that balance stage back out
-(``clock_tree_2_0.rst``, Trial g). The sixth attempt, which bounds the clock buffer area at idle, is the layout of
-this release.
+(``clock_tree_2_0.rst``, Trial g). The sixth attempt, which bounds the clock buffer area at idle, with the seventh
+attempt's round on top of it, is the layout of this release.
 
 Before and after
 ----------------
 
-The column "2.0" is this release run (commit 399abc1); "a7c05cd" is the layout released before it, where it
+The column "2.0" is this release run (commit eb57bb0); "a7c05cd" is the layout released before it, where it
 differs.
 
 .. table:: Standard-cell power at typical, routed netlist with extracted wires, in mW (``make check-idle-power``
@@ -122,7 +132,7 @@ repeaters 0.434 mW.
    Figure                                 1.1                a7c05cd            2.0
    =====================================  =================  =================  =================
    Setup, func, slow / fast (ns)          +2.163 / +4.404    +1.059 / +4.381    +1.089 / +4.387
-   Setup, shift, slow (ns)                +20.721            +22.589            +22.591
+   Setup, shift, slow (ns)                +20.721            +22.589            +22.592
    Hold, slow / fast (ns)                 +0.288 / +0.045    +0.266 / +0.064    +0.299 / +0.077
    Clock slew at typical (ps)             passed             106.9              106.9
    Static drop, VDD / VSS                 0.066% / 0.061%    0.071% / 0.057%    0.073% / 0.057%
@@ -142,11 +152,11 @@ corner-buffer capture register ``u_corner_buf.g_capture[1].near_capture[33]`` in
    ============  ======  =========  =========  =========  ============  ===========  ===========  ===========
    ``clk_core``  slow    2.127      2.154      2.126      0.206         0.128        0.131        0.102
    ``clk_core``  fast    0.889      0.894      0.903      0.144         0.044        0.063        0.040
-   ``clk_fab``   slow    0.665      0.775      0.783      0.133         0.024        0.051        0.026
+   ``clk_fab``   slow    0.665      0.775      0.783      0.133         0.024        0.051        0.022
    ``clk_fab``   fast    0.291      0.344      0.348      0.115         0.014        0.026        0.010
    ============  ======  =========  =========  =========  ============  ===========  ===========  ===========
 
-One spread of 2.0 is wider than 1.1's: ``clk_fab`` at slow, by 0.002 ns; the other three are narrower. Gated and ungated registers lie within 0.050 ns at slow and 0.013 ns at fast on every
+Every spread of 2.0 is narrower than 1.1's. Gated and ungated registers lie within 0.050 ns at slow and 0.013 ns at fast on every
 branch. The least SRAM clock advance is 0.495 ns, with 0.070 ns of room to its window's edge (1.1: 0.05 ns), and
 hold at the SRAM pins is met by 0.169 ns or more.
 
@@ -165,7 +175,7 @@ Project checks
    ``check-idle-power``               PASS      32.681 mW full load, 1.826 mW idle, 5.6%
    ``check-fourstate``                PASS      0 unknown control outputs, RTL and netlist
    ``check-scan``                     PASS      8 chains, 10,410 flip-flops
-   ``check-clocks``                   FAIL      ``clk_fab`` spread at slow
+   ``check-clocks``                   PASS      every mean and spread met; SRAM advance 0.495 ns
    ``check-sram-model``               PASS      968 reads matched after 514 writes, 4 of 4 faults refused
    ``check-views``                    PASS      slow and fast models within tolerance of sign-off
    ``check-views-selftest``           PASS      the fast model read as the slow one refused
@@ -192,8 +202,6 @@ it had not ended when this record was written, so the extra rules are not run to
 Open
 ----
 
-- The spread of the clock arrival at the port registers: ``clk_fab`` 0.026 ns against 0.024 at slow, after six
-  attempts (``clock_tree_2_0.rst``).
 - The utilization at the floorplan, 51.7% in the outline of 1.1, fixed at RTL freeze.
 
 Not run

@@ -19,19 +19,20 @@ and abstract of 1.1 and the mean clock arrival at the port registers, so that it
 rarely written register groups: the decoders' column heads and window rings and the staging-queue entries of
 `corner_wr` (Karst-DLY specification, Clock gating and Release 2.0).
 
-Release 2.0 is the layout built from commit 399abc1 ("Views and release checksum of the 2.0 layout with round 9 of
+Release 2.0 is the layout built from commit eb57bb0 ("Views and release checksum of the 2.0 layout with round 10 of
 the balance list"). To rebuild it, check out that commit and run `make signoff`. That run, on a clean checkout
 with an empty build folder and an empty home folder, 8 threads and `signoff run --release`, gave SIGNOFF PASS (30
-checks passed, the record compared) and every project check but two, so `make signoff` ends with
-`FAIL signoff: check-util check-clocks` after 52 minutes. Both are listed misses (see Status), and release 2.0 is
-therefore not signed off on them. Its routed DEF has the sha256 checksum recorded in eco/release.sha256, the base
-of a metal revision of 2.0. It is recorded in [runs/release_2_0.rst](runs/release_2_0.rst), and the figures of
-2.0 below are its own. Later commits change records and documents only.
+checks passed, the record compared) and every project check but one, so `make signoff` ends with
+`FAIL signoff: check-util` after 52 minutes. That one is a listed miss (see Status), and release 2.0 is therefore
+not signed off on it. Its routed DEF has the sha256 checksum recorded in eco/release.sha256, the base of a metal
+revision of 2.0. It is recorded in [runs/release_2_0.rst](runs/release_2_0.rst), and the figures of 2.0 below are
+its own. Later commits change records and documents only.
 
-The layouts released before it differ only in the balance stage after routing: commit 0fcffbb lacked the last
-round of the balance list (`clk_core` spread at fast 0.046 ns), and commit a7c05cd had 41 delay buffers ahead of
-ungated port register leaves in place of the sixth clock tree attempt's moves; check out either commit and run
-`make signoff` to rebuild it. The releases that 2.0 revises, 1.1 and 1.0, follow.
+The layouts released before it differ only in the balance stage after routing: commit 399abc1 lacked the last
+round of the balance list, two cells placed by hand (`clk_fab` spread at slow 0.026 ns against 1.1's 0.024),
+commit 0fcffbb lacked the round before that as well (`clk_core` spread at fast 0.046 ns), and commit a7c05cd had
+41 delay buffers ahead of ungated port register leaves in place of the sixth clock tree attempt's moves; check
+out any of these commits and run `make signoff` to rebuild it. The releases that 2.0 revises, 1.1 and 1.0, follow.
 
 ## Release 1.1
 
@@ -60,7 +61,7 @@ minimum RC, 5% OCV.
 
 ## Targets and results
 
-The figures of release 2.0 are from its release run of commit 399abc1 ([runs/release_2_0.rst](runs/release_2_0.rst)),
+The figures of release 2.0 are from its release run of commit eb57bb0 ([runs/release_2_0.rst](runs/release_2_0.rst)),
 both the sign-off rows and the project checks. The figures of 1.1 are from its release run and its power
 measurement ([runs/power_1_1.rst](runs/power_1_1.rst)); those of 1.0 are in
 [runs/release_1_0.rst](runs/release_1_0.rst). Rows marked **miss** are listed misses, open in Status.
@@ -68,7 +69,7 @@ measurement ([runs/power_1_1.rst](runs/power_1_1.rst)); those of 1.0 are in
 | Target | Limit | Release 2.0 | Release 1.1 | Run |
 |---|---|---|---|---|
 | Setup, func | slack >= 0 at 11.111 ns (core), 25 ns (fabric) | +1.089 ns at slow, +4.387 ns at fast | +2.163 ns, +4.404 ns | sign-off slack |
-| Setup, shift | slack >= 0 at 50 ns | +22.591 ns at slow | +20.721 ns | sign-off slack |
+| Setup, shift | slack >= 0 at 50 ns | +22.592 ns at slow | +20.721 ns | sign-off slack |
 | Hold, func and shift | slack >= 0; 2.0: at least +0.045 ns at fast | +0.077 ns at fast, +0.299 ns at slow | +0.045 ns, +0.288 ns | sign-off slack |
 | Port budgets | as specified, from the mean clock arrival | worst port slack of each interface in the next table | see runs/release_1_1.rst | sign-off slack and sdc |
 | Die area | at most 5,464,000 um2 (goal) | 5,463,935 um2 (2,758.56 x 1,980.72 um) | the same | sign-off goals |
@@ -83,7 +84,7 @@ measurement ([runs/power_1_1.rst](runs/power_1_1.rst)); those of 1.0 are in
 | Hold buffers | under 8% of cell area; 2.0: at most 3% | 2.25% (3,574 buffers) | 1.45% | `make check-holdbuf` |
 | Approved list | zero instances outside | 0 in the synthesized netlist, 0 in the routed layout with its clock tree | the same | `make check-cells` |
 | Clock arrival at the port registers, mean | 2.0: within 0.1 ns plus 5% of 1.1's, each clock and corner | `clk_core` -0.001 ns at slow, +0.014 ns at fast; `clk_fab` +0.118 ns of 0.133, +0.057 ns of 0.115 | 2.127, 0.889, 0.665, 0.291 ns | `make check-clocks`, sign-off's parasitics |
-| Clock arrival at the port registers, spread | 2.0: no wider than 1.1's | **miss**: `clk_fab` 0.026 ns at slow; met: `clk_core` 0.102 ns at slow, 0.040 ns at fast, `clk_fab` 0.010 ns at fast | 0.128, 0.044, 0.024, 0.014 ns | `make check-clocks`, sign-off's parasitics |
+| Clock arrival at the port registers, spread | 2.0: no wider than 1.1's | `clk_core` 0.102 ns at slow, 0.040 ns at fast; `clk_fab` 0.022 ns at slow, 0.010 ns at fast | 0.128, 0.044, 0.024, 0.014 ns | `make check-clocks`, sign-off's parasitics |
 | Gated against ungated registers | 2.0: same depth on each branch | within 0.050 ns at slow and 0.013 ns at fast (bounds 0.108, 0.045) | - | `make check-clocks` |
 | SRAM clock advance | inside each SRAM's window; 2.0: room at least 1.1's 0.05 ns | least advance 0.495 ns, least room 0.070 ns, hold at SRAM pins 0.169 ns or more | least room 0.05 ns | `make check-clocks`, sign-off's parasitics |
 | Clock slew | at most 150 ps; 2.0: leaves for about 125 ps at typical | 106.9 ps at typical, 0 of 10,410 pins over | passed | sign-off clocks |
@@ -108,15 +109,15 @@ at the interface's ports). Those of 1.1 are in runs/release_1_1.rst.
 
 | Interface | Mode | Slow setup | Slow hold | Fast setup | Fast hold |
 |---|---|---|---|---|---|
-| `seq_*` in | func | +2.096 | +0.476 | +4.387 | +0.123 |
-| `seq_desc_ready` out | func | +4.748 | +0.793 | +5.374 | +0.284 |
-| `dly_*` out | func | +4.103 | +0.453 | +4.755 | +0.201 |
-| `ahb_*` in | func | +8.341 | +0.416 | +12.098 | +0.135 |
-| `ahb_*` out | func | +12.320 | +0.553 | +12.894 | +0.190 |
-| `scan_in*` in | func | +3.845 | +0.632 | +5.009 | +0.252 |
-| `scan_out*` out | func | +3.734 | +0.864 | +5.041 | +0.280 |
-| every input | shift | +22.591 | +0.416 | +26.348 | +0.123 |
-| every output | shift | +26.457 | +0.453 | +27.764 | +0.190 |
+| `seq_*` in | func | +2.093 | +0.473 | +4.387 | +0.123 |
+| `seq_desc_ready` out | func | +4.752 | +0.797 | +5.374 | +0.284 |
+| `dly_*` out | func | +4.106 | +0.457 | +4.755 | +0.201 |
+| `ahb_*` in | func | +8.342 | +0.416 | +12.098 | +0.135 |
+| `ahb_*` out | func | +12.321 | +0.554 | +12.894 | +0.190 |
+| `scan_in*` in | func | +3.842 | +0.632 | +5.009 | +0.252 |
+| `scan_out*` out | func | +3.737 | +0.867 | +5.041 | +0.280 |
+| every input | shift | +22.592 | +0.416 | +26.348 | +0.123 |
+| every output | shift | +26.460 | +0.457 | +27.764 | +0.190 |
 
 ## Status
 
@@ -127,30 +128,27 @@ measurement of 1.1, the fine clock gates in the RTL and their proof against the 
 gates at the leaves and no delay buffer on an ungated branch, the balance stage after routing on sign-off's
 parasitics, SIGNOFF PASS with `--release` in both modes at every corner, the power targets (32.681 mW at full
 load against 45.6 mW allowed, 1.826 mW idle against 1.83 mW), the hold targets (+0.077 ns at fast, 2.25% hold
-buffers), the mean clock arrival, three of the four spreads at the port registers, the SRAM clock advance, the
-abstract equal to 1.1's and the hand-off views. The rtl check of sign-off notes that 449 of 34,172 compare points
-of the lane multipliers rest on random cycles; `make equiv` proves them in each release.
+buffers), the mean clock arrival and all four spreads at the port registers, the SRAM clock advance, the abstract
+equal to 1.1's and the hand-off views. The rtl check of sign-off notes that 449 of 34,172 compare points of the
+lane multipliers rest on random cycles; `make equiv` proves them in each release.
+
+The spread of the clock arrival at the port registers was met at the seventh attempt
+([runs/clock_tree_2_0.rst](runs/clock_tree_2_0.rst), Trial i): `clk_fab` at slow came to 0.022 ns against 1.1's
+0.024 once the copy of one `clk_fab` gate was turned in its row and its furthest register moved one row nearer,
+on the routed wires of the sixth attempt.
 
 Open (release 2.0):
 
-- **Spread of the clock arrival at the port registers** is 0.002 ns wider than 1.1's in one of four figures:
-  `clk_fab` at slow (0.026 ns against 0.024); `clk_core` (0.102 against 0.128 ns at slow, 0.040 against 0.044 at
-  fast) and `clk_fab` at fast (0.010 against 0.014 ns) are met. This is after six attempts
-  ([runs/clock_tree_2_0.rst](runs/clock_tree_2_0.rst)). The sixth (Trial h) is the layout of release 2.0: a
-  search over clock buffer sizes and leaf inputs on sign-off's parasitics, bounded to 150 um2 of clock buffer area
-  in the branches that run at idle (141.5 used, idle 1.826 mW against 1.83), with one buffer for the two early
-  gates of `clk_fab` and one leaf a size up, written by hand. What limits the last 0.002 ns: the moves left are coarse against it (a leaf's size moves it by
-  0.01 to 0.03 ns, a parent's by 0.03 to 0.05 ns, the new buffer's sizes moved its gates by 0.008 to 0.027 ns),
-  and the mean of `clk_fab` at slow has used 0.118 of its 0.133 ns. The fifth attempt (commit 2fb4fa5, release run of 9950bbd) met `clk_core` but raised the idle
-  power to 1.848 mW and was taken out. `make check-clocks` fails on the one spread.
 - **Utilization at the floorplan** is 51.7% against 54% within 1%. The outline was fixed at RTL freeze at 53.9%,
   and release 2.0 keeps it to drop in for 1.1 with 11.8% less synthesized cell area. `make check-util` fails on
   it.
-- `make signoff` therefore ends with `FAIL signoff: check-util check-clocks`, after SIGNOFF PASS and every other
-  project check, and release 2.0 is not signed off on these two items.
-- The balance list holds two rounds written by hand (the buffer of the two early `clk_fab` gates, and `clkleaf_15`
-  one size up), among rounds that the search found; the list says which, and the stage replays them like the
-  others.
+- `make signoff` therefore ends with `FAIL signoff: check-util`, after SIGNOFF PASS and every other project
+  check, and release 2.0 is not signed off on this item.
+- The balance list holds three rounds written by hand (the buffer of the two early `clk_fab` gates, `clkleaf_15`
+  one size up, and the copy of a `clk_fab` gate turned in its row with one of its registers moved one row
+  nearer), among rounds that the search found; the list says which, and the stage replays them like the others.
+  The last round moves two placed cells after routing; the search cannot find such a move, since it times a
+  move before the wire is drawn.
 - Two mutants survive the sign-off draw of release 2.0 (28 of 30 caught, 85% needed): 15, the flush
   synchronizer's flip-flop without reset, which differs only for a core reset shorter than a clock period in test
   mode, and 32, a stuck bit in the logic of `u_resid_dec1.entry_previous` that no port can show (Karst-DLY
@@ -166,8 +164,8 @@ Open (release 2.0):
 - `make ci` takes about the 20 minutes wanted, with no room left. It runs its function steps and its layout steps
   in two lanes side by side, and the check self-test starts its two power simulations at once beside its other
   bad inputs. On a clean clone of 3afb585 with an empty home folder, 8 threads and nothing else running, it passed
-  12 of 12 in 1,201 s (20.0 minutes); on a clean clone of 399abc1 with 6 threads beside a release run, 12 of 12 in
-  1,422 s.
+  12 of 12 in 1,201 s (20.0 minutes); on a clean clone of 76ed37d with an empty home folder, 6 threads and a
+  release run beside it, 12 of 12 in 1,530 s.
 - The kit's density rules were not run, because the block carries no fill. The chip's fill step fills it and
   checks density.
 - The whole sign-off runs leave out the kit's extra DRC rules, as a release over 10,000 cells does; they are run

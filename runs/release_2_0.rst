@@ -196,8 +196,14 @@ threads, 87 minutes)::
     PASS  drc          3 of 3 items passed, 5244 s
             note: density was not checked
 
-On the GDS of this release run the same copy was started in the run's own checkout (``--only drc``, 6 threads);
-it had not ended when this record was written, so the extra rules are not run to their end on the released GDS.
+On the GDS of this release run (sha256 e621294e...) the same copy ran in the run's own checkout, on its build,
+after the run had ended (``--only drc``, 6 threads, 78 minutes), with 862 rules of the kit's deck and 0 markers::
+
+    PASS  drc          3 of 3 items passed, 4694 s
+            note: density was not checked
+    SIGNOFF PARTIAL karst_dly_extra (not signed off): 1 passed; not run: (every other check)
+
+The verdict is PARTIAL because ``--only drc`` leaves the other checks out; the whole run above passed them.
 
 Open
 ----

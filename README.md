@@ -98,7 +98,7 @@ measurement ([runs/power_1_1.rst](runs/power_1_1.rst)); those of 1.0 are in
 | Equivalence, routed netlist | routed netlist equal to the RTL | proved: RTL against its synthesis (with hints), that synthesis against the routed netlist register by register, gate copies allowed | proved the same way | `make equiv`, sign-off equiv |
 | Equivalence, 2.0 RTL to 1.1 RTL | 2.0: registers by name, each gate as its register's enable | equal, 33,519 of 33,519 compare points | - | `make equiv-release` |
 | DRC, main rules | no marker, no waiver | 0 markers | 0 markers | sign-off drc |
-| DRC, extra rules | no marker | started on this GDS in a run of its own, not finished when this was written (the GDS of a7c05cd: 0 markers) | 0 markers, in a separate run | separate run (runs/release_2_0.rst) |
+| DRC, extra rules | no marker | 0 markers, 862 rules, on the GDS of the release run in a run of its own (`--only drc`, 78 minutes) | 0 markers, in a separate run | separate run (runs/release_2_0.rst) |
 | DRC, density | after fill | not run: the block carries no fill, which the chip's fill step adds | not run | - |
 | LVS | clean | clean | clean | sign-off lvs |
 | Hand-off views | models agree with the block's sign-off | slow and fast within tolerance; committed models equal the rebuilt ones | the same | `make check-views`, sign-off rebuilt |
@@ -165,7 +165,8 @@ Open (release 2.0):
   in two lanes side by side, and the check self-test starts its two power simulations at once beside its other
   bad inputs. On a clean clone of 3afb585 with an empty home folder, 8 threads and nothing else running, it passed
   12 of 12 in 1,201 s (20.0 minutes); on a clean clone of 76ed37d with an empty home folder, 6 threads and a
-  release run beside it, 12 of 12 in 1,530 s.
+  release run beside it, 12 of 12 in 1,530 s; on a clean clone of 2ffed3c, 8 threads and a DRC run beside it, 12
+  of 12 in 1,733 s.
 - The kit's density rules were not run, because the block carries no fill. The chip's fill step fills it and
   checks density.
 - The whole sign-off runs leave out the kit's extra DRC rules, as a release over 10,000 cells does; they are run

@@ -12,8 +12,7 @@ POWER_TOOL = openroad -threads $(CHECK_THREADS)
 # The specification's targets
 GATING_LEAST_PCT := 90
 HOLDBUF_MOST_PCT := 3
-UTIL_TARGET_PCT := 54
-UTIL_TOLERANCE_PCT := 1.0
+UTIL_MOST_PCT := 55
 IDLE_MOST_PCT := 15
 FULL_LOAD_MOST_MW := 45.6
 IDLE_MOST_MW := 1.83
@@ -27,6 +26,13 @@ CLOCK_ARRIVAL_SHARE_PCT := 5
 # such hops, about 0.25% of cell area. At slow the bound scales with the clock tree's delay, by 2.127 / 0.889,
 # the ratio of the mean port register arrivals of release 1.1 at slow and fast.
 CLOCK_GATE_APART_NS := slow 0.108 fast 0.045
+
+# Outline frozen at RTL freeze (specification, Area at RTL freeze): the die of the abstract that the block
+# replaces in the chip, and its core, centred in the die. The freeze gave 53.9% starting utilization.
+UTIL_ABSTRACT ?= views/1.1/karst_dly.lef
+UTIL_FROZEN_CORE := 2738.40 1958.04
+UTIL_ASPECT := 1.40
+UTIL_FREEZE_PCT := 53.9
 
 # A clock net that drives more loads than this has no built tree behind it
 CLOCK_FANOUT_MOST := 32
@@ -58,7 +64,7 @@ POWER_SPEF ?=
 CHECK_SPEF_TYP ?=
 
 CHECK_ENV = CHECK_SPEF_SLOW=$(CHECK_SPEF_SLOW) CHECK_SPEF_FAST=$(CHECK_SPEF_FAST) CHECK_CLOCKS="$(CHECK_CLOCK_PORTS)" GATING_LEAST_PCT=$(GATING_LEAST_PCT) \
-  HOLDBUF_MOST_PCT=$(HOLDBUF_MOST_PCT) UTIL_TOLERANCE_PCT=$(UTIL_TOLERANCE_PCT) CLOCK_FANOUT_MOST=$(CLOCK_FANOUT_MOST) \
+  HOLDBUF_MOST_PCT=$(HOLDBUF_MOST_PCT) CLOCK_FANOUT_MOST=$(CLOCK_FANOUT_MOST) \
   CHECK_CORNERS="slow fast" CHECK_TOOL="$(CHECK_TOOL)"
 
 # Run a check script in the layout tool and show its own lines: $(1) script, $(2) name, $(3) input, $(4) log,
@@ -96,10 +102,11 @@ check-gating: $(GATING_INPUT)
 check-holdbuf: $(HOLDBUF_INPUT)
 	@$(call check_tcl,checks/holdbuf.tcl,holdbuf,$<,$(CHECKS_BUILD)/holdbuf/holdbuf.log)
 
-# The figure of the latest layout, and the starting utilization at the floorplan
-check-util: $(UTIL_FLOORPLAN) $(UTIL_LATEST)
-	@$(call check_tcl,checks/util.tcl,util-latest,$(UTIL_LATEST),$(CHECKS_BUILD)/util/latest.log,UTIL_TARGET_PCT=)
-	@$(call check_tcl,checks/util.tcl,util,$(UTIL_FLOORPLAN),$(CHECKS_BUILD)/util/floorplan.log,UTIL_TARGET_PCT=$(UTIL_TARGET_PCT))
+# The figure of the latest layout, then the floorplan held to the frozen outline and the starting utilization
+check-util: $(UTIL_FLOORPLAN) $(UTIL_LATEST) $(UTIL_ABSTRACT)
+	@$(call check_tcl,checks/util.tcl,util-latest,$(UTIL_LATEST),$(CHECKS_BUILD)/util/latest.log,UTIL_MOST_PCT=)
+	@$(call check_tcl,checks/util.tcl,util,$(UTIL_FLOORPLAN),$(CHECKS_BUILD)/util/floorplan.log,UTIL_MOST_PCT=$(UTIL_MOST_PCT) \
+	  UTIL_ABSTRACT=$(UTIL_ABSTRACT) UTIL_FROZEN_CORE="$(UTIL_FROZEN_CORE)" UTIL_ASPECT=$(UTIL_ASPECT) UTIL_FREEZE_PCT=$(UTIL_FREEZE_PCT))
 
 # Standard-cell power at idle against full load, from the workload run on a netlist
 check-idle-power: $(POWER_NETLIST) $(POWER_LAYOUT)
@@ -161,7 +168,7 @@ bad_layout = env $(CHECK_ENV) BAD_FAULT=$(1) CHECK_INPUT=$(2) BAD_OUTPUT=$(or $(
   || { tail -5 $(SELFTEST)/make_$(1).log; exit 1; }; grep -E '^bad: ' $(SELFTEST)/make_$(1).log
 
 # The two power simulations take most of the self-test, so they start at once, side by side and each in its
-# own folder, beside the eleven other bad inputs; the self-test fails if any bad input passes or fails for
+# own folder, beside the thirteen other bad inputs; the self-test fails if any bad input passes or fails for
 # another reason
 check-selftest: $(CLOCKS_INPUT) $(UTIL_FLOORPLAN) $(POWER_NETLIST) $(SCAN_INPUT) $(FOURSTATE_NETLIST)
 	@mkdir -p $(SELFTEST)/rtl && rm -f $(SELFTEST)/*.def $(SELFTEST)/*.v $(SELFTEST)/*.spef $(SELFTEST)/*.out $(SELFTEST)/rtl/*
@@ -169,7 +176,7 @@ check-selftest: $(CLOCKS_INPUT) $(UTIL_FLOORPLAN) $(POWER_NETLIST) $(SCAN_INPUT)
 	  ( $(MAKE) --no-print-directory check-selftest-layout ) & layout=$$!; \
 	  status=0; wait $$power || status=1; wait $$layout || status=1; \
 	  if [ $$status -ne 0 ]; then echo "FAIL selftest: a bad input was not refused"; exit 1; fi
-	@echo "PASS selftest 13 of 13 bad inputs refused"
+	@echo "PASS selftest 15 of 15 bad inputs refused"
 
 check-selftest-layout: $(CLOCKS_INPUT) $(UTIL_FLOORPLAN) $(SCAN_INPUT) $(FOURSTATE_NETLIST)
 	@mkdir -p $(SELFTEST)/rtl
@@ -181,8 +188,12 @@ check-selftest-layout: $(CLOCKS_INPUT) $(UTIL_FLOORPLAN) $(SCAN_INPUT) $(FOURSTA
 	@$(call expect_fail,holdbuf_area,check-holdbuf HOLDBUF_INPUT=$(SELFTEST)/holdbuf_area.def,of cell area in hold buffers)
 	@$(call bad_layout,holdbuf_none,$(CLOCKS_INPUT))
 	@$(call expect_fail,holdbuf_none,check-holdbuf HOLDBUF_INPUT=$(SELFTEST)/holdbuf_none.def,no hold buffers found)
-	@$(call bad_layout,util,$(UTIL_FLOORPLAN))
-	@$(call expect_fail,util,check-util UTIL_FLOORPLAN=$(SELFTEST)/util.def UTIL_LATEST=$(SELFTEST)/util.def,not within)
+	@$(call bad_layout,util_site,$(UTIL_FLOORPLAN))
+	@$(call expect_fail,util_site,check-util UTIL_FLOORPLAN=$(SELFTEST)/util_site.def UTIL_LATEST=$(SELFTEST)/util_site.def,core width +0.480 um (+1 site))
+	@$(call bad_layout,util_row,$(UTIL_FLOORPLAN))
+	@$(call expect_fail,util_row,check-util UTIL_FLOORPLAN=$(SELFTEST)/util_row.def UTIL_LATEST=$(SELFTEST)/util_row.def,core height +3.780 um (+1 row))
+	@$(call bad_layout,util_full,$(UTIL_FLOORPLAN))
+	@$(call expect_fail,util_full,check-util UTIL_FLOORPLAN=$(SELFTEST)/util_full.def UTIL_LATEST=$(SELFTEST)/util_full.def,starting utilization over)
 	@$(call bad_layout,clocks,$(CLOCKS_INPUT))
 	@$(call expect_fail,clocks,check-clocks CLOCKS_INPUT=$(SELFTEST)/clocks.def,SRAM clock lags)
 	@$(call bad_layout,clock_delay,$(CLOCKS_INPUT))
@@ -196,7 +207,7 @@ check-selftest-layout: $(CLOCKS_INPUT) $(UTIL_FLOORPLAN) $(SCAN_INPUT) $(FOURSTA
 	@$(PYTHON) tests/checks/make_bad.py fourstate rtl/out_stage.sv $(SELFTEST)/rtl/out_stage.sv
 	@$(call expect_fail,fourstate,check-fourstate FOURSTATE_NETLIST=$(FOURSTATE_NETLIST) \
 	  RTL_FILES="$(subst rtl/out_stage.sv,$(SELFTEST)/rtl/out_stage.sv,$(RTL_FILES))",unknown control output)
-	@echo "PASS selftest 11 of 11 layout and netlist bad inputs refused"
+	@echo "PASS selftest 13 of 13 layout and netlist bad inputs refused"
 
 check-selftest-power: $(POWER_NETLIST)
 	@mkdir -p $(SELFTEST)

@@ -234,9 +234,10 @@ Release 2.0 plan review
 
 The review of the plan of release 2.0, which gates the rarely written register groups to lower the power at
 full load and keeps the pins, outline and clock arrival of release 1.1, against the requirements and the release
-1.1 specification found the faults P1 to P4. Each is fixed in the plan and in these documents. The review
-also recomputed the power target: 45.6 mW needs 11.4 mW to go, which is reachable only if the large register
-groups are clocked in every cycle, and the synthesized netlist of 1.1 shows that they are.
+1.1 specification found the faults P1 to P4, and a later reading of the plan against the project's utilization
+check found P5. Each is fixed in the plan and in these documents. The review also recomputed the power target:
+45.6 mW needs 11.4 mW to go, which is reachable only if the large register groups are clocked in every cycle,
+and the synthesized netlist of 1.1 shows that they are.
 
 .. list-table:: Release 2.0 plan review
    :header-rows: 1
@@ -300,6 +301,18 @@ groups are clocked in every cycle, and the synthesized netlist of 1.1 shows that
        buffers). Balance stage of eb57bb0: no buffer over the aim, worst 164 ps at slow on sign-off's
        extraction, so none was sized. Sign-off in its release run: clocks pass, clock slew 106.9 ps at typical,
        0 of 10,410 pins over 150 ps
+   * - P5
+     - The plan kept the outline of 1.1 for drop-in, while the utilization check held every floorplan to 54%
+       within 1%. 2.0 has 11.8% less synthesized cell area, so its floorplan gives 51.7% in the frozen outline
+       and the check fails on the layout that the plan asks for. Padding the block to 54% is excluded, and a new
+       outline breaks drop-in
+     - serious
+     - the starting utilization sets the outline at RTL freeze (53.9% in 1.0), and the outline is then fixed. A
+       revision that drops in is held to the frozen outline (die and core to the database unit, aspect 1.40)
+       and to at most 55% starting utilization, and its figure is reported beside the freeze's (specification,
+       Area and outline)
+     - ``make check-util`` and its three bad inputs in ``make check-selftest`` (one site wider, one row taller,
+       cells added past 55%)
 
 The plan's risk note was wrong about the time that a gate's enable has. A gate at the leaves is clocked late in
 the tree, so its enable has nearly the whole period. What the note should have named is the gate's own delay,

@@ -87,15 +87,56 @@ run_check bad {
       if {$renamed == 0} { fail - "no hold buffers to rename" }
       say "$renamed hold buffers renamed"
     }
-    util {
-      # Remove every standard cell, so that only the macros fill the core
-      set removed 0
-      foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} continue
-        odb::dbInst_destroy $inst
-        incr removed
+    util_site {
+      # Widen the die, and every row that ends at the core's east edge, by one site
+      set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+      set east [[$block getCoreArea] xMax]
+      set die [$block getDieArea]
+      $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + $site_width}] [$die yMax]]
+      set widened 0
+      foreach row [$block getRows] {
+        set site [$row getSite]
+        set box [$row getBBox]
+        if {[$box xMax] != $east} continue
+        odb::dbRow_create $block bad_site_$widened $site [$box xMax] [$box yMin] [$row getOrient] \
+          [$row getDirection] 1 $site_width
+        incr widened
       }
-      say "$removed standard cells removed"
+      say "die and $widened rows one site wider"
+    }
+    util_row {
+      # Add one row above the top row and raise the die by its height
+      set top ""
+      foreach row [$block getRows] {
+        if {$top eq "" || [[$row getBBox] yMin] > [[$top getBBox] yMin]} { set top $row }
+      }
+      set site [$top getSite]
+      set box [$top getBBox]
+      set orient [expr {[$top getOrient] eq "R0" ? "MX" : "R0"}]
+      odb::dbRow_create $block bad_row $site [$box xMin] [$box yMax] $orient [$top getDirection] \
+        [$top getSiteCount] [$site getWidth]
+      set die [$block getDieArea]
+      $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] + [$site getHeight]}]]
+      say "one row added above [$top getName], die one row taller"
+    }
+    util_full {
+      # Add flip-flops until the cells and macros fill 56% of the core
+      set core [$block getCoreArea]
+      set filled 0.0
+      foreach inst [$block getInsts] {
+        set cell [$inst getMaster]
+        if {[$cell getType] eq "CORE_SPACER"} continue
+        set filled [expr {$filled + double([$cell getWidth]) * [$cell getHeight]}]
+      }
+      set flop [master sg13g2_dfrbpq_2]
+      set flop_area [expr {double([$flop getWidth]) * [$flop getHeight]}]
+      set count [expr {int(ceil((0.56 * [$core dx] * [$core dy] - $filled) / $flop_area))}]
+      if {$count <= 0} { fail - "the core is already 56% full" }
+      set beside [cell_of * sg13g2_nand2_1]
+      for {set added 0} {$added < $count} {incr added} {
+        add_cell sg13g2_dfrbpq_2 bad_full_$added $beside
+      }
+      say "$count flip-flops added"
     }
     clocks {
       # Clock the first store bank late, six buffers behind the register that drives its first address bit

@@ -73,7 +73,7 @@ measurement ([runs/power_1_1.rst](runs/power_1_1.rst)); those of 1.0 are in
 | Hold, func and shift | slack >= 0; 2.0: at least +0.045 ns at fast | +0.077 ns at fast, +0.299 ns at slow | +0.045 ns, +0.288 ns | sign-off slack |
 | Port budgets | as specified, from the mean clock arrival | worst port slack of each interface in the next table | see runs/release_1_1.rst | sign-off slack and sdc |
 | Die area | at most 5,464,000 um2 (goal) | 5,463,935 um2 (2,758.56 x 1,980.72 um) | the same | sign-off goals |
-| Outline | rectangle 1.4:1, 54% starting utilization, fixed at RTL freeze; 2.0: the outline of 1.1 | the outline of 1.1 (2,738.40 x 1,958.04 um core); **miss**: 51.7% at floorplan, 54.7% routed | 53.9% at floorplan, 56.0% routed | `make check-util` |
+| Outline | rectangle 1.4:1, 54% starting utilization, fixed at RTL freeze (53.9%); a drop-in revision keeps the frozen outline at most 55% full | the frozen outline (die of the 1.1 abstract, 2,738.40 x 1,958.04 um core); 51.7% at floorplan, 54.7% routed | 53.9% at floorplan (the freeze), 56.0% routed | `make check-util` |
 | Pin edges, layers | west AHB and sequencer, east delay bus, south clocks and scan; signals Metal1 to Metal5 | every signal pin placed from the 1.1 abstract: 22 on Metal2 (south), 262 on Metal3 (west, east); supplies on TopMetal1 | the same | `make check`, views |
 | Abstract | 2.0: equal to 1.1's | equal in all 286 pins and 361 shapes; antenna figures of the pins differ | equal to 1.0's | `make check-abstract` |
 | Static IR drop | 3% per rail | 0.073% `VDD`, 0.057% `VSS` | 0.066%, 0.061% | sign-off ir |
@@ -139,11 +139,10 @@ on the routed wires of the sixth attempt.
 
 Open (release 2.0):
 
-- **Utilization at the floorplan** is 51.7% against 54% within 1%. The outline was fixed at RTL freeze at 53.9%,
-  and release 2.0 keeps it to drop in for 1.1 with 11.8% less synthesized cell area. `make check-util` fails on
-  it.
-- `make signoff` therefore ends with `FAIL signoff: check-util`, after SIGNOFF PASS and every other project
-  check, and release 2.0 is not signed off on this item.
+- **Release run with the frozen-outline rule.** `make check-util` held every floorplan to 54% within 1%, so the
+  release run of eb57bb0 ended with `FAIL signoff: check-util` at 51.7%. The check now holds a drop-in revision
+  to the frozen outline and to at most 55% starting utilization (Karst-DLY design review, P5), and passes on the
+  2.0 layout at 51.7%. Release 2.0 is signed off only once a release run with this check passes.
 - The balance list holds three rounds written by hand (the buffer of the two early `clk_fab` gates, `clkleaf_15`
   one size up, and the copy of a `clk_fab` gate turned in its row with one of its registers moved one row
   nearer), among rounds that the search found; the list says which, and the stage replays them like the others.

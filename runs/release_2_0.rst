@@ -2,23 +2,48 @@ Release 2.0
 ===========
 
 Release 2.0 is the all-layer revision of release 1.1 built from commit eb57bb0 ("Views and release checksum of
-the 2.0 layout with round 10 of the balance list"). ``make signoff`` ran on a clean checkout of that commit with an
-empty build folder and an empty home folder, 8 threads, and ``signoff run --release`` as the sign-off step. It
-built the layout from the RTL to GDS, wrote the views, and then ran:
+the 2.0 layout with round 10 of the balance list"), and signed off by the release run of commit a64312e, which
+adds the utilization check of a drop-in revision (Karst-DLY design review, P5) and changes nothing that builds
+the layout. ``make signoff`` ran on a clean checkout of a64312e with an empty build folder and an empty home
+folder, 8 threads, and ``signoff run --release`` as the sign-off step. It built the layout from the RTL to GDS,
+wrote the views, and then ran:
 
 - signoff/karst_dly.toml: ``SIGNOFF PASS karst_dly: 30 passed; not applicable: lock, frozen, levels, faults``,
   with the record compared (21 of 21 figures within the tolerance of runs/signoff.csv);
 - every project check, the view and abstract checks with their bad inputs, and both equivalence proofs of
   ``make equiv``.
 
-It ended with ``FAIL signoff: check-util`` after 52 minutes (3,145 s): every other check passed, and this one
-fails on the listed miss of release 2.0 (below). Lock was not applicable because a clean checkout has no locked
-files beside it; the locked limits are the project's copy in signoff/. The sign-off report's lines are in
-``release_2_0.txt`` and the project checks' lines in ``release_2_0_checks.txt``, beside this file. The final DEF
-has the sha256 checksum d33bca5815d01874a07a4167d9931f285e02ebf081a2358d1d0b73c0955faaca, recorded in
-eco/release.sha256 and equal to that of the build in the working checkout from which the views were committed.
-The worst port slack of each interface (README) is from this run's timing (``python3 runs/port_slack.py`` on its
-sign-off folder), and the power by group and role below from ``make power-groups`` on its build.
+It ended with ``PASS signoff: SIGNOFF PASS and every project check on the routed layout`` after 31 minutes
+(1,851 s)::
+
+    util: outline equal to the frozen one: die 2758.56 by 1980.72 um, core 2738.40 by 1958.04 um, aspect 1.40
+    util: starting utilization 51.7%, 53.9% at RTL freeze, at most 55%
+    PASS util 51.7%
+    PASS signoff: SIGNOFF PASS and every project check on the routed layout
+
+Lock was not applicable because a clean checkout has no locked files beside it; the locked limits are the
+project's copy in signoff/. The sign-off report's lines are in ``release_2_0.txt`` and the project checks' lines
+in ``release_2_0_checks.txt``, beside this file. The final DEF has the sha256 checksum
+d33bca5815d01874a07a4167d9931f285e02ebf081a2358d1d0b73c0955faaca, equal to eco/release.sha256, to the release run
+of eb57bb0 below, and to the build in the working checkout from which the views were committed. Every figure of
+the sign-off report and of the project checks equals that of the run of eb57bb0, but for the utilization check,
+so the tables below hold for both. The worst port slack of each interface (README) is from this run's timing
+(``python3 runs/port_slack.py`` on its sign-off folder).
+
+Release run of commit eb57bb0, under the earlier utilization rule
+-----------------------------------------------------------------
+
+``make signoff`` on a clean checkout of eb57bb0, under the same conditions, gave the same SIGNOFF PASS and every
+project check but ``check-util``, which then held every floorplan to 54% within 1%. It ended with
+``FAIL signoff: check-util`` after 52 minutes (3,145 s), at 51.7%::
+
+    util: utilization 51.7%, target 54% within 1.0
+    FAIL util 51.7% utilization, not within 1.0 of 54%
+
+That rule was wrong for a drop-in revision, which keeps the outline frozen at RTL freeze and so cannot reach 54%
+with less cell area unless the block is padded (design review, P5). Its report and check lines were committed
+with that run's record (commit aefb9df). The power by group and role below is from ``make power-groups`` on its
+build.
 
 The layout differs from the one released before it (commit 399abc1, below) only in the last round of the balance
 stage after routing: the copy of ``clockgate$_1`` turned about its vertical axis in its place, and the furthest
@@ -70,8 +95,8 @@ attempt's round on top of it, is the layout of this release.
 Before and after
 ----------------
 
-The column "2.0" is this release run (commit eb57bb0); "a7c05cd" is the layout released before it, where it
-differs.
+The column "2.0" is the layout of eb57bb0, from the release runs of a64312e and eb57bb0; "a7c05cd" is the layout
+released before it, where it differs.
 
 .. table:: Standard-cell power at typical, routed netlist with extracted wires, in mW (``make check-idle-power``
    and ``make power-groups``)
@@ -91,8 +116,8 @@ differs.
    Sign-off power over the workload                  52.8    29.761   29.738  -23.1
    ================================================  ======  =======  ======  =======
 
-The rows of the named groups were measured on the layout of a7c05cd only (``power_2_0.rst``); this run's
-``make power-groups`` gives for them the clock pins and leaf tree alone: column heads 0.109 and 1.464 mW,
+The rows of the named groups were measured on the layout of a7c05cd only (``power_2_0.rst``); ``make power-groups``
+on the build of the eb57bb0 run gives for them the clock pins and leaf tree alone: column heads 0.109 and 1.464 mW,
 staging-queue entries 0.365 and 1.148 mW, window rings 0.020 and 0.197 mW.
 
 .. table:: Clock tree by role, full-load window (``make power-groups``)
@@ -108,7 +133,7 @@ staging-queue entries 0.365 and 1.148 mW, window rings 0.020 and 0.197 mW.
    total                     2,052      17.037         3,567      15.837         3,527      15.773
    ========================  =========  =============  =========  =============  =========  =============
 
-Idle, by role in this run: gates 0.112 mW, leaf repeaters 0.252 mW, repeaters ahead of gates 0.182 mW, other
+Idle, by role in that build: gates 0.112 mW, leaf repeaters 0.252 mW, repeaters ahead of gates 0.182 mW, other
 repeaters 0.434 mW.
 
 .. table:: Cells and area
@@ -163,7 +188,7 @@ hold at the SRAM pins is met by 0.169 ns or more.
 Project checks
 --------------
 
-.. table:: Project checks in the release run
+.. table:: Project checks in the release run of a64312e
 
    =================================  ========  ======================================================
    Check                              Verdict   Figure
@@ -171,7 +196,7 @@ Project checks
    ``check-cells``                    PASS      0 instances outside the approved list, netlist and layout
    ``check-gating``                   PASS      97.2%
    ``check-holdbuf``                  PASS      2.25%
-   ``check-util``                     FAIL      51.7% at floorplan (54% within 1% wanted); 54.7% routed
+   ``check-util``                     PASS      frozen outline, 51.7% at floorplan (at most 55%); 54.7% routed
    ``check-idle-power``               PASS      32.681 mW full load, 1.826 mW idle, 5.6%
    ``check-fourstate``                PASS      0 unknown control outputs, RTL and netlist
    ``check-scan``                     PASS      8 chains, 10,410 flip-flops
@@ -196,7 +221,7 @@ threads, 87 minutes)::
     PASS  drc          3 of 3 items passed, 5244 s
             note: density was not checked
 
-On the GDS of this release run (sha256 e621294e...) the same copy ran in the run's own checkout, on its build,
+On the GDS of the release run of eb57bb0 (sha256 e621294e...) the same copy ran in the run's own checkout, on its build,
 after the run had ended (``--only drc``, 6 threads, 78 minutes), with 862 rules of the kit's deck and 0 markers::
 
     PASS  drc          3 of 3 items passed, 4694 s
@@ -208,7 +233,7 @@ The verdict is PARTIAL because ``--only drc`` leaves the other checks out; the w
 Open
 ----
 
-- The utilization at the floorplan, 51.7% in the outline of 1.1, fixed at RTL freeze.
+No miss of ``make signoff`` is open. The items that stay listed are in the README (Status).
 
 Not run
 -------

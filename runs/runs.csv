@@ -56,3 +56,4 @@ run,stage,source,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,record
 55,balance,release 2.0 trial i7: h22 and the clockgate$_1 copy turned in its place (cell area not measured),1.089,0.000,0.075,0,0,-,clock_tree_2_0.rst
 56,balance,release 2.0 trial i8: i7 and the copy's furthest register one row nearer; the list of flow/balance_moves.txt (cell area not measured),1.089,0.000,0.075,0,0,-,clock_tree_2_0.rst
 57,signoff,release 2.0: make signoff with --release on a clean checkout of eb57bb0 (SIGNOFF PASS; check-util fails on its listed miss; every other project check passes),1.089,0.000,0.077,0,0,1202015,release_2_0.rst
+58,signoff,release 2.0: make signoff with --release on a clean checkout of a64312e (the layout of eb57bb0 with the frozen-outline utilization check); SIGNOFF PASS and every project check passes,1.089,0.000,0.077,0,0,1202015,release_2_0.rst

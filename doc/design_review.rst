@@ -312,7 +312,8 @@ and the synthesized netlist of 1.1 shows that they are.
        and to at most 55% starting utilization, and its figure is reported beside the freeze's (specification,
        Area and outline)
      - ``make check-util`` and its three bad inputs in ``make check-selftest`` (one site wider, one row taller,
-       cells added past 55%)
+       cells added past 55%). Release run of a64312e: the outline equal to the frozen one, 51.7% at the
+       floorplan, 54.7% routed, and ``make signoff`` passes
 
 The plan's risk note was wrong about the time that a gate's enable has. A gate at the leaves is clocked late in
 the tree, so its enable has nearly the whole period. What the note should have named is the gate's own delay,

@@ -112,8 +112,8 @@ their clock-to-output and setup arcs.
    ``clk_fab``   fast    0.291          0.291          0.347
    ============  ======  =============  =============  ==============================
 
-The figures of 2.0 are sign-off's mean clock arrivals at its port registers in the release run of 2.0 (commit eb57bb0), in which
-every port budget was met, and in which the view check timed the slow and fast models of 2.0 against that
+The figures of 2.0 are sign-off's mean clock arrivals at its port registers in the release run of 2.0 (commit
+a64312e, the layout of eb57bb0; the run of eb57bb0 gave the same), in which every port budget was met, and in which the view check timed the slow and fast models of 2.0 against that
 sign-off and found them within tolerance.
 
 Release 2.0 holds the mean arrival at the registers by the ports of each clock to that of 1.1, within 0.1 ns

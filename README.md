@@ -20,13 +20,16 @@ rarely written register groups: the decoders' column heads and window rings and 
 `corner_wr` (Karst-DLY specification, Clock gating and Release 2.0).
 
 Release 2.0 is the layout built from commit eb57bb0 ("Views and release checksum of the 2.0 layout with round 10 of
-the balance list"). To rebuild it, check out that commit and run `make signoff`. That run, on a clean checkout
-with an empty build folder and an empty home folder, 8 threads and `signoff run --release`, gave SIGNOFF PASS (30
-checks passed, the record compared) and every project check but one, so `make signoff` ends with
-`FAIL signoff: check-util` after 52 minutes. That one is a listed miss (see Status), and release 2.0 is therefore
-not signed off on it. Its routed DEF has the sha256 checksum recorded in eco/release.sha256, the base of a metal
-revision of 2.0. It is recorded in [runs/release_2_0.rst](runs/release_2_0.rst), and the figures of 2.0 below are
-its own. Later commits change records and documents only.
+the balance list"), and it is signed off by the release run of commit a64312e, which adds the utilization check
+of a drop-in revision and changes nothing that builds the layout. That run, `make signoff` on a clean checkout of
+a64312e with an empty build folder and an empty home folder, 8 threads and `signoff run --release`, gave SIGNOFF
+PASS (30 checks passed, the record compared) and every project check and both equivalence proofs passed, ending
+with `PASS signoff: SIGNOFF PASS and every project check on the routed layout` after 31 minutes. Its routed DEF
+has the sha256 checksum recorded in eco/release.sha256, the base of a metal revision of 2.0, and equal to that of
+the earlier release run of eb57bb0, which failed only on the former utilization rule. To rebuild the layout,
+check out a64312e or any later commit and run `make signoff`. The run is recorded in
+[runs/release_2_0.rst](runs/release_2_0.rst), and the figures of 2.0 below are its own. Later commits change
+records and documents only.
 
 The layouts released before it differ only in the balance stage after routing: commit 399abc1 lacked the last
 round of the balance list, two cells placed by hand (`clk_fab` spread at slow 0.026 ns against 1.1's 0.024),
@@ -61,10 +64,10 @@ minimum RC, 5% OCV.
 
 ## Targets and results
 
-The figures of release 2.0 are from its release run of commit eb57bb0 ([runs/release_2_0.rst](runs/release_2_0.rst)),
+The figures of release 2.0 are from its release run of commit a64312e ([runs/release_2_0.rst](runs/release_2_0.rst)),
 both the sign-off rows and the project checks. The figures of 1.1 are from its release run and its power
 measurement ([runs/power_1_1.rst](runs/power_1_1.rst)); those of 1.0 are in
-[runs/release_1_0.rst](runs/release_1_0.rst). Rows marked **miss** are listed misses, open in Status.
+[runs/release_1_0.rst](runs/release_1_0.rst). No target of release 2.0 is missed.
 
 | Target | Limit | Release 2.0 | Release 1.1 | Run |
 |---|---|---|---|---|
@@ -129,20 +132,23 @@ gates at the leaves and no delay buffer on an ungated branch, the balance stage 
 parasitics, SIGNOFF PASS with `--release` in both modes at every corner, the power targets (32.681 mW at full
 load against 45.6 mW allowed, 1.826 mW idle against 1.83 mW), the hold targets (+0.077 ns at fast, 2.25% hold
 buffers), the mean clock arrival and all four spreads at the port registers, the SRAM clock advance, the abstract
-equal to 1.1's and the hand-off views. The rtl check of sign-off notes that 449 of 34,172 compare points of the
-lane multipliers rest on random cycles; `make equiv` proves them in each release.
+equal to 1.1's, the hand-off views, and the frozen outline at 51.7% starting utilization (at most 55% for a
+drop-in revision, 53.9% at RTL freeze). Release 2.0 is signed off: `make signoff` passes on a clean checkout of
+a64312e. The rtl check of sign-off notes that 449 of 34,172 compare points of the lane multipliers rest on random
+cycles; `make equiv` proves them in each release.
 
 The spread of the clock arrival at the port registers was met at the seventh attempt
 ([runs/clock_tree_2_0.rst](runs/clock_tree_2_0.rst), Trial i): `clk_fab` at slow came to 0.022 ns against 1.1's
 0.024 once the copy of one `clk_fab` gate was turned in its row and its furthest register moved one row nearer,
 on the routed wires of the sixth attempt.
 
-Open (release 2.0):
+`make ci` runs its function steps and its layout steps in two lanes side by side, and the check self-test starts
+its two power simulations at once beside its other bad inputs. On a clean clone of a64312e with an empty home
+folder and 6 threads, beside the release run, it passed 12 of 12 in 905 s (15 minutes); on a clean clone of
+7478999 with 8 threads and nothing else running, 12 of 12 in 1,592 s.
 
-- **Release run with the frozen-outline rule.** `make check-util` held every floorplan to 54% within 1%, so the
-  release run of eb57bb0 ended with `FAIL signoff: check-util` at 51.7%. The check now holds a drop-in revision
-  to the frozen outline and to at most 55% starting utilization (Karst-DLY design review, P5), and passes on the
-  2.0 layout at 51.7%. Release 2.0 is signed off only once a release run with this check passes.
+Open (release 2.0), none of which fails `make signoff`:
+
 - The balance list holds three rounds written by hand (the buffer of the two early `clk_fab` gates, `clkleaf_15`
   one size up, and the copy of a `clk_fab` gate turned in its row with one of its registers moved one row
   nearer), among rounds that the search found; the list says which, and the stage replays them like the others.
@@ -160,12 +166,6 @@ Open (release 2.0):
   capture register, clocked late behind the SRAM advance buffers of `u_cg_buf`, into a lane register clocked
   earlier, and its launch register drives its load unbuffered (runs/signoff_2_0.rst, on the layout of a7c05cd).
   It meets the period; nothing was changed for it.
-- `make ci` takes about the 20 minutes wanted, with no room left. It runs its function steps and its layout steps
-  in two lanes side by side, and the check self-test starts its two power simulations at once beside its other
-  bad inputs. On a clean clone of 3afb585 with an empty home folder, 8 threads and nothing else running, it passed
-  12 of 12 in 1,201 s (20.0 minutes); on a clean clone of 76ed37d with an empty home folder, 6 threads and a
-  release run beside it, 12 of 12 in 1,530 s; on a clean clone of 2ffed3c, 8 threads and a DRC run beside it, 12
-  of 12 in 1,733 s.
 - The kit's density rules were not run, because the block carries no fill. The chip's fill step fills it and
   checks density.
 - The whole sign-off runs leave out the kit's extra DRC rules, as a release over 10,000 cells does; they are run

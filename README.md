@@ -23,8 +23,8 @@ Release 2.0 is the layout built from commit eb57bb0 ("Views and release checksum
 the balance list"), and it is signed off by the release run of commit a64312e, which adds the utilization check
 of a drop-in revision and changes nothing that builds the layout. That run, `make signoff` on a clean checkout of
 a64312e with an empty build folder and an empty home folder, 8 threads and `signoff run --release`, gave SIGNOFF
-PASS (30 checks passed, the record compared) and every project check and both equivalence proofs passed, ending
-with `PASS signoff: SIGNOFF PASS and every project check on the routed layout` after 31 minutes. Its routed DEF
+PASS (30 checks passed, the record compared), every project check and both equivalence proofs passed, and it
+ended with `PASS signoff: SIGNOFF PASS and every project check on the routed layout` after 31 minutes. Its routed DEF
 has the sha256 checksum recorded in eco/release.sha256, the base of a metal revision of 2.0, and equal to that of
 the earlier release run of eb57bb0, which failed only on the former utilization rule. To rebuild the layout,
 check out a64312e or any later commit and run `make signoff`. The run is recorded in

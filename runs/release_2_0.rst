@@ -228,7 +228,15 @@ after the run had ended (``--only drc``, 6 threads, 78 minutes), with 862 rules 
             note: density was not checked
     SIGNOFF PARTIAL karst_dly_extra (not signed off): 1 passed; not run: (every other check)
 
-The verdict is PARTIAL because ``--only drc`` leaves the other checks out; the whole run above passed them.
+On the GDS of the release run of a64312e (sha256 149fbc43..., which differs from e621294e... although the final
+DEF is the same, so the rules were run again rather than taken over) the same copy ran in that run's checkout
+after the run had ended (``--only drc``, 8 threads, 33 minutes), with 862 rules and 0 markers::
+
+    PASS  drc          3 of 3 items passed, 1968 s
+            note: density was not checked
+
+The verdict of each is PARTIAL because ``--only drc`` leaves the other checks out; the whole runs above passed
+them.
 
 Open
 ----

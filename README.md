@@ -101,7 +101,7 @@ measurement ([runs/power_1_1.rst](runs/power_1_1.rst)); those of 1.0 are in
 | Equivalence, routed netlist | routed netlist equal to the RTL | proved: RTL against its synthesis (with hints), that synthesis against the routed netlist register by register, gate copies allowed | proved the same way | `make equiv`, sign-off equiv |
 | Equivalence, 2.0 RTL to 1.1 RTL | 2.0: registers by name, each gate as its register's enable | equal, 33,519 of 33,519 compare points | - | `make equiv-release` |
 | DRC, main rules | no marker, no waiver | 0 markers | 0 markers | sign-off drc |
-| DRC, extra rules | no marker | 0 markers, 862 rules, on the GDS of the release run in a run of its own (`--only drc`, 78 minutes) | 0 markers, in a separate run | separate run (runs/release_2_0.rst) |
+| DRC, extra rules | no marker | 0 markers, 862 rules, on the GDS of the release run in a run of its own (`--only drc`, 33 minutes) | 0 markers, in a separate run | separate run (runs/release_2_0.rst) |
 | DRC, density | after fill | not run: the block carries no fill, which the chip's fill step adds | not run | - |
 | LVS | clean | clean | clean | sign-off lvs |
 | Hand-off views | models agree with the block's sign-off | slow and fast within tolerance; committed models equal the rebuilt ones | the same | `make check-views`, sign-off rebuilt |
@@ -145,7 +145,7 @@ on the routed wires of the sixth attempt.
 `make ci` runs its function steps and its layout steps in two lanes side by side, and the check self-test starts
 its two power simulations at once beside its other bad inputs. On a clean clone of a64312e with an empty home
 folder and 6 threads, beside the release run, it passed 12 of 12 in 905 s (15 minutes); on a clean clone of
-7478999 with 8 threads and nothing else running, 12 of 12 in 1,592 s.
+1942e70 with 8 threads, beside a DRC run on one core, 12 of 12 in 901 s.
 
 Open (release 2.0), none of which fails `make signoff`:
 

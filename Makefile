@@ -22,7 +22,9 @@ FUNC_SDC := constraints/$(DESIGN)_func.sdc
 SETTINGS := flow/settings.tcl
 VIEWS := flow/views.tcl tools/layout_hooks.tcl $(SETTINGS)
 
-LIMITS_FILE := signoff/$(DESIGN).limits.toml
+# Sign-off configuration of release 3.0, the 120 MHz speed grade
+CONFIG := $(DESIGN)_120
+LIMITS_FILE := signoff/$(CONFIG).limits.toml
 export KIT_DIR FUNC_SDC LIMITS_FILE
 export FLOW_SETTINGS := $(SETTINGS)
 
@@ -226,14 +228,14 @@ eco-leaf: $(ECO_BUILD)/eco.def
 # sign-off's own proof of the synthesized against the routed netlist, covers the lane multipliers. Every step
 # runs, and the target fails if any of them does.
 SIGNOFF_FLAGS ?= --release
-SIGNOFF_OUT := build/signoff/$(DESIGN)
+SIGNOFF_OUT := build/signoff/$(CONFIG)
 SIGNOFF_CHECKS := check-cells check-gating check-holdbuf check-util check-idle-power check-fourstate check-scan \
   check-clocks check-sram-model check-views check-views-selftest check-abstract check-abstract-selftest equiv
 SIGNOFF_VARS = EQUIV_LAYOUT=$(BUILD)/final.def CHECK_SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
   CHECK_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
 signoff: $(BUILD)/final.gds views
 	@failed=""; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff.log 2>&1; \
+	signoff run signoff/$(CONFIG).toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff.log 2>&1; \
 	tail -n 30 $(BUILD)/signoff.log; \
 	grep -q '^SIGNOFF PASS ' $(BUILD)/signoff.log || failed="$$failed sign-off"; \
 	for target in $(SIGNOFF_CHECKS); do echo "signoff: make $$target"; \
@@ -256,7 +258,7 @@ check-bad: $(BUILD)/place.def
 
 # Constraints and placement before routing
 early: $(BUILD)/place.def
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $< --out $(BUILD)/early
+	signoff run signoff/$(CONFIG).toml -j $(THREADS) --early $< --out $(BUILD)/early
 
 # Placed or routed netlist against the RTL in two proofs: the synthesized netlist against the RTL, guided by
 # the synthesis hints, then the layout's netlist against the synthesized one, register by register. Both run in

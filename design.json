@@ -28,8 +28,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 11.111,
-      "target_ns": 11.111
+      "period_ns": 8.333,
+      "target_ns": 8.333
     },
     {
       "port": "clk_fab",

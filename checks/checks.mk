@@ -52,7 +52,7 @@ VIEWS_LEF ?= $(BUILD)/views/karst_dly.lef
 VIEWS_LIB_SLOW ?= $(BUILD)/views/karst_dly_slow.lib
 VIEWS_LIB_FAST ?= $(BUILD)/views/karst_dly_fast.lib
 VIEWS_LAYOUT ?= $(BUILD)/final.def
-VIEWS_SIGNOFF ?= build/signoff/$(DESIGN)
+VIEWS_SIGNOFF ?= build/signoff/$(CONFIG)
 
 # Parasitics of a corner, extracted here unless sign-off's are given
 CHECK_SPEF_SLOW ?=

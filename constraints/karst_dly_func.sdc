@@ -2,9 +2,9 @@
 
 source /opt/signoff/sdc.tcl
 
-# Core clock
-create_clock -name clk_core -period 11.111 [get_ports clk_core]
-set_clock_uncertainty -setup 0.334 [get_clocks clk_core]
+# Core clock, 120 MHz (release 3.0)
+create_clock -name clk_core -period 8.333 [get_ports clk_core]
+set_clock_uncertainty -setup 0.25 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 
 # Fabric clock
@@ -72,9 +72,9 @@ set_max_delay 5.0 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # Core to fabric: synchronized acknowledge and levels, and the response word held behind them
-set_max_delay 11.111 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fab]
+set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fab]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fab]
 
 # Fabric to core: synchronized request and the payload held behind it
-set_max_delay 11.111 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_core]
+set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_core]

@@ -25,7 +25,7 @@ set steps [list \
   [list function elaborate_lanes_4 [concat $lint -GLANES=4 $lint_files] pass] \
   [list function elaborate_lanes_2 [concat $lint -GLANES=2 $lint_files] pass] \
   [list function elaborate_lanes_3 [concat $lint -GLANES=3 $lint_files] fail] \
-  [list function signoff_function [list signoff run signoff/karst_dly.toml -j $threads --only lock,design,bench,coverage,mutants \
+  [list function signoff_function [list signoff run signoff/karst_dly_120.toml -j $threads --only lock,design,bench,coverage,mutants \
     --out build/ci/signoff] pass] \
   [list layout flow_to_placement [list make ci-flow THREADS=$threads] pass] \
   [list layout equivalence [list make equiv THREADS=$threads] pass] \

@@ -1,5 +1,5 @@
-# Karst-DLY sign-off configuration
-include = "signoff/karst_dly.limits.toml"
+# Karst-DLY sign-off configuration, release 3.0 (120 MHz)
+include = "signoff/karst_dly_120.limits.toml"
 design = "design.json"
 
 # The build folder, which a trial run may point elsewhere with -D build=...

@@ -23,6 +23,14 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# Store read, two cycles from the access edge
+# The node store macro takes longer than one core period from clock to data out at the slow corner, so each bank
+# is accessed at most every other cycle and its word is loaded two cycles after the access edge. The registers
+# behind the macro's output load only in that cycle, and the next access edge comes no earlier than the load.
+set store_dout [get_pins {u_node_store.u_bank*.u_macro/A_DOUT[*]}]
+set_multicycle_path -setup 2 -from $store_dout
+set_multicycle_path -hold 1 -from $store_dout
+
 # Test inputs stay low in functional mode, which closes the SRAM and scan paths of shift
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]

@@ -222,7 +222,6 @@ module karst_dly #(
   // Node store and decoders
   node_store u_node_store (
     .clk        (store_clk),
-    .rst_n      (core_rst_n),
     .test_mode  (test_mode),
     .dec0_ren   (store_ren[0]),
     .dec0_addr  (store_addr[0]),

@@ -2,7 +2,6 @@
 
 module node_store (
   input  logic        clk,
-  input  logic        rst_n,
   input  logic        test_mode,
   input  logic        dec0_ren,
   input  logic [10:0] dec0_addr,
@@ -57,32 +56,13 @@ module node_store (
     .dout (dout[1])
   );
 
-  // Capture each bank's output beside the pins
-  // The capture has no enable, so the access path holds no multiplexer. The macro keeps its output until the
-  // next read, so the capture register holds the last word read just the same.
-  logic [1:0][63:0] capture;
-
-  always_ff @(posedge clk) begin
-    capture <= dout;
-  end
-
-  assign dec0_rdata = capture[0];
-  assign dec1_rdata = capture[1];
-
-  // Return the host's word from the bank it read two cycles earlier
-  logic bank_delay_1;
-  logic bank_delay_2;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      bank_delay_1 <= 1'b0;
-      bank_delay_2 <= 1'b0;
-    end else begin
-      bank_delay_1 <= host_bank;
-      bank_delay_2 <= bank_delay_1;
-    end
-  end
-
-  assign host_rdata = bank_delay_2 ? capture[1] : capture[0];
+  // Hand each bank's output to the registers that take it
+  // The macro needs more than one period from clock to data out, so each bank is accessed at most every other
+  // cycle and its word is taken two cycles after the access edge, straight into the decoder's window word, its
+  // record address or the host's answer. Those registers load only in that cycle, and the constraints give the
+  // path from the macro's output two cycles.
+  assign dec0_rdata = dout[0];
+  assign dec1_rdata = dout[1];
+  assign host_rdata = host_bank ? dout[1] : dout[0];
 
 endmodule

@@ -373,7 +373,7 @@ module resid_dec #(
   assign arrive_word = arrival_valid_2 & !arrival_index_2;
   assign outstanding = word_count + {2'd0, store_ren & !read_index} + {2'd0, arrival_valid_1 & !arrival_index_1}
                      + {2'd0, arrive_word};
-  assign issue_word = (state == STATE_STREAM) & !flush & (outstanding < 3'd4);
+  assign issue_word = (state == STATE_STREAM) & !flush & (outstanding < 3'd4) & !store_ren;
   assign record_start = store_rdata[16 * index_field +: 11];
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -28,8 +28,8 @@ set_timing_derate -late 1.05 -net_delay
 # is accessed at most every other cycle and its word is loaded two cycles after the access edge. The registers
 # behind the macro's output load only in that cycle, and the next access edge comes no earlier than the load.
 set store_dout [get_pins {u_node_store.u_bank*.u_macro/A_DOUT[*]}]
-set_multicycle_path -setup 2 -from $store_dout
-set_multicycle_path -hold 1 -from $store_dout
+set_multicycle_path -setup 2 -through $store_dout
+set_multicycle_path -hold 1 -through $store_dout
 
 # Test inputs stay low in functional mode, which closes the SRAM and scan paths of shift
 set_case_analysis 0 [get_ports test_mode]

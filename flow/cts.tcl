@@ -137,6 +137,7 @@ foreach net [lreplace $tree_nets 1 1] {
     if {![get_property $pin is_register_clock]} { error "cts: [plain_name [$iterm getInst]] is on a clock net but no register" }
     lappend registers $iterm
   }
+  if {![llength $registers]} continue
   foreach group [split_group $registers $clock_fanout_limit] {
     set name "clkleaf_$leaf_count"
     set buffer [odb::dbInst_create $block $leaf_master $name]
@@ -157,7 +158,10 @@ puts "cts: $leaf_count leaf buffers for $leaf_pins ungated register clock pins"
 # Build the trees above the gates and leaf buffers, which the builder leaves as they are: first behind the
 # coarse gates, then from the clock ports, so that the port trees see the delay behind each coarse gate and
 # balance the branches. The kit's fanout limit of 8 binds clock nets too, so the clusters hold 8 sinks at most.
-clock_tree_synthesis -clk_nets [lmap net [lrange $tree_nets 2 end] { $net getName }] \
+# The store gate clocks only the two store banks, whose pins are off the tree by now, so a gate net without
+# loads gets no tree here and its SRAM feeds are hung on it below.
+set gated_tree_nets [lmap net [lrange $tree_nets 2 end] { expr {[llength [$net getITerms]] > 1 ? [$net getName] : [continue]} }]
+clock_tree_synthesis -clk_nets $gated_tree_nets \
   -sink_clustering_size $clock_fanout_limit {*}[tool_cts_options]
 clock_tree_synthesis -clk_nets [lmap net [lrange $tree_nets 0 1] { $net getName }] \
   -sink_clustering_size $clock_fanout_limit {*}[tool_cts_options]

@@ -1016,9 +1016,10 @@ project check, all passing. The release run of eb57bb0 gave the same figures.
      - +2.163 ns, +4.404 ns
      - release run
    * - setup, shift
-     - +22.592 ns at slow
+     - +21.184 ns at slow
      - +20.721 ns
-     - release run
+     - release run, the report's setup figure of shift mode at slow (the +22.592 ns given here before was the
+       worst input-port slack in shift mode)
    * - hold, func and shift
      - +0.299 ns at slow, +0.077 ns at fast
      - +0.288 ns, +0.045 ns

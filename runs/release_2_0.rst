@@ -157,11 +157,17 @@ repeaters 0.434 mW.
    Figure                                 1.1                a7c05cd            2.0
    =====================================  =================  =================  =================
    Setup, func, slow / fast (ns)          +2.163 / +4.404    +1.059 / +4.381    +1.089 / +4.387
-   Setup, shift, slow (ns)                +20.721            +22.589            +22.592
+   Setup, shift, slow (ns)                +20.721            +22.589 (1)        +21.184
    Hold, slow / fast (ns)                 +0.288 / +0.045    +0.266 / +0.064    +0.299 / +0.077
    Clock slew at typical (ps)             passed             106.9              106.9
    Static drop, VDD / VSS                 0.066% / 0.061%    0.071% / 0.057%    0.073% / 0.057%
    =====================================  =================  =================  =================
+
+(1) The a7c05cd figure is the worst input-port slack in shift mode, and that run's report was not kept. In the
+release run, the report's ``setup_slack_shift_slow_1p08V_125C_ns`` is +21.184 ns and the worst input-port slack in
+shift mode is +22.592 ns; this record and the README gave +22.592 ns as the setup figure until release 3.0, and the
+figure of 399abc1 above (+22.591 ns) was taken the same way. The 1.1 figure (+20.721 ns) is not its worst
+input-port slack in shift mode (+22.902 ns, ``release_1_1.rst``), so it is kept.
 
 The worst hold path at fast is the scan hop from ``u_line_seq.g_line[1].u_track.walk_position[11]`` into
 ``u_line_seq.g_line[0].u_track.start_position[11]``, +0.077 ns; the worst setup path at slow runs from the

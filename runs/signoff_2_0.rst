@@ -20,7 +20,7 @@ lines are in ``signoff_2_0.txt`` beside this file.
    Figure                                 Release 2.0 (this run)      Release 1.1 (release run)
    =====================================  ==========================  ==========================
    Setup, func, slow / fast (ns)          +1.059 / +4.381             +2.163 / +4.404
-   Setup, shift, slow (ns)                +22.589                     +20.721
+   Setup, shift, slow (ns)                +22.589 (1)                 +20.721
    Hold, func and shift, slow / fast      +0.266 / +0.064             +0.288 / +0.045
    (ns)
    Clock-pin slew at typical (ps)         106.9, 0 of 10,410 over     -
@@ -35,6 +35,10 @@ lines are in ``signoff_2_0.txt`` beside this file.
                                           28 of 30                    29 of 30
    DRC main rules, LVS                    0 markers, clean            0 markers, clean
    =====================================  ==========================  ==========================
+
+(1) The worst input-port slack in shift mode, not the report's setup figure of shift mode, which this run's
+report would have given and which was not kept. In the release run of 2.0 the two are +22.592 and +21.184 ns
+(``release_2_0.rst``).
 
 The worst setup path at slow runs from a corner-buffer capture register into a lane's interpolation register
 (``u_corner_buf.g_capture[1].near_capture[16]`` to ``g_lane[1].u_interp_lane.near_low[15]``), +1.059 ns. Timed

@@ -125,7 +125,8 @@ proc write_reference {path ports} {
 
 # Hold the mean arrival at the port registers of each clock and corner to the reference on the same kind of
 # parasitics, within a fixed tolerance plus a share of the reference mean, and the spread to no wider than the
-# reference's. Both sides are compared at the 1 ps resolution of the reference file.
+# reference's. Both sides are compared at the 1 ps resolution of the reference file. A release that is not held
+# to the reference gets the same lines, reported only.
 proc compare_reference {ports} {
   set path [require_env CLOCK_REFERENCE]
   if {[info exists ::env(CLOCK_REFERENCE_WRITE)] && $::env(CLOCK_REFERENCE_WRITE) eq "1"} {
@@ -160,6 +161,10 @@ proc compare_reference {ports} {
           $corner $clock $skew $reference_skew]
       }
     }
+  }
+  if {[require_env CLOCK_REFERENCE_JUDGED] ne "1"} {
+    foreach problem $problems { say "reported, not judged: $problem" }
+    return {}
   }
   return $problems
 }

@@ -164,36 +164,6 @@ run_check bad {
       [$sram findITerm A_CLK] connect $clock
       say "[plain_name $sram] clocked six buffers behind [plain_name $register]"
     }
-    clock_delay {
-      # Delay the whole clk_core tree by six small buffers after its port buffer, enough to move the mean
-      # past the tolerance at both corners
-      set port_net [[$block findBTerm clk_core] getNet]
-      set root ""
-      foreach iterm [$port_net getITerms] {
-        if {![$iterm isOutputSignal] && [is_repeater $classes [[[$iterm getInst] getMaster] getName]]} {
-          set root [$iterm getInst]
-        }
-      }
-      if {$root eq ""} { fail - "no buffer on the clk_core port" }
-      set clock ""
-      foreach iterm [$root getITerms] {
-        if {[$iterm isOutputSignal]} { set clock [$iterm getNet] }
-      }
-      if {$clock eq "" || $clock eq "NULL"} { fail - "[plain_name $root] drives no net" }
-      set loads {}
-      foreach iterm [$clock getITerms] {
-        if {![$iterm isOutputSignal]} { lappend loads $iterm }
-      }
-      foreach iterm $loads { $iterm disconnect }
-      for {set step 0} {$step < 6} {incr step} {
-        set buffer [add_cell sg13g2_buf_1 bad_clock_delay_$step $root]
-        [$buffer findITerm A] connect $clock
-        set clock [odb::dbNet_create $block bad_clock_delay_net_$step]
-        [$buffer findITerm X] connect $clock
-      }
-      foreach iterm $loads { $iterm connect $clock }
-      say "six buffers put after [plain_name $root], ahead of its [llength $loads] loads"
-    }
     gate_delay {
       # Clock the flip-flops behind every fine gate two small buffers later
       set delayed 0

@@ -209,7 +209,7 @@ proc score {arrivals} {
       }
       set mean [expr {$sum / $count}]
       set tolerance [expr {(0.1 + 0.05 * $reference_mean) * $::port_mean_share}]
-      if {abs($mean - $reference_mean) > $tolerance} { set penalty [expr {$penalty + 1e6}] }
+      if {$::port_balance_hold_mean && abs($mean - $reference_mean) > $tolerance} { set penalty [expr {$penalty + 1e6}] }
       set total [expr {$total + $penalty}]
       dict set figures $clock $corner [list $spread $aim $mean $penalty]
     }

@@ -141,6 +141,8 @@ set port_arrival_1_1 {
 }
 set port_spread_share 0.85
 set port_mean_share 0.9
+# Release 3.0 is not held to the mean arrival of 1.1, so the search narrows the spreads alone
+set port_balance_hold_mean 0
 # The search: at most this many moves in a round and this many rounds, each round routed and extracted again
 # and the last one taking only new sizes; the leaves nearest each end that a move is tried on, the moves on
 # leaves apart that one step keeps, and the least gain of score that a move must bring; the levels of clock

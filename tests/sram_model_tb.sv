@@ -1,9 +1,10 @@
-// Corner buffer model test
+// SRAM model test
 `timescale 1ns/1ps
 
 module sram_model_tb;
 
   localparam int ACCESSES = 2000;
+  localparam int STORE_ACCESSES = 1000;
 
   logic        clk;
   logic        men;
@@ -20,6 +21,24 @@ module sram_model_tb;
   int          reads;
   int          writes;
   int          mismatches;
+  real         period_ns;
+
+  // Store bank pins
+  logic        store_gate;
+  logic        store_gate_latched;
+  logic        store_clk;
+  logic        store_men;
+  logic        store_wen;
+  logic [10:0] store_addr;
+  logic [63:0] store_din;
+  logic [63:0] store_dout;
+
+  logic [63:0] store_expected [2048];
+  bit          store_known [2048];
+  int          store_reads;
+  int          store_writes;
+  int          store_mismatches;
+  int          store_gaps;
 
   RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
@@ -41,8 +60,40 @@ module sram_model_tb;
     .A_BIST_BM   (64'd0)
   );
 
-  initial clk = 1'b0;
-  always #5 clk = ~clk;
+  RM_IHPSG13_1P_2048x64_c2_bm_bist u_store (
+    .A_CLK       (store_clk),
+    .A_MEN       (store_men),
+    .A_WEN       (store_wen),
+    .A_REN       (1'b1),
+    .A_ADDR      (store_addr),
+    .A_DIN       (store_din),
+    .A_DLY       (1'b1),
+    .A_DOUT      (store_dout),
+    .A_BM        ({64{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (11'd0),
+    .A_BIST_DIN  (64'd0),
+    .A_BIST_BM   (64'd0)
+  );
+
+  // Run the clock at the core period
+  initial begin
+    period_ns = 8.333;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // Gate the store clock as the design's clock gate does, with the enable latched while the clock is low
+  always @(clk or store_gate)
+    if (!clk)
+      store_gate_latched <= store_gate;
+
+  assign store_clk = clk & store_gate_latched;
 
   // Drive the pins for one edge
   task automatic cycle(logic memory_enable, logic write_enable, logic read_enable, logic [7:0] address,
@@ -79,6 +130,42 @@ module sram_model_tb;
     end
   endtask
 
+  // Drive the store pins for one core edge, with its clock stopped unless the gate is open
+  task automatic store_cycle(logic gate, logic memory_enable, logic write_enable, logic [10:0] address,
+                             logic [63:0] data);
+    store_gate = gate;
+    store_men = memory_enable;
+    store_wen = write_enable;
+    store_addr = address;
+    store_din = data;
+    @(posedge clk);
+    #1;
+  endtask
+
+  // Leave the bank alone for the edge after an access, with its clock running or stopped
+  task automatic store_rest();
+    store_cycle(1'($urandom_range(1)), 1'b0, 1'b0, 11'd0, 64'd0);
+  endtask
+
+  task automatic store_write(logic [10:0] address, logic [63:0] data);
+    store_cycle(1'b1, 1'b1, 1'b1, address, data);
+    store_rest();
+    store_expected[address] = data;
+    store_known[address] = 1'b1;
+    store_writes++;
+  endtask
+
+  // Take the word two cycles after its access edge, as the design does
+  task automatic store_read(logic [10:0] address);
+    store_cycle(1'b1, 1'b1, 1'b0, address, $urandom);
+    store_rest();
+    store_reads++;
+    if (store_known[address] && store_dout !== store_expected[address]) begin
+      store_mismatches++;
+      $display("sram-model: store address %0d read %h, expected %h", address, store_dout, store_expected[address]);
+    end
+  endtask
+
   // Field masks as the corner buffers use them, and whole words
   function automatic logic [63:0] random_mask();
     logic [3:0] fields;
@@ -94,11 +181,20 @@ module sram_model_tb;
     reads = 0;
     writes = 0;
     mismatches = 0;
+    store_reads = 0;
+    store_writes = 0;
+    store_mismatches = 0;
+    store_gaps = 0;
     foreach (known[i])
       known[i] = 1'b0;
     foreach (expected[i])
       expected[i] = '0;
-    $display("sram-model: fault %s", fault);
+    foreach (store_known[i])
+      store_known[i] = 1'b0;
+    foreach (store_expected[i])
+      store_expected[i] = '0;
+    store_cycle(1'b1, 1'b0, 1'b0, 11'd0, 64'd0);
+    $display("sram-model: fault %s, core period %0.3f ns", fault, period_ns);
     idle(3);
 
     // Run random legal accesses with idle edges between them
@@ -112,8 +208,25 @@ module sram_model_tb;
       endcase
     end
     $display("sram-model: %0d writes, %0d reads, %0d mismatches", writes, reads, mismatches);
+    idle(1);
 
-    // Break the enable rule once
+    // Run store reads and writes every other cycle, with longer gaps and a stopped clock between some of them
+    for (int i = 0; i < STORE_ACCESSES; i++) begin
+      logic [10:0] address;
+      address = 11'($urandom_range(31)) | ($urandom_range(1) ? 11'h7e0 : 11'h000);
+      if ($urandom_range(4) == 0) begin
+        store_rest();
+        store_gaps++;
+      end
+      if ($urandom_range(2) == 0)
+        store_write(address, {$urandom, $urandom});
+      else
+        store_read(address);
+    end
+    $display("sram-model: store %0d writes, %0d reads, %0d mismatches, %0d longer gaps", store_writes, store_reads,
+             store_mismatches, store_gaps);
+
+    // Break the enable rule or the store access spacing once
     if (fault != "none")
       $display("sram-model: driving fault %s", fault);
     case (fault)
@@ -122,15 +235,24 @@ module sram_model_tb;
       "men_alone": cycle(1'b1, 1'b0, 1'b0, 8'd1, 64'd0, '1);
       "read_alone": cycle(1'b0, 1'b0, 1'b1, 8'd1, 64'd0, '1);
       "write_alone": cycle(1'b0, 1'b1, 1'b0, 8'd1, 64'd0, '1);
+      "store_back_to_back": begin
+        store_cycle(1'b1, 1'b1, 1'b0, 11'd1, 64'd0);
+        store_cycle(1'b1, 1'b1, 1'b0, 11'd2, 64'd0);
+      end
+      "store_no_period": ;
       default: $error("sram-model: unknown fault %s", fault);
     endcase
+    store_cycle(1'b0, 1'b0, 1'b0, 11'd0, 64'd0);
     idle(2);
 
-    if (mismatches > 0 || reads == 0 || writes == 0) begin
-      $display("FAIL sram-model %0d mismatches in %0d reads", mismatches, reads);
+    if (mismatches > 0 || reads == 0 || writes == 0 || store_mismatches > 0 || store_reads == 0
+        || store_writes == 0) begin
+      $display("FAIL sram-model %0d mismatches in %0d reads, %0d in %0d store reads", mismatches, reads,
+               store_mismatches, store_reads);
       $error("sram-model: read data differs from the written words");
     end else if (fault == "none")
-      $display("PASS sram-model %0d reads matched after %0d writes", reads, writes);
+      $display("PASS sram-model %0d reads matched after %0d writes, %0d store reads after %0d store writes", reads,
+               writes, store_reads, store_writes);
     $finish;
   end
 

@@ -1,0 +1,82 @@
+// Node store macro with access spacing check
+`timescale 1ns/1ps
+
+module RM_IHPSG13_1P_2048x64_c2_bm_bist (
+  input  wire        A_CLK,
+  input  wire        A_MEN,
+  input  wire        A_WEN,
+  input  wire        A_REN,
+  input  wire [10:0] A_ADDR,
+  input  wire [63:0] A_DIN,
+  input  wire        A_DLY,
+  output wire [63:0] A_DOUT,
+  input  wire [63:0] A_BM,
+  input  wire        A_BIST_CLK,
+  input  wire        A_BIST_EN,
+  input  wire        A_BIST_MEN,
+  input  wire        A_BIST_WEN,
+  input  wire        A_BIST_REN,
+  input  wire [10:0] A_BIST_ADDR,
+  input  wire [63:0] A_BIST_DIN,
+  input  wire [63:0] A_BIST_BM
+);
+
+  // Memory behaviour of the PDK's own model
+  SRAM_1P_behavioral_bm_bist #(
+    .P_DATA_WIDTH (64),
+    .P_ADDR_WIDTH (11)
+  ) u_core (
+    .A_CLK       (A_CLK),
+    .A_MEN       (A_MEN),
+    .A_WEN       (A_WEN),
+    .A_REN       (A_REN),
+    .A_ADDR      (A_ADDR),
+    .A_DLY       (A_DLY),
+    .A_DIN       (A_DIN),
+    .A_DOUT      (A_DOUT),
+    .A_BM        (A_BM),
+    .A_BIST_CLK  (A_BIST_CLK),
+    .A_BIST_EN   (A_BIST_EN),
+    .A_BIST_MEN  (A_BIST_MEN),
+    .A_BIST_WEN  (A_BIST_WEN),
+    .A_BIST_REN  (A_BIST_REN),
+    .A_BIST_ADDR (A_BIST_ADDR),
+    .A_BIST_DIN  (A_BIST_DIN),
+    .A_BIST_BM   (A_BIST_BM)
+  );
+
+  // Read the core period
+  // The clock pin is gated, so the spacing is measured in time against the period of the testbench's clock.
+  // Without it the check cannot run, and the run stops.
+  real period_ns;
+  bit  first_edge_seen;
+  bit  access_seen;
+  real last_access_ns;
+
+  initial begin
+    first_edge_seen = 1'b0;
+    access_seen = 1'b0;
+    last_access_ns = 0.0;
+    period_ns = 0.0;
+    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0)
+      $fatal(1, "%m: no +period_ns given, so the access spacing cannot be checked");
+  end
+
+  // Check the time since the last access at every access edge after the first edge
+  // The first edge is left out because the enable registers in front of the macro have no reset, so that edge sees
+  // their power-up state. The kit rates one access at 9.05 ns from clock to data out at slow, more than the
+  // 8.333 ns period, so an access edge must come at least two periods after the one before. The bound of 1.5
+  // periods leaves room for the rounding of the testbench clock.
+  always @(posedge A_CLK) begin
+    if (!first_edge_seen) begin
+      first_edge_seen <= 1'b1;
+    end else if (!A_BIST_EN && A_MEN) begin
+      if (access_seen && $realtime - last_access_ns < 1.5 * period_ns)
+        $error("%m: access edge at %0.3f ns follows the access edge at %0.3f ns by less than two core periods of %0.3f ns",
+               $realtime, last_access_ns, period_ns);
+      access_seen <= 1'b1;
+      last_access_ns <= $realtime;
+    end
+  end
+
+endmodule

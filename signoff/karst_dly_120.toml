@@ -35,8 +35,10 @@ lib = "$build/kit/sg13g2_stdcell_fast_1p32V_m40C.lib"
 [decks]
 extra_rules = false
 
+# The store banks run on a model that adds the two-cycle access spacing to the kit's memory behaviour
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+model = ["sim/RM_IHPSG13_1P_2048x64_c2_bm_bist.v"]
 
 # The corner buffers run on a model that adds the specification's enable rule to the kit's memory behaviour
 [[macro]]

@@ -672,6 +672,13 @@ The 2048-word store reads set the clock: 9.0 ns of access at slow, times 1.05, p
 capture setup is about 10.0 ns of the 11.111 ns period, less the SRAM clock advance. ``A_DOUT`` goes straight into a
 capture register beside the pins. The corner-buffer read (5.2 ns access) also goes straight into a capture register.
 
+The store banks are simulated with the project's own model of ``RM_IHPSG13_1P_2048x64_c2_bm_bist``, which keeps
+the PDK's memory behaviour and fails the run with an error at any access edge (``A_CLK`` rising with ``A_MEN``
+high) that comes less than 1.5 core periods after the bank's previous access edge. Because the store clock is
+gated, the model measures time rather than edges, against the core period that it reads from ``+period_ns``, and a
+run without that plusarg stops. You can see it fail with ``make check-sram-model``, whose fault
+``store_back_to_back`` drives two store accesses in consecutive cycles.
+
 Sizing parameter
 ----------------
 

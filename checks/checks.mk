@@ -42,6 +42,9 @@ UTIL_FREEZE_PCT := 53.9
 # A clock net that drives more loads than this has no built tree behind it
 CLOCK_FANOUT_MOST := 32
 
+# Core clock period at which the testbench runs the design, as sign-off's bench does
+CORE_PERIOD_NS := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
 # Inputs, the latest each check can take
 CELLS_INPUTS ?= $(BUILD)/synth/synth.v $(BUILD)/final.def
 GATING_INPUT ?= $(BUILD)/final.def
@@ -118,14 +121,14 @@ check-idle-power: $(POWER_NETLIST) $(POWER_LAYOUT)
 	@$(PYTHON) checks/idle_power.py --netlist $< $(if $(POWER_LAYOUT),--layout $(POWER_LAYOUT)) \
 	  $(if $(POWER_SPEF),--spef $(POWER_SPEF)) --sdc $(FUNC_SDC) \
 	  --out $(CHECKS_BUILD)/idle_power --tool "$(POWER_TOOL)" --threads $(CHECK_THREADS) --most-pct $(IDLE_MOST_PCT) \
-	  --load-most-mw $(FULL_LOAD_MOST_MW) --idle-most-mw $(IDLE_MOST_MW)
+	  --load-most-mw $(FULL_LOAD_MOST_MW) --idle-most-mw $(IDLE_MOST_MW) --period-ns $(CORE_PERIOD_NS)
 
 # No control output unknown after reset, on the RTL and on the final netlist
 check-fourstate: $(FOURSTATE_NETLIST)
 	@mkdir -p $(CHECKS_BUILD)/fourstate
-	@printf '%s\n' $(RTL_FILES) checks/fourstate_tb.sv $(KIT_MODELS) +label=rtl > $(CHECKS_BUILD)/fourstate/rtl.f
+	@printf '%s\n' $(RTL_FILES) checks/fourstate_tb.sv $(KIT_MODELS) +label=rtl +period_ns=$(CORE_PERIOD_NS) > $(CHECKS_BUILD)/fourstate/rtl.f
 	@$(call check_sim,$(CHECKS_BUILD)/fourstate/rtl.f,fourstate_tb,fourstate-rtl,$(CHECKS_BUILD)/fourstate/rtl.log)
-	@printf '%s\n' -nospecify $< checks/fourstate_tb.sv $(KIT_MODELS) +label=netlist > $(CHECKS_BUILD)/fourstate/netlist.f
+	@printf '%s\n' -nospecify $< checks/fourstate_tb.sv $(KIT_MODELS) +label=netlist +period_ns=$(CORE_PERIOD_NS) > $(CHECKS_BUILD)/fourstate/netlist.f
 	@$(call check_sim,$(CHECKS_BUILD)/fourstate/netlist.f,fourstate_tb,fourstate-netlist,$(CHECKS_BUILD)/fourstate/netlist.log)
 
 # Shift a pattern through every chain of the final netlist
@@ -343,7 +346,7 @@ power-groups-selftest:
 # that one, and the same run at 8.333 ns must fail where the sign-off bench fails.
 MUTE_RESET_PERIOD_NS := 8.30
 MUTE_RESET_FILES = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-  $(RTL_FILES) $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_2048x64_c2_bm_bist.v sim/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+  $(RTL_FILES) sim/RM_IHPSG13_1P_2048x64_c2_bm_bist.v sim/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v tb/karst_dly_tb.sv +test=mute_reset
 
 # Run the testbench's mute_reset run at a period: $(1) period in ns, $(2) log

@@ -3,7 +3,6 @@
 
 module fourstate_tb;
 
-  localparam real CORE_PERIOD_NS = 11.111;
   localparam real FAB_PERIOD_NS = 25.0;
   localparam int RESET_CYCLES = 4;
   localparam int WATCH_CYCLES = 64;
@@ -66,9 +65,14 @@ module fourstate_tb;
     .scan_out(scan_out)
   );
 
+  // Take the core period from the run, as the testbench does
+  real core_period_ns;
+
   initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns))
+      $fatal(1, "FAIL fourstate - no +period_ns given");
     clk_core = 1'b0;
-    forever #(CORE_PERIOD_NS / 2.0) clk_core = ~clk_core;
+    forever #(core_period_ns / 2.0) clk_core = ~clk_core;
   end
 
   initial begin

@@ -204,6 +204,7 @@ def main():
     parser.add_argument("--layout", default="", help="routed DEF of the netlist, whose wires are extracted for power")
     parser.add_argument("--spef", default="")
     parser.add_argument("--run", default="workload")
+    parser.add_argument("--period-ns", required=True, help="core clock period that the testbench runs at")
     args = parser.parse_args()
 
     project = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -217,8 +218,9 @@ def main():
     models = write_cell_models(kit_ref, out_dir)
     sources = [os.path.join(project, "tb", "karst_dly_tb.sv"), os.path.join(project, "checks", "power_trace.sv"), netlist,
                models, f"{kit_ref}/sg13g2_stdcell/verilog/sg13g2_udp.v"]
-    sources += [f"{kit_ref}/sg13g2_sram/verilog/{name}.v" for name in
-                ("RM_IHPSG13_1P_2048x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_core_behavioral_bm_bist")]
+    sources += [os.path.join(project, "sim", f"{name}.v") for name in
+                ("RM_IHPSG13_1P_2048x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist")]
+    sources.append(f"{kit_ref}/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
     for path in sources:
         require_file(path)
     options = ["--binary", "--timing", "--trace-saif", "--trace-underscore", "-Wno-fatal", "-Wno-lint", "-Wno-style",
@@ -242,7 +244,8 @@ def main():
 
     # Run the workload once to read its windows, and see that it passes on the netlist
     run_log = os.path.join(out_dir, "workload.log")
-    run([binary, f"+test={args.run}"], run_log, cwd=project)
+    period = f"+period_ns={args.period_ns}"
+    run([binary, f"+test={args.run}", period], run_log, cwd=project)
     with open(run_log) as log:
         text = log.read()
     lines = [line for line in text.split("\n") if line.strip() and not line.startswith("- ")]
@@ -266,7 +269,7 @@ def main():
             name, end_ns = pending.pop(0)
             saif = os.path.join(out_dir, f"{name}.saif")
             log = open(os.path.join(out_dir, f"{name}.log"), "w")
-            process = subprocess.Popen([binary, f"+test={args.run}", f"+saif={saif}", f"+saif_end_ns={end_ns}"],
+            process = subprocess.Popen([binary, f"+test={args.run}", f"+saif={saif}", f"+saif_end_ns={end_ns}", period],
                                        stdout=log, stderr=subprocess.STDOUT, cwd=project)
             active.append((name, process, log, saif))
         name, process, log, saif = active.pop(0)

@@ -1,10 +1,12 @@
 # Karst-DLY sign-off configuration, release 3.0 (120 MHz)
 include = "signoff/karst_dly_120.limits.toml"
-design = "design.json"
+design = "$design_file"
 
-# The build folder, which a trial run may point elsewhere with -D build=...
+# The build folder, which a trial run may point elsewhere with -D build=..., and the design file, which only the
+# stand-in run of the function checks at 8.30 ns points elsewhere (make function-standin)
 [vars]
 build = "build/karst_dly"
+design_file = "design.json"
 
 [files]
 synth = "$build/synth/synth.v"

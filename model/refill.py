@@ -1,11 +1,13 @@
 """Refill and lead-time figures"""
 
+import argparse
 import concurrent.futures
 import copy
+import functools
 import sys
 
 from .delay import Descriptor, check_compiler_rule, cells
-from .schedule import FRAME, PENDING_FRAMES, Schedule
+from .schedule import FRAME, LONGEST_CODEWORD, PENDING_FRAMES, READ_INTERVAL, RELEASE_2_READ_INTERVAL, Schedule
 
 GUARANTEE_FRAMES = 32
 LIMIT_FRAMES = 0.75 * GUARANTEE_FRAMES
@@ -14,6 +16,12 @@ STEP = 4096
 AXES = {"x": 0, "y": 1, "z": 2}
 MOVES = ["+x", "-x", "+y", "-y", "+z", "-z"]
 WORKERS = 3
+
+# store read interval, core clock period in ns and store access of each release
+RELEASES = {
+    "3.0": (READ_INTERVAL, 8.333, "a store read every other cycle at most"),
+    "2.0": (RELEASE_2_READ_INTERVAL, 11.111, "a store read every cycle"),
+}
 
 
 def line(cell, moves, count):
@@ -64,18 +72,18 @@ def pending_line():
     return line((0, 6, DEEPEST_CELL), [("+x", 1, 32)], 100)
 
 
-def lead_time(descriptor):
+def lead_time(descriptor, read_interval=READ_INTERVAL):
     """Cycles from acceptance on an idle core until the line's first two cells are loaded."""
-    schedule = Schedule()
+    schedule = Schedule(read_interval=read_interval)
     schedule.offer(0, descriptor)
     schedule.run_until(lambda: len(schedule.jobs) >= 2 and all(j.loaded for j in schedule.jobs[:2]), 200000)
     return max(j.loaded for j in schedule.jobs[:2])
 
 
-def crossing_schedule(descriptor, event_point):
+def crossing_schedule(descriptor, event_point, read_interval):
     """A schedule of the line alone, strobed when its first two cells are loaded, and its event cycle."""
-    strobe = lead_time(descriptor)
-    schedule = Schedule()
+    strobe = lead_time(descriptor, read_interval)
+    schedule = Schedule(read_interval=read_interval)
     schedule.offer(0, descriptor)
     schedule.strobe(strobe)
     schedule.run(1)
@@ -92,9 +100,9 @@ def third_cell_frames(schedule, event):
     return (job.loaded - event) / FRAME
 
 
-def crossing_figure(descriptor, event_point):
+def crossing_figure(descriptor, event_point, read_interval):
     """Frames from the start of frame event_point until the job it opens is loaded, with no other line."""
-    schedule, event = crossing_schedule(descriptor, event_point)
+    schedule, event = crossing_schedule(descriptor, event_point, read_interval)
     return third_cell_frames(schedule, event)
 
 
@@ -103,15 +111,16 @@ def pending_offsets():
     last = -PENDING_FRAMES * FRAME
     offsets = set(range(-32 * FRAME, 1, 4 * FRAME))
     offsets.update(range(last - FRAME // 2, last + FRAME + 1, 4))
+    offsets.update(range(last + FRAME - 8, last + FRAME + 1))
     offsets.update([-FRAME, -8, -4, -2])
     return sorted(offsets)
 
 
-def worst_with_pending(descriptor, event_point):
+def worst_with_pending(descriptor, event_point, read_interval):
     """The worst figure over the pending line's acceptance times, and the earliest time that gives it.
 
     Each trial is a copy of one run of the line alone, taken at the acceptance cycle."""
-    schedule, event = crossing_schedule(descriptor, event_point)
+    schedule, event = crossing_schedule(descriptor, event_point, read_interval)
     worst = None
     for offset in pending_offsets():
         schedule.run(max(1, event + offset))
@@ -144,14 +153,14 @@ def cases():
                 last = (3, 3, DEEPEST_CELL - 1)
             else:
                 last = (3, 3, DEEPEST_CELL)
-            kind = "depth crossing" if second[1] == "z" else "lateral crossing"
+            kind = f"depth crossing {second}" if second[1] == "z" else "lateral crossing"
             yield kind, f"{first} at 32, {second} at 64", two_crossings(last, first, second, 32), 32
 
 
-def case_figures(case):
+def case_figures(case, read_interval):
     kind, name, descriptor, event_point = case
-    alone = crossing_figure(descriptor, event_point)
-    contended, offset = worst_with_pending(descriptor, event_point)
+    alone = crossing_figure(descriptor, event_point, read_interval)
+    contended, offset = worst_with_pending(descriptor, event_point, read_interval)
     return kind, name, alone, contended, offset
 
 
@@ -162,17 +171,24 @@ def lead_lines():
 
 
 def main():
+    parser = argparse.ArgumentParser(description="Refill and lead-time figures of the decode schedule")
+    parser.add_argument("--release", choices=sorted(RELEASES), default="3.0", help="store access and clock")
+    release = parser.parse_args().release
+    read_interval, period, access = RELEASES[release]
+
+    print(f"Release {release}: {access}, clock period {period} ns, every codeword {LONGEST_CODEWORD} bits long")
     print("Refill at the deepest node, in frames of 80 cycles, from the event to the next cell loaded")
     print(f"The guarantee is {GUARANTEE_FRAMES} frames between crossings and the limit is {LIMIT_FRAMES:g}.")
     worst = {}
+    figures = functools.partial(case_figures, read_interval=read_interval)
     with concurrent.futures.ProcessPoolExecutor(max_workers=WORKERS) as pool:
-        for kind, name, alone, contended, offset in pool.map(case_figures, list(cases())):
-            print(f"  {kind:17s} {name:22s} alone {alone:6.2f}  with a pending line {contended:6.2f}"
+        for kind, name, alone, contended, offset in pool.map(figures, list(cases())):
+            print(f"  {kind:18s} {name:22s} alone {alone:6.2f}  with a pending line {contended:6.2f}"
                   f" (worst when accepted {offset:+d} cycles from the event)", flush=True)
             for key, value in ((kind + ", alone", alone), (kind + ", with a pending line", contended)):
                 worst[key] = max(worst.get(key, 0), value)
 
-    leads = {move: lead_time(descriptor) for move, descriptor in lead_lines().items()}
+    leads = {move: lead_time(descriptor, read_interval) for move, descriptor in lead_lines().items()}
     print()
     print(f"{'case':40s} {'frames':>7s} {'limit':>6s}")
     failed = False
@@ -183,7 +199,7 @@ def main():
     print("lead time from an idle core, first cell at the deepest node, second cell by "
           + ", ".join(f"{move} {cycles}" for move, cycles in leads.items()) + " cycles")
     lead = max(leads.values())
-    print(f"least lead time from an idle core: {lead} cycles, {lead / FRAME:.2f} frames, {lead * 11.111 / 1000:.2f} us")
+    print(f"least lead time from an idle core: {lead} cycles, {lead / FRAME:.2f} frames, {lead * period / 1000:.2f} us")
     if failed:
         print("REFILL FAIL: a case is over the limit")
         return 1

@@ -3,7 +3,7 @@
 from dataclasses import dataclass, field
 
 from .delay import cells, corner
-from .table import GROUPS, bank_of
+from .table import ELEMENTS, GROUPS, bank_of
 
 FRAME = 80
 READ_CYCLES = 64
@@ -15,6 +15,21 @@ BUFFERS = 8
 STEPS = 4
 CONTEXTS = 2
 PENDING_FRAMES = 10
+
+# store reads, each word used from the third cycle after its read edge
+READ_LATENCY = 3
+READ_CREDIT = 4
+READ_INTERVAL = 2
+RELEASE_2_READ_INTERVAL = 1
+
+# The first record word is read so that it can be used in cycle RECORD_START of the record, counted from 0 at
+# its plan cycle. The RTL reads it one cycle earlier, so the model's record start is one cycle longer.
+FIRST_READ = RECORD_START - READ_LATENCY
+
+# bit window
+WORD_BITS = 64
+WINDOW_BITS = 33
+LONGEST_CODEWORD = 33
 
 # lanes of a decoded node's writes: each group's held-back head, then its other 15 values
 WRITE_LANES = [j % 4 for _ in range(GROUPS) for j in range(16)]
@@ -49,6 +64,42 @@ class ColumnEntry:
             self.previous_valid = False
 
 
+def longest_record(node):
+    return [LONGEST_CODEWORD] * ELEMENTS
+
+
+class Window:
+    """Record words in flight from the store bank and held in the bit window."""
+
+    def __init__(self, plan_cycle, read_interval):
+        self.read_interval = read_interval
+        self.first_read = plan_cycle + FIRST_READ
+        self.last_read = self.first_read
+        self.reads = [self.first_read]
+        self.words = 0
+        self.position = 0
+
+    def advance(self, cycle):
+        """Take in the words that arrive for this cycle, then issue a read on credit."""
+        while self.reads and self.reads[0] + READ_LATENCY <= cycle:
+            self.reads.pop(0)
+            self.words += 1
+        if cycle < self.first_read or cycle + 1 - self.last_read < self.read_interval:
+            return
+        if self.words + len(self.reads) < READ_CREDIT:
+            self.last_read = cycle + 1
+            self.reads.append(cycle + 1)
+
+    def have_bits(self):
+        return self.words >= 2 or (self.words == 1 and WORD_BITS - self.position >= WINDOW_BITS)
+
+    def take(self, length):
+        self.position += length
+        if self.position >= WORD_BITS:
+            self.position -= WORD_BITS
+            self.words -= 1
+
+
 def decode_order(bank, cell):
     """Return (column, z, face) of the four nodes of a decoder's job, in step order."""
     near, far = cell[2], (cell[2] + 1) % 16
@@ -58,17 +109,21 @@ def decode_order(bank, cell):
 
 
 class Decoder:
-    def __init__(self, bank, column_order=True, step_back=True):
+    def __init__(self, bank, column_order=True, step_back=True, read_interval=READ_INTERVAL,
+                 record_lengths=longest_record):
         self.bank = bank
         self.column_order = column_order
         self.step_back = step_back
+        self.read_interval = read_interval
+        self.record_lengths = record_lengths
         self.entries = [[ColumnEntry(), ColumnEntry()] for _ in range(CONTEXTS)]
         self.order = [None] * CONTEXTS
         self.plan = []
         self.node = None
         self.targets = []
+        self.lengths = []
+        self.window = None
         self.position = 0
-        self.start_left = 0
         self.busy_cycles = 0
         self.walk_nodes = 0
         self.back_nodes = 0
@@ -128,13 +183,13 @@ class Decoder:
                 self.plan.extend(("walk", entry, k, None) for k in range(z))
         self.plan.append(("decode", entry, z, face))
         self.targets = []
+        self.lengths = []
         self.position = 0
-        self.start_left = 0
 
-    def next_node(self):
+    def next_node(self, cycle):
         kind, entry, z, face = self.plan.pop(0)
         self.node = (kind, entry, z)
-        self.start_left = RECORD_START
+        self.window = Window(cycle, self.read_interval)
         self.targets = [None] * HEADS
         if kind == "walk":
             self.walk_nodes += 1
@@ -143,24 +198,34 @@ class Decoder:
         else:
             self.decoded_nodes += 1
             self.targets += [lane + 4 * face for lane in WRITE_LANES]
+
+        # codeword length of each target, 0 for a held-back head write
+        record = self.record_lengths((*entry.column, z + 1 if kind == "back" else z))
+        self.lengths = list(record[:HEADS])
+        if kind == "decode":
+            for g in range(GROUPS):
+                first = HEADS + 15 * g
+                self.lengths += [0] + list(record[first:first + 15])
         self.position = 0
 
     def done(self):
-        return not self.plan and self.start_left == 0 and self.position >= len(self.targets)
+        return not self.plan and self.position >= len(self.targets)
 
-    def cycle(self, room, taken):
-        """Run one cycle: return the queue pushed into, or None."""
-        if self.start_left == 0 and self.position >= len(self.targets):
+    def cycle(self, now, room, taken):
+        """Run cycle now: return the queue pushed into, or None."""
+        if self.position >= len(self.targets):
             if not self.plan:
                 return None
-            self.next_node()
+            self.next_node(now)
         self.busy_cycles += 1
-        if self.start_left > 0:
-            self.start_left -= 1
-            return None
+        self.window.advance(now)
         target = self.targets[self.position]
+        length = self.lengths[self.position]
+        if length and not self.window.have_bits():
+            return None
         if target is not None and (room[target] <= 0 or target in taken):
             return None
+        self.window.take(length)
         self.position += 1
         if self.position == HEADS:
             kind, entry, z = self.node
@@ -240,10 +305,15 @@ class Schedule:
     step_back drops that rule (field order always, or a walk from node 0), to show which cases need it.
 
     mute is CTRL.MUTE. The host can change it only while the core is idle, so it holds for whole lines. A muted
-    line runs, loads and underruns exactly as an unmuted one, and none of its frames drives beats."""
+    line runs, loads and underruns exactly as an unmuted one, and none of its frames drives beats.
 
-    def __init__(self, toggle=False, step_gap=0, column_order=True, step_back=True, mute=False):
-        self.decoders = [Decoder(bank, column_order, step_back) for bank in range(2)]
+    read_interval is 2 for the store access of release 3.0, at most every other cycle, and 1 for release 2.0.
+    record_lengths gives the codeword lengths of a node's record in record order, the longest everywhere unless a
+    table is given."""
+
+    def __init__(self, toggle=False, step_gap=0, column_order=True, step_back=True, mute=False,
+                 read_interval=READ_INTERVAL, record_lengths=longest_record):
+        self.decoders = [Decoder(bank, column_order, step_back, read_interval, record_lengths) for bank in range(2)]
         self.queues = [[] for _ in range(BUFFERS)]
         self.slot_owner = [None] * SLOTS
         self.lines = []
@@ -381,7 +451,7 @@ class Schedule:
         if job is not None and job.step_starts[-1] < self.cycle:
             taken = set()
             for number, decoder in enumerate(self.decoders):
-                target = decoder.cycle(room, taken)
+                target = decoder.cycle(self.cycle, room, taken)
                 if target is not None:
                     taken.add(target)
                     self.queues[target].append(job)

@@ -3,7 +3,7 @@
 import math
 import random
 
-from .code import BitReader, BitWriter, codeword, residual
+from .code import BitReader, BitWriter, code_length, codeword, residual
 
 ELEMENTS = 256
 GROUPS = 16
@@ -69,6 +69,18 @@ def record_words(table, node, k):
     for r in record_residuals(table, node):
         writer.put(*codeword(r, k))
     return writer.words()
+
+
+def record_lengths(table, k):
+    """Return a function that gives the codeword lengths of a node's record, in record order."""
+    lengths = {node: [code_length(r, k) for r in record_residuals(table, node)] for node in table.nodes()}
+
+    def of_node(node):
+        if node not in lengths:
+            raise KeyError(f"node {node} is outside the table's grid {table.shape}")
+        return lengths[node]
+
+    return of_node
 
 
 def build_image(table, k):

@@ -120,9 +120,13 @@ class DelayTest(unittest.TestCase):
             delay.check_compiler_rule(delay.Descriptor(0, 0, 0, 0, 0, 256, 40))
 
 
+RELEASE_2 = schedule.RELEASE_2_READ_INTERVAL
+RELEASE_3 = schedule.READ_INTERVAL
+
+
 class ScheduleTest(unittest.TestCase):
-    def run_line(self, descriptor, strobe=None, until=None):
-        run = schedule.Schedule()
+    def run_line(self, descriptor, strobe=None, until=None, read_interval=RELEASE_3):
+        run = schedule.Schedule(read_interval=read_interval)
         run.offer(0, descriptor)
         if strobe is not None:
             run.strobe(strobe)
@@ -150,16 +154,19 @@ class ScheduleTest(unittest.TestCase):
         self.assertEqual(len(line.frames), 80)
 
     def test_step_times(self):
+        # every codeword 33 bits: one stall on words in the heads of each record of release 3.0
         descriptor = refill.line((0, 0, 0), [("+x", 100, 128)], 90)
-        run = self.run_line(descriptor)
-        line = run.lines[0]
-        run.run_until(lambda: line.jobs and line.jobs[0].loaded, 20000)
-        starts = line.jobs[0].step_starts
-        # decoder 1 walks node 0 before its far node in steps 0 and 2
-        self.assertEqual(starts[1] - starts[0], 1 + 24 + 280)
-        self.assertEqual(starts[2] - starts[1], 1 + 280)
-        self.assertEqual(starts[3] - starts[2], 1 + 24 + 280)
-        self.assertLess(line.jobs[0].loaded - starts[3], 1 + 280 + 4)
+        for read_interval, walked, decoded in ((RELEASE_2, 24, 280), (RELEASE_3, 25, 281)):
+            run = self.run_line(descriptor, read_interval=read_interval)
+            line = run.lines[0]
+            run.run_until(lambda: line.jobs and line.jobs[0].loaded, 20000)
+            starts = line.jobs[0].step_starts
+
+            # decoder 1 walks node 0 before its far node in steps 0 and 2
+            self.assertEqual(starts[1] - starts[0], 1 + walked + decoded)
+            self.assertEqual(starts[2] - starts[1], 1 + decoded)
+            self.assertEqual(starts[3] - starts[2], 1 + walked + decoded)
+            self.assertLess(line.jobs[0].loaded - starts[3], 1 + decoded + 4)
 
     def test_barrier_and_faces(self):
         # a lateral crossing: one decoder walks a new column while the other has none
@@ -187,16 +194,18 @@ class ScheduleTest(unittest.TestCase):
     def test_held_back_heads(self):
         self.assertEqual(schedule.WRITE_LANES, [0, 1, 2, 3] * 64)
         descriptor = refill.line((0, 0, 0), [("+x", 100, 128)], 90)
-        run = self.run_line(descriptor)
-        run.pushes = []
-        line = run.lines[0]
-        run.run_until(lambda: line.jobs and line.jobs[0].loaded, 20000)
-        start = line.jobs[0].step_starts[0]
-        first = [(c, t) for c, number, t in run.pushes if number == 0]
-        # decoder 0 decodes near node 0 without a walk: record start, then the 16 heads, then the first head write
-        self.assertEqual(first[0][0], start + schedule.RECORD_START + schedule.HEADS + 1)
-        self.assertEqual([t for _, t in first[:256]], [lane for lane in schedule.WRITE_LANES])
-        self.assertEqual(first[255][0], start + 280)
+        for read_interval, stalls in ((RELEASE_2, 0), (RELEASE_3, 1)):
+            run = self.run_line(descriptor, read_interval=read_interval)
+            run.pushes = []
+            line = run.lines[0]
+            run.run_until(lambda: line.jobs and line.jobs[0].loaded, 20000)
+            start = line.jobs[0].step_starts[0]
+            first = [(c, t) for c, number, t in run.pushes if number == 0]
+
+            # decoder 0 decodes near node 0 without a walk: record start, the 16 heads, then the first head write
+            self.assertEqual(first[0][0], start + schedule.RECORD_START + schedule.HEADS + stalls + 1)
+            self.assertEqual([t for _, t in first[:256]], [lane for lane in schedule.WRITE_LANES])
+            self.assertEqual(first[255][0], start + 280 + stalls)
 
     def test_contexts(self):
         run = schedule.Schedule()
@@ -315,9 +324,9 @@ class ScheduleTest(unittest.TestCase):
                     self.assertGreaterEqual(len(queue), before[q])
         self.assertTrue(line.frames[0])
 
-    def step_records(self, descriptor, job_number):
+    def step_records(self, descriptor, job_number, read_interval=RELEASE_3):
         """Run a line alone until a job is loaded, and return each decoder's walks and step backs by step of it."""
-        run = self.run_line(descriptor)
+        run = self.run_line(descriptor, read_interval=read_interval)
         line = run.lines[0]
         records = []
         seen = 0
@@ -363,7 +372,7 @@ class ScheduleTest(unittest.TestCase):
     def test_step_back(self):
         # a -z crossing: every decoder steps back once in each column instead of walking from node 0
         descriptor = refill.line((1, 1, 6), [("-z", 1, 64)], 10)
-        run, counts = self.step_records(descriptor, 1)
+        run, counts = self.step_records(descriptor, 1, RELEASE_2)
         self.assertEqual(counts, [[(0, 1), (0, 0)], [(0, 0), (0, 1)], [(0, 1), (0, 0)], [(0, 0), (0, 1)]])
         line = run.lines[0]
         starts = line.jobs[1].step_starts
@@ -373,7 +382,7 @@ class ScheduleTest(unittest.TestCase):
         self.assertEqual(entries, [[(6, True), (6, True)], [(5, False), (5, False)]])
 
         # without the step back each step walks nodes 0 to 4, four nodes more than the step back
-        run = schedule.Schedule(step_back=False)
+        run = schedule.Schedule(step_back=False, read_interval=RELEASE_2)
         run.offer(0, descriptor)
         run.run_until(lambda: run.lines and len(run.lines[0].jobs) > 1 and run.lines[0].jobs[1].loaded, 40000)
         self.assertEqual([d.back_nodes for d in run.decoders], [0, 0])
@@ -417,6 +426,113 @@ class ScheduleTest(unittest.TestCase):
     def test_lead_time(self):
         lead = refill.lead_time(refill.two_crossings((3, 3, 14), "+x", "+x", 1))
         self.assertGreater(lead, 2 * 4 * 281)
+
+
+def record_times(kind, read_interval, lengths, open_cycle=None):
+    """Run one decoder through one record, with queue room in every cycle or only where open_cycle says.
+
+    Return the cycle of each symbol or head write from the plan cycle, and every store read edge."""
+    decoder = schedule.Decoder(0, read_interval=read_interval, record_lengths=lambda node: lengths)
+    entry = schedule.ColumnEntry()
+    entry.take((0, 0))
+    decoder.plan = [(kind, entry, 3, 0)]
+    times = []
+    edges = []
+    cycle = 0
+    while not decoder.done():
+        room = [1 if open_cycle is None or open_cycle(cycle) else 0] * schedule.BUFFERS
+        position = decoder.position
+        decoder.cycle(cycle, room, set())
+        window = decoder.window
+        if not edges or edges[-1] != window.last_read:
+            edges.append(window.last_read)
+        if window.words + len(window.reads) > schedule.READ_CREDIT:
+            raise AssertionError(f"more than {schedule.READ_CREDIT} words held or in flight in cycle {cycle}")
+        if decoder.position > position:
+            times.append(cycle)
+        cycle += 1
+    return times, edges
+
+
+def refill_window(cycle):
+    return cycle % schedule.FRAME >= schedule.READ_CYCLES
+
+
+class StoreAccessTest(unittest.TestCase):
+    def test_long_codewords_stall_in_release_3(self):
+        longest = [33] * table.ELEMENTS
+        times, _ = record_times("walk", RELEASE_2, longest)
+        self.assertEqual(times, list(range(8, 24)))
+
+        # word 1 is usable two cycles after word 0, and 33 bits of it are needed by the second symbol
+        times, _ = record_times("walk", RELEASE_3, longest)
+        self.assertEqual(times, [8] + list(range(10, 25)))
+
+        for read_interval, cycles in ((RELEASE_2, 280), (RELEASE_3, 281)):
+            times, _ = record_times("decode", read_interval, longest)
+            self.assertEqual(len(times), 16 + 256)
+            self.assertEqual(times[-1] + 1, cycles)
+
+    def test_short_codewords_never_stall(self):
+        for length in (1, 17, 31):
+            for read_interval in (RELEASE_2, RELEASE_3):
+                times, _ = record_times("walk", read_interval, [length] * table.ELEMENTS)
+                self.assertEqual(times, list(range(8, 24)))
+                times, _ = record_times("decode", read_interval, [length] * table.ELEMENTS)
+                self.assertEqual(times, list(range(8, 280)))
+
+    def test_read_edges(self):
+        longest = [33] * table.ELEMENTS
+        for read_interval in (RELEASE_2, RELEASE_3):
+            for open_cycle in (None, refill_window):
+                _, edges = record_times("decode", read_interval, longest, open_cycle)
+                self.assertEqual(edges[0], schedule.FIRST_READ)
+                self.assertGreaterEqual(min(b - a for a, b in zip(edges, edges[1:])), read_interval)
+        _, edges = record_times("decode", RELEASE_2, longest)
+        self.assertEqual(edges[:4], [5, 6, 7, 8])
+        _, edges = record_times("decode", RELEASE_3, longest)
+        self.assertEqual(edges[:4], [5, 7, 9, 11])
+
+    def test_longest_codewords_are_the_worst(self):
+        # a record of mixed lengths finishes no later than one of the longest, whatever the queue room
+        rng = random.Random(5)
+        lengths = sorted({code.code_length(r, 0) for r in table.extreme_residuals(0)})
+        for phase in range(0, schedule.FRAME, 9):
+            def open_cycle(cycle):
+                return refill_window(cycle + phase)
+            longest, _ = record_times("decode", RELEASE_3, [33] * table.ELEMENTS, open_cycle)
+            for _ in range(5):
+                mixed = [rng.choice(lengths) for _ in range(table.ELEMENTS)]
+                times, _ = record_times("decode", RELEASE_3, mixed, open_cycle)
+                self.assertLessEqual(times[-1], longest[-1])
+
+    def test_table_lengths(self):
+        source = table.adversarial_table((2, 2, 2), 0, 7, [(1, 0, 1)])
+        lengths = table.record_lengths(source, 0)
+        record = lengths((1, 0, 1))
+        self.assertEqual(record, [code.code_length(r, 0) for r in table.record_residuals(source, (1, 0, 1))])
+        self.assertIn(33, record)
+        with self.assertRaises(KeyError):
+            lengths((2, 0, 0))
+
+        # a decoded node takes its own record, with no bits for the held-back head writes
+        decoder = schedule.Decoder(1, record_lengths=lengths)
+        entry = schedule.ColumnEntry()
+        entry.take((1, 0))
+        decoder.plan = [("decode", entry, 1, 0)]
+        decoder.next_node(0)
+        self.assertEqual(decoder.lengths[:16], record[:16])
+        self.assertEqual(decoder.lengths[16:32], [0] + record[16:31])
+        self.assertEqual(sum(decoder.lengths), sum(record))
+
+    def test_release_2_figures(self):
+        lateral = refill.two_crossings((3, 3, refill.DEEPEST_CELL), "+x", "+x", 32)
+        depth = refill.two_crossings((3, 3, refill.DEEPEST_CELL - 1), "+x", "-z", 32)
+        self.assertEqual(round(refill.crossing_figure(lateral, 32, RELEASE_2), 2), 21.93)
+        self.assertEqual(round(refill.crossing_figure(depth, 32, RELEASE_2), 2), 18.82)
+        lead = refill.lead_time(refill.line((3, 3, refill.DEEPEST_CELL), [("+x", 1, 32)], 40), RELEASE_2)
+        self.assertEqual(lead, 3330)
+        self.assertGreater(refill.crossing_figure(depth, 32, RELEASE_3), 18.82)
 
 
 if __name__ == "__main__":

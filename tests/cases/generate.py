@@ -20,6 +20,9 @@ MARGIN_LEAST = 100
 # idle cycles between steps in the slower reading of the schedule
 STEP_GAP = 8
 
+# The files were made with the store access of release 2.0, a read every cycle, and are kept as they are.
+LOCKED_READ_INTERVAL = schedule.RELEASE_2_READ_INTERVAL
+
 TABLES = {
     0: ((3, 2, 16), 10, [(1, 0, 2), (2, 1, 7)]),
     1: ((2, 2, 3), 11, [(0, 1, 1), (1, 1, 2)]),
@@ -35,7 +38,8 @@ def margin(cycles):
 def readings():
     """Schedules for every reading that the bench must allow: either choice of line context for a line
     accepted alone (the specification leaves it open), each with steps as the model has them and slower."""
-    return [schedule.Schedule(toggle=toggle, step_gap=gap) for toggle in (False, True) for gap in (0, STEP_GAP)]
+    return [schedule.Schedule(toggle=toggle, step_gap=gap, read_interval=LOCKED_READ_INTERVAL)
+            for toggle in (False, True) for gap in (0, STEP_GAP)]
 
 
 class Spec:
@@ -62,7 +66,7 @@ def load_time(run, active):
 
 def lead_alone(descriptor, run=None):
     """Cycles until the line's first two cells are loaded, from an idle core with no column state."""
-    run = run or schedule.Schedule()
+    run = run or schedule.Schedule(read_interval=LOCKED_READ_INTERVAL)
     run.offer(0, descriptor)
     run.run(1)
     active = run.lines[0]
@@ -215,9 +219,9 @@ def check_needs_rule(name, groups, number, rule, decoder=None):
     """Raise unless line number (from 1) underruns in the nominal reading when the decoders, or the one decoder
     given, drop a rule."""
     if decoder is None:
-        run = schedule.Schedule(**{rule: False})
+        run = schedule.Schedule(read_interval=LOCKED_READ_INTERVAL, **{rule: False})
     else:
-        run = schedule.Schedule()
+        run = schedule.Schedule(read_interval=LOCKED_READ_INTERVAL)
         setattr(run.decoders[decoder], rule, False)
     frames = run_groups(name, run, groups)[number - 1].frames
     empty = [k for k, loaded in enumerate(frames) if not loaded]
@@ -346,7 +350,8 @@ def pending_lines(values):
     slacks = check_timed("pending", specs)
 
     # both pending lines must need the gaps: without them their first frames have no beats
-    without = [ended.frames.count(False) for ended in run_timed(specs, WithoutPendingGaps())]
+    without_gaps = WithoutPendingGaps(read_interval=LOCKED_READ_INTERVAL)
+    without = [ended.frames.count(False) for ended in run_timed(specs, without_gaps)]
     if not without[1] or not without[2]:
         raise RuntimeError(f"pending lines do not need the 10-frame rule: frames without beats {without}")
     write_run("pending", 0, specs, values[0])
@@ -366,7 +371,7 @@ def lead(values):
     tight = specs[0]
     slower = 0
     while slower < 40:
-        run = schedule.Schedule(step_gap=slower + 1)
+        run = schedule.Schedule(step_gap=slower + 1, read_interval=LOCKED_READ_INTERVAL)
         if not all(run_alone(run, tight).frames):
             break
         slower += 1

@@ -74,6 +74,7 @@ class Window:
     def __init__(self, plan_cycle, read_interval):
         self.read_interval = read_interval
         self.first_read = plan_cycle + FIRST_READ
+        self.first_word = self.first_read + READ_LATENCY
         self.last_read = self.first_read
         self.reads = [self.first_read]
         self.words = 0
@@ -128,6 +129,7 @@ class Decoder:
         self.walk_nodes = 0
         self.back_nodes = 0
         self.decoded_nodes = 0
+        self.word_waits = 0
 
     def clear_columns(self):
         for pair in self.entries:
@@ -222,6 +224,8 @@ class Decoder:
         target = self.targets[self.position]
         length = self.lengths[self.position]
         if length and not self.window.have_bits():
+            if now >= self.window.first_word:
+                self.word_waits += 1
             return None
         if target is not None and (room[target] <= 0 or target in taken):
             return None

@@ -431,7 +431,8 @@ class ScheduleTest(unittest.TestCase):
 def record_times(kind, read_interval, lengths, open_cycle=None):
     """Run one decoder through one record, with queue room in every cycle or only where open_cycle says.
 
-    Return the cycle of each symbol or head write from the plan cycle, and every store read edge."""
+    Return the cycle of each symbol or head write from the plan cycle, every store read edge and the cycles in
+    which a symbol waited for a word."""
     decoder = schedule.Decoder(0, read_interval=read_interval, record_lengths=lambda node: lengths)
     entry = schedule.ColumnEntry()
     entry.take((0, 0))
@@ -451,7 +452,7 @@ def record_times(kind, read_interval, lengths, open_cycle=None):
         if decoder.position > position:
             times.append(cycle)
         cycle += 1
-    return times, edges
+    return times, edges, decoder.word_waits
 
 
 def refill_window(cycle):
@@ -461,36 +462,38 @@ def refill_window(cycle):
 class StoreAccessTest(unittest.TestCase):
     def test_long_codewords_stall_in_release_3(self):
         longest = [33] * table.ELEMENTS
-        times, _ = record_times("walk", RELEASE_2, longest)
+        times, _, waits = record_times("walk", RELEASE_2, longest)
         self.assertEqual(times, list(range(8, 24)))
+        self.assertEqual(waits, 0)
 
         # word 1 is usable two cycles after word 0, and 33 bits of it are needed by the second symbol
-        times, _ = record_times("walk", RELEASE_3, longest)
+        times, _, waits = record_times("walk", RELEASE_3, longest)
         self.assertEqual(times, [8] + list(range(10, 25)))
+        self.assertEqual(waits, 1)
 
         for read_interval, cycles in ((RELEASE_2, 280), (RELEASE_3, 281)):
-            times, _ = record_times("decode", read_interval, longest)
+            times, _, _ = record_times("decode", read_interval, longest)
             self.assertEqual(len(times), 16 + 256)
             self.assertEqual(times[-1] + 1, cycles)
 
     def test_short_codewords_never_stall(self):
         for length in (1, 17, 31):
             for read_interval in (RELEASE_2, RELEASE_3):
-                times, _ = record_times("walk", read_interval, [length] * table.ELEMENTS)
+                times, _, _ = record_times("walk", read_interval, [length] * table.ELEMENTS)
                 self.assertEqual(times, list(range(8, 24)))
-                times, _ = record_times("decode", read_interval, [length] * table.ELEMENTS)
+                times, _, _ = record_times("decode", read_interval, [length] * table.ELEMENTS)
                 self.assertEqual(times, list(range(8, 280)))
 
     def test_read_edges(self):
         longest = [33] * table.ELEMENTS
         for read_interval in (RELEASE_2, RELEASE_3):
             for open_cycle in (None, refill_window):
-                _, edges = record_times("decode", read_interval, longest, open_cycle)
+                _, edges, _ = record_times("decode", read_interval, longest, open_cycle)
                 self.assertEqual(edges[0], schedule.FIRST_READ)
                 self.assertGreaterEqual(min(b - a for a, b in zip(edges, edges[1:])), read_interval)
-        _, edges = record_times("decode", RELEASE_2, longest)
+        _, edges, _ = record_times("decode", RELEASE_2, longest)
         self.assertEqual(edges[:4], [5, 6, 7, 8])
-        _, edges = record_times("decode", RELEASE_3, longest)
+        _, edges, _ = record_times("decode", RELEASE_3, longest)
         self.assertEqual(edges[:4], [5, 7, 9, 11])
 
     def test_longest_codewords_are_the_worst(self):
@@ -500,10 +503,10 @@ class StoreAccessTest(unittest.TestCase):
         for phase in range(0, schedule.FRAME, 9):
             def open_cycle(cycle):
                 return refill_window(cycle + phase)
-            longest, _ = record_times("decode", RELEASE_3, [33] * table.ELEMENTS, open_cycle)
+            longest, _, _ = record_times("decode", RELEASE_3, [33] * table.ELEMENTS, open_cycle)
             for _ in range(5):
                 mixed = [rng.choice(lengths) for _ in range(table.ELEMENTS)]
-                times, _ = record_times("decode", RELEASE_3, mixed, open_cycle)
+                times, _, _ = record_times("decode", RELEASE_3, mixed, open_cycle)
                 self.assertLessEqual(times[-1], longest[-1])
 
     def test_table_lengths(self):

@@ -35,11 +35,22 @@ def margin(cycles):
     return max(MARGIN_LEAST, -(-cycles * int(100 * MARGIN_SHARE) // 100))
 
 
-def readings():
+# every schedule run with the release 3.0 store access, for the summary
+release_3_runs = []
+
+
+def readings(lengths=None):
     """Schedules for every reading that the bench must allow: either choice of line context for a line
-    accepted alone (the specification leaves it open), each with steps as the model has them and slower."""
-    return [schedule.Schedule(toggle=toggle, step_gap=gap, read_interval=LOCKED_READ_INTERVAL)
-            for toggle in (False, True) for gap in (0, STEP_GAP)]
+    accepted alone (the specification leaves it open), each with steps as the model has them and slower.
+
+    Given a table's record lengths, the schedules have the store access of release 3.0 instead."""
+    access = {"read_interval": LOCKED_READ_INTERVAL}
+    if lengths is not None:
+        access = {"read_interval": schedule.READ_INTERVAL, "record_lengths": lengths}
+    runs = [schedule.Schedule(toggle=toggle, step_gap=gap, **access) for toggle in (False, True) for gap in (0, STEP_GAP)]
+    if lengths is not None:
+        release_3_runs.extend(runs)
+    return runs
 
 
 class Spec:
@@ -139,35 +150,40 @@ def run_timed(specs, run):
     return run.finished
 
 
-def line_slack(spec, line, nominal=True):
+def line_slack(spec, line, nominal=True, strict=True):
     """Least cycles between a frame start and the load of its cell, and the frames without beats.
 
-    Only the nominal reading holds a tight line to its strobe."""
+    Only the nominal reading holds a tight line to its strobe. Unless strict, a frame that underruns where the
+    line allows none is no error, and counts with its negative slack once its cell is loaded."""
     if line.strobe is None:
         raise RuntimeError("line was not strobed")
     least = None
     for k, loaded in enumerate(line.frames):
+        job = next((j for j in line.jobs if j.index == line.point_cell[k]), None)
         if not loaded:
-            if not spec.underrun and (nominal or not spec.tight):
+            if spec.underrun or (spec.tight and not nominal):
+                continue
+            if strict:
                 raise RuntimeError(f"frame {k} underruns")
-            continue
-        job = next(j for j in line.jobs if j.index == line.point_cell[k])
+            if job is None or job.loaded is None:
+                continue
         slack = line.strobe + FRAME * k - job.loaded
         least = slack if least is None else min(least, slack)
     return least, line.frames.count(False)
 
 
-def check_timed(name, specs):
-    """Check a timed run in every reading and report the least slack of each line."""
+def check_timed(name, specs, lengths=None):
+    """Check a timed run in every reading and report the least slack of each line, against the release 3.0
+    schedule where a table's record lengths are given."""
     worst = [None] * len(specs)
-    for run in readings():
+    for run in readings(lengths):
         finished = run_timed(specs, run)
         for number, (spec, ended) in enumerate(zip(specs, finished)):
             if ended.descriptor is not spec.descriptor:
                 raise RuntimeError(f"{name}: lines end out of order")
             if ended.strobe != spec.strobe:
                 raise RuntimeError(f"{name} line {number + 1}: strobe at {spec.strobe} not taken ({ended.strobe})")
-            least, empty = line_slack(spec, ended)
+            least, empty = line_slack(spec, ended, strict=lengths is None)
             if worst[number] is None or (least is not None and least < worst[number][0]):
                 worst[number] = (least, empty, ended.accepted, ended.strobe)
     return worst
@@ -198,15 +214,16 @@ def run_groups(name, run, groups):
     return held_lines
 
 
-def check_sequence(name, groups):
+def check_sequence(name, groups, lengths=None):
     """Check lines that a run offers in turn on an idle core: a group is a line and any line offered as
-    pending after it (spec, offer cycles after the first's acceptance). Return the least slack of each line."""
+    pending after it (spec, offer cycles after the first's acceptance). Return the least slack of each line,
+    against the release 3.0 schedule where a table's record lengths are given."""
     results = {}
     specs = [spec for group in groups for spec, _ in group]
-    for run in readings():
+    for run in readings(lengths):
         nominal = not run.toggle and not run.step_gap
         for spec, held in zip(specs, run_groups(name, run, groups)):
-            least, empty = line_slack(spec, held, nominal)
+            least, empty = line_slack(spec, held, nominal, strict=lengths is None)
             if spec.tight and not nominal:
                 continue
             key = id(spec)
@@ -291,14 +308,17 @@ def write_run(name, k, specs, values):
               f"run {name}: model beats {{line, focal point, dly_index, dly_delay}}", checks, 24)
 
 
-def report(name, specs, slacks):
+def report(name, specs, slacks, release_3):
     for number, (spec, (least, empty, accepted, strobe)) in enumerate(zip(specs, slacks), 1):
         least_text = "none" if least is None else f"{least} cycles"
         print(f"  {name} line {number}: {spec.descriptor.count} points, crossings {delay.crossings(spec.descriptor)},"
               f" strobe {strobe - accepted} after acceptance, least slack {least_text}, frames without beats {empty}")
+        least, empty, _, _ = release_3[number - 1]
+        least_text = "none" if least is None else f"{least} cycles"
+        print(f"    against the release 3.0 schedule: least slack {least_text}, frames without beats {empty}")
 
 
-def workload(values):
+def workload(values, lengths):
     """Three lines back to back, each strobed at the first cycle that the line before it allows. Line 1
     crosses every 32 points. Line 2 waits as the pending line from the start and is loaded in the gaps
     between line 1's jobs, in columns that line 1 decodes at other depths. Line 3 is taken while line 2 runs."""
@@ -322,10 +342,10 @@ def workload(values):
                 raise RuntimeError(f"workload line {number + 1} is loaded at {loaded}, too late for its strobe")
     slacks = check_timed("workload", specs)
     write_run("workload", 2, specs, values[2])
-    report("workload", specs, slacks)
+    report("workload", specs, slacks, check_timed("workload", specs, lengths[2]))
 
 
-def pending_lines(values):
+def pending_lines(values, lengths):
     """Two lines that each wait as the pending line while the line before them runs, and load only in the gaps
     that the 10-frame rule opens. Each line before them crosses at points 1, 60 and 92 and ends 12 points after
     its last crossing, so its walk ends too late for the pending line's first two cells."""
@@ -355,12 +375,12 @@ def pending_lines(values):
     if not without[1] or not without[2]:
         raise RuntimeError(f"pending lines do not need the 10-frame rule: frames without beats {without}")
     write_run("pending", 0, specs, values[0])
-    report("pending", specs, slacks)
+    report("pending", specs, slacks, check_timed("pending", specs, lengths[0]))
     print(f"  pending lines 2 and 3 have {without[1]} and {without[2]} frames without beats when a pending line"
           " steps only after the active line's walk has ended")
 
 
-def lead(values):
+def lead(values, lengths):
     """The least lead time, an early strobe, a cell whose columns the decoders hold in either context, and three
     lines at the deepest cell that a design without the step back from the older heads, the column order or the
     step back would underrun."""
@@ -397,7 +417,7 @@ def lead(values):
 
     slacks = check_sequence("lead", groups)
     write_run("lead", 0, specs, values[0])
-    report("lead", specs, slacks)
+    report("lead", specs, slacks, check_sequence("lead", groups, lengths[0]))
     print(f"  lead line 1 has no underrun with up to {slower} idle cycles between steps ({8 * slower} in all)")
     print(f"  lead line 3: strobe {held.strobe} after acceptance, against {idle_lead} with every column walked")
     for decoder, frames in enumerate(without_back_one):
@@ -407,10 +427,12 @@ def lead(values):
 
 
 def main():
-    values = {k: write_table(k).values for k in TABLES}
-    workload(values)
-    lead(values)
-    pending_lines(values)
+    sources = {k: write_table(k) for k in TABLES}
+    values = {k: source.values for k, source in sources.items()}
+    lengths = {k: table.record_lengths(source, k) for k, source in sources.items()}
+    workload(values, lengths)
+    lead(values, lengths)
+    pending_lines(values, lengths)
 
     # lines offered on an idle core, and second lines offered while the first is held
     regs_first = procedural(line((0, 0, 0), [], 3))
@@ -432,7 +454,10 @@ def main():
         specs = [spec for group in groups for spec, _ in group]
         slacks = check_sequence(name, groups)
         write_run(name, k, specs, values[k])
-        report(name, specs, slacks)
+        report(name, specs, slacks, check_sequence(name, groups, lengths[k]))
+
+    waits = sum(decoder.word_waits for run in release_3_runs for decoder in run.decoders)
+    print(f"release 3.0 schedule: symbols waited {waits} cycles for store words over {len(release_3_runs)} runs")
 
 
 if __name__ == "__main__":

@@ -72,18 +72,18 @@ def pending_line():
     return line((0, 6, DEEPEST_CELL), [("+x", 1, 32)], 100)
 
 
-def lead_time(descriptor, read_interval=READ_INTERVAL):
+def lead_time(descriptor, **options):
     """Cycles from acceptance on an idle core until the line's first two cells are loaded."""
-    schedule = Schedule(read_interval=read_interval)
+    schedule = Schedule(**options)
     schedule.offer(0, descriptor)
     schedule.run_until(lambda: len(schedule.jobs) >= 2 and all(j.loaded for j in schedule.jobs[:2]), 200000)
     return max(j.loaded for j in schedule.jobs[:2])
 
 
-def crossing_schedule(descriptor, event_point, read_interval):
+def crossing_schedule(descriptor, event_point, options):
     """A schedule of the line alone, strobed when its first two cells are loaded, and its event cycle."""
-    strobe = lead_time(descriptor, read_interval)
-    schedule = Schedule(read_interval=read_interval)
+    strobe = lead_time(descriptor, **options)
+    schedule = Schedule(**options)
     schedule.offer(0, descriptor)
     schedule.strobe(strobe)
     schedule.run(1)
@@ -100,9 +100,9 @@ def third_cell_frames(schedule, event):
     return (job.loaded - event) / FRAME
 
 
-def crossing_figure(descriptor, event_point, read_interval):
+def crossing_figure(descriptor, event_point, **options):
     """Frames from the start of frame event_point until the job it opens is loaded, with no other line."""
-    schedule, event = crossing_schedule(descriptor, event_point, read_interval)
+    schedule, event = crossing_schedule(descriptor, event_point, options)
     return third_cell_frames(schedule, event)
 
 
@@ -116,11 +116,11 @@ def pending_offsets():
     return sorted(offsets)
 
 
-def worst_with_pending(descriptor, event_point, read_interval):
+def worst_with_pending(descriptor, event_point, **options):
     """The worst figure over the pending line's acceptance times, and the earliest time that gives it.
 
     Each trial is a copy of one run of the line alone, taken at the acceptance cycle."""
-    schedule, event = crossing_schedule(descriptor, event_point, read_interval)
+    schedule, event = crossing_schedule(descriptor, event_point, options)
     worst = None
     for offset in pending_offsets():
         schedule.run(max(1, event + offset))
@@ -157,10 +157,10 @@ def cases():
             yield kind, f"{first} at 32, {second} at 64", two_crossings(last, first, second, 32), 32
 
 
-def case_figures(case, read_interval):
+def case_figures(case, options):
     kind, name, descriptor, event_point = case
-    alone = crossing_figure(descriptor, event_point, read_interval)
-    contended, offset = worst_with_pending(descriptor, event_point, read_interval)
+    alone = crossing_figure(descriptor, event_point, **options)
+    contended, offset = worst_with_pending(descriptor, event_point, **options)
     return kind, name, alone, contended, offset
 
 
@@ -173,14 +173,20 @@ def lead_lines():
 def main():
     parser = argparse.ArgumentParser(description="Refill and lead-time figures of the decode schedule")
     parser.add_argument("--release", choices=sorted(RELEASES), default="3.0", help="store access and clock")
-    release = parser.parse_args().release
-    read_interval, period, access = RELEASES[release]
+    parser.add_argument("--without", choices=["column_order", "step_back"], help="drop one decoder rule")
+    arguments = parser.parse_args()
+    read_interval, period, access = RELEASES[arguments.release]
+    options = {"read_interval": read_interval}
+    if arguments.without:
+        options[arguments.without] = False
 
-    print(f"Release {release}: {access}, clock period {period} ns, every codeword {LONGEST_CODEWORD} bits long")
+    print(f"Release {arguments.release}: {access}, clock period {period} ns, every codeword {LONGEST_CODEWORD} bits long")
+    if arguments.without:
+        print(f"Without the rule {arguments.without}")
     print("Refill at the deepest node, in frames of 80 cycles, from the event to the next cell loaded")
     print(f"The guarantee is {GUARANTEE_FRAMES} frames between crossings and the limit is {LIMIT_FRAMES:g}.")
     worst = {}
-    figures = functools.partial(case_figures, read_interval=read_interval)
+    figures = functools.partial(case_figures, options=options)
     with concurrent.futures.ProcessPoolExecutor(max_workers=WORKERS) as pool:
         for kind, name, alone, contended, offset in pool.map(figures, list(cases())):
             print(f"  {kind:18s} {name:22s} alone {alone:6.2f}  with a pending line {contended:6.2f}"
@@ -188,7 +194,7 @@ def main():
             for key, value in ((kind + ", alone", alone), (kind + ", with a pending line", contended)):
                 worst[key] = max(worst.get(key, 0), value)
 
-    leads = {move: lead_time(descriptor, read_interval) for move, descriptor in lead_lines().items()}
+    leads = {move: lead_time(descriptor, **options) for move, descriptor in lead_lines().items()}
     print()
     print(f"{'case':40s} {'frames':>7s} {'limit':>6s}")
     failed = False

@@ -531,11 +531,11 @@ class StoreAccessTest(unittest.TestCase):
     def test_release_2_figures(self):
         lateral = refill.two_crossings((3, 3, refill.DEEPEST_CELL), "+x", "+x", 32)
         depth = refill.two_crossings((3, 3, refill.DEEPEST_CELL - 1), "+x", "-z", 32)
-        self.assertEqual(round(refill.crossing_figure(lateral, 32, RELEASE_2), 2), 21.93)
-        self.assertEqual(round(refill.crossing_figure(depth, 32, RELEASE_2), 2), 18.82)
-        lead = refill.lead_time(refill.line((3, 3, refill.DEEPEST_CELL), [("+x", 1, 32)], 40), RELEASE_2)
+        self.assertEqual(round(refill.crossing_figure(lateral, 32, read_interval=RELEASE_2), 2), 21.93)
+        self.assertEqual(round(refill.crossing_figure(depth, 32, read_interval=RELEASE_2), 2), 18.82)
+        lead = refill.lead_time(refill.line((3, 3, refill.DEEPEST_CELL), [("+x", 1, 32)], 40), read_interval=RELEASE_2)
         self.assertEqual(lead, 3330)
-        self.assertGreater(refill.crossing_figure(depth, 32, RELEASE_3), 18.82)
+        self.assertGreater(refill.crossing_figure(depth, 32, read_interval=RELEASE_3), 18.82)
 
 
 if __name__ == "__main__":

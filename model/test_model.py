@@ -537,6 +537,16 @@ class StoreAccessTest(unittest.TestCase):
         self.assertEqual(lead, 3330)
         self.assertGreater(refill.crossing_figure(depth, 32, read_interval=RELEASE_3), 18.82)
 
+    def test_short_codewords_keep_release_2_figures(self):
+        def short(node):
+            return [31] * table.ELEMENTS
+        depth = refill.two_crossings((3, 3, refill.DEEPEST_CELL - 1), "+x", "-z", 32)
+        figure = refill.crossing_figure(depth, 32, read_interval=RELEASE_3, record_lengths=short)
+        self.assertEqual(round(figure, 2), 18.82)
+        lead = refill.lead_time(refill.line((3, 3, refill.DEEPEST_CELL), [("+x", 1, 32)], 40),
+                                read_interval=RELEASE_3, record_lengths=short)
+        self.assertEqual(lead, 3330)
+
 
 if __name__ == "__main__":
     unittest.main()

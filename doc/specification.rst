@@ -201,12 +201,24 @@ beside the macro.
 Decoder timing
 ~~~~~~~~~~~~~~
 
-A decoder decodes one symbol a cycle whenever it has store data and its target staging queue has room. The store
-word reaches the symbol loop through a capture register and never combinationally. A record start (the index read
-and the first record word) takes at most 8 cycles before its first symbol. A decoded node takes 16 more cycles for
-its held-back head writes, 280 cycles in all when nothing stalls it, and a walked node takes at most 24. These
-figures are what the refill budget below assumes. A step back costs one record start and 16 symbols, 23 cycles, like
-one walked node.
+A decoder decodes one symbol a cycle whenever its bit window holds at least 33 unread bits and its target staging
+queue has room. The bits are counted in whole words, so the window must hold two words, or one word with the bit
+position below 32. The position advances by the length of each codeword, and the oldest word is dropped when it
+passes 64.
+
+At 8.333 ns the store macro needs more than one period from clock to data out, so each store bank is accessed at
+most every other cycle. A decoder reads its record words on a credit of four words held in the window or in flight,
+and never in the cycle after a read. A word is written from the macro straight into the window two cycles after its
+access edge and can be used from the cycle after that, so it never reaches the symbol loop combinationally. The
+window therefore receives at most 32 bits a cycle, while a codeword can be 33 bits long.
+
+A record start (the index read and the first record word) still takes at most 8 cycles before its first symbol.
+After that a run of 32-bit or 33-bit codewords waits for words. With every codeword 33 bits long the second symbol
+of a record waits one cycle, and the held-back head writes, which take no bits, let the window catch up. A walked
+node or a step back (one record start and 16 symbols) then takes at most 25 cycles, and a decoded node 281 cycles
+when the staging queues do not stall it. With codewords of at most 31 bits no symbol waits, and the figures of
+release 2.0 hold (24 and 280 cycles, with a store read every cycle). The refill budget below assumes the longest
+codewords in every record.
 
 Corner buffers and staging
 --------------------------
@@ -567,34 +579,42 @@ Refill
 ~~~~~~
 
 A cell is 8 nodes of 256 values, 2,048 field writes. While a line runs, the write capacity is 8 buffers x 16 refill
-cycles = 128 writes a frame, so a cell needs at least 16 frames. Outside a running line each decoder decodes one
-symbol a cycle. The table compiler guarantees 32 frames between crossings, and the design must load the next cell
-within 75% of that, 24 frames.
+cycles = 128 writes a frame, so a cell needs at least 16 frames. Outside a running line each decoder decodes at
+most one symbol a cycle. The table compiler guarantees 32 frames between crossings, and the design must load the
+next cell within 75% of that, 24 frames.
 
-The reference model runs the decode schedule cycle by cycle (``python3 -m model.refill``) at the deepest node, from
-the crossing (or from frame 1 for a line start) until the next cell is loaded, for every direction, with and
-without a pending line:
+The reference model runs the decode schedule cycle by cycle at the deepest node, from the crossing (or from frame 1
+for a line start) until the next cell is loaded, for every direction, with and without a pending line. It reads
+the store every other cycle and takes every codeword 33 bits long. ``python3 -m model.refill --release 2.0`` gives
+the figures of release 2.0, with a store read every cycle, which were the same with and without a pending line.
 
-.. table:: Refill at the deepest node (frames of 80 cycles)
+.. table:: Refill at the deepest node (frames of 80 cycles, ``python3 -m model.refill``)
 
-   ========================  =====  ===================  =========================================
-   Case                      Alone  With a pending line  What sets it
-   ========================  =====  ===================  =========================================
-   line start, then +x       21.93  21.93                a 15-node walk in both decoders' step 0
-   depth crossing, +z        17.00  17.00                four steps of 256 writes, no walk
-   depth crossing, -z        18.82  18.82                one step back in each decoder
-   lateral crossing, x or y  21.93  21.93                a 15-node walk, taken first by both decoders
-   ========================  =====  ===================  =========================================
+   ========================  =====  ===================  ===========  ============================================
+   Case                      Alone  With a pending line  Release 2.0  What sets it
+   ========================  =====  ===================  ===========  ============================================
+   line start, then +x       21.98  21.98                21.93        a 15-node walk in both decoders' step 0
+   depth crossing, +z        17.82  17.84                17.00        four steps of 256 writes, no walk
+   depth crossing, -z        18.89  18.95                18.82        one step back in each decoder
+   lateral crossing, x or y  21.98  21.98                21.93        a 15-node walk, taken first by both decoders
+   ========================  =====  ===================  ===========  ============================================
 
-Every case is within the 24-frame limit. A pending line moves no figure, because its steps start only where they
-cannot delay the active line. Without the column order rule the lateral crossing took 25.98 frames, and without the
-step back the -z crossing took 32.90.
+Every case is within the 24-frame limit, the worst at 21.98 frames. At +z every decoded node waits one cycle for
+its second word, and these few cycles move the last writes of the job from one frame's refill cycles into the
+next, which costs 0.82 frames. A pending line now moves the depth crossings by up to 5 cycles. Its step may start
+as late as 721 cycles before the crossing, because the 10-frame rule counts whole focal points, and with 33-bit
+codewords its deepest step (a 15-node walk and a decoded node) can end up to 6 cycles after the crossing, which
+delays the active line's first step by as much. Without the column order rule the lateral crossing takes 26.88
+frames (``python3 -m model.refill --without column_order``, 25.98 in release 2.0), and without the step back the
+-z crossing takes 33.88 (``--without step_back``, 32.90 in release 2.0).
 
 Lead time
 ~~~~~~~~~
 
 A line's first two cells are decoded between the acceptance of its descriptor and its strobe. From an idle core the
-worst start (the deepest cell, with a lateral second cell) needs 3,330 cycles (37.0 us). A strobe given earlier is
+worst start (the deepest cell, with a lateral second cell) needs 3,383 cycles (28.2 us at 8.333 ns) with every
+codeword 33 bits long (``python3 -m model.refill``). Release 2.0 needed 3,330 cycles (37.0 us at 11.111 ns). Tables
+whose codewords are at most 31 bits long need no more cycles than in release 2.0. A strobe given earlier is
 not an error: frames whose cell is not loaded yet are run without beats and set ``EVENTS.UNDERRUN``. A line accepted
 while another line runs is loaded in the gaps of that line's jobs, so its lead time counts from the later of its
 acceptance and the running line's last job.

@@ -109,7 +109,8 @@ and flow runs are make targets.
      - serious
      - held-back head writes, barrier steps, column entries per line context, pending steps only 10 frames or more
        from the active line's next crossing, an unheld column first, and a step back instead of a walk for a -z
-       crossing; worst case now 21.93 frames
+       crossing; worst case now 21.93 frames, and 21.98 frames with the store read every other cycle of
+       release 3.0
      - model refill run; bench ``workload``, ``lead`` and ``pending``
    * - C1
      - Mutants 8, 19 and 110 survive: a corner buffer's ``A_MEN`` held high, or a far buffer's ``A_REN`` high
@@ -118,7 +119,7 @@ and flow runs are make targets.
      - the specification states when each macro's enables may be high; the corner buffers are simulated with a
        model that keeps the kit's memory behaviour and fails any edge with ``A_MEN`` high without an access or an
        access enable without ``A_MEN``
-     - whole sign-off mutants (all three caught); ``make check-sram-model`` (four enable faults refused)
+     - whole sign-off mutants (all three caught); ``make check-sram-model`` (four enable faults refused, and two of the store model's since release 3.0)
    * - C2
      - Mutant 15 survives: the flush synchronizer's flip-flop without reset (run 5)
      - minor

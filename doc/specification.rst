@@ -265,8 +265,11 @@ active line has no step to run and either the active line's walk has reached the
 line is at least 10 frames from entering its next cell (its next crossing point less its current focal point,
 counted from point 0 before its strobe). The active line needs the decoders again only when it enters its next
 cell, and 10 frames (800 cycles) cover one step: 256 writes at 64 a frame for one decoder, a walk of 15 nodes at
-24 cycles each and the record start. So the pending line never delays the active line's refill, and it loads its
-cells in the gaps between the active line's jobs, one step at a time.
+24 cycles each and the record start. So the pending line loads its cells in the gaps between the active line's
+jobs, one step at a time. With the store read every other cycle (release 3.0) a pending step can end up to 5
+cycles after the active line's next crossing, because the 10 frames are counted in whole focal points, so it can
+start 721 cycles ahead of the crossing, and its records of 33-bit codewords wait for words. That delays the
+active line's refill by at most 0.06 frames (``python3 -m model.refill``, the -z crossing).
 
 Frames
 ~~~~~~

@@ -57,3 +57,5 @@ run,stage,source,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,record
 56,balance,release 2.0 trial i8: i7 and the copy's furthest register one row nearer; the list of flow/balance_moves.txt (cell area not measured),1.089,0.000,0.075,0,0,-,clock_tree_2_0.rst
 57,signoff,release 2.0: make signoff with --release on a clean checkout of eb57bb0 (SIGNOFF PASS; check-util fails on its listed miss; every other project check passes),1.089,0.000,0.077,0,0,1202015,release_2_0.rst
 58,signoff,release 2.0: make signoff with --release on a clean checkout of a64312e (the layout of eb57bb0 with the frozen-outline utilization check); SIGNOFF PASS and every project check passes,1.089,0.000,0.077,0,0,1202015,release_2_0.rst
+59,place,release 3.0 measurement: the 2.0 RTL synthesized and placed at 8.333 ns (commit 119f4df; store read -1.734 ns; every other class positive),-1.734,-221.329,-,-,-,-,speed_3_0.rst
+60,route,release 3.0: store read every other cycle (commit ee65f11); routed with the flow's own extraction,0.698,0.000,0.083,0,0,-,speed_3_0.rst

@@ -5,7 +5,8 @@ Karst-DLY is the receive-focus delay-table decoder of one 256-element quadrant o
 matrix array. For every focal point of a receive line it produces one 16-bit delay for each of the 256 elements,
 four delays a cycle, and drives them to the micro-beamformers. The delays are trilinearly interpolated from a coarse
 Cartesian grid of delay nodes that is held, losslessly coded, in an on-block node store. The block is one flat
-design, ``karst_dly``, on IHP SG13G2 with the approved cell list, at 90 MHz.
+design, ``karst_dly``, on IHP SG13G2 with the approved cell list. Release 3.0 runs the core clock at 120 MHz,
+three times the 40 MSPS receive sample rate of the probe's faster variant, and release 2.0 at 90 MHz.
 
 The ports, the register map and the behaviour at each port are given in the Karst-DLY interface. This document
 gives the function, the data formats, the timing of a line, the clocking and the floorplan, and it derives the
@@ -322,7 +323,7 @@ Clocking and reset
    ============  =======================  ==============  ======================================
    Clock         func                     shift           Use
    ============  =======================  ==============  ======================================
-   ``clk_core``  11.111 ns (90 MHz)       50 ns           every unit but ``ahb_slave``; chains 0 to 6
+   ``clk_core``  8.333 ns (120 MHz)       50 ns           every unit but ``ahb_slave``; chains 0 to 6
    ``clk_fab``   25 ns (40 MHz)           50 ns           ``ahb_slave``; chain 7
    ============  =======================  ==============  ======================================
 
@@ -576,7 +577,7 @@ Frame and throughput
 ~~~~~~~~~~~~~~~~~~~~
 
 A focal update takes 256 / 4 = 64 read cycles and 16 refill cycles, 80 cycles in all, so the block drives
-256 delays every 80 cycles (2.9 Gdelay/s at 90 MHz).
+256 delays every 80 cycles (3.8 Gdelay/s at 120 MHz, 2.9 Gdelay/s at the 90 MHz of release 2.0).
 
 Refill
 ~~~~~~
@@ -691,9 +692,15 @@ the wires, made most of the feed's delay, and the far buffer of the top lane til
 Store read path
 ~~~~~~~~~~~~~~~
 
-The 2048-word store reads set the clock: 9.0 ns of access at slow, times 1.05, plus 0.333 ns of uncertainty and the
-capture setup is about 10.0 ns of the 11.111 ns period, less the SRAM clock advance. ``A_DOUT`` goes straight into a
-capture register beside the pins. The corner-buffer read (5.2 ns access) also goes straight into a capture register.
+The 2048-word store macro needs 9.05 ns from clock to data out at the worst-case corner, 9.50 ns with the 5% derate,
+which is more than the 8.333 ns period. Each store bank is therefore accessed at most every other cycle, and its
+word is taken two cycles after the access edge. ``A_DOUT`` goes without a capture register into the registers that
+use the word: the window words of the bank's decoder, its record address, and the host's answer in
+``table_ctrl``. Each of these loads only in the cycle two cycles after a read edge, and the next access edge of
+the bank comes no earlier than that cycle's end, so the functional constraints make every path through ``A_DOUT``
+a multicycle path of 2 for setup and 1 for hold. In release 2.0, at 11.111 ns, a capture register beside the pins
+took the word one cycle after its edge. The corner-buffer read (5.2 ns access) goes straight into a capture
+register in every release.
 
 The store banks are simulated with the project's own model of ``RM_IHPSG13_1P_2048x64_c2_bm_bist``, which keeps
 the PDK's memory behaviour and fails the run with an error at any access edge (``A_CLK`` rising with ``A_MEN``

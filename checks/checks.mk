@@ -369,16 +369,18 @@ check-mute-reset-selftest:
 	@echo "PASS mute-reset-selftest the run at 8.333 ns fails on the STATE read after the line has ended, as the sign-off bench does"
 
 # Sign-off's function checks in a run of their own with the core clock at 8.30 ns, standing in for the bench,
-# coverage and mutant figures that the testbench's mute_reset run keeps from the run at 8.333 ns. The design file
-# is design.json with that one period changed, written into the build folder.
+# coverage, mutant and gate-level figures that the testbench's mute_reset run keeps from the run at 8.333 ns. The
+# design file is design.json with that one period changed, written into the build folder. The gate-level runs
+# need the layout, so make signoff adds them.
 STANDIN_PERIOD_NS := 8.30
 STANDIN_OUT := build/signoff/function_standin
+STANDIN_CHECKS ?= design,bench,coverage,mutants
 function-standin:
 	@mkdir -p $(STANDIN_OUT)_design
 	@$(PYTHON) -c 'import json, sys; design = json.load(open("design.json")); \
 	  assert design["clocks"][0]["port"] == "clk_core"; design["clocks"][0]["period_ns"] = float(sys.argv[1]); \
 	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(STANDIN_PERIOD_NS) $(STANDIN_OUT)_design/design.json
 	signoff run signoff/$(CONFIG).toml -D design_file=$(STANDIN_OUT)_design/design.json -j $(THREADS) \
-	  --only design,bench,coverage,mutants --out $(STANDIN_OUT) > $(STANDIN_OUT)_design/signoff.log 2>&1; \
+	  --only $(STANDIN_CHECKS) --out $(STANDIN_OUT) > $(STANDIN_OUT)_design/signoff.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF|figures)' $(STANDIN_OUT)_design/signoff.log; exit $$status
 .PHONY: function-standin

@@ -1180,3 +1180,96 @@ the layout of eb57bb0 and holds its floorplan to the frozen outline (run record 
 The spread of the clock arrival at the port registers was met at the seventh attempt (run record "Release 2.0
 clock tree trials", Trial i). The mean arrival of each clock is within its tolerance, so the chip's clock tree
 keeps its insertion (Karst-DLY integration notes, Clocks).
+
+Release 3.0
+-----------
+
+Release 3.0 is the 120 MHz speed grade of release 2.0 for the probe's 40 MSPS variant, whose core clock is three
+times the receive sample rate. It keeps the function, the ports, the pin positions, the outline and the abstract
+of 2.0, so that it drops into the same chip floorplan. Release 2.0 stays the 90 MHz release and is rebuilt from
+commit a64312e. Only the functional core clock changes. The fabric clock (25 ns), the scan shift (50 ns) and
+every port budget keep their values in nanoseconds, because the paths outside the block (the scan sequencer's
+register, the micro-beamformers' inputs and the wires across the die) do not get faster with the core clock.
+
+Targets
+~~~~~~~
+
+Every target of the requirements still holds. These are the figures of release 3.0 that differ from 2.0:
+
+.. list-table:: Targets of release 3.0
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Figure
+     - Release 2.0
+     - Release 3.0
+   * - core clock, functional mode
+     - 11.111 ns, 0.334 ns setup uncertainty
+     - 8.333 ns, 0.25 ns setup and 0.05 ns hold uncertainty, setup and hold met at slow and fast
+   * - function
+     - the locked testbench
+     - the locked testbench on the RTL and the routed netlist, ``focal_cycles`` 80, ``latency_cycles`` at most
+       12
+   * - standard-cell power, full-load window, typical, routed, at 120 MHz
+     - at most 45.6 mW (at 90 MHz)
+     - at most 57.0 mW, the figure of 1.1 that the chip's power plan carries
+   * - standard-cell power, idle window
+     - at most 1.83 mW and 15% of full load
+     - at most 15% of full load
+   * - hold buffers
+     - at most 3% of cell area
+     - under 8% of cell area
+   * - clock arrival at the port registers
+     - 1.1's mean within 0.1 ns plus 5%, spread no wider
+     - reported, not a target
+   * - outline, abstract
+     - frozen outline, abstract equal to 1.1's
+     - frozen outline at most 55% full at the floorplan, abstract equal to 2.0's (which is 1.1's)
+   * - SRAM clock advance
+     - inside its window, room at least 0.05 ns
+     - inside its window at 8.333 ns at both corners, room reported
+   * - cells
+     - -
+     - at most 64,000
+
+Budgets at 8.333 ns
+~~~~~~~~~~~~~~~~~~~
+
+The setup uncertainty is 3% of the period, 0.25 ns, and the hold uncertainty stays 0.05 ns. A register-to-register
+path at slow therefore has 8.083 ns less the capture register's setup, against 10.777 ns in 2.0, 2.694 ns less.
+
+The descriptor inputs keep their 5.0 ns outside the block, so 3.333 ns of the period is left inside it from the
+mean clock arrival, against 6.111 ns in 2.0. The delay bus keeps 5.6 ns outside, which leaves 2.733 ns from the
+clock to the output pins, against 5.511 ns. The AHB ports stay on the 25 ns fabric clock with their 10.0 and
+11.0 ns, and the crossings between the clocks are bounded by one core period, 8.333 ns.
+
+The store macro needs 9.05 ns from clock to data out at the worst-case corner, 9.50 ns with the derate, more
+than one period, so each store bank is accessed at most every other cycle (Store read path). The read path then
+has two periods, 16.666 ns less the uncertainty and the setup of the register that takes the word, and it no
+longer gives a low edge to the store advance. A decoder receives at most one 64-bit word every other cycle, 32
+bits a cycle on average, against a longest codeword of 33 bits. The record start stays at 8 cycles, because the
+index read and the record's first read were already three cycles apart, and the refill budget and the lead time
+with two-cycle reads are in Refill and Lead time: the worst case is 21.98 frames against the limit of 24, and the
+least lead time 3,383 cycles.
+
+The latency stays at 9 cycles, 75 ns at 8.333 ns, because no stage is added. The throughput stays at 80 cycles a
+focal update, 3.8 Gdelay/s.
+
+Store read every other cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This is the only change of the RTL. A decoder issues no store read in the cycle after a read, so the record
+words of a bank are read at most every other cycle, and the host's accesses were already at least three cycles
+apart. The capture registers beside the store pins are removed, and the window words, the record address and the
+host's answer take the word from ``A_DOUT`` two cycles after its access edge, in the same cycle in which release
+2.0 took it from the capture register. So every register of release 2.0 other than the 130 removed ones (128
+capture flip-flops and the two bank select delays of the host read) takes the same value in the same cycle,
+except where a record word that 2.0 read in the cycle after another word is now read one cycle later, and a symbol
+that needed it waits for it. The reference model carries this rule (``python3 -m model.refill``), and the store
+model of the simulation fails a run on any access edge within two cycles of the last (Store read path), which
+every bench run exercises.
+
+The other path classes of the plan (the interpolation levels, the symbol loop, the walk, the decoder prediction
+and the descriptor input) were measured after synthesis at 8.333 ns and kept their 2.0 RTL, because each meets
+timing after routing with at least +0.698 ns (run record "Release 3.0 timing at 8.333 ns"). So the outcomes of
+the interface document where a descriptor meets a host access are those of 2.0 exactly.

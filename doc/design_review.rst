@@ -321,3 +321,67 @@ the tree, so its enable has nearly the whole period. What the note should have n
 which moves its registers later than their ungated neighbours unless the tree makes up for it above the gate,
 and a scan hop from an ungated into a gated register, which has no logic to absorb the difference at fast. P2
 covers both.
+
+Release 3.0 plan review
+-----------------------
+
+The review of the plan of release 3.0, the 120 MHz speed grade, against the requirements, the released plan and
+the PDK's SRAM views found the faults S1 to S3, each fixed in the plan and in these documents. The review
+recomputed the rest: the limits of 3.0 give 8.333 ns with 0.25 and 0.05 ns of uncertainty and keep the fabric
+clock, the scan shift, the port budgets and the goals; the descriptor inputs keep 3.33 ns inside the block and
+the delay bus 2.73 ns; the 55% bound leaves about 176,900 um2 of cell area above 2.0's. Two findings of the work
+itself follow the table (T1, T2).
+
+.. list-table:: Release 3.0 plan review
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The store macro would be clocked faster than its rated access. The PDK's datasheet gives the 2048x64
+       macro 9.05 ns from clock to data out at the worst-case corner (9.50 ns with the derate), so an index read
+       followed by a record read, or a window refill, would put the next access edge on the macro before the
+       last read's data is out. The Liberty has no minimum period on ``A_CLK``, so sign-off's timing cannot see
+       it
+     - serious
+     - each store bank is accessed at most every other cycle, and the word is taken two cycles after its access
+       edge by the registers that use it, with no capture register between. ``A_DOUT`` starts a multicycle path
+       of 2 for setup and 1 for hold, with its reason above it in the functional constraints. The store advance
+       is not raised. The reference model reads the store every other cycle, and the refill budget and lead time
+       are recomputed (specification, Refill, Lead time, Release 3.0)
+     - the project's model of the 2048x64 macro fails a run on an access edge within 1.5 periods of the last,
+       and ``make check-sram-model`` sees it fail on two accesses in consecutive cycles (fault
+       ``store_back_to_back``); every bench run at 8.333 ns runs on that model, and the RTL of 2.0 fails all 12 of
+       them; ``python3 -m model.refill``: 21.98 frames at worst against 24; sign-off setup and hold at 8.333 ns
+   * - S2
+     - A register on ``seq_desc_valid`` lets both sides win a race: with the core idle, a descriptor and a
+       ``CTRL`` write in one cycle would both be taken, and the core-idle level would miss the descriptor held in
+       that register
+     - serious
+     - no register is added. The descriptor input was measured at 8.333 ns and keeps its 2.0 RTL, with +0.717 ns
+       after routing (run record "Release 3.0 timing at 8.333 ns"), so the outcomes of the interface document
+       are those of 2.0
+     - the locked testbench's race cases (a ``CTRL`` or ``MUTE`` write racing a descriptor) on the RTL; sign-off
+       slack at 8.333 ns on the descriptor inputs
+   * - S3
+     - The larger store advance of the first plan is unbudgeted skew: it can only come from clocking the
+       register side later, which every path from those registers into unmoved ones loses
+     - serious
+     - removed with S1: no register branch is moved later to gain advance
+     - ``make check-clocks`` windows at 8.333 ns at both corners; sign-off setup at slow
+
+T1. The plan's table of path classes came from the slacks of logic synthesized for 11.111 ns. Synthesized for
+8.333 ns, every class but the store read met timing at placement, and after routing each kept at least +0.698
+ns, so the lanes, the symbol loop, the walk, the prediction and the descriptor input were not changed (run record
+"Release 3.0 timing at 8.333 ns").
+
+T2. The locked testbench's ``mute_reset`` run fails at 8.333 ns on any RTL, the 2.0 RTL included. The core
+period is three fabric periods within 2 ps (the simulator's clock of 8.334 ns against 25 ns), so the
+testbench's wait for a core edge at least 2 ns from a fabric edge lasts about 42 us, and the 40-frame line whose
+``STATE`` the run then reads has ended. The run passes at 8.30 ns (``make check-mute-reset``), and sign-off's
+bench, coverage and mutant checks at 8.30 ns stand in for the figures that the failing run withholds at 8.333 ns
+(``make function-standin``). The item is open in signoff/pending.

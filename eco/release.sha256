@@ -1,1 +1,1 @@
-d33bca5815d01874a07a4167d9931f285e02ebf081a2358d1d0b73c0955faaca  final.def
+035ab888919faa75a9f069ded90df5a5dadcba18dfee969b916e4b2967313500  final.def

@@ -370,17 +370,20 @@ check-mute-reset-selftest:
 
 # Sign-off's function checks in a run of their own with the core clock at 8.30 ns, standing in for the bench,
 # coverage, mutant and gate-level figures that the testbench's mute_reset run keeps from the run at 8.333 ns. The
-# design file is design.json with that one period changed, written into the build folder. The gate-level runs
-# need the layout, so make signoff adds them.
+# run is made in a copy of the project whose design.json has that one period changed and which has no list of
+# open items, because nothing fails there under the rows of the run at 8.333 ns. It reads this build folder. The
+# gate-level runs need the layout, so make signoff adds them.
 STANDIN_PERIOD_NS := 8.30
 STANDIN_OUT := build/signoff/function_standin
+STANDIN_TREE := build/function_standin_tree
 STANDIN_CHECKS ?= design,bench,coverage,mutants
 function-standin:
-	@mkdir -p $(STANDIN_OUT)_design
+	@rm -rf $(STANDIN_TREE) && mkdir -p $(STANDIN_TREE) $(STANDIN_OUT)
+	@tar --exclude=./build --exclude=./.git --exclude=./signoff/pending -cf - . | tar -xf - -C $(STANDIN_TREE)
 	@$(PYTHON) -c 'import json, sys; design = json.load(open("design.json")); \
 	  assert design["clocks"][0]["port"] == "clk_core"; design["clocks"][0]["period_ns"] = float(sys.argv[1]); \
-	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(STANDIN_PERIOD_NS) $(STANDIN_OUT)_design/design.json
-	signoff run signoff/$(CONFIG).toml -D design_file=$(STANDIN_OUT)_design/design.json -j $(THREADS) \
-	  --only $(STANDIN_CHECKS) --out $(STANDIN_OUT) > $(STANDIN_OUT)_design/signoff.log 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF|figures)' $(STANDIN_OUT)_design/signoff.log; exit $$status
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(STANDIN_PERIOD_NS) $(STANDIN_TREE)/design.json
+	cd $(STANDIN_TREE) && signoff run signoff/$(CONFIG).toml -D build=$(abspath $(BUILD)) -j $(THREADS) \
+	  --only $(STANDIN_CHECKS) --out $(abspath $(STANDIN_OUT)) > signoff.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|ERROR|OPEN|N/A|SIGNOFF|figures)' signoff.log; exit $$status
 .PHONY: function-standin

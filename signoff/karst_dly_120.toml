@@ -1,12 +1,10 @@
 # Karst-DLY sign-off configuration, release 3.0 (120 MHz)
 include = "signoff/karst_dly_120.limits.toml"
-design = "$design_file"
+design = "design.json"
 
-# The build folder, which a trial run may point elsewhere with -D build=..., and the design file, which only the
-# stand-in run of the function checks at 8.30 ns points elsewhere (make function-standin)
+# The build folder, which a trial run may point elsewhere with -D build=...
 [vars]
 build = "build/karst_dly"
-design_file = "design.json"
 
 [files]
 synth = "$build/synth/synth.v"

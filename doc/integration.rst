@@ -5,12 +5,19 @@ Karst-DLY is delivered as one hard block, ``karst_dly``, for the quadrant slots 
 what you need to place it, connect it, time it and test it at the chip level. The ports and registers are in the
 Karst-DLY interface and the function in the Karst-DLY specification.
 
+Release 3.0 is the 120 MHz speed grade of release 2.0, for the probe's 40 MSPS variant. It keeps the function,
+the outline, the pins and the abstract of 2.0, so it takes the same place in the chip floorplan, and it keeps the
+port budgets in nanoseconds. Its clock arrivals and timing models are its own, so the chip that runs it at 120 MHz
+times it with the views of 3.0. Release 2.0 stays the 90 MHz release.
+
 Release 2.0 takes the place of release 1.1 in the chip. It keeps the function, the outline, the pins and the
 abstract of 1.1 and the mean clock arrival at the port registers, and it draws less power at full load, because
 its rarely written registers are clocked only when they load. Release 1.1, the first metal revision of release
 1.0, added ``CTRL.MUTE``, which lets lines run with the delay bus silent, and kept the outline, pins and abstract
 of 1.0. Where a figure changes, these notes give it for each release. The figures of 1.0 and 1.1 are from their
-release runs recorded in runs/, and each figure of 2.0 names its run.
+release runs recorded in runs/, and each figure of 2.0 and 3.0 names its run. The figures of 3.0 are from the
+whole sign-off run with --record on the layout of commit 5cc3c36 and the project checks of that run (run record
+"Release 3.0").
 
 Outline and pins
 ----------------
@@ -23,7 +30,8 @@ block's supply straps, which are its supply pins, and TopMetal2 is left free for
 The abstract of release 2.0 equals that of 1.1 in every pin and shape (``make check-abstract``, which compares
 its 286 pins and 361 shapes with the 1.1 abstract, antenna figures left out). Only the antenna figures of the pins
 differ, because they describe the block's own gates and wires. The chip's floorplan and routing therefore need no
-change, but you must give the chip's antenna check the abstract of 2.0.
+change, but you must give the chip's antenna check the abstract of 2.0. The abstract of release 3.0 equals that
+of 2.0 in the same way (``make check-abstract``), with antenna figures of its own.
 
 .. table:: Pin edges
 
@@ -50,17 +58,18 @@ pins.
 
 .. table:: Workload power and static IR drop
 
-   ========================================  =============  =============  ==============================
-   Figure                                    Release 1.0    Release 1.1    Release 2.0
-   ========================================  =============  =============  ==============================
-   workload power at typical (mW)            52.8           52.8           29.8
-   static drop on ``VDD`` (%)                0.066          0.066          0.071
-   static drop on ``VSS`` (%)                0.061          0.061          0.057
-   drop left to the chip's grid (mV)         35             35             35
-   ========================================  =============  =============  ==============================
+   ========================================  =============  =============  =============  ==============
+   Figure                                    Release 1.0    Release 1.1    Release 2.0    Release 3.0
+   ========================================  =============  =============  =============  ==============
+   workload power at typical (mW)            52.8           52.8           29.8           39.6
+   static drop on ``VDD`` (%)                0.066          0.066          0.071          0.125
+   static drop on ``VSS`` (%)                0.061          0.061          0.057          0.069
+   drop left to the chip's grid (mV)         35             35             35             34
+   ========================================  =============  =============  =============  ==============
 
 The figures of 2.0 are from the whole sign-off run with --record on the release layout (run record "Release 2.0
-whole sign-off with --record"): 29.761 mW, and 0.86 mV on ``VDD``.
+whole sign-off with --record"): 29.761 mW, and 0.86 mV on ``VDD``. Those of 3.0 are from its run with --record:
+39.632 mW at 120 MHz, and 1.5 mV on ``VDD``.
 
 The block carries no metal fill and no density fill. The chip's fill step fills it together with the rest of the
 die, and the kit's density rules are checked there.
@@ -75,26 +84,29 @@ that ``make check-idle-power`` extracts:
 
 .. table:: Standard-cell power of the workload's windows at typical (mW)
 
-   ========================================  ==============  ==============
-   Figure                                    Release 1.1     Release 2.0
-   ========================================  ==============  ==============
-   full load, registers                      35.160          12.268
-   full load, clock tree                     17.037          15.773
-   full load, logic                          4.823           4.640
-   full load, standard cells                 57.020          32.681
-   idle, standard cells                      1.740           1.826
-   idle against full load                    3.1%            5.6%
-   macros, full load and idle                27.489, 0.005   27.489, 0.005
-   ========================================  ==============  ==============
+   ========================================  ==============  ==============  ==============
+   Figure                                    Release 1.1     Release 2.0     Release 3.0
+   ========================================  ==============  ==============  ==============
+   core clock                                90 MHz          90 MHz          120 MHz
+   full load, registers                      35.160          12.268          16.571
+   full load, clock tree                     17.037          15.773          21.577
+   full load, logic                          4.823           4.640           6.309
+   full load, standard cells                 57.020          32.681          44.459
+   idle, standard cells                      1.740           1.826           3.186
+   idle against full load                    3.1%            5.6%            7.2%
+   macros, full load and idle                27.489, 0.005   27.489, 0.005   36.651, 0.005
+   ========================================  ==============  ==============  ==============
 
 The figures of 1.1 are from its power measurement on its release layout, and those of 2.0 from
 ``make check-idle-power`` in the release run of 2.0. Full load is 57.3% of 1.1's. Idle rose by 0.086 mW, in
-the clock tree (0.980 mW against 0.892), and stays within the 1.83 mW that release 2.0 allows.
+the clock tree (0.980 mW against 0.892), and stays within the 1.83 mW that release 2.0 allows. Release 3.0 draws
+44.459 mW at full load at 120 MHz, 78% of the 57.0 mW that the chip's power plan carries for the block, and 3.186
+mW at idle, 7.2% of full load (``make check-idle-power`` in the run of 5cc3c36).
 
 Clocks
 ------
 
-``clk_core`` (90 MHz) and ``clk_fab`` (40 MHz) are asynchronous to each other. Every crossing between them goes
+``clk_core`` (120 MHz in release 3.0, 90 MHz in 2.0) and ``clk_fab`` (40 MHz) are asynchronous to each other. Every crossing between them goes
 through a two-stage synchronizer inside the block, so the chip must not time the two clocks together. The
 mean insertion delay inside the block, from the clock pin to the registers, is given below. The port budgets count
 from the mean arrival at the registers by the ports, so the chip's clock tree must deliver each clock pin that much
@@ -103,14 +115,14 @@ their clock-to-output and setup arcs.
 
 .. table:: Mean clock arrival at the block's registers in ns, from which the port budgets count
 
-   ============  ======  =============  =============  ==============================
-   Clock         Corner  Release 1.0    Release 1.1    Release 2.0
-   ============  ======  =============  =============  ==============================
-   ``clk_core``  slow    2.210          2.210          2.125
-   ``clk_core``  fast    0.907          0.907          0.877
-   ``clk_fab``   slow    0.664          0.664          0.781
-   ``clk_fab``   fast    0.291          0.291          0.347
-   ============  ======  =============  =============  ==============================
+   ============  ======  =============  =============  =============  =============
+   Clock         Corner  Release 1.0    Release 1.1    Release 2.0    Release 3.0
+   ============  ======  =============  =============  =============  =============
+   ``clk_core``  slow    2.210          2.210          2.125          2.358
+   ``clk_core``  fast    0.907          0.907          0.877          0.989
+   ``clk_fab``   slow    0.664          0.664          0.781          0.812
+   ``clk_fab``   fast    0.291          0.291          0.347          0.358
+   ============  ======  =============  =============  =============  =============
 
 The figures of 2.0 are sign-off's mean clock arrivals at its port registers in the release run of 2.0 (commit
 a64312e, the layout of eb57bb0; the run of eb57bb0 gave the same), in which every port budget was met, and in which the view check timed the slow and fast models of 2.0 against that
@@ -138,6 +150,13 @@ on the west and the delay bus on the east, and before the balance stage the dela
 0.12 to 0.2 ns earlier than the sequencer's. The balance stage brings them together on sign-off's parasitics. The
 timing models of 2.0 carry this spread in their clock-to-output and setup arcs, so time the chip with the models
 of 2.0 and not with those of 1.1.
+
+Release 3.0 is not held to the arrival of 1.1. Its tree is built and balanced in the same way, and the balance
+stage narrowed the spreads alone. On sign-off's parasitics (``make check-clocks``, run of 5cc3c36) its port
+registers are clocked at a mean of 2.358 ns at slow and 0.995 ns at fast on ``clk_core``, 0.231 and 0.106 ns
+later than in 1.1, and at 0.813 and 0.358 ns on ``clk_fab``, with spreads of 0.137, 0.040, 0.035 and 0.015 ns.
+The chip's tree for the 120 MHz variant must deliver each clock that much earlier than its own registers that
+talk to the block, and it times the block with the models of 3.0, which carry these arrivals.
 
 Resets
 ------
@@ -191,12 +210,18 @@ block may use, counted from the mean clock arrival at its port registers.
    ======================  ======  =========================  ===========================
    Ports                   Mode    Input (block's share)      Output (block's share)
    ======================  ======  =========================  ===========================
-   ``seq_*``               func    5.0 ns of 11.111 ns        5.0 ns (``seq_desc_ready``)
-   ``dly_*``               func    -                          5.6 ns of 11.111 ns
+   ``seq_*``               func    5.0 ns of 8.333 ns         5.0 ns (``seq_desc_ready``)
+                                   (2.0: of 11.111 ns)
+   ``dly_*``               func    -                          5.6 ns of 8.333 ns
+                                                              (2.0: of 11.111 ns)
    ``ahb_*``               func    10.0 ns of 25 ns           11.0 ns of 25 ns
    ``scan_*``              func    5.0 ns                     5.0 ns
    every port              shift   20.0 ns of 50 ns           20.0 ns of 50 ns
    ======================  ======  =========================  ===========================
+
+The budgets outside the block are the same in nanoseconds in release 3.0, so the block keeps 3.333 ns inside for
+the descriptor inputs and 2.733 ns for the delay bus. The worst of these at slow in 3.0 is a descriptor input,
++0.562 ns, and the delay bus keeps +1.285 ns (run record "Release 3.0").
 
 The resets have no budget. They are bounded by a maximum delay from the pin to the synchronizers and to the
 flip-flops that they clear.
@@ -226,13 +251,15 @@ multiplexer, so that chain is one flip-flop longer and the others keep their len
 
 Release 2.0 has the same eight chains on the same ports, stitched again in the order of its own placement:
 1,465, 1,463, 1,464, 1,465, 1,464, 1,463 and 1,466 flip-flops on chains 0 to 6 (``clk_core``) and 160 on chain 7
-(``clk_fab``), 10,410 in all, each shifting in the scan check of the release run.
+(``clk_fab``), 10,410 in all, each shifting in the scan check of the release run. Release 3.0 has 130 fewer
+flip-flops (the store capture registers and the two bank select delays), 10,280 in all: 1,445 or 1,446 on each of
+chains 0 to 6 and 160 on chain 7, each shifting in ``make check-scan`` of the run of 5cc3c36.
 
 Views
 -----
 
 ``make views`` writes the hand-off views from the routed layout into ``build/karst_dly/views/``. The abstract and
-the three timing models of release 2.0 are also committed in views/, and the whole sign-off run shows that they
+the three timing models of release 3.0 are also committed in views/, and the whole sign-off run shows that they
 equal the ones it has just built. Those of release 1.1 are kept in views/1.1/.
 
 .. table:: Hand-off views
@@ -260,7 +287,11 @@ its own against the port budgets and compares every interface's worst slack with
 The views of release 1.1 were written in the same way by ``make eco-views`` from its ECO layout, at its release
 commit, and its abstract equals that of 1.0. The views of release 2.0 replace them all: its layout, netlist,
 parasitics and timing models are new, its abstract equals that of 1.1 but for the antenna figures of the pins
-(see Outline and pins), and the constraints of both modes are unchanged.
+(see Outline and pins), and the constraints of both modes are unchanged. The views of release 3.0 replace
+those of 2.0 at the head of main: its layout, netlist, parasitics and timing models are new, its abstract equals
+that of 2.0 but for the antenna figures, and its functional constraints give the core clock 8.333 ns and the store
+read its multicycle path. ``make check-views`` found its slow and fast models within tolerance of its sign-off.
+The views of 2.0 are rebuilt at commit a64312e.
 
 Spare cells
 -----------
@@ -274,4 +305,5 @@ logic region at a pitch of about 200 to 320 um, as the specification's spare-cel
 Release 1.0 holds 50 groups (5,897 um2, 0.46% of cell area). Release 1.1 was such a fix. It wired 12 of these
 350 spare cells into ``CTRL.MUTE``, as the specification's Release 1.1 section lists. Release 2.0 places its
 spare groups again, 49 groups of 5,779 um2 (0.52% of the placed cell area, build of commit a7c05cd), and every
-spare cell is tied low.
+spare cell is tied low. Release 3.0 holds 48 groups of 5,661 um2 (0.51% of the placed cell area), every cell
+tied low.

@@ -1273,3 +1273,126 @@ The other path classes of the plan (the interpolation levels, the symbol loop, t
 and the descriptor input) were measured after synthesis at 8.333 ns and kept their 2.0 RTL, because each meets
 timing after routing with at least +0.698 ns (run record "Release 3.0 timing at 8.333 ns"). So the outcomes of
 the interface document where a descriptor meets a host access are those of 2.0 exactly.
+
+Clock tree and balance of 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock gates stay where 2.0 put them, and the tree is built in the same way. The store gate now clocks only
+the two store banks, whose clock pins hang on their advance buffers, so it gets no tree of its own. The arrival at
+the port registers is not held to 1.1's in 3.0, so the balance stage after routing narrows the spreads alone. Its
+list is the search's own, for the routed layout of 3.0: five rounds of 70 buffer sizes and 20 leaf inputs, which
+used 147 of the 150 um2 of clock buffer area allowed in the branches that run at idle. No round was written by
+hand.
+
+Every SRAM advance window is recomputed at 8.333 ns by ``make check-clocks`` from the timing of the routed
+layout. The enables of the lane tiles leave their high edge at slow at 4.73 to 4.88 ns rather than the 2.1 ns that
+the plan feared, because the enable logic synthesized for 8.333 ns is faster than 2.0's.
+
+.. table:: SRAM clock advance in ns after routing (``make check-clocks`` on sign-off's parasitics, release 3.0)
+
+   ==================  ===========  ===================  ===========  ===================
+   SRAMs               Slow         Slow window          Fast         Fast window
+   ==================  ===========  ===================  ===========  ===================
+   store banks         1.52-1.65    0.92-0.93 to 5.51    0.61-0.67    0.39-0.40 to 3.12
+   lane tiles 0, 1     1.70-1.73    0.85-0.95 to 4.77    0.66-0.67    0.38-0.41 to 1.69
+   lane tiles 2, 3     1.56-1.61    0.90-0.96 to 4.73    0.58-0.60    0.39-0.42 to 1.70
+   ==================  ===========  ===================  ===========  ===================
+
+The least room is 0.156 ns, at the fast corner in the far buffer of lane tile 3, and hold at the SRAM pins is met
+by 0.245 ns or more. The store advance is 1.52 to 1.65 ns at slow against 1.27 to 1.39 ns in 2.0, because the
+register tree as a whole arrives later (2.358 ns at the port registers against 2.126 ns). No register branch was
+moved later against another to gain it.
+
+Results of 3.0
+~~~~~~~~~~~~~~
+
+The layout is the build of commit 5cc3c36, whose final DEF is the one recorded in eco/release.sha256. The figures
+are from the whole sign-off run with --record on that layout and the project checks of the same ``make signoff``
+run (run record "Release 3.0"), and the release run of the same commit on a clean checkout repeats them.
+
+.. list-table:: Results of release 3.0
+   :header-rows: 1
+   :widths: 30 30 20 20
+
+   * - Figure
+     - Release 3.0
+     - Release 2.0
+     - Run
+   * - sign-off verdict
+     - SIGNOFF OPEN, 26 checks passed; bench, coverage, mutants and gatesim open on the ``mute_reset`` run
+     - SIGNOFF PASS, 30 checks
+     - whole run with --record
+   * - setup, func, slow / fast
+     - +0.562 / +2.007 ns
+     - +1.089 / +4.387 ns
+     - sign-off slack
+   * - setup, shift, slow
+     - +19.460 ns
+     - +21.184 ns
+     - sign-off slack
+   * - hold, fast / slow
+     - +0.099 / +0.290 ns
+     - +0.077 / +0.299 ns
+     - sign-off slack
+   * - full load and idle, standard cells
+     - 44.459 mW at 120 MHz, 3.186 mW (7.2%)
+     - 32.681 mW at 90 MHz, 1.826 mW (5.6%)
+     - ``make check-idle-power``
+   * - workload power (``power_mw``)
+     - 39.632 mW
+     - 29.738 mW
+     - sign-off power
+   * - static drop, VDD / VSS
+     - 0.125% / 0.069%
+     - 0.073% / 0.057%
+     - sign-off ir
+   * - flip-flops behind clock gates
+     - 95.3% (9,800 of 10,280)
+     - 97.2%
+     - ``make check-gating``
+   * - hold buffers
+     - 2.01% of cell area
+     - 2.25%
+     - ``make check-holdbuf``
+   * - starting utilization, routed
+     - 51.6%, 54.5%
+     - 51.7%, 54.7%
+     - ``make check-util``
+   * - synthesized cells
+     - 46,691
+     - 46,922
+     - sign-off size
+   * - clock slew at typical
+     - 105.2 ps
+     - 106.9 ps
+     - sign-off clocks
+   * - ``focal_cycles``, ``latency_cycles``
+     - 80, 9
+     - 80, 9
+     - bench
+   * - refill at a crossing
+     - 21.98 frames
+     - 21.93 frames
+     - ``python3 -m model.refill``
+   * - coverage and mutants
+     - open at 8.333 ns; at 8.30 ns 99.6% lines, 99.0% branches, 28 of 30 and 20 of 20
+     - 99.6%, 99.0%, 28 of 30, 20 of 20
+     - ``make function-standin``
+   * - abstract, views
+     - equal to 2.0's; models within tolerance
+     - equal to 1.1's; within tolerance
+     - ``make check-abstract``, ``make check-views``
+
+Gating fell from 97.2% to 95.3%. The 130 flip-flops of the store capture and the host's bank select, which sat
+behind the store gate, are gone, and synthesis at 8.333 ns gates 188 fewer flip-flops than at 11.111 ns, leaving
+them on their data enables.
+
+Open in 3.0
+~~~~~~~~~~~
+
+The locked testbench's ``mute_reset`` run fails at 8.333 ns on any RTL. The core period is three fabric periods
+within 2 ps, so the testbench's wait for a core edge at least 2 ns from a fabric edge lasts about 42 us, and the
+40-frame line whose ``STATE`` it reads has ended. With it, sign-off's coverage and mutant checks give no figures
+and its gate-level check fails on the two ``mute_reset`` runs. The items stand in signoff/pending, the run passes
+at 8.30 ns (``make check-mute-reset``), and sign-off's function checks at 8.30 ns stand in for the withheld
+figures (``make function-standin``). Release 3.0 is therefore not signed off, and every other check passes.

@@ -292,7 +292,7 @@ SRAM_MODEL_FILES = sim/RM_IHPSG13_1P_256x64_c2_bm_bist.v sim/RM_IHPSG13_1P_2048x
 SRAM_MODEL_FAULTS = read_write:A_WEN.and.A_REN.high.together men_alone:A_MEN.high.with.neither \
   read_alone:A_WEN.or.A_REN.high.with.A_MEN.low write_alone:A_WEN.or.A_REN.high.with.A_MEN.low \
   store_back_to_back:u_store.*follows.the.access.edge.at.*by.less.than.two.core.periods \
-  store_no_period:u_store.*no.+period_ns.given
+  store_no_period:u_store.*no.+period_ns.given store_early_read:store.address.*read.*expected
 
 .PHONY: check-sram-model
 check-sram-model:

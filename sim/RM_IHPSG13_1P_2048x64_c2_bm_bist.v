@@ -1,4 +1,4 @@
-// Node store macro with access spacing check
+// Node store macro with access spacing check and read settling
 `timescale 1ns/1ps
 
 module RM_IHPSG13_1P_2048x64_c2_bm_bist (
@@ -21,6 +21,9 @@ module RM_IHPSG13_1P_2048x64_c2_bm_bist (
   input  wire [63:0] A_BIST_BM
 );
 
+  logic [63:0] core_dout;
+  logic        dout_settled;
+
   // Memory behaviour of the PDK's own model
   SRAM_1P_behavioral_bm_bist #(
     .P_DATA_WIDTH (64),
@@ -33,7 +36,7 @@ module RM_IHPSG13_1P_2048x64_c2_bm_bist (
     .A_ADDR      (A_ADDR),
     .A_DLY       (A_DLY),
     .A_DIN       (A_DIN),
-    .A_DOUT      (A_DOUT),
+    .A_DOUT      (core_dout),
     .A_BM        (A_BM),
     .A_BIST_CLK  (A_BIST_CLK),
     .A_BIST_EN   (A_BIST_EN),
@@ -78,5 +81,25 @@ module RM_IHPSG13_1P_2048x64_c2_bm_bist (
       last_access_ns <= $realtime;
     end
   end
+
+  // Give the inverted word until 1.5 periods after each read edge
+  // The macro's data is not out until after the next core edge, so a register that takes it one cycle after the
+  // edge would take an unsettled word. The inverted word makes such a register fail the run, while a register
+  // that takes it two cycles after the edge, as the multicycle path in the constraints allows, gets the word.
+  initial dout_settled = 1'b1;
+
+  always @(posedge A_CLK) begin
+    if (!A_BIST_EN && A_MEN && A_REN) begin
+      dout_settled <= 1'b0;
+      fork
+        begin
+          #(1.5 * period_ns);
+          dout_settled = 1'b1;
+        end
+      join_none
+    end
+  end
+
+  assign A_DOUT = dout_settled ? core_dout : ~core_dout;
 
 endmodule

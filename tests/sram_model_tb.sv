@@ -155,10 +155,13 @@ module sram_model_tb;
     store_writes++;
   endtask
 
-  // Take the word two cycles after its access edge, as the design does
+  // Take the word just ahead of the second edge after its access edge, as the design's registers do, or one
+  // cycle early where the fault asks for it
   task automatic store_read(logic [10:0] address);
     store_cycle(1'b1, 1'b1, 1'b0, address, $urandom);
     store_rest();
+    if (fault != "store_early_read")
+      #(period_ns - 2.0);
     store_reads++;
     if (store_known[address] && store_dout !== store_expected[address]) begin
       store_mismatches++;

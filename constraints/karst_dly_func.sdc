@@ -27,6 +27,8 @@ set_timing_derate -late 1.05 -net_delay
 # The node store macro takes longer than one core period from clock to data out at the slow corner, so each bank
 # is accessed at most every other cycle and its word is loaded two cycles after the access edge. The registers
 # behind the macro's output load only in that cycle, and the next access edge comes no earlier than the load.
+# The simulation model of the macro holds the word wrong until 1.5 periods after its edge, so a register that
+# took it one cycle early would fail the testbench.
 set store_dout [get_pins {u_node_store.u_bank*.u_macro/A_DOUT[*]}]
 set_multicycle_path -setup 2 -through $store_dout
 set_multicycle_path -hold 1 -through $store_dout

@@ -356,7 +356,8 @@ itself follow the table (T1, T2).
      - the project's model of the 2048x64 macro fails a run on an access edge within 1.5 periods of the last,
        and ``make check-sram-model`` sees it fail on two accesses in consecutive cycles (fault
        ``store_back_to_back``); every bench run at 8.333 ns runs on that model, and the RTL of 2.0 fails all 12 of
-       them; ``python3 -m model.refill``: 21.98 frames at worst against 24; sign-off setup and hold at 8.333 ns
+       them; the model gives the inverted word until 1.5 periods after a read edge, so an RTL that takes the word
+       one cycle early fails all 12 runs (``make check-sram-model``, fault ``store_early_read``); ``python3 -m model.refill``: 21.98 frames at worst against 24; sign-off setup and hold at 8.333 ns
    * - S2
      - A register on ``seq_desc_valid`` lets both sides win a race: with the core idle, a descriptor and a
        ``CTRL`` write in one cycle would both be taken, and the core-idle level would miss the descriptor held in

@@ -709,6 +709,13 @@ gated, the model measures time rather than edges, against the core period that i
 run without that plusarg stops. You can see it fail with ``make check-sram-model``, whose fault
 ``store_back_to_back`` drives two store accesses in consecutive cycles.
 
+The same model gives the inverted word from each read edge until 1.5 periods after it, so a register that takes
+the word one cycle after the edge, which the multicycle path would not time, takes a wrong word and fails the
+run, while the registers that take it two cycles after the edge get the word. This is the testbench's check of
+the multicycle path. With the RTL changed so that the decoders take the word one cycle early, every bench run but
+``mute_reset`` passes on the PDK's plain model and all 12 fail on this one, and ``make check-sram-model`` refuses
+a read taken one cycle early (fault ``store_early_read``).
+
 Sizing parameter
 ----------------
 

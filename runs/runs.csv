@@ -59,3 +59,6 @@ run,stage,source,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,record
 58,signoff,release 2.0: make signoff with --release on a clean checkout of a64312e (the layout of eb57bb0 with the frozen-outline utilization check); SIGNOFF PASS and every project check passes,1.089,0.000,0.077,0,0,1202015,release_2_0.rst
 59,place,release 3.0 measurement: the 2.0 RTL synthesized and placed at 8.333 ns (commit 119f4df; store read -1.734 ns; every other class positive),-1.734,-221.329,-,-,-,-,speed_3_0.rst
 60,route,release 3.0: store read every other cycle (commit ee65f11); routed with the flow's own extraction,0.698,0.000,0.083,0,0,-,speed_3_0.rst
+61,signoff,release 3.0: make signoff with --record on the working checkout of 4612f25 (SIGNOFF OPEN; bench coverage mutants and gatesim open on the mute_reset run; every project check passes),0.562,0.000,0.099,0,0,1193792,release_3_0.rst
+62,signoff,release 3.0: make signoff with --release on a clean checkout of 5cc3c36 (SIGNOFF FAIL on the four open checks only; record 22 of 22; every project check passes),0.562,0.000,0.099,0,0,1193792,release_3_0.rst
+63,signoff,release 3.0: make signoff with --release on a clean checkout of 62f5b77 (the layout of 5cc3c36 with the store model's settling check); the same verdicts,0.562,0.000,0.099,0,0,1193792,release_3_0.rst

@@ -1315,7 +1315,9 @@ Results of 3.0
 
 The layout is the build of commit 5cc3c36, whose final DEF is the one recorded in eco/release.sha256. The figures
 are from the whole sign-off run with --record on that layout and the project checks of the same ``make signoff``
-run (run record "Release 3.0"), and the release run of the same commit on a clean checkout repeats them.
+run (run record "Release 3.0"). The release runs of 5cc3c36 and of 62f5b77 on clean checkouts repeat them, but
+for full load in the run of 62f5b77, 44.460 mW, whose testbench runs on the store model that gives an unsettled
+word inverted.
 
 .. list-table:: Results of release 3.0
    :header-rows: 1

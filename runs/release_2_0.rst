@@ -254,3 +254,26 @@ Not run
 
 The kit's density rules were not run, because the block carries no fill. ``make equiv-release`` is not part of
 ``make signoff``; its passing run is kept in tools/logs/release_2_0_equiv_rtl.txt.
+
+Worst port slack
+----------------
+
+The worst port slack of each interface in release 2.0 (ns), from the timing of the release run of a64312e
+(``python3 runs/port_slack.py`` on its sign-off folder, the worst over the endpoints whose worst path starts or ends
+at the interface's ports). The README gave this table until release 3.0.
+
+.. table:: Worst port slack of release 2.0 (ns)
+
+   ======================  =====  ==========  =========  ==========  =========
+   Interface               Mode   Slow setup  Slow hold  Fast setup  Fast hold
+   ======================  =====  ==========  =========  ==========  =========
+   ``seq_*`` in            func   +2.093      +0.473     +4.387      +0.123
+   ``seq_desc_ready`` out  func   +4.752      +0.797     +5.374      +0.284
+   ``dly_*`` out           func   +4.106      +0.457     +4.755      +0.201
+   ``ahb_*`` in            func   +8.342      +0.416     +12.098     +0.135
+   ``ahb_*`` out           func   +12.321     +0.554     +12.894     +0.190
+   ``scan_in*`` in         func   +3.842      +0.632     +5.009      +0.252
+   ``scan_out*`` out       func   +3.737      +0.867     +5.041      +0.280
+   every input             shift  +22.592     +0.416     +26.348     +0.123
+   every output            shift  +26.460     +0.457     +27.764     +0.190
+   ======================  =====  ==========  =========  ==========  =========

@@ -62,7 +62,7 @@ buffers ahead of ungated port register leaves, the search of the sixth clock tre
 parasitics (``clock_tree_2_0.rst``, Trial h).
 
 Release run of commit 0fcffbb, released before it
-------------------------------------------------
+-------------------------------------------------
 
 ``make signoff`` on a clean checkout of commit 0fcffbb, whose balance list lacked its last round (``clkleaf_15``
 one size up), gave SIGNOFF PASS (30 passed, record 21 of 21) and ended with ``FAIL signoff: check-util
@@ -70,7 +70,7 @@ check-clocks`` after 53 minutes: the same figures as below within 0.002 mW and 0
 spread at fast was 0.046 ns against 1.1's 0.044 (final DEF ff24ce35...; ``clock_tree_2_0.rst``, Trial h).
 
 Release run of commit a7c05cd, the layout released before those
---------------------------------------------------------------
+---------------------------------------------------------------
 
 ``make signoff`` on a clean checkout of commit a7c05cd gave SIGNOFF PASS (30 passed, record 21 of 21) and ended
 with ``FAIL signoff: check-util check-clocks`` after 60 minutes, on the same two misses: the spread at the port
@@ -82,7 +82,7 @@ answer on the 1,036 gate copies of the tree step, which have no partner in the s
 0ac7c69 let the job pair registers through copies of a clock gate (tool notes, Equivalence).
 
 Release run of the fifth clock tree attempt, not released
---------------------------------------------------------
+---------------------------------------------------------
 
 ``make signoff`` on a clean checkout of commit 9950bbd, whose balance stage replays the moves of a search on
 sign-off's parasitics, gave SIGNOFF PASS (30 passed, record 21 of 21) in 59 minutes and closed the ``clk_core``

@@ -41,7 +41,8 @@ model's check of the multicycle path and builds the same layout) with an empty b
 folder, 8 threads and `signoff run --release`, ended with `FAIL signoff: sign-off` after 32 minutes:
 the sign-off command failed on the same four checks, which `--release` does not allow open, with the record
 compared and every other check passed, and every project check passed. Its final DEF has the checksum in
-eco/release.sha256. The run is recorded in [runs/release_3_0.rst](runs/release_3_0.rst).
+eco/release.sha256. The run is recorded in [runs/release_3_0.rst](runs/release_3_0.rst). Later commits change
+records and documents only.
 
 ## Release 2.0
 
@@ -173,6 +174,9 @@ at every corner in both modes (+0.562 ns setup at slow, +0.099 ns hold at fast),
 drop, the equivalence of the routed netlist, and every project check: power (44.459 mW at full load against
 57.0 mW, idle 7.2%), gating 95.3%, hold buffers 2.01%, the SRAM windows at 8.333 ns (least room 0.156 ns), the
 hand-off views and the abstract.
+
+`make ci` runs its function steps and its layout steps in two lanes side by side. On a clean clone of 62f5b77
+with an empty home folder and 6 threads, beside the release run, it passed 14 of 14 in 780 s (13 minutes).
 
 Open (release 3.0), each in signoff/pending with its figure and cause:
 

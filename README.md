@@ -201,9 +201,10 @@ Still open from release 2.0:
 - Two mutants survive the sign-off draw (28 of 30 caught, 85% needed), in the stand-in run of 3.0 as in 2.0: 15,
   the flush synchronizer's flip-flop without reset, and 32, a stuck bit in the logic of
   `u_resid_dec1.entry_previous` that no port can show (Karst-DLY design review, C2 and C3).
-- `make equiv-release` proves the RTL of release 2.0 against that of 1.1 and is run at a64312e. On the RTL of 3.0
-  it ends NOT-EQUIVALENT, because the store capture registers are gone, and its bad input ends without an answer
-  (exit 2) rather than a counterexample. It is not part of `make signoff` or CI.
+- `make equiv-release` proves the RTL of release 2.0 against that of 1.1 and is run at a64312e. It is not a proof
+  of 3.0, whose store capture registers are gone: on the 3.0 RTL with the trial lane below it ended NOT-EQUIVALENT
+  with 1,118 registers unpaired, the removed capture registers among them, and it was not run on main. Its bad
+  input ends without an answer (exit 2) rather than a counterexample. It is not part of `make signoff` or CI.
 - The kit's density rules were not run, because the block carries no fill. The chip's fill step fills it and
   checks density.
 - The whole sign-off runs leave out the kit's extra DRC rules, as a release over 10,000 cells does; they are run

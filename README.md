@@ -176,7 +176,8 @@ drop, the equivalence of the routed netlist, and every project check: power (44.
 hand-off views and the abstract.
 
 `make ci` runs its function steps and its layout steps in two lanes side by side. On a clean clone of 62f5b77
-with an empty home folder and 6 threads, beside the release run, it passed 14 of 14 in 780 s (13 minutes).
+with an empty home folder and 6 threads, beside the release run, it passed 14 of 14 in 780 s (13 minutes), and on
+a clean clone of f878559 with 8 threads and nothing beside it, 14 of 14 in 772 s.
 
 Open (release 3.0), each in signoff/pending with its figure and cause:
 

@@ -3,6 +3,7 @@
   "files": [
     "rtl/clock_gate.sv",
     "rtl/reset_sync.sv",
+    "rtl/core_reset_sync.sv",
     "rtl/sync_bit.sv",
     "rtl/sram_2048x64.sv",
     "rtl/sram_256x64.sv",

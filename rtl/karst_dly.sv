@@ -38,6 +38,7 @@ module karst_dly #(
   end
 
   logic                   core_rst_n;
+  logic                   store_rst_n;
   logic                   fabric_rst_n;
   logic                   seq_clk;
   logic                   lane_clk;
@@ -114,11 +115,12 @@ module karst_dly #(
   logic [LANES-1:0][15:0] delay;
 
   // Synchronize the resets
-  reset_sync u_rst_core_sync (
-    .clk       (clk_core),
-    .rst_in_n  (rst_core_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_rst_n)
+  core_reset_sync u_rst_core_sync (
+    .clk         (clk_core),
+    .rst_in_n    (rst_core_n),
+    .test_mode   (test_mode),
+    .rst_out_n   (core_rst_n),
+    .store_rst_n (store_rst_n)
   );
 
   reset_sync u_rst_fab_sync (
@@ -189,6 +191,7 @@ module karst_dly #(
   table_ctrl u_table_ctrl (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
+    .store_rst_n      (store_rst_n),
     .req              (req),
     .flush            (flush),
     .req_write        (req_write),
@@ -282,6 +285,7 @@ module karst_dly #(
   ) u_resid_dec0 (
     .clk         (seq_clk),
     .rst_n       (core_rst_n),
+    .store_rst_n (store_rst_n),
     .scan_en     (scan_en),
     .code_k      (code_k),
     .columns_clear (load_lock),
@@ -309,6 +313,7 @@ module karst_dly #(
   ) u_resid_dec1 (
     .clk         (seq_clk),
     .rst_n       (core_rst_n),
+    .store_rst_n (store_rst_n),
     .scan_en     (scan_en),
     .code_k      (code_k),
     .columns_clear (load_lock),

@@ -6,6 +6,7 @@ module resid_dec #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        store_rst_n,
   input  logic        scan_en,
   input  logic [1:0]  code_k,
   input  logic        columns_clear,
@@ -376,8 +377,10 @@ module resid_dec #(
   assign issue_word = (state == STATE_STREAM) & !flush & (outstanding < 3'd4) & !store_ren;
   assign record_start = store_rdata[16 * index_field +: 11];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Issue the store reads. The read enable and address drive the macro pins, which must change only at a clock
+  // edge, so they clear on the clocked core reset and not asynchronously.
+  always_ff @(posedge clk) begin
+    if (!store_rst_n) begin
       store_ren <= 1'b0;
       read_index <= 1'b0;
       store_addr <= '0;

@@ -3,6 +3,7 @@
 module table_ctrl (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        store_rst_n,
   input  logic        req,
   input  logic        flush,
   input  logic        req_write,
@@ -124,10 +125,6 @@ module table_ctrl (
       step <= WAIT_REQUEST;
       ack <= 1'b0;
       host_busy <= 1'b0;
-      host_sel <= 1'b0;
-      host_men <= 1'b0;
-      host_wen <= 1'b0;
-      host_ren <= 1'b0;
     end else begin
       case (step)
         WAIT_REQUEST: begin
@@ -141,7 +138,6 @@ module table_ctrl (
         end
         DECIDE: begin
           if (allowed & store_access) begin
-            host_sel <= 1'b1;
             step <= OPEN_STORE;
           end else begin
             ack <= 1'b1;
@@ -150,22 +146,15 @@ module table_ctrl (
           end
         end
         OPEN_STORE: begin
-          host_men <= 1'b1;
-          host_wen <= write_access;
-          host_ren <= ~write_access;
           step <= STORE_ACCESS;
         end
         STORE_ACCESS: begin
-          host_men <= 1'b0;
-          host_wen <= 1'b0;
-          host_ren <= 1'b0;
           step <= STORE_WAIT;
         end
         STORE_WAIT: begin
           step <= STORE_CAPTURE;
         end
         STORE_CAPTURE: begin
-          host_sel <= 1'b0;
           ack <= 1'b1;
           host_busy <= 1'b0;
           step <= ANSWER;
@@ -177,6 +166,27 @@ module table_ctrl (
           end
         end
       endcase
+    end
+  end
+
+  // Drive the store's select and enables. These registers feed the macro pins, which must change only at a clock
+  // edge, so they have no asynchronous reset and clear on the clocked core reset. The enables follow the step
+  // alone, so a step cleared by the core reset drops them at the next edge.
+  always_ff @(posedge clk) begin
+    if (!store_rst_n) begin
+      host_sel <= 1'b0;
+      host_men <= 1'b0;
+      host_wen <= 1'b0;
+      host_ren <= 1'b0;
+    end else begin
+      if ((step == DECIDE) & allowed & store_access) begin
+        host_sel <= 1'b1;
+      end else if (step == STORE_CAPTURE) begin
+        host_sel <= 1'b0;
+      end
+      host_men <= step == OPEN_STORE;
+      host_wen <= (step == OPEN_STORE) & write_access;
+      host_ren <= (step == OPEN_STORE) & ~write_access;
     end
   end
 

@@ -1,1 +1,1 @@
-035ab888919faa75a9f069ded90df5a5dadcba18dfee969b916e4b2967313500  final.def
+5c2f4a2115baa80560b7210169cf7da5985bee0dc4bda4a7895ff5830d079444  final.def

@@ -328,8 +328,16 @@ Clocking and reset
    ============  =======================  ==============  ======================================
 
 The two clocks are asynchronous. Each reset is asserted asynchronously and released through a two-stage
-synchronizer (``reset_sync``) in its own domain. In ``shift`` (``test_mode`` high) the synchronizers are bypassed,
-so the reset pins act on the flip-flops directly, and the SRAM enables are held low.
+synchronizer in its own domain (``core_reset_sync`` on ``clk_core``, ``reset_sync`` on ``clk_fab``). In ``shift``
+(``test_mode`` high) the synchronizers are bypassed, so the reset pins act on the flip-flops directly, and the SRAM
+enables are held low.
+
+The registers that drive the store macros' pins (``host_sel``, ``host_men``, ``host_wen`` and ``host_ren`` in
+``table_ctrl``, and each decoder's ``store_ren`` and ``store_addr``) have no asynchronous reset. They clear on
+``store_rst_n``, a clocked copy of the core reset that ``core_reset_sync`` takes from its first stage. It falls at the
+first or second rising edge of ``clk_core`` after ``rst_core_n`` falls and rises at the same edge as the core reset,
+so every input of a store bank changes only at a clock edge, whatever the instant of the reset. The store clock
+keeps running in reset, and an input that moved between its edges could write a word at a wrong address.
 
 Either reset can be asserted alone. The table gives the state that each one clears. What the ports show during and
 after each reset is given in the Karst-DLY interface (Reset behaviour).
@@ -533,8 +541,12 @@ You can place these cycles from what the ports show:
   before a fabric reset may still be carried out until ``LINK.FLUSHING`` has fallen.
 * A core reset does not recall the accesses already in the address stages of the pipeline (cycles 2 and 3 of the
   latency table), so a buffer can still be read or written at the first two edges after the reset is asserted.
-  Every slot counts as empty after the reset, so these accesses change nothing that a line reads. Apart from them
-  no macro is accessed while the core is in reset.
+  Every slot counts as empty after the reset, so these accesses change nothing that a line reads.
+* A store access whose enables are on a bank's pins when the core reset is asserted is carried out at the next
+  edge. So is one launched at an edge that falls within a flip-flop's setup time of the reset, where a decoder
+  read may take a mixed address. A host write is always made at its own word, because its address is loaded one
+  cycle before its enables. The word of a host write met by the reset can hold the new value although the
+  request is refused after the reset. Apart from these accesses no macro is accessed while the core is in reset.
 
 The enables are not seen at the ports, and the testbench, which sees only the ports, does not check this table.
 The corner buffers are simulated instead with the project's own model of ``RM_IHPSG13_1P_256x64_c2_bm_bist``, which

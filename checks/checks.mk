@@ -283,16 +283,20 @@ check-gds-compare-selftest: $(GDS_OLD)
 	@$(PYTHON) tests/checks/bad_gds.py Activ $(GDS_OLD) $(SELFTEST)/gds_activ.gds
 	@$(call expect_fail,gds_compare,check-gds-compare GDS_NEW=$(SELFTEST)/gds_activ.gds,outside the allowed list: Activ)
 
-# The SRAM models: random legal accesses read back, and each break of the corner buffers' enable rule or of the
-# store's access spacing fails its run with the model's own message. The store model needs the core period, so a
-# run without it must fail too.
+# The SRAM models: random legal accesses read back, and each break of the corner buffers' enable rule, of the
+# store's access spacing or of either model's pin timing fails its run with the model's own message. The models
+# need the core period, so a run without it must fail too. The corner buffer model goes on after its own message,
+# so its run without the period is made with that model alone.
 SRAM_MODEL_PERIOD_NS := 8.333
 SRAM_MODEL_FILES = sim/RM_IHPSG13_1P_256x64_c2_bm_bist.v sim/RM_IHPSG13_1P_2048x64_c2_bm_bist.v \
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v tests/sram_model_tb.sv
 SRAM_MODEL_FAULTS = read_write:A_WEN.and.A_REN.high.together men_alone:A_MEN.high.with.neither \
   read_alone:A_WEN.or.A_REN.high.with.A_MEN.low write_alone:A_WEN.or.A_REN.high.with.A_MEN.low \
   store_back_to_back:u_store.*follows.the.access.edge.at.*by.less.than.two.core.periods \
-  store_no_period:u_store.*no.+period_ns.given store_early_read:store.address.*read.*expected
+  store_no_period:u_store.*no.+period_ns.given store_early_read:store.address.*read.*expected \
+  store_mid_cycle:u_store:.A_MEN.A_WEN.A_ADDR.changed.at.*less.than.one.core.period \
+  buffer_mid_cycle:u_macro:.A_ADDR.changed.at.*less.than.one.core.period \
+  buffer_no_period:256x64_c2_bm_bist:.no.+period_ns.given
 
 .PHONY: check-sram-model
 check-sram-model:
@@ -301,9 +305,10 @@ check-sram-model:
 	@$(call check_sim,$(CHECKS_BUILD)/sram_model/none.f,sram_model_tb,sram-model,$(CHECKS_BUILD)/sram_model/none.log)
 	@for fault_case in $(SRAM_MODEL_FAULTS); do \
 	  fault=$${fault_case%%:*}; message=$${fault_case#*:}; log=$(CHECKS_BUILD)/sram_model/$$fault.log; \
-	  period=+period_ns=$(SRAM_MODEL_PERIOD_NS); [ $$fault = store_no_period ] && period=; \
+	  period=+period_ns=$(SRAM_MODEL_PERIOD_NS); top=sram_model_tb; \
+	  case $$fault in *_no_period) period=;; esac; [ $$fault = buffer_no_period ] && top=RM_IHPSG13_1P_256x64_c2_bm_bist; \
 	  printf '%s\n' $(SRAM_MODEL_FILES) +fault=$$fault $$period > $(CHECKS_BUILD)/sram_model/$$fault.f; \
-	  if $(call sim_run,$(CHECKS_BUILD)/sram_model/$$fault.f,sram_model_tb) > $$log 2>&1; then \
+	  if $(call sim_run,$(CHECKS_BUILD)/sram_model/$$fault.f,$$top) > $$log 2>&1; then \
 	    echo "FAIL sram-model-faults $$fault passed, see $$log"; exit 1; fi; \
 	  grep -q "$$message" $$log || { echo "FAIL sram-model-faults $$fault failed without its message, see $$log"; exit 1; }; \
 	  echo "sram-model-faults: $$fault refused: $$(grep -m1 -o "$$message.*" $$log)"; done

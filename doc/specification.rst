@@ -716,6 +716,15 @@ the multicycle path. With the RTL changed so that the decoders take the word one
 ``mute_reset`` passes on the PDK's plain model and all 12 fail on this one, and ``make check-sram-model`` refuses
 a read taken one cycle early (fault ``store_early_read``).
 
+Both models, the store's and the corner buffers', also fail the run when an input (``A_MEN``, ``A_WEN``, ``A_REN``,
+``A_ADDR``, ``A_DIN`` or ``A_BM``) has changed less than one core period before a rising edge of ``A_CLK``. Every
+input must change in the time step of a core edge, because an input that moves inside a cycle, for example on an
+asynchronous reset, lies in the setup window of the next edge and can make the macro write at a wrong address. A
+change in the edge's own time step is launched by that edge and is legal, as is a change at a core edge while the
+gated clock is stopped. The corner buffer model reads ``+period_ns`` for this check as well, and a run without it
+fails. ``make check-sram-model`` refuses a store write whose enables and address are cleared 0.6 periods into its
+cycle (fault ``store_mid_cycle``) and a buffer address moved 0.9 periods into its cycle (``buffer_mid_cycle``).
+
 Sizing parameter
 ----------------
 

@@ -96,16 +96,17 @@ module sram_model_tb;
   assign store_clk = clk & store_gate_latched;
 
   // Drive the pins for one edge
+  // Every task starts in the time step of a clock edge and drives the pins as a register does, from that edge
+  // for the next, because the models refuse a pin that changes inside a cycle.
   task automatic cycle(logic memory_enable, logic write_enable, logic read_enable, logic [7:0] address,
                        logic [63:0] data, logic [63:0] mask);
-    men = memory_enable;
-    wen = write_enable;
-    ren = read_enable;
-    addr = address;
-    din = data;
-    bit_mask = mask;
+    men <= memory_enable;
+    wen <= write_enable;
+    ren <= read_enable;
+    addr <= address;
+    din <= data;
+    bit_mask <= mask;
     @(posedge clk);
-    #1;
   endtask
 
   task automatic idle(int edges);
@@ -121,25 +122,34 @@ module sram_model_tb;
     writes++;
   endtask
 
+  // Compare the word 1 ns after its edge, beside the next access
   task automatic read_word(logic [7:0] address);
+    logic [63:0] wanted;
+    bit          checked;
+    wanted = expected[address];
+    checked = known[address];
     cycle(1'b1, 1'b0, 1'b1, address, $urandom, $urandom);
     reads++;
-    if (known[address] && dout !== expected[address]) begin
-      mismatches++;
-      $display("sram-model: address %0d read %h, expected %h", address, dout, expected[address]);
-    end
+    fork
+      begin
+        #1;
+        if (checked && dout !== wanted) begin
+          mismatches++;
+          $display("sram-model: address %0d read %h, expected %h", address, dout, wanted);
+        end
+      end
+    join_none
   endtask
 
   // Drive the store pins for one core edge, with its clock stopped unless the gate is open
   task automatic store_cycle(logic gate, logic memory_enable, logic write_enable, logic [10:0] address,
                              logic [63:0] data);
-    store_gate = gate;
-    store_men = memory_enable;
-    store_wen = write_enable;
-    store_addr = address;
-    store_din = data;
+    store_gate <= gate;
+    store_men <= memory_enable;
+    store_wen <= write_enable;
+    store_addr <= address;
+    store_din <= data;
     @(posedge clk);
-    #1;
   endtask
 
   // Leave the bank alone for the edge after an access, with its clock running or stopped
@@ -158,15 +168,25 @@ module sram_model_tb;
   // Take the word just ahead of the second edge after its access edge, as the design's registers do, or one
   // cycle early where the fault asks for it
   task automatic store_read(logic [10:0] address);
+    logic [63:0] wanted;
+    bit          checked;
+    wanted = store_expected[address];
+    checked = store_known[address];
     store_cycle(1'b1, 1'b1, 1'b0, address, $urandom);
     store_rest();
-    if (fault != "store_early_read")
-      #(period_ns - 2.0);
     store_reads++;
-    if (store_known[address] && store_dout !== store_expected[address]) begin
-      store_mismatches++;
-      $display("sram-model: store address %0d read %h, expected %h", address, store_dout, store_expected[address]);
-    end
+    fork
+      begin
+        if (fault == "store_early_read")
+          #1;
+        else
+          #(period_ns - 1.0);
+        if (checked && store_dout !== wanted) begin
+          store_mismatches++;
+          $display("sram-model: store address %0d read %h, expected %h", address, store_dout, wanted);
+        end
+      end
+    join_none
   endtask
 
   // Field masks as the corner buffers use them, and whole words
@@ -229,7 +249,7 @@ module sram_model_tb;
     $display("sram-model: store %0d writes, %0d reads, %0d mismatches, %0d longer gaps", store_writes, store_reads,
              store_mismatches, store_gaps);
 
-    // Break the enable rule or the store access spacing once
+    // Break the enable rule, the store access spacing or the pin timing once
     if (fault != "none")
       $display("sram-model: driving fault %s", fault);
     case (fault)
@@ -243,6 +263,33 @@ module sram_model_tb;
         store_cycle(1'b1, 1'b1, 1'b0, 11'd2, 64'd0);
       end
       "store_no_period": ;
+
+      // Clear the enables and the address of a store write inside its cycle, as an asynchronous reset would
+      "store_mid_cycle": begin
+        store_gate <= 1'b1;
+        store_men <= 1'b1;
+        store_wen <= 1'b1;
+        store_addr <= 11'd5;
+        store_din <= {$urandom, $urandom};
+        #(0.6 * period_ns);
+        store_men = 1'b0;
+        store_wen = 1'b0;
+        store_addr = 11'd0;
+        @(posedge clk);
+      end
+
+      // Move the address of a buffer write late in its cycle
+      "buffer_mid_cycle": begin
+        men <= 1'b1;
+        wen <= 1'b1;
+        ren <= 1'b0;
+        addr <= 8'd3;
+        din <= {$urandom, $urandom};
+        bit_mask <= '1;
+        #(0.9 * period_ns);
+        addr = 8'd4;
+        @(posedge clk);
+      end
       default: $error("sram-model: unknown fault %s", fault);
     endcase
     store_cycle(1'b0, 1'b0, 1'b0, 11'd0, 64'd0);

@@ -230,8 +230,8 @@ eco-leaf: $(ECO_BUILD)/eco.def
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_OUT := build/signoff/$(CONFIG)
 SIGNOFF_CHECKS := check-cells check-gating check-holdbuf check-util check-idle-power check-fourstate check-scan \
-  check-clocks check-sram-model check-views check-views-selftest check-abstract check-abstract-selftest equiv \
-  check-mute-reset check-mute-reset-selftest function-standin
+  check-clocks check-sram-model check-reset-store check-reset-store-selftest check-views check-views-selftest \
+  check-abstract check-abstract-selftest equiv check-mute-reset check-mute-reset-selftest function-standin
 SIGNOFF_VARS = STANDIN_CHECKS=design,bench,coverage,mutants,gatesim EQUIV_LAYOUT=$(BUILD)/final.def CHECK_SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
   CHECK_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
 signoff: $(BUILD)/final.gds views

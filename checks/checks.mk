@@ -314,6 +314,31 @@ check-sram-model:
 	  echo "sram-model-faults: $$fault refused: $$(grep -m1 -o "$$message.*" $$log)"; done
 	@echo "PASS sram-model-faults $(words $(SRAM_MODEL_FAULTS)) of $(words $(SRAM_MODEL_FAULTS)) faults refused"
 
+# Core resets asserted inside a host store write and inside decoder reads, on the RTL with the project's SRAM
+# models at the release periods: the store keeps its words and every store pin changes at a clock edge. A failed
+# run also shows the first lines in which a model refused a pin change.
+RESET_STORE_FILES = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(RTL_FILES) sim/RM_IHPSG13_1P_2048x64_c2_bm_bist.v sim/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v tests/reset_store_tb.sv
+
+.PHONY: check-reset-store check-reset-store-selftest
+check-reset-store:
+	@mkdir -p $(CHECKS_BUILD)/reset_store
+	@printf '%s\n' $(RESET_STORE_FILES) +period_ns=$(CORE_PERIOD_NS) > $(CHECKS_BUILD)/reset_store/run.f
+	@( $(call check_sim,$(CHECKS_BUILD)/reset_store/run.f,reset_store_tb,reset-store,$(CHECKS_BUILD)/reset_store/run.log) ) \
+	  || { grep -m 4 'changed at .* inside a cycle' $(CHECKS_BUILD)/reset_store/run.log; exit 1; }
+
+# Its bad input: a word beside the one written is changed during the reset, as a write at a wrong address would
+check-reset-store-selftest:
+	@mkdir -p $(CHECKS_BUILD)/reset_store
+	@printf '%s\n' $(RESET_STORE_FILES) +period_ns=$(CORE_PERIOD_NS) +fault=stray_write > $(CHECKS_BUILD)/reset_store/stray_write.f
+	@if $(call sim_run,$(CHECKS_BUILD)/reset_store/stray_write.f,reset_store_tb) > $(CHECKS_BUILD)/reset_store/stray_write.log 2>&1 \
+	  || grep -q '^PASS reset-store ' $(CHECKS_BUILD)/reset_store/stray_write.log; then \
+	  echo "FAIL reset-store-selftest - the run passed a word changed beside the written one"; exit 1; fi
+	@grep -q 'ERROR word [0-9]* holds [0-9a-f]*, expected' $(CHECKS_BUILD)/reset_store/stray_write.log \
+	  || { echo "FAIL reset-store-selftest - the run failed for another reason, see $(CHECKS_BUILD)/reset_store/stray_write.log"; exit 1; }
+	@echo "PASS reset-store-selftest the run refused the changed word: $$(grep -m1 -o 'word [0-9]* holds .*' $(CHECKS_BUILD)/reset_store/stray_write.log)"
+
 # Power of the full-load and idle windows by unit, by clock gate and by clock-tree level, from the window
 # activity and power log that check-idle-power leaves in its folder
 POWER_GROUPS_NETLIST ?= $(BUILD)/final.v

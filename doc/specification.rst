@@ -725,6 +725,14 @@ gated clock is stopped. The corner buffer model reads ``+period_ns`` for this ch
 fails. ``make check-sram-model`` refuses a store write whose enables and address are cleared 0.6 periods into its
 cycle (fault ``store_mid_cycle``) and a buffer address moved 0.9 periods into its cycle (``buffer_mid_cycle``).
 
+``make check-reset-store`` runs a testbench of its own on the RTL with these models at 8.333 ns and 25 ns. After a
+table load it asserts ``rst_core_n`` at 0.6 of the ``STORE_ACCESS`` cycle of a host store write in bank 0 and at 0.9
+of one in bank 1, and at 0.6 and 0.9 of a cycle with decoder reads on the store pins. After each reset it compares
+every word of both banks with what was written. The word of the write met by the reset may hold its old or its new
+value, and the write itself must be answered ERROR. A descriptor offered from the reset on must be taken only once
+the core has left reset, and its line must then give all its beats. Its bad input (``check-reset-store-selftest``)
+changes the word beside the written one during the reset, which the comparison must refuse.
+
 Sizing parameter
 ----------------
 

@@ -32,6 +32,7 @@ set steps [list \
   [list layout signoff_early [list make early THREADS=$threads] pass] \
   [list layout project_checks_selftest [list make check-selftest THREADS=$threads CHECK_THREADS=5] pass] \
   [list function sram_model [list make check-sram-model] pass] \
+  [list function reset_store [list make check-reset-store check-reset-store-selftest] pass] \
   [list function mute_reset_standin [list make check-mute-reset check-mute-reset-selftest] pass] \
   [list function function_standin [list make function-standin THREADS=$threads] pass] \
 ]

@@ -228,6 +228,7 @@ Every result is rebuilt from the committed files by make, into `build/`:
 | `make views` | hand-off views: GDS, LEF abstract, timing model and SPEF of each corner, netlist, SDC |
 | `make eco ECO_PATCH=...` | a metal patch script on the routed database of the release, checked against the checksum in eco/release.sha256; `eco-finish`, `eco-views` and `eco-leaf` build the revised layout, its views and its clock-leaf report |
 | `make signoff` | the views, the sign-off command on signoff/karst_dly_120.toml (`--release` unless `SIGNOFF_FLAGS` says otherwise), then every project check, the view and abstract checks with their bad inputs, the equivalence proofs of the routed netlist and the two stand-ins at 8.30 ns; fails if any fails |
+| `make check-reset-store` | core resets inside a host store write and inside decoder reads, with the store compared word by word and every store pin held to the clock edges (`check-reset-store-selftest`: a word changed beside the written one is refused) |
 | `make check-mute-reset` | the testbench's `mute_reset` run at 8.30 ns (`check-mute-reset-selftest`: the same run fails at 8.333 ns) |
 | `make function-standin` | sign-off's design, bench, coverage and mutant checks (and gate-level runs in `make signoff`) at 8.30 ns, in a copy of the project without the list of open items |
 | `make checks` | the project's own checks of the targets that sign-off does not measure |

@@ -164,6 +164,46 @@ def case_figures(case, options):
     return kind, name, alone, contended, offset
 
 
+def running_line():
+    """A line in one cell, away from the deepest node, that runs while a second line loads."""
+    return line((5, 5, 3), [], 400)
+
+
+def lead_while_running(descriptor, offsets, **options):
+    """The worst lead time of a line accepted while another line runs its frames, and the acceptance that gives it.
+
+    The running line has one cell, loaded before its strobe, so it has no job left. The line is accepted the given
+    cycles after the running line's strobe, takes the other line context, whose column entries are empty, and is
+    timed from its acceptance until its first two cells are loaded."""
+    first = running_line()
+    schedule = Schedule(**options)
+    schedule.offer(0, first)
+    schedule.run_until(lambda: schedule.jobs and schedule.jobs[0].loaded, 200000)
+    strobe = schedule.jobs[0].loaded + 1
+    schedule.strobe(strobe)
+    worst = None
+    for offset in sorted(offsets):
+        schedule.run(strobe + offset)
+        trial = copy.deepcopy(schedule)
+        trial.offer(trial.cycle, descriptor)
+        trial.run(trial.cycle + 1)
+        second = trial.lines[-1]
+        if second.descriptor is not descriptor or not trial.lines[0].running(trial.cycle):
+            raise RuntimeError("line not accepted while the other line runs")
+        trial.run_until(lambda: len(second.jobs) >= 2 and all(j.loaded for j in second.jobs[:2]), 400000)
+        if not trial.lines[0].running(max(j.loaded for j in second.jobs[:2])):
+            raise RuntimeError("the running line ended before the line was loaded")
+        lead = max(j.loaded for j in second.jobs[:2]) - second.accepted
+        if worst is None or lead > worst[0]:
+            worst = (lead, offset)
+    return worst
+
+
+def running_offsets(frame):
+    """Acceptance cycles after the running line's strobe: every cycle of two frames, then one a frame."""
+    return sorted(set(range(1, 2 * frame + 1)) | set(range(2 * frame, 12 * frame, frame - 1)))
+
+
 def lead_lines():
     """Lines from the deepest cell whose second cell is entered at focal point 1, by each move."""
     start = (3, 3, DEEPEST_CELL)
@@ -206,6 +246,13 @@ def main():
           + ", ".join(f"{move} {cycles}" for move, cycles in leads.items()) + " cycles")
     lead = max(leads.values())
     print(f"least lead time from an idle core: {lead} cycles, {lead / FRAME:.2f} frames, {lead * period / 1000:.2f} us")
+    worst_line = lead_lines()["+x"]
+    for lanes in (4, 2):
+        frame = Schedule(lanes=lanes).frame
+        cycles, offset = lead_while_running(worst_line, running_offsets(frame), lanes=lanes, **options)
+        print(f"lead time of a line accepted while another line runs its frames, LANES = {lanes} (frames of {frame}"
+              f" cycles): {cycles} cycles, {cycles * period / 1000:.2f} us (worst when accepted {offset} cycles"
+              f" after the running line's strobe)")
     if failed:
         print("REFILL FAIL: a case is over the limit")
         return 1

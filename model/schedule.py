@@ -5,8 +5,11 @@ from dataclasses import dataclass, field
 from .delay import cells, corner
 from .table import ELEMENTS, GROUPS, bank_of
 
-FRAME = 80
-READ_CYCLES = 64
+ELEMENTS_PER_FRAME = 256
+REFILL_CYCLES = 16
+LANES = 4
+READ_CYCLES = ELEMENTS_PER_FRAME // LANES
+FRAME = READ_CYCLES + REFILL_CYCLES
 QUEUE_ENTRIES = 12
 RECORD_START = 8
 HEADS = 16
@@ -15,6 +18,11 @@ BUFFERS = 8
 STEPS = 4
 CONTEXTS = 2
 PENDING_FRAMES = 10
+
+# Registered cycles in the slot table between the cycle after a job's last write and its loaded flag: the step's
+# finished flag and the loaded flag. A frame reads the flags as they stand in the cycle before it begins, so a flag
+# set at the edge at which a frame begins is too late for that frame.
+SLOT_FLAG_CYCLES = 2
 
 # store reads, each word used from the third cycle after its read edge
 READ_LATENCY = 3
@@ -263,6 +271,7 @@ class Line:
     held: dict = field(default_factory=dict)
     issued: int = 0
     walk_point: int = 0
+    frame: int = FRAME
     frames: list = field(default_factory=list)
     beats: list = field(default_factory=list)
     jobs: list = field(default_factory=list)
@@ -276,7 +285,7 @@ class Line:
             self.point_cell.append(len(self.sequence) - 1)
 
     def running(self, cycle):
-        return self.strobe is not None and cycle < self.strobe + FRAME * self.descriptor.count
+        return self.strobe is not None and cycle < self.strobe + self.frame * self.descriptor.count
 
     def walk_done(self):
         return self.walk_point >= self.descriptor.count
@@ -284,7 +293,7 @@ class Line:
     def focal_point(self, cycle):
         if self.strobe is None or cycle < self.strobe:
             return 0
-        return (cycle - self.strobe) // FRAME
+        return (cycle - self.strobe) // self.frame
 
     def frames_to_crossing(self, cycle):
         """Next crossing point less the current focal point, as far as the walk has seen."""
@@ -312,11 +321,23 @@ class Schedule:
     line runs, loads and underruns exactly as an unmuted one, and none of its frames drives beats.
 
     read_interval is 2 for the store access of release 3.0, at most every other cycle, and 1 for release 2.0.
+    lanes is the LANES parameter: a frame has 256 / lanes read cycles and 16 refill cycles.
+
+    With slot_flag set, a job counts as loaded as the slot table flags it, SLOT_FLAG_CYCLES after the cycle that
+    follows its last write, and a frame finds its cell loaded only if the flag was set before the frame began.
+    Cleared, a job counts as loaded in the cycle after its last write, and a frame that begins in that cycle finds
+    it loaded: the count with which the testbench's case files were generated.
     record_lengths gives the codeword lengths of a node's record in record order, the longest everywhere unless a
     table is given."""
 
     def __init__(self, toggle=False, step_gap=0, column_order=True, step_back=True, mute=False,
-                 read_interval=READ_INTERVAL, record_lengths=longest_record):
+                 read_interval=READ_INTERVAL, record_lengths=longest_record, lanes=LANES, slot_flag=True):
+        if lanes not in (2, 4):
+            raise ValueError("LANES must be 2 or 4")
+        self.read_cycles = ELEMENTS_PER_FRAME // lanes
+        self.frame = self.read_cycles + REFILL_CYCLES
+        self.flag_cycles = SLOT_FLAG_CYCLES if slot_flag else 0
+        self.flag_before_frame = slot_flag
         self.decoders = [Decoder(bank, column_order, step_back, read_interval, record_lengths) for bank in range(2)]
         self.queues = [[] for _ in range(BUFFERS)]
         self.slot_owner = [None] * SLOTS
@@ -353,7 +374,7 @@ class Schedule:
     def writes_allowed(self):
         active = self.lines[0] if self.lines else None
         if active is not None and active.running(self.cycle):
-            return (self.cycle - active.strobe) % FRAME >= READ_CYCLES
+            return (self.cycle - active.strobe) % self.frame >= self.read_cycles
         return True
 
     def accept(self):
@@ -366,7 +387,7 @@ class Schedule:
             else:
                 context = self.active_context
             self.last_context = context
-            self.lines.append(Line(descriptor, self.cycle, context))
+            self.lines.append(Line(descriptor, self.cycle, context, frame=self.frame))
 
     def take_strobe(self):
         if self.strobes and self.strobes[0] <= self.cycle:
@@ -382,9 +403,9 @@ class Schedule:
         if active is None or active.strobe is None:
             return
         offset = self.cycle - active.strobe
-        if offset % FRAME:
+        if offset % self.frame:
             return
-        k = offset // FRAME
+        k = offset // self.frame
         if k == active.descriptor.count:
             for slot in active.held.values():
                 self.slot_owner[slot] = None
@@ -399,9 +420,17 @@ class Schedule:
             self.slot_owner[active.held.pop(earlier)] = None
         slot = active.held.get(index)
         job = next((j for j in active.jobs if j.index == index), None)
-        loaded = slot is not None and job is not None and job.loaded is not None
+        loaded = slot is not None and job is not None and self.flag_set(job)
         active.frames.append(loaded)
         active.beats.append(loaded and not self.mute)
+
+    def flag_set(self, job):
+        """Whether a frame that begins in this cycle finds the job's slot loaded."""
+        if job.loaded is None:
+            return False
+        if self.flag_before_frame:
+            return job.loaded < self.cycle
+        return job.loaded <= self.cycle
 
     def walk(self):
         """Advance each line's walk by one focal point, opening a job at each new cell."""
@@ -476,10 +505,10 @@ class Schedule:
                     queue.pop(0).writes_left -= 1
         for job in self.lines[0].jobs if self.lines else ():
             if job.loaded is None and job.decoded is not None and job.writes_left == 0:
-                job.loaded = self.cycle + 1
+                job.loaded = self.cycle + 1 + self.flag_cycles
         for job in self.lines[1].jobs if len(self.lines) > 1 else ():
             if job.loaded is None and job.decoded is not None and job.writes_left == 0:
-                job.loaded = self.cycle + 1
+                job.loaded = self.cycle + 1 + self.flag_cycles
 
         self.walk()
         self.start_step()

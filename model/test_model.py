@@ -531,21 +531,64 @@ class StoreAccessTest(unittest.TestCase):
     def test_release_2_figures(self):
         lateral = refill.two_crossings((3, 3, refill.DEEPEST_CELL), "+x", "+x", 32)
         depth = refill.two_crossings((3, 3, refill.DEEPEST_CELL - 1), "+x", "-z", 32)
-        self.assertEqual(round(refill.crossing_figure(lateral, 32, read_interval=RELEASE_2), 2), 21.93)
-        self.assertEqual(round(refill.crossing_figure(depth, 32, read_interval=RELEASE_2), 2), 18.82)
+        self.assertEqual(round(refill.crossing_figure(lateral, 32, read_interval=RELEASE_2), 2), 21.95)
+        self.assertEqual(round(refill.crossing_figure(depth, 32, read_interval=RELEASE_2), 2), 18.85)
         lead = refill.lead_time(refill.line((3, 3, refill.DEEPEST_CELL), [("+x", 1, 32)], 40), read_interval=RELEASE_2)
-        self.assertEqual(lead, 3330)
-        self.assertGreater(refill.crossing_figure(depth, 32, read_interval=RELEASE_3), 18.82)
+        self.assertEqual(lead, 3332)
+        self.assertGreater(refill.crossing_figure(depth, 32, read_interval=RELEASE_3), 18.85)
 
     def test_short_codewords_keep_release_2_figures(self):
         def short(node):
             return [31] * table.ELEMENTS
         depth = refill.two_crossings((3, 3, refill.DEEPEST_CELL - 1), "+x", "-z", 32)
         figure = refill.crossing_figure(depth, 32, read_interval=RELEASE_3, record_lengths=short)
-        self.assertEqual(round(figure, 2), 18.82)
+        self.assertEqual(round(figure, 2), 18.85)
         lead = refill.lead_time(refill.line((3, 3, refill.DEEPEST_CELL), [("+x", 1, 32)], 40),
                                 read_interval=RELEASE_3, record_lengths=short)
-        self.assertEqual(lead, 3330)
+        self.assertEqual(lead, 3332)
+
+
+class SlotFlagTest(unittest.TestCase):
+    def test_line_start_figure(self):
+        # the worst line start: the third cell's job is loaded at the edge at which frame 23 begins
+        descriptor = refill.two_crossings((3, 3, refill.DEEPEST_CELL), "+x", "+x", 1)
+        schedule_run, event = refill.crossing_schedule(descriptor, 1, {})
+        self.assertEqual(refill.third_cell_frames(schedule_run, event) * schedule.FRAME, 1760)
+
+    def test_flag_after_the_last_write(self):
+        descriptor = refill.two_crossings((3, 3, refill.DEEPEST_CELL), "+x", "+x", 1)
+        figures = {}
+        for flag in (True, False):
+            schedule_run, event = refill.crossing_schedule(descriptor, 1, {"slot_flag": flag})
+            figures[flag] = refill.third_cell_frames(schedule_run, event) * schedule.FRAME
+        self.assertEqual(figures[True] - figures[False], schedule.SLOT_FLAG_CYCLES)
+
+    def test_frame_at_the_flag_edge_underruns(self):
+        # a strobe at the edge at which the first cell's flag is set is one cycle early
+        descriptor = refill.line((0, 0, 1), [], 4)
+        for flag, offset, underrun in ((True, 0, True), (True, 1, False), (False, 0, False)):
+            run = schedule.Schedule(slot_flag=flag)
+            run.offer(0, descriptor)
+            run.run_until(lambda: run.jobs and run.jobs[0].loaded, 20000)
+            run.strobe(run.jobs[0].loaded + offset)
+            run.run(run.jobs[0].loaded + offset + 1)
+            self.assertEqual(run.lines[0].frames[0], not underrun, (flag, offset))
+
+
+class RunningLineTest(unittest.TestCase):
+    def test_lead_while_a_line_runs(self):
+        # two cells of writes at 128 a frame take 32 frames of refill cycles, whatever LANES is
+        descriptor = refill.lead_lines()["+x"]
+        for lanes in (4, 2):
+            frame = schedule.Schedule(lanes=lanes).frame
+            self.assertEqual(frame, 256 // lanes + 16)
+            cycles, _ = refill.lead_while_running(descriptor, [1, frame // 2, frame], lanes=lanes)
+            self.assertGreater(cycles, 32 * frame)
+            self.assertGreater(cycles, refill.lead_time(descriptor, lanes=lanes))
+
+    def test_lanes_refused(self):
+        with self.assertRaises(ValueError):
+            schedule.Schedule(lanes=3)
 
 
 if __name__ == "__main__":

@@ -20,8 +20,10 @@ MARGIN_LEAST = 100
 # idle cycles between steps in the slower reading of the schedule
 STEP_GAP = 8
 
-# The files were made with the store access of release 2.0, a read every cycle, and are kept as they are.
+# The files were made with the store access of release 2.0, a read every cycle, and with a job counted as loaded
+# in the cycle after its last write, and are kept as they are.
 LOCKED_READ_INTERVAL = schedule.RELEASE_2_READ_INTERVAL
+LOCKED = {"read_interval": LOCKED_READ_INTERVAL, "slot_flag": False}
 
 TABLES = {
     0: ((3, 2, 16), 10, [(1, 0, 2), (2, 1, 7)]),
@@ -44,7 +46,7 @@ def readings(lengths=None):
     accepted alone (the specification leaves it open), each with steps as the model has them and slower.
 
     Given a table's record lengths, the schedules have the store access of release 3.0 instead."""
-    access = {"read_interval": LOCKED_READ_INTERVAL}
+    access = dict(LOCKED)
     if lengths is not None:
         access = {"read_interval": schedule.READ_INTERVAL, "record_lengths": lengths}
     runs = [schedule.Schedule(toggle=toggle, step_gap=gap, **access) for toggle in (False, True) for gap in (0, STEP_GAP)]
@@ -77,7 +79,7 @@ def load_time(run, active):
 
 def lead_alone(descriptor, run=None):
     """Cycles until the line's first two cells are loaded, from an idle core with no column state."""
-    run = run or schedule.Schedule(read_interval=LOCKED_READ_INTERVAL)
+    run = run or schedule.Schedule(**LOCKED)
     run.offer(0, descriptor)
     run.run(1)
     active = run.lines[0]
@@ -236,9 +238,9 @@ def check_needs_rule(name, groups, number, rule, decoder=None):
     """Raise unless line number (from 1) underruns in the nominal reading when the decoders, or the one decoder
     given, drop a rule."""
     if decoder is None:
-        run = schedule.Schedule(read_interval=LOCKED_READ_INTERVAL, **{rule: False})
+        run = schedule.Schedule(**LOCKED, **{rule: False})
     else:
-        run = schedule.Schedule(read_interval=LOCKED_READ_INTERVAL)
+        run = schedule.Schedule(**LOCKED)
         setattr(run.decoders[decoder], rule, False)
     frames = run_groups(name, run, groups)[number - 1].frames
     empty = [k for k, loaded in enumerate(frames) if not loaded]
@@ -370,7 +372,7 @@ def pending_lines(values, lengths):
     slacks = check_timed("pending", specs)
 
     # both pending lines must need the gaps: without them their first frames have no beats
-    without_gaps = WithoutPendingGaps(read_interval=LOCKED_READ_INTERVAL)
+    without_gaps = WithoutPendingGaps(**LOCKED)
     without = [ended.frames.count(False) for ended in run_timed(specs, without_gaps)]
     if not without[1] or not without[2]:
         raise RuntimeError(f"pending lines do not need the 10-frame rule: frames without beats {without}")
@@ -391,7 +393,7 @@ def lead(values, lengths):
     tight = specs[0]
     slower = 0
     while slower < 40:
-        run = schedule.Schedule(step_gap=slower + 1, read_interval=LOCKED_READ_INTERVAL)
+        run = schedule.Schedule(step_gap=slower + 1, **LOCKED)
         if not all(run_alone(run, tight).frames):
             break
         slower += 1

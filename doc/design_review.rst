@@ -109,7 +109,7 @@ and flow runs are make targets.
      - serious
      - held-back head writes, barrier steps, column entries per line context, pending steps only 10 frames or more
        from the active line's next crossing, an unheld column first, and a step back instead of a walk for a -z
-       crossing; worst case now 21.93 frames, and 21.98 frames with the store read every other cycle of
+       crossing; worst case now 21.95 frames, and 22.00 frames with the store read every other cycle of
        release 3.0
      - model refill run; bench ``workload``, ``lead`` and ``pending``
    * - C1
@@ -357,7 +357,7 @@ itself follow the table (T1, T2).
        and ``make check-sram-model`` sees it fail on two accesses in consecutive cycles (fault
        ``store_back_to_back``); every bench run at 8.333 ns runs on that model, and the RTL of 2.0 fails all 12 of
        them; the model gives the inverted word until 1.5 periods after a read edge, so an RTL that takes the word
-       one cycle early fails all 12 runs (``make check-sram-model``, fault ``store_early_read``); ``python3 -m model.refill``: 21.98 frames at worst against 24; sign-off setup and hold at 8.333 ns
+       one cycle early fails all 12 runs (``make check-sram-model``, fault ``store_early_read``); ``python3 -m model.refill``: 22.00 frames at worst against 24; sign-off setup and hold at 8.333 ns
    * - S2
      - A register on ``seq_desc_valid`` lets both sides win a race: with the core idle, a descriptor and a
        ``CTRL`` write in one cycle would both be taken, and the core-idle level would miss the descriptor held in

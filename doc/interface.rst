@@ -78,7 +78,8 @@ Delay bus
 Each beat is valid for one cycle. A frame gives 64 beats in consecutive cycles, with ``dly_index`` = 0, 4, ..., 252,
 followed by 16 cycles with ``dly_valid`` low. The first beat of a line comes at most 12 cycles after the edge that
 samples its strobe, and frames follow every 80 cycles. A frame whose cell is not loaded at its start drives no beats
-(see ``EVENTS.UNDERRUN``). ``dly_index`` and ``dly_delay`` hold their last values while ``dly_valid`` is low.
+(see ``EVENTS.UNDERRUN``). ``dly_index`` and ``dly_delay`` hold their last values while ``dly_valid`` is low,
+except across a core reset (see Reset behaviour).
 At ``LANES`` = 2 a beat comes every other cycle, the first 10 cycles after the strobe, and a frame takes 144 cycles.
 Slots are never shared between lines: a pending line whose cell equals one of the active line's has it decoded
 again into a slot of its own.
@@ -99,8 +100,15 @@ and BUSY transfers get a zero-wait OKAY. Only 32-bit transfers on word addresses
 ``ahb_hreadyout`` low, then both high). Read data is valid in the cycle in which ``ahb_hreadyout`` is high with OKAY.
 
 Registers on the fabric side answer with no wait state. Core registers and the store are reached through the
-request channel: the data phase is stretched (``ahb_hreadyout`` low) until the core answers, which takes about six
-fabric cycles, and ends with OKAY, or with ERROR where the core refuses the access.
+request channel: the data phase is stretched (``ahb_hreadyout`` low) until the core answers, and ends with OKAY, or
+with ERROR where the core refuses the access. The wait is counted from the channel's synchronizers, each of which
+takes a level at the second edge of its clock after the level changes, or at the third where the first edge misses
+it, and from the core's sequence: the acknowledge rises 3 core cycles after the synchronized request for a
+register and 7 for the store. A read raises its request with its address phase and a write one cycle later, and
+an access that follows another core access back to back first waits for that handshake to return to zero. At
+40 MHz on ``clk_fab`` and 120 MHz on ``clk_core`` the data phase has at most 8 wait states for a single access
+and at most 11 for a store access back to back (9 for a register); at the 90 MHz of release 2.0, 9 and 12 (10).
+Outside its own data phases the slave drives ``ahb_hreadyout`` high and ``ahb_hresp`` low.
 
 Register map
 ~~~~~~~~~~~~
@@ -125,7 +133,8 @@ Unlisted addresses get ERROR. Writes to read-only registers get ERROR. Unused bi
 ``LINK`` shows the fabric side's synchronized view of the core: ``CORE_RESET`` is high while the core is in reset,
 ``CORE_IDLE`` while the core holds no line, runs no job and no frame, and ``FLUSHING`` while the channel is being
 flushed after a fabric reset. ``CORE_IDLE`` is information only: the core makes its own idle check for every
-access.
+access. After a fabric reset, ``CORE_IDLE`` reads 0 in transfers that start at the third and fourth rising edges of
+``clk_fab``, and ``CORE_RESET`` is valid from the first transfer.
 
 CTRL register
 ~~~~~~~~~~~~~
@@ -176,7 +185,8 @@ core answers it as follows. "Idle" is the core's own state at the moment it deci
    ``STATE`` read                always
    ============================  =========================================
 
-An access that is not carried out is refused and gets ERROR. A refused write changes nothing, so a refused
+An access that is not carried out is refused and gets ERROR. A refused write changes nothing (but see Reset
+behaviour for a store write whose request meets a core reset), so a refused
 ``CTRL`` write leaves both bits as they were. ``LOAD_LOCK`` can only be set while the core is idle, and while it is
 set no descriptor is accepted, so a host can load a whole table or configuration set with no line starting on a
 half-written set. You load a set in this order:
@@ -201,10 +211,12 @@ Reset behaviour
    ==============  ===========================================================================================
    ``rst_core_n``  Every core register is cleared: lines, jobs, slots, queues, column entries, ``CTRL`` (both
                    ``LOAD_LOCK`` and ``MUTE``), ``CODE`` and ``EVENTS``. ``dly_valid`` and ``seq_desc_ready`` go
-                   low at once. The store and the corner buffers keep their contents, but every slot counts as
-                   empty. A request already raised by the fabric side stays raised and is answered after the core
-                   leaves reset, by the rules above (a store write is then refused, because ``LOAD_LOCK`` is
-                   clear). New core accesses get ERROR while ``LINK.CORE_RESET`` is high.
+                   low at once, ``dly_index`` goes to 0 and ``dly_delay`` keeps its value. The store and the
+                   corner buffers keep their contents, but every slot counts as empty. A request already raised
+                   by the fabric side stays raised and is answered after the core leaves reset, by the rules
+                   above (a store write is then refused, because ``LOAD_LOCK`` is clear, although the core may
+                   already have written the word). New core accesses get ERROR while ``LINK.CORE_RESET`` is
+                   high.
    ``rst_fab_n``   The AHB slave returns to idle with ``ahb_hreadyout`` high and ``ahb_hresp`` low. A transfer in
                    its data phase is dropped. A request already raised to the core is withdrawn. The payload
                    registers have no reset, so a request that the core has already taken completes with its own
@@ -279,4 +291,6 @@ therefore keep these rules:
   restored ``CTRL`` and ``CODE`` by the load sequence of Core access rules, writing ``MUTE`` as it wants it in
   steps 2 and 5.
 * After a fabric reset the core keeps ``MUTE`` and ``LINK`` does not show it. The host reads ``CTRL`` once
-  ``LINK.FLUSHING`` has fallen to learn whether the bus is muted.
+  ``LINK.FLUSHING`` has fallen to learn whether the bus is muted. The core keeps ``LOAD_LOCK`` too, so a fabric
+  reset during a table load leaves descriptors held off. If ``LOAD_LOCK`` is set, the host repeats the load from
+  step 3 and ends it with steps 4 and 5.

@@ -83,9 +83,9 @@ Line descriptor
    =========  ========  =====================================================================
 
 Focal point k (k = 0 to count - 1) lies at p(k) = p(0) + k s, computed per coordinate modulo 2^16 with the step
-sign-extended to 16 bits. Its cell is c(k). The table compiler guarantees that a line crosses at most one cell
-face in any 32 consecutive focal points, that is, c(k) differs from c(k - 1) in one coordinate by one, and only
-when c(j) = c(j - 1) for the 31 points before.
+sign-extended to 16 bits. Its cell is c(k). The table compiler guarantees that crossings are at least 32 focal
+points apart, that is, c(k) differs from c(k - 1) in one coordinate by one, and only when c(j) = c(j - 1) for the 31
+points before.
 
 Node store
 ----------
@@ -259,7 +259,10 @@ The four slots are shared by the active and the pending line. Each line holds at
 and its next cell. The sequencer walks each line's focal points ahead of its frames, one point a cycle, to find the
 cells in the order the line reaches them, and opens a decode job for a cell as soon as the line holds fewer than
 two slots and a slot is free. A slot is freed when the first frame of a focal point in a later cell of its line
-starts, or when its line has driven its last frame.
+starts, or when its line has driven its last frame. When a line ends, a step of its jobs that is running is
+finished and the job's other steps are dropped, so ``STATE.IDLE`` rises at most 700 cycles after the last frame:
+one step, a walk of up to 15 nodes, a decoded node and its writes, ends up to 657 cycles after the last frame in
+the reference model with every codeword 33 bits long.
 
 A step of the active line's job starts whenever one is open. A step of the pending line's job starts only when the
 active line has no step to run and either the active line's walk has reached the end of its line, or the active
@@ -609,31 +612,40 @@ the figures of release 2.0, with a store read every cycle, which were the same w
    ========================  =====  ===================  ===========  ============================================
    Case                      Alone  With a pending line  Release 2.0  What sets it
    ========================  =====  ===================  ===========  ============================================
-   line start, then +x       21.98  21.98                21.93        a 15-node walk in both decoders' step 0
-   depth crossing, +z        17.82  17.84                17.00        four steps of 256 writes, no walk
-   depth crossing, -z        18.89  18.95                18.82        one step back in each decoder
-   lateral crossing, x or y  21.98  21.98                21.93        a 15-node walk, taken first by both decoders
+   line start, then +x       22.00  22.00                21.95        a 15-node walk in both decoders' step 0
+   depth crossing, +z        17.85  17.86                17.02        four steps of 256 writes, no walk
+   depth crossing, -z        18.91  18.98                18.85        one step back in each decoder
+   lateral crossing, x or y  22.00  22.00                21.95        a 15-node walk, taken first by both decoders
    ========================  =====  ===================  ===========  ============================================
 
-Every case is within the 24-frame limit, the worst at 21.98 frames. At +z every decoded node waits one cycle for
-its second word, and these few cycles move the last writes of the job from one frame's refill cycles into the
-next, which costs 0.82 frames. A pending line now moves the depth crossings by up to 5 cycles. Its step may start
-as late as 721 cycles before the crossing, because the 10-frame rule counts whole focal points, and with 33-bit
-codewords its deepest step (a 15-node walk and a decoded node) can end up to 6 cycles after the crossing, which
-delays the active line's first step by as much. Without the column order rule the lateral crossing takes 26.88
-frames (``python3 -m model.refill --without column_order``, 25.98 in release 2.0), and without the step back the
--z crossing takes 33.88 (``--without step_back``, 32.90 in release 2.0).
+A job counts as loaded when the slot table sets its loaded flag, two registered cycles after the cycle that
+follows its last write, and a frame finds its cell loaded only if the flag was set before the frame began. The
+worst case is the line start: the third cell's job opens at the start of frame 1 and its flag is set 1,760 cycles
+later, at the edge at which frame 23 begins, so a third cell entered at point 23 underruns and one entered at point
+24 does not. Every case is within the 24-frame limit, the worst at 22.00 frames. At +z every decoded node waits one
+cycle for its second word, and these few cycles move the last writes of the job from one frame's refill cycles
+into the next, which costs 66 cycles against release 2.0. A pending line now moves the depth crossings by up to 5
+cycles. Its step may start as late as 721 cycles before the crossing, because the 10-frame rule counts whole
+focal points, and with 33-bit codewords its deepest step (a 15-node walk and a decoded node) can end up to 6 cycles after the crossing, which
+delays the active line's first step by as much. Without the column order rule the lateral crossing takes 26.90
+frames (``python3 -m model.refill --without column_order``, 26.00 in release 2.0), and without the step back the
+-z crossing takes 33.90 (``--without step_back``, 32.92 in release 2.0).
 
 Lead time
 ~~~~~~~~~
 
 A line's first two cells are decoded between the acceptance of its descriptor and its strobe. From an idle core the
-worst start (the deepest cell, with a lateral second cell) needs 3,383 cycles (28.2 us at 8.333 ns) with every
-codeword 33 bits long (``python3 -m model.refill``). Release 2.0 needed 3,330 cycles (37.0 us at 11.111 ns). Tables
+worst start (the deepest cell, with a lateral second cell) needs 3,385 cycles (28.2 us at 8.333 ns) with every
+codeword 33 bits long (``python3 -m model.refill``). Release 2.0 needs 3,332 cycles (37.0 us at 11.111 ns). Tables
 whose codewords are at most 31 bits long need no more cycles than in release 2.0. A strobe given earlier is
 not an error: frames whose cell is not loaded yet are run without beats and set ``EVENTS.UNDERRUN``. A line accepted
 while another line runs is loaded in the gaps of that line's jobs, so its lead time counts from the later of its
-acceptance and the running line's last job.
+acceptance and the running line's last job. While a line runs its frames, corner writes are made only in its 16
+refill cycles, 128 a frame, so the two cells need at least 32 frames of writes. In the same worst start, with its
+line context's column entries empty, accepted while a line in one cell runs its frames with no job left, a line needs
+3,935 cycles from its acceptance at ``LANES`` = 4 (32.8 us at 8.333 ns) and 6,015 cycles at ``LANES`` = 2 (50.1
+us): the worst over acceptance in every cycle of the running line's first two frames and in one cycle a frame for
+ten frames after (``python3 -m model.refill``).
 
 SRAM clock advance
 ~~~~~~~~~~~~~~~~~~
@@ -1285,8 +1297,8 @@ has two periods, 16.666 ns less the uncertainty and the setup of the register th
 longer gives a low edge to the store advance. A decoder receives at most one 64-bit word every other cycle, 32
 bits a cycle on average, against a longest codeword of 33 bits. The record start stays at 8 cycles, because the
 index read and the record's first read were already three cycles apart, and the refill budget and the lead time
-with two-cycle reads are in Refill and Lead time: the worst case is 21.98 frames against the limit of 24, and the
-least lead time 3,383 cycles.
+with two-cycle reads are in Refill and Lead time: the worst case is 22.00 frames against the limit of 24, and the
+least lead time 3,385 cycles.
 
 The latency stays at 9 cycles, 75 ns at 8.333 ns, because no stage is added. The throughput stays at 80 cycles a
 focal update, 3.8 Gdelay/s.
@@ -1409,8 +1421,8 @@ word inverted.
      - 80, 9
      - bench
    * - refill at a crossing
-     - 21.98 frames
-     - 21.93 frames
+     - 22.00 frames
+     - 21.95 frames
      - ``python3 -m model.refill``
    * - coverage and mutants
      - open at 8.333 ns; at 8.30 ns 99.6% lines, 99.0% branches, 28 of 30 and 20 of 20

@@ -112,7 +112,7 @@ locked testbench, on its `mute_reset` run (Status).
 | Port budgets | as specified in ns, from the mean clock arrival | worst port slack of each interface in the next table | see runs/release_2_0.rst | sign-off slack and sdc |
 | Function | the locked testbench passes on the RTL and the routed netlist | 15 of 16 runs; `mute_reset` fails at 8.333 ns on any RTL (open); all 16 and the gate-level runs pass at 8.30 ns | 16 of 16 | sign-off bench and gatesim; `make function-standin` |
 | Focal update, latency | at most 80 and 12 cycles | 80, 9 | 80, 9 | bench |
-| Refill at a crossing | at most 24 frames (75% of 32) | 21.98 (store read every other cycle) | 21.93 | `python3 -m model.refill` |
+| Refill at a crossing | at most 24 frames (75% of 32) | 22.00 (store read every other cycle) | 21.95 | `python3 -m model.refill` |
 | Die area | at most 5,464,000 um2 (goal) | 5,463,935 um2 (2,758.56 x 1,980.72 um) | the same | sign-off goals |
 | Outline | the frozen outline, at most 55% starting utilization | frozen outline; 51.6% at floorplan, 54.5% routed | 51.7%, 54.7% | `make check-util` |
 | Abstract | equal to 2.0's (1.1's) | equal in all 286 pins and 361 shapes | equal to 1.1's | `make check-abstract` |
@@ -168,7 +168,7 @@ checkout of its release commit (2.0: a64312e).
 Closed in release 3.0: the configuration on the locked limits of 120 MHz; the measurement of every path class at
 8.333 ns; the store read every other cycle in the RTL, its multicycle path, the store model that fails a run on
 an access edge within two cycles of the last (`make check-sram-model`, 6 of 6 faults refused), and the reference
-model with its refill budget (21.98 frames) and lead time (3,383 cycles); the layout in the frozen outline at
+model with its refill budget (22.00 frames) and lead time (3,385 cycles); the layout in the frozen outline at
 51.6%, with the abstract of 2.0; the balance list written whole by the search; and of the sign-off, setup and hold
 at every corner in both modes (+0.562 ns setup at slow, +0.099 ns hold at fast), the port budgets, DRC, LVS, IR
 drop, the equivalence of the routed netlist, and every project check: power (44.459 mW at full load against

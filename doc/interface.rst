@@ -107,7 +107,8 @@ it, and from the core's sequence: the acknowledge rises 3 core cycles after the 
 register and 7 for the store. A read raises its request with its address phase and a write one cycle later, and
 an access that follows another core access back to back first waits for that handshake to return to zero. At
 40 MHz on ``clk_fab`` and 120 MHz on ``clk_core`` the data phase has at most 8 wait states for a single access
-and at most 11 for a store access back to back (9 for a register); at the 90 MHz of release 2.0, 9 and 12 (10).
+and at most 11 for a store access back to back (9 for a register); at the 90 MHz of release 2.0, 9 and 12 (10)
+(``python3 -m model.access_wait``).
 Outside its own data phases the slave drives ``ahb_hreadyout`` high and ``ahb_hresp`` low.
 
 Register map

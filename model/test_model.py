@@ -3,7 +3,7 @@
 import random
 import unittest
 
-from . import code, delay, refill, schedule, table
+from . import access_wait, code, delay, refill, schedule, table
 
 
 class CodeTest(unittest.TestCase):
@@ -573,6 +573,20 @@ class SlotFlagTest(unittest.TestCase):
             run.strobe(run.jobs[0].loaded + offset)
             run.run(run.jobs[0].loaded + offset + 1)
             self.assertEqual(run.lines[0].frames[0], not underrun, (flag, offset))
+
+
+class AccessWaitTest(unittest.TestCase):
+    def test_most_wait_states(self):
+        for core_ps, most, alone in ((8333, 11, 8), (11111, 12, 9)):
+            worst = access_wait.worst_waits(core_ps, 97)
+            self.assertEqual(max(worst.values()), most)
+            self.assertEqual(max(v for k, v in worst.items() if k[0] == "alone"), alone)
+            self.assertLess(max(access_wait.worst_waits(core_ps, 97, late_levels=False).values()), most)
+
+    def test_synchronizer(self):
+        # a level that changes at an edge is taken at the next edge and shown one edge later
+        self.assertEqual(access_wait.synchronized(0, 10, 0, False), 20)
+        self.assertEqual(access_wait.synchronized(1, 10, 0, True), 30)
 
 
 class RunningLineTest(unittest.TestCase):

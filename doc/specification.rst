@@ -337,9 +337,9 @@ enables are held low.
 
 The registers that drive the store macros' pins (``host_sel``, ``host_men``, ``host_wen`` and ``host_ren`` in
 ``table_ctrl``, and each decoder's ``store_ren`` and ``store_addr``) have no asynchronous reset. They clear on
-``store_rst_n``, a clocked copy of the core reset that ``core_reset_sync`` takes from its first stage. It falls at the
-first or second rising edge of ``clk_core`` after ``rst_core_n`` falls and rises at the same edge as the core reset,
-so every input of a store bank changes only at a clock edge, whatever the instant of the reset. The store clock
+``store_rst_n``, a clocked copy of the core reset that ``core_reset_sync`` takes from its second stage, so that the
+first stage feeds the second alone. It falls at the first rising edge of ``clk_core`` after ``rst_core_n`` falls
+and rises one edge after the core reset, before any store access can start, so every input of a store bank changes only at a clock edge, whatever the instant of the reset. The store clock
 keeps running in reset, and an input that moved between its edges could write a word at a wrong address.
 
 Either reset can be asserted alone. The table gives the state that each one clears. What the ports show during and

@@ -23,10 +23,10 @@ module core_reset_sync (
   end
 
   // Clock the assertion for the registers that drive the store macros' pins, which must change only at a clock
-  // edge. The flop samples the first stage, so it falls at the first or second edge after the reset pin and
-  // rises at the same edge as the second stage.
+  // edge. The flop samples the second stage, so that the first stage feeds the second alone: it falls at the
+  // first edge after the reset pin and rises one edge after the second stage.
   always_ff @(posedge clk) begin
-    store_stage <= stage1;
+    store_stage <= stage2;
   end
 
   // Bypass in test mode so that the reset pin reaches the flops directly

@@ -1,1 +1,1 @@
-5c2f4a2115baa80560b7210169cf7da5985bee0dc4bda4a7895ff5830d079444  final.def
+e13ad3f843cc5e72310de121ae7211f0030b427c93487537941634eaa0b2772a  final.def

@@ -1,1 +1,1 @@
-e13ad3f843cc5e72310de121ae7211f0030b427c93487537941634eaa0b2772a  final.def
+41710949b26109995822a6d23f8ef40919b009de387934be86b0b18530ca288d  final.def

@@ -24,20 +24,20 @@ karst_dly_120,bench_idle_start_ns,443531
 karst_dly_120,bench_latency_cycles,9
 karst_dly_120,bench_load_end_ns,442915
 karst_dly_120,bench_load_start_ns,219688
-karst_dly_120,cell_area_um2,1.19379e+06
+karst_dly_120,cell_area_um2,1.19388e+06
 karst_dly_120,core_area_um2,5.3619e+06
 karst_dly_120,die_area_um2,5.46393e+06
-karst_dly_120,excepted_endpoints,3528
+karst_dly_120,excepted_endpoints,3530
 karst_dly_120,exceptions,18
-karst_dly_120,hold_slack_ns,0.099234
+karst_dly_120,hold_slack_ns,0.086734
 karst_dly_120,max_delays_ns,88.333
 karst_dly_120,multicycles,3
 karst_dly_120,period_ns,8.333
-karst_dly_120,power_mw,39.6318
-karst_dly_120,setup_slack_ns,0.562191
-karst_dly_120,synth_cells,46691
-karst_dly_120,timed_endpoints,48466
-karst_dly_120,wire_length_um,3.53953e+06
+karst_dly_120,power_mw,37.7191
+karst_dly_120,setup_slack_ns,0.357748
+karst_dly_120,synth_cells,46716
+karst_dly_120,timed_endpoints,48541
+karst_dly_120,wire_length_um,3.50011e+06
 karst_dly_eco,bench_focal_cycles,80
 karst_dly_eco,bench_idle_end_ns,597664
 karst_dly_eco,bench_idle_start_ns,574329

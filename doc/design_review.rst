@@ -330,7 +330,7 @@ the PDK's SRAM views found the faults S1 to S3, each fixed in the plan and in th
 recomputed the rest: the limits of 3.0 give 8.333 ns with 0.25 and 0.05 ns of uncertainty and keep the fabric
 clock, the scan shift, the port budgets and the goals; the descriptor inputs keep 3.33 ns inside the block and
 the delay bus 2.73 ns; the 55% bound leaves about 176,900 um2 of cell area above 2.0's. Two findings of the work
-itself follow the table (T1, T2).
+itself follow the table (T1, T2), and a third (T3) is the fault that release 3.1 mends.
 
 .. list-table:: Release 3.0 plan review
    :header-rows: 1
@@ -386,3 +386,18 @@ testbench's wait for a core edge at least 2 ns from a fabric edge lasts about 42
 ``STATE`` the run then reads has ended. The run passes at 8.30 ns (``make check-mute-reset``), and sign-off's
 bench, coverage and mutant checks at 8.30 ns stand in for the figures that the failing run withholds at 8.333 ns
 (``make function-standin``). The item is open in signoff/pending.
+
+T3. A core reset asserted inside a store access moved the store macros' pins between clock edges. The registers
+that drive ``A_MEN``, ``A_WEN``, ``A_REN`` and ``A_ADDR`` (``host_sel``, ``host_men``, ``host_wen`` and
+``host_ren`` in ``table_ctrl``, each decoder's ``store_ren`` and ``store_addr``) were cleared asynchronously by
+the core reset, while the store clock keeps running in reset, so a reset a few hundred picoseconds before the
+write edge of a host store write could write the word at an address that mixed bits of the written one and of 0,
+and change another word of the store silently. Timing cannot see it: the reset input is timed against nothing at
+the macro clock. Fix: those registers clear synchronously on ``store_rst_n``, a clocked copy of the core reset
+(specification, Clocking and reset). Covered by: the project's models of both SRAM macros fail a run on an input
+that changes less than one core period before a clock edge, other than at the edge itself
+(``make check-sram-model``, faults ``store_mid_cycle``, ``buffer_mid_cycle`` and ``buffer_no_period``), so every bench run
+holds the pins to the clock edges; ``make check-reset-store`` asserts the core reset inside the access cycle of a
+host store write and of decoder reads and compares the whole store after each reset (its bad input, a word
+changed beside the written one, is refused); sign-off's crossing check holds the synchronizer's first stage to
+feeding the second alone.

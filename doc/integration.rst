@@ -7,17 +7,19 @@ Karst-DLY interface and the function in the Karst-DLY specification.
 
 Release 3.0 is the 120 MHz speed grade of release 2.0, for the probe's 40 MSPS variant. It keeps the function,
 the outline, the pins and the abstract of 2.0, so it takes the same place in the chip floorplan, and it keeps the
-port budgets in nanoseconds. Its clock arrivals and timing models are its own, so the chip that runs it at 120 MHz
-times it with the views of 3.0. Release 2.0 stays the 90 MHz release.
+port budgets in nanoseconds. Release 3.1 replaces 3.0 in the chip: it mends a fault of every earlier release, a
+core reset during a host store write that could change another word of the store, and keeps the function at the
+ports, the pins, the outline and the abstract of 3.0. Its layout, clock arrivals and timing models are new, so the
+chip that runs it at 120 MHz times it with the views of 3.1. Release 2.0 stays the 90 MHz release.
 
 Release 2.0 takes the place of release 1.1 in the chip. It keeps the function, the outline, the pins and the
 abstract of 1.1 and the mean clock arrival at the port registers, and it draws less power at full load, because
 its rarely written registers are clocked only when they load. Release 1.1, the first metal revision of release
 1.0, added ``CTRL.MUTE``, which lets lines run with the delay bus silent, and kept the outline, pins and abstract
 of 1.0. Where a figure changes, these notes give it for each release. The figures of 1.0 and 1.1 are from their
-release runs recorded in runs/, and each figure of 2.0 and 3.0 names its run. The figures of 3.0 are from the
-whole sign-off run with --record on the layout of commit 5cc3c36 and the project checks of that run (run record
-"Release 3.0").
+release runs recorded in runs/, and each figure of 2.0 and 3.1 names its run. The figures of 3.1 are from the
+whole sign-off run with --record on the layout of commit 38070fa and the project checks of that run (run record
+"Release 3.1", run 69); those of 3.0 are in its run record.
 
 Outline and pins
 ----------------
@@ -30,8 +32,8 @@ block's supply straps, which are its supply pins, and TopMetal2 is left free for
 The abstract of release 2.0 equals that of 1.1 in every pin and shape (``make check-abstract``, which compares
 its 286 pins and 361 shapes with the 1.1 abstract, antenna figures left out). Only the antenna figures of the pins
 differ, because they describe the block's own gates and wires. The chip's floorplan and routing therefore need no
-change, but you must give the chip's antenna check the abstract of 2.0. The abstract of release 3.0 equals that
-of 2.0 in the same way (``make check-abstract``), with antenna figures of its own.
+change, but you must give the chip's antenna check the abstract of 2.0. The abstracts of releases 3.0 and 3.1
+equal that of 2.0 in the same way (``make check-abstract``), each with antenna figures of its own.
 
 .. table:: Pin edges
 
@@ -59,17 +61,17 @@ pins.
 .. table:: Workload power and static IR drop
 
    ========================================  =============  =============  =============  ==============
-   Figure                                    Release 1.0    Release 1.1    Release 2.0    Release 3.0
+   Figure                                    Release 1.0    Release 1.1    Release 2.0    Release 3.1
    ========================================  =============  =============  =============  ==============
-   workload power at typical (mW)            52.8           52.8           29.8           39.6
-   static drop on ``VDD`` (%)                0.066          0.066          0.071          0.125
-   static drop on ``VSS`` (%)                0.061          0.061          0.057          0.069
-   drop left to the chip's grid (mV)         35             35             35             34
+   workload power at typical (mW)            52.8           52.8           29.8           37.7
+   static drop on ``VDD`` (%)                0.066          0.066          0.071          0.080
+   static drop on ``VSS`` (%)                0.061          0.061          0.057          0.066
+   drop left to the chip's grid (mV)         35             35             35             35
    ========================================  =============  =============  =============  ==============
 
 The figures of 2.0 are from the whole sign-off run with --record on the release layout (run record "Release 2.0
-whole sign-off with --record"): 29.761 mW, and 0.86 mV on ``VDD``. Those of 3.0 are from its run with --record:
-39.632 mW at 120 MHz, and 1.5 mV on ``VDD``.
+whole sign-off with --record"): 29.761 mW, and 0.86 mV on ``VDD``. Those of 3.1 are from its run with --record:
+37.719 mW at 120 MHz, and 0.96 mV on ``VDD`` (3.0: 39.632 mW and 1.5 mV).
 
 The block carries no metal fill and no density fill. The chip's fill step fills it together with the rest of the
 die, and the kit's density rules are checked there.
@@ -85,28 +87,28 @@ that ``make check-idle-power`` extracts:
 .. table:: Standard-cell power of the workload's windows at typical (mW)
 
    ========================================  ==============  ==============  ==============
-   Figure                                    Release 1.1     Release 2.0     Release 3.0
+   Figure                                    Release 1.1     Release 2.0     Release 3.1
    ========================================  ==============  ==============  ==============
    core clock                                90 MHz          90 MHz          120 MHz
-   full load, registers                      35.160          12.268          16.571
-   full load, clock tree                     17.037          15.773          21.577
-   full load, logic                          4.823           4.640           6.309
-   full load, standard cells                 57.020          32.681          44.459
-   idle, standard cells                      1.740           1.826           3.186
-   idle against full load                    3.1%            5.6%            7.2%
+   full load, registers                      35.160          12.268          15.631
+   full load, clock tree                     17.037          15.773          20.146
+   full load, logic                          4.823           4.640           6.277
+   full load, standard cells                 57.020          32.681          42.055
+   idle, standard cells                      1.740           1.826           2.267
+   idle against full load                    3.1%            5.6%            5.4%
    macros, full load and idle                27.489, 0.005   27.489, 0.005   36.651, 0.005
    ========================================  ==============  ==============  ==============
 
 The figures of 1.1 are from its power measurement on its release layout, and those of 2.0 from
 ``make check-idle-power`` in the release run of 2.0. Full load is 57.3% of 1.1's. Idle rose by 0.086 mW, in
-the clock tree (0.980 mW against 0.892), and stays within the 1.83 mW that release 2.0 allows. Release 3.0 draws
-44.459 mW at full load at 120 MHz, 78% of the 57.0 mW that the chip's power plan carries for the block, and 3.186
-mW at idle, 7.2% of full load (``make check-idle-power`` in the run of 5cc3c36).
+the clock tree (0.980 mW against 0.892), and stays within the 1.83 mW that release 2.0 allows. Release 3.1 draws
+42.055 mW at full load at 120 MHz, 74% of the 57.0 mW that the chip's power plan carries for the block, and 2.267
+mW at idle, 5.4% of full load (``make check-idle-power`` in run 69; 3.0: 44.459 and 3.186 mW).
 
 Clocks
 ------
 
-``clk_core`` (120 MHz in release 3.0, 90 MHz in 2.0) and ``clk_fab`` (40 MHz) are asynchronous to each other. Every crossing between them goes
+``clk_core`` (120 MHz in releases 3.0 and 3.1, 90 MHz in 2.0) and ``clk_fab`` (40 MHz) are asynchronous to each other. Every crossing between them goes
 through a two-stage synchronizer inside the block, so the chip must not time the two clocks together. The
 mean insertion delay inside the block, from the clock pin to the registers, is given below. The port budgets count
 from the mean arrival at the registers by the ports, so the chip's clock tree must deliver each clock pin that much
@@ -116,17 +118,18 @@ their clock-to-output and setup arcs.
 .. table:: Mean clock arrival at the block's registers in ns, from which the port budgets count
 
    ============  ======  =============  =============  =============  =============
-   Clock         Corner  Release 1.0    Release 1.1    Release 2.0    Release 3.0
+   Clock         Corner  Release 1.0    Release 1.1    Release 2.0    Release 3.1
    ============  ======  =============  =============  =============  =============
-   ``clk_core``  slow    2.210          2.210          2.125          2.358
-   ``clk_core``  fast    0.907          0.907          0.877          0.989
-   ``clk_fab``   slow    0.664          0.664          0.781          0.812
-   ``clk_fab``   fast    0.291          0.291          0.347          0.358
+   ``clk_core``  slow    2.210          2.210          2.125          2.192
+   ``clk_core``  fast    0.907          0.907          0.877          0.911
+   ``clk_fab``   slow    0.664          0.664          0.781          0.929
+   ``clk_fab``   fast    0.291          0.291          0.347          0.399
    ============  ======  =============  =============  =============  =============
 
 The figures of 2.0 are sign-off's mean clock arrivals at its port registers in the release run of 2.0 (commit
 a64312e, the layout of eb57bb0; the run of eb57bb0 gave the same), in which every port budget was met, and in which the view check timed the slow and fast models of 2.0 against that
-sign-off and found them within tolerance.
+sign-off and found them within tolerance. Those of 3.1 are sign-off's in run 69 (3.0: 2.358, 0.989, 0.812 and
+0.358 ns).
 
 Release 2.0 holds the mean arrival at the registers by the ports of each clock to that of 1.1, within 0.1 ns
 plus 5% of 1.1's mean, so that the chip's clock tree needs no change, and the spread of these arrivals no wider
@@ -151,12 +154,13 @@ on the west and the delay bus on the east, and before the balance stage the dela
 timing models of 2.0 carry this spread in their clock-to-output and setup arcs, so time the chip with the models
 of 2.0 and not with those of 1.1.
 
-Release 3.0 is not held to the arrival of 1.1. Its tree is built and balanced in the same way, and the balance
-stage narrowed the spreads alone. On sign-off's parasitics (``make check-clocks``, run of 5cc3c36) its port
-registers are clocked at a mean of 2.358 ns at slow and 0.995 ns at fast on ``clk_core``, 0.231 and 0.106 ns
-later than in 1.1, and at 0.813 and 0.358 ns on ``clk_fab``, with spreads of 0.137, 0.040, 0.035 and 0.015 ns.
-The chip's tree for the 120 MHz variant must deliver each clock that much earlier than its own registers that
-talk to the block, and it times the block with the models of 3.0, which carry these arrivals.
+Releases 3.0 and 3.1 are not held to the arrival of 1.1. Their trees are built and balanced in the same way, and
+the balance stage narrowed the spreads alone. On sign-off's parasitics (``make check-clocks``, run 69) the port
+registers of 3.1 are clocked at a mean of 2.270 ns at slow and 0.951 ns at fast on ``clk_core``, 0.143 and 0.062
+ns later than in 1.1, and at 0.930 and 0.400 ns on ``clk_fab``, with spreads of 0.217, 0.086, 0.070 and 0.034 ns
+(3.0: 2.358 and 0.995 ns, 0.813 and 0.358 ns, spreads 0.137, 0.040, 0.035 and 0.015 ns). The chip's tree for the
+120 MHz variant must deliver each clock that much earlier than its own registers that talk to the block, and it
+times the block with the models of 3.1, which carry these arrivals.
 
 Resets
 ------
@@ -219,9 +223,9 @@ block may use, counted from the mean clock arrival at its port registers.
    every port              shift   20.0 ns of 50 ns           20.0 ns of 50 ns
    ======================  ======  =========================  ===========================
 
-The budgets outside the block are the same in nanoseconds in release 3.0, so the block keeps 3.333 ns inside for
-the descriptor inputs and 2.733 ns for the delay bus. The worst of these at slow in 3.0 is a descriptor input,
-+0.562 ns, and the delay bus keeps +1.285 ns (run record "Release 3.0").
+The budgets outside the block are the same in nanoseconds in releases 3.0 and 3.1, so the block keeps 3.333 ns
+inside for the descriptor inputs and 2.733 ns for the delay bus. The worst of these at slow in 3.1 is a descriptor
+input, +0.358 ns, and the delay bus keeps +1.277 ns (run record "Release 3.1"; 3.0: +0.562 and +1.285 ns).
 
 The resets have no budget. They are bounded by a maximum delay from the pin to the synchronizers and to the
 flip-flops that they clear.
@@ -253,13 +257,15 @@ Release 2.0 has the same eight chains on the same ports, stitched again in the o
 1,465, 1,463, 1,464, 1,465, 1,464, 1,463 and 1,466 flip-flops on chains 0 to 6 (``clk_core``) and 160 on chain 7
 (``clk_fab``), 10,410 in all, each shifting in the scan check of the release run. Release 3.0 has 130 fewer
 flip-flops (the store capture registers and the two bank select delays), 10,280 in all: 1,445 or 1,446 on each of
-chains 0 to 6 and 160 on chain 7, each shifting in ``make check-scan`` of the run of 5cc3c36.
+chains 0 to 6 and 160 on chain 7, each shifting in ``make check-scan`` of the run of 5cc3c36. Release 3.1 has
+10,281, the one more being the clocked copy of the core reset: 1,445 to 1,447 on chains 0 to 6 and 160 on chain
+7, each shifting in ``make check-scan`` of run 69.
 
 Views
 -----
 
 ``make views`` writes the hand-off views from the routed layout into ``build/karst_dly/views/``. The abstract and
-the three timing models of release 3.0 are also committed in views/, and the whole sign-off run shows that they
+the three timing models of release 3.1 are also committed in views/, and the whole sign-off run shows that they
 equal the ones it has just built. Those of release 1.1 are kept in views/1.1/.
 
 .. table:: Hand-off views
@@ -291,7 +297,10 @@ parasitics and timing models are new, its abstract equals that of 1.1 but for th
 those of 2.0 at the head of main: its layout, netlist, parasitics and timing models are new, its abstract equals
 that of 2.0 but for the antenna figures, and its functional constraints give the core clock 8.333 ns and the store
 read its multicycle path. ``make check-views`` found its slow and fast models within tolerance of its sign-off.
-The views of 2.0 are rebuilt at commit a64312e.
+The views of release 3.1 replace those of 3.0 in the same way: its layout, netlist, parasitics and timing models
+are new, its abstract equals that of 3.0 but for the antenna figures, and the constraints are those of 3.0.
+``make check-views`` found its slow and fast models within tolerance of its sign-off in run 69. The views of 2.0
+are rebuilt at commit a64312e, and those of 3.0 at 62f5b77.
 
 Spare cells
 -----------
@@ -305,5 +314,5 @@ logic region at a pitch of about 200 to 320 um, as the specification's spare-cel
 Release 1.0 holds 50 groups (5,897 um2, 0.46% of cell area). Release 1.1 was such a fix. It wired 12 of these
 350 spare cells into ``CTRL.MUTE``, as the specification's Release 1.1 section lists. Release 2.0 places its
 spare groups again, 49 groups of 5,779 um2 (0.52% of the placed cell area, build of commit a7c05cd), and every
-spare cell is tied low. Release 3.0 holds 48 groups of 5,661 um2 (0.51% of the placed cell area), every cell
-tied low.
+spare cell is tied low. Release 3.0 holds 48 groups of 5,661 um2 (0.51% of the placed cell area), and release 3.1
+49 groups of 5,779 um2 (0.52%), every cell tied low.

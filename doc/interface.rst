@@ -12,7 +12,7 @@ Ports
    ===================  =====  ========  =====  ============================================================
    Port                 Dir    Width     Clock  Function
    ===================  =====  ========  =====  ============================================================
-   ``clk_core``         in     1                core clock, 120 MHz (release 3.0), 90 MHz (release 2.0)
+   ``clk_core``         in     1                core clock, 120 MHz (releases 3.0, 3.1), 90 MHz (release 2.0)
    ``clk_fab``          in     1                fabric clock, 40 MHz, asynchronous to ``clk_core``
    ``rst_core_n``       in     1                core reset, active low, asynchronous assertion
    ``rst_fab_n``        in     1                fabric reset, active low, asynchronous assertion

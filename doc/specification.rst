@@ -5,8 +5,9 @@ Karst-DLY is the receive-focus delay-table decoder of one 256-element quadrant o
 matrix array. For every focal point of a receive line it produces one 16-bit delay for each of the 256 elements,
 four delays a cycle, and drives them to the micro-beamformers. The delays are trilinearly interpolated from a coarse
 Cartesian grid of delay nodes that is held, losslessly coded, in an on-block node store. The block is one flat
-design, ``karst_dly``, on IHP SG13G2 with the approved cell list. Release 3.0 runs the core clock at 120 MHz,
-three times the 40 MSPS receive sample rate of the probe's faster variant, and release 2.0 at 90 MHz.
+design, ``karst_dly``, on IHP SG13G2 with the approved cell list. Release 3.0 and its mended release 3.1 run the
+core clock at 120 MHz, three times the 40 MSPS receive sample rate of the probe's faster variant, and release 2.0
+at 90 MHz.
 
 The ports, the register map and the behaviour at each port are given in the Karst-DLY interface. This document
 gives the function, the data formats, the timing of a line, the clocking and the floorplan, and it derives the
@@ -1446,3 +1447,87 @@ within 2 ps, so the testbench's wait for a core edge at least 2 ns from a fabric
 and its gate-level check fails on the two ``mute_reset`` runs. The items stand in signoff/pending, the run passes
 at 8.30 ns (``make check-mute-reset``), and sign-off's function checks at 8.30 ns stand in for the withheld
 figures (``make function-standin``). Release 3.0 is therefore not signed off, and every other check passes.
+
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with the store macros' pins cleared on a clocked core reset (Clocking and reset), so
+that a core reset at any instant leaves every store word but the one whose write it met as it was. Releases 1.0
+to 3.0 cleared those registers asynchronously, and a core reset late in the access cycle of a host store write
+could write the word at a wrong address. Release 3.1 keeps the function at the ports, the pins, the outline, the
+abstract and the limits of 3.0, and it is a new layout from the RTL in the same outline. Its balance list holds
+four rounds of the search and a fifth written by hand on the clock tree of ``u_cg_buf``, whose fine gates hang one
+level deeper than its leaf buffers: the deep subtree's head one size up and the two shallow heads one size down.
+
+Results of 3.1
+~~~~~~~~~~~~~~
+
+The layout is the build of commit 38070fa, whose final DEF is the one recorded in eco/release.sha256. The figures
+are from the whole sign-off run with --record on that layout and the project checks of the same ``make signoff``
+run (run record "Release 3.1").
+
+.. list-table:: Results of release 3.1
+   :header-rows: 1
+   :widths: 30 30 20 20
+
+   * - Figure
+     - Release 3.1
+     - Release 3.0
+     - Run
+   * - sign-off verdict
+     - SIGNOFF OPEN, 26 checks passed; bench, coverage, mutants and gatesim open on the ``mute_reset`` run
+     - the same
+     - whole run with --record
+   * - setup, func, slow / fast
+     - +0.358 ns / +1.963 ns
+     - +0.562 ns / +2.007 ns
+     - sign-off slack
+   * - hold, fast / slow
+     - +0.087 ns / +0.302 ns
+     - +0.099 ns / +0.290 ns
+     - sign-off slack
+   * - store across core resets inside store accesses
+     - 4 of 4 resets, the store kept, every pin at a clock edge
+     - fails on 8 store clock edges
+     - ``make check-reset-store``
+   * - full load, idle, at 120 MHz
+     - 42.055 mW, 2.267 mW (5.4%)
+     - 44.459 mW, 3.186 mW (7.2%)
+     - ``make check-idle-power``
+   * - gating, hold buffers
+     - 97.2%, 1.91%
+     - 95.3%, 2.01%
+     - ``make check-gating``, ``make check-holdbuf``
+   * - SRAM clock advance
+     - least advance 0.440 ns, least room 0.021 ns, hold at the SRAM pins 0.161 ns or more
+     - least room 0.156 ns, hold 0.245 ns or more
+     - ``make check-clocks``, sign-off's parasitics
+   * - gated against ungated registers on each branch
+     - within 0.039 ns at slow and 0.034 ns at fast
+     - within 0.026 ns and 0.023 ns
+     - ``make check-clocks``, sign-off's parasitics
+   * - starting utilization, routed
+     - 51.6%, 54.5%
+     - 51.6%, 54.5%
+     - ``make check-util``
+   * - synthesized cells
+     - 46,716
+     - 46,691
+     - sign-off size
+   * - coverage and mutants
+     - open at 8.333 ns; at 8.30 ns 99.6% lines, 98.5% branches, 28 of 30 and 20 of 20
+     - open at 8.333 ns; at 8.30 ns 99.6%, 99.0%, 28 of 30, 20 of 20
+     - ``make function-standin``
+   * - abstract, views
+     - equal to 1.1's, as 3.0's is; models within tolerance
+     - equal to 2.0's; within tolerance
+     - ``make check-abstract``, ``make check-views``
+
+Synthesis of the mended RTL gates 188 more flip-flops than that of 3.0 (9,988 of 10,281), and the clock tree draws
+less power with them.
+
+Open in 3.1
+~~~~~~~~~~~
+
+The item of 3.0 stays open: the locked testbench's ``mute_reset`` run fails at 8.333 ns on any RTL (Open in 3.0),
+so release 3.1 is not signed off either, and every other check passes.

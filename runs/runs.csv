@@ -62,3 +62,10 @@ run,stage,source,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,record
 61,signoff,release 3.0: make signoff with --record on the working checkout of 4612f25 (SIGNOFF OPEN; bench coverage mutants and gatesim open on the mute_reset run; every project check passes),0.562,0.000,0.099,0,0,1193792,release_3_0.rst
 62,signoff,release 3.0: make signoff with --release on a clean checkout of 5cc3c36 (SIGNOFF FAIL on the four open checks only; record 22 of 22; every project check passes),0.562,0.000,0.099,0,0,1193792,release_3_0.rst
 63,signoff,release 3.0: make signoff with --release on a clean checkout of 62f5b77 (the layout of 5cc3c36 with the store model's settling check); the same verdicts,0.562,0.000,0.099,0,0,1193792,release_3_0.rst
+64,route,release 3.1: store pins cleared on a clocked core reset taken from the synchronizer's first stage (commit 271a77d; balance list ad90e34); the route stage's extraction,0.406,0.000,0.072,0,0,-,release_3_1.rst
+65,signoff,release 3.1: make signoff with --record on a clean clone of 72290b6 (the layout of run 64; SIGNOFF FAIL on crossings: the synchronizer's first stage feeds a second flip-flop; every project check passes),0.377,0.000,0.052,0,0,1197264,release_3_1.rst
+66,route,release 3.1: the clocked clear taken from the second stage (commit e02e0ad); balance list by the search (a4e528d),0.506,0.000,0.053,0,0,-,release_3_1.rst
+67,signoff,release 3.1: make signoff with --record in the working checkout of a4e528d (rebuilt fails on the views of run 64; make check-clocks fails: u_cg_buf gated flip-flops +0.110 / +0.051 ns from ungated),0.358,0.000,0.087,0,0,1193870,release_3_1.rst
+68,balance,release 3.1: four trials of a round 5 on the clock tree of u_cg_buf on the routed layout of run 66 (the last taken: u_cg_buf apart +0.039 / +0.034 ns),0.479,-,0.087,-,0,-,release_3_1.rst
+69,signoff,release 3.1: make signoff with --record in the working checkout of 5cab8b9 (SIGNOFF OPEN; bench coverage mutants and gatesim open on the mute_reset run; every project check passes),0.358,0.000,0.087,0,0,1193883,release_3_1.rst
+70,signoff,release 3.1: make signoff with --release on a clean clone of 38070fa (SIGNOFF FAIL on the four open checks only; record 22 of 22; every project check passes; 2435 s),0.358,0.000,0.087,0,0,1193883,release_3_1.rst

@@ -203,7 +203,7 @@ slot table flags it (refill 22.00 frames, lead time 3,385 cycles) and gives the 
 another runs, and the interface gives the longest wait of a core access (`python3 -m model.access_wait`).
 
 `make ci` runs its function steps and its layout steps in two lanes side by side. On a clean clone of 2a87124 with an empty home
-folder and 6 threads, beside a run of the kit's extra DRC rules, it passed 15 of 15 in 1,061 s (18 minutes).
+folder and 6 threads, beside a run of the kit's extra DRC rules, it passed 15 of 15 in 1,061 s (18 minutes), and on a clean clone of 4325cc4 with 8 threads and nothing beside it, 15 of 15 in 884 s.
 
 Open (release 3.1, as in 3.0), each in signoff/pending with its figure and cause:
 
